@@ -1,0 +1,57 @@
+{
+  "top": "fatimar_dce",
+  "files": [
+    "rtl/dce_pkg.sv",
+    "rtl/dce_sync.sv",
+    "rtl/dce_reset_sync.sv",
+    "rtl/dce_clock_div.sv",
+    "rtl/dce_clock_mux.sv",
+    "rtl/dce_clock_gate.sv",
+    "rtl/dce_clock_reset.sv",
+    "rtl/dce_ring_node.sv",
+    "rtl/dce_line_in.sv",
+    "rtl/dce_gearbox_down.sv",
+    "rtl/dce_gearbox_up.sv",
+    "rtl/dce_fill_merge.sv",
+    "rtl/dce_line_out.sv",
+    "rtl/dce_channel.sv",
+    "rtl/dce_sram_mask.sv",
+    "rtl/dce_sram_tag.sv",
+    "rtl/dce_sram_fill.sv",
+    "rtl/fakeram7_64x256.sv",
+    "rtl/dce_host_port.sv",
+    "rtl/dce_pending_table.sv",
+    "rtl/dce_tracker.sv",
+    "rtl/dce_fetch_engine.sv",
+    "rtl/dce_channel_router.sv",
+    "rtl/fatimar_dce.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_mem", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "clk_ring", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_mem_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_ctl_n", "active": "low", "sync": false},
+    {"port": "rst_far_n", "active": "low", "sync": false},
+    {"port": "rst_ring_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "fatimar_dce_tb",
+    "files": ["model/dce_ref_model.sv", "tb/dce_tb_pkg.sv", "tb/dce_controller_model.sv", "tb/dce_far_model.sv",
+              "tb/dce_host_driver.sv", "tb/dce_ring_driver.sv", "tb/dce_test_program.sv", "tb/fatimar_dce_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/dce_ref_model.sv",
+  "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256", "dce_channel"],
+  "platform": "asap7",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/fatimar_dce_func.sdc"]},
+  "goal": {"figure": "bench_host_lines_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
