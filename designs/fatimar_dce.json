@@ -28,30 +28,89 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_mem", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "clk_ring", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_mem",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_mem_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_mem_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_ctl_n", "active": "low", "sync": false},
-    {"port": "rst_far_n", "active": "low", "sync": false},
-    {"port": "rst_ring_n", "active": "low", "sync": false}
+    {
+      "port": "rst_ctl_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_far_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "fatimar_dce_tb",
-    "files": ["model/dce_ref_model.sv", "tb/dce_tb_pkg.sv", "tb/dce_controller_model.sv", "tb/dce_far_model.sv",
-              "tb/dce_host_driver.sv", "tb/dce_ring_driver.sv", "tb/dce_test_program.sv", "tb/fatimar_dce_tb.sv"],
+    "files": [
+      "model/dce_ref_model.sv",
+      "tb/dce_tb_pkg.sv",
+      "tb/dce_host_driver.sv",
+      "tb/dce_far_model.sv",
+      "tb/dce_controller_model.sv",
+      "tb/dce_ring_driver.sv",
+      "tb/dce_test_program.sv",
+      "tb/fatimar_dce_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=evict",
+      "+test=order",
+      "+test=reset_mem",
+      "+test=reset_ctl",
+      "+test=reset_far",
+      "+test=reset_ring",
+      "+test=reset_min"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/dce_ref_model.sv",
-  "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256", "dce_channel"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "fakeram7_64x256",
+    "dce_channel"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/fatimar_dce_func.sdc"]},
-  "goal": {"figure": "bench_host_lines_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/fatimar_dce_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_host_lines_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

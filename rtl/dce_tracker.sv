@@ -1,0 +1,670 @@
+// ============================================================================
+// dce_tracker.sv : sector tracker lookup, update and eviction groups
+// ============================================================================
+
+module dce_tracker
+  import dce_pkg::*;
+(
+  input  logic                      clk_mem,
+  input  logic                      clk_ctl,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+  input  logic                      mem_phase_ctl,
+
+  // Host request under lookup
+  input  logic                      host_valid,
+  input  logic [33:0]               host_address,
+  input  logic [LINE_BYTES-1:0]     host_be,
+  input  logic [HOST_ID_BITS-1:0]   host_id,
+  input  logic                      host_write,
+  output logic                      host_take,
+  output logic                      sweep_busy,
+
+  // Merge completions from the response chain
+  input  logic                      merge_done_push,
+  input  logic [ENTRY_BITS-1:0]     merge_done_entry,
+  output logic                      merge_done_space,
+
+  // Pending table
+  output logic [29:0]               match_location,
+  input  logic                      match_hit,
+  input  logic [3:0]                quarter_free,
+  input  logic [3:0][ENTRY_BITS-1:0] quarter_index,
+  input  logic                      any_free,
+  input  logic [ENTRY_BITS-1:0]     any_index,
+  output logic                      alloc_read,
+  output logic                      alloc_merge,
+  output logic [33:0]               alloc_address,
+  output logic [HOST_ID_BITS-1:0]   alloc_id,
+  output logic [3:0]                alloc_evict,
+  output logic                      alloc_evict_group,
+  output logic                      lookup_done,
+  output logic [ENTRY_BITS-1:0]     lookup_done_entry,
+  output logic                      lookup_done_free,
+  output logic                      fill_port_want,
+  input  logic                      fill_port_grant,
+  input  logic [ENTRY_BITS-1:0]     fill_port_entry,
+  input  logic [33:0]               port_address,
+  input  logic [HOST_ID_BITS-1:0]   port_id,
+  input  logic                      port_merge,
+  input  logic                      port_error,
+
+  // Fill buffer read for a fill operation
+  output logic                      fill_read_request,
+  output logic [ENTRY_BITS-1:0]     fill_read_entry,
+  input  logic                      fill_read_grant,
+
+  // Request queue
+  input  logic                      queue_space,
+  output logic                      request_write,
+  output logic [2:0]                request_op,
+  output logic [1:0]                request_channel,
+  output logic [31:0]               request_address,
+  output logic [LINE_BYTES-1:0]     request_be,
+  output logic [HOST_ID_BITS-1:0]   request_id,
+  output logic [ENTRY_BITS-1:0]     request_entry,
+  output logic                      request_from_fill,
+  output logic [3:0]                request_evict_lines,
+  output logic                      request_evict_group,
+
+  // Eviction groups
+  output logic [1:0][31:0]          group_sector,
+  output logic [1:0][3:0][LINE_BYTES-1:0] group_be,
+  output logic [1:0][3:0][ENTRY_BITS-1:0] group_entry,
+  output logic [1:0]                group_busy,
+  input  logic                      far_write_done,
+  input  logic [ENTRY_BITS-1:0]     far_write_done_entry
+);
+
+  // ==========================================================================
+  // Tag word fields
+  // ==========================================================================
+  localparam int TAG_VALID   = 24;
+  localparam int TAG_PENDING = 25;
+  localparam int TAG_AGE     = 29;
+
+  // ==========================================================================
+  // Clearing sweep
+  // ==========================================================================
+  logic       sweep_active;
+  logic [7:0] sweep_set;
+
+  always_ff @(posedge clk_ctl) begin
+    if (!rst_n) begin
+      sweep_active <= 1'b1;
+      sweep_set    <= 8'd0;
+    end else if (sweep_active) begin
+      sweep_set    <= sweep_set + 8'd1;
+      sweep_active <= sweep_set != 8'd255;
+    end
+  end
+
+  assign sweep_busy = sweep_active;
+
+  // ==========================================================================
+  // Merge completion queue
+  // ==========================================================================
+  logic [1:0]                  done_valid;
+  logic [1:0][ENTRY_BITS-1:0]  done_entry;
+  logic [1:0][33:0]            done_address;
+  logic                        done_pop;
+
+  assign merge_done_space = !done_valid[1];
+
+  always_ff @(posedge clk_ctl) begin
+    if (!rst_n) begin
+      done_valid <= 2'b00;
+    end else begin
+      case ({merge_done_push, done_pop})
+        2'b10   : done_valid <= {done_valid[0], 1'b1};
+        2'b01   : done_valid <= {1'b0, done_valid[1]};
+        default : done_valid <= done_valid;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk_ctl) begin
+    if (done_pop) begin
+      done_entry[0]   <= done_entry[1];
+      done_address[0] <= done_address[1];
+    end
+    if (merge_done_push) begin
+      if (done_pop ? !done_valid[1] : !done_valid[0]) begin
+        done_entry[0]   <= merge_done_entry;
+        done_address[0] <= port_address;
+      end else begin
+        done_entry[1]   <= merge_done_entry;
+        done_address[1] <= port_address;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Fill operation register
+  // ==========================================================================
+  logic                    fill_valid;
+  logic [ENTRY_BITS-1:0]   fill_entry;
+  logic [33:0]             fill_address;
+  logic [HOST_ID_BITS-1:0] fill_id;
+  logic                    fill_merge;
+  logic                    fill_error;
+  logic                    fill_data_ready;
+  logic                    fill_load;
+  logic                    fill_take;
+
+  assign fill_port_want = !fill_valid;
+  assign fill_load      = fill_port_grant;
+
+  always_ff @(posedge clk_ctl) begin
+    if (!rst_n) begin
+      fill_valid      <= 1'b0;
+      fill_data_ready <= 1'b0;
+    end else begin
+      fill_valid      <= fill_load || (fill_valid && !fill_take);
+      fill_data_ready <= fill_read_grant;
+    end
+  end
+
+  always_ff @(posedge clk_ctl) begin
+    if (fill_load) begin
+      fill_entry   <= fill_port_entry;
+      fill_address <= port_address;
+      fill_id      <= port_id;
+      fill_merge   <= port_merge;
+      fill_error   <= port_error;
+    end
+  end
+
+  assign fill_read_request = fill_valid && !fill_take;
+  assign fill_read_entry   = fill_entry;
+
+  // ==========================================================================
+  // Operation select
+  // ==========================================================================
+  // Merge completions go first and never wait, so a full request queue can
+  // never hold back the responses that drain it. Fill operations need their
+  // line read from the fill buffer in the previous cycle. The read address
+  // depends on registers only: when the queue is full, neither a fill
+  // operation nor a host request proceeds.
+  logic        fill_ready;
+  logic        select_done;
+  logic        select_fill;
+  logic        select_host;
+  logic [33:0] op_address;
+  logic [7:0]  op_set;
+  logic [23:0] op_tag;
+  logic [1:0]  op_line;
+
+  assign fill_ready  = fill_valid && fill_data_ready;
+  assign select_done = done_valid[0];
+  assign select_fill = !select_done && fill_ready && (queue_space || fill_error);
+  assign select_host = !select_done && !fill_ready && host_valid && !sweep_active;
+  assign done_pop    = select_done;
+  assign fill_take   = select_fill;
+
+  always_comb begin
+    if (select_done) begin
+      op_address = done_address[0];
+    end else if (fill_ready) begin
+      op_address = fill_address;
+    end else begin
+      op_address = host_address;
+    end
+  end
+
+  assign op_set         = op_address[9:2];
+  assign op_tag         = op_address[33:10];
+  assign op_line        = op_address[1:0];
+  assign match_location = host_address[29:0];
+
+  // Eviction lines in flight, matched by group
+  logic [1:0][3:0] group_lines;
+  logic            group_match;
+
+  always_comb begin
+    group_match = 1'b0;
+    for (int g = 0; g < 2; g++) begin
+      for (int line = 0; line < 4; line++) begin
+        if (group_lines[g][line] && {group_sector[g][27:0], 2'(line)} == host_address[29:0]) begin
+          group_match = 1'b1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Tracker memories
+  // ==========================================================================
+  // Each memory reads at the clk_mem edge in mid clk_ctl cycle and writes
+  // the write-back register at the edge that ends it. mem_phase_ctl is high
+  // in the first clk_mem cycle, so it selects the read address.
+  logic                          write_back_valid;
+  logic [7:0]                    write_back_set;
+  logic [3:0][31:0]              write_back_tag;
+  logic                          write_back_mask;
+  logic                          write_back_all;
+  logic [1:0]                    write_back_way;
+  logic [1:0][127:0]             write_back_words;
+
+  logic [7:0]                    memory_address;
+  logic                          read_enable;
+  logic [3:0][31:0]              tag_read;
+  logic [3:0][1:0][127:0]        mask_read;
+
+  assign read_enable    = select_done || fill_ready || (host_valid && !sweep_active);
+  assign memory_address = mem_phase_ctl ? op_set : write_back_set;
+
+  for (genvar way = 0; way < WAYS; way++) begin : g_way
+    logic tag_write;
+    logic mask_write;
+
+    assign tag_write  = !mem_phase_ctl && write_back_valid;
+    assign mask_write = !mem_phase_ctl && write_back_mask && (write_back_all || write_back_way == 2'(way));
+
+    dce_sram_tag u_tag (
+      .clock      (clk_mem),
+      .enable     (mem_phase_ctl ? read_enable : tag_write),
+      .write      (tag_write),
+      .address    (memory_address),
+      .write_data (write_back_tag[way]),
+      .read_data  (tag_read[way])
+    );
+
+    for (genvar word = 0; word < 2; word++) begin : g_word
+      dce_sram_mask u_mask (
+        .clock      (clk_mem),
+        .enable     (mem_phase_ctl ? read_enable : mask_write),
+        .write      (mask_write),
+        .address    (memory_address),
+        .write_data (write_back_words[word]),
+        .read_data  (mask_read[way][word])
+      );
+    end
+  end
+
+  // ==========================================================================
+  // Bypass
+  // ==========================================================================
+  // The previous lookup is written at the end of this cycle, after the read,
+  // so its result is taken from the write-back register instead. Masks are
+  // bypassed after the way is chosen, for the hit way and the victim only.
+  logic                   bypass;
+  logic                   bypass_mask;
+  logic [3:0][31:0]       tag_word;
+  logic [3:0][255:0]      mask_word;
+  logic [255:0]           write_back_line_mask;
+
+  assign bypass               = write_back_valid && write_back_set == op_set;
+  assign bypass_mask          = bypass && write_back_mask;
+  assign write_back_line_mask = {write_back_words[1], write_back_words[0]};
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      tag_word[way]  = bypass ? write_back_tag[way] : tag_read[way];
+      mask_word[way] = {mask_read[way][1], mask_read[way][0]};
+    end
+  end
+
+  // Line summaries of each way, formed beside the tag compare so that the
+  // stall decision never waits for a wide mask multiplexer
+  logic [3:0][3:0] way_lines_used;
+  logic [3:0]      way_line_full;
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      logic [255:0] sector_mask;
+      sector_mask = mask_word[way];
+      if (bypass_mask && write_back_way == 2'(way)) begin
+        sector_mask = write_back_line_mask;
+      end
+      for (int line = 0; line < 4; line++) begin
+        way_lines_used[way][line] = |sector_mask[line*LINE_BYTES +: LINE_BYTES];
+      end
+      way_line_full[way] = &sector_mask[op_line*LINE_BYTES +: LINE_BYTES];
+    end
+  end
+
+  // ==========================================================================
+  // Compare
+  // ==========================================================================
+  logic [3:0]                  way_valid;
+  logic [3:0]                  way_hit;
+  logic [3:0]                  way_slot;
+  logic [3:0]                  way_conflict;
+  logic [3:0]                  way_pending;
+  logic [3:0][1:0]             way_age;
+  logic                        hit;
+  logic [1:0]                  hit_way;
+  logic [255:0]                hit_sector_mask;
+  logic [LINE_BYTES-1:0]       hit_mask;
+  logic                        line_full;
+  logic                        slot_owned;
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      way_valid[way]     = tag_word[way][TAG_VALID];
+      way_hit[way]       = way_valid[way] && tag_word[way][23:0] == op_tag;
+      way_slot[way]      = way_valid[way] && tag_word[way][19:0] == op_tag[19:0];
+      way_conflict[way]  = way_slot[way] && !way_hit[way];
+      way_pending[way]   = |tag_word[way][TAG_PENDING +: 4];
+      way_age[way]       = tag_word[way][TAG_AGE +: 2];
+    end
+  end
+
+  always_comb begin
+    hit_way         = 2'd0;
+    hit_sector_mask = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      if (way_hit[way]) begin
+        hit_way = 2'(way);
+      end
+      hit_sector_mask = hit_sector_mask | ({256{way_hit[way]}} & mask_word[way]);
+    end
+    if (bypass_mask && way_hit[write_back_way]) begin
+      hit_sector_mask = write_back_line_mask;
+    end
+  end
+
+  assign hit_mask = hit_sector_mask[op_line*LINE_BYTES +: LINE_BYTES];
+
+  assign hit        = |way_hit;
+  assign line_full  = |(way_hit & way_line_full);
+  assign slot_owned = |way_slot;
+
+  // ==========================================================================
+  // Victim choice
+  // ==========================================================================
+  // A sector that holds the same DRAM slot must go, since a DRAM line has
+  // room for one tag. Otherwise a free way, else the oldest way without a
+  // merge in flight.
+  logic         victim_found;
+  logic [1:0]   victim_way;
+  logic         victim_evict;
+  logic [3:0]   victim_lines;
+  logic [255:0] victim_mask;
+
+  always_comb begin
+    logic       conflict_found;
+    logic [1:0] conflict_way;
+    logic       free_found;
+    logic [1:0] free_way;
+    logic       old_found;
+    logic [1:0] old_way;
+
+    conflict_found = 1'b0;
+    conflict_way   = 2'd0;
+    free_found     = 1'b0;
+    free_way       = 2'd0;
+    old_found      = 1'b0;
+    old_way        = 2'd0;
+    for (int way = WAYS - 1; way >= 0; way--) begin
+      if (way_conflict[way]) begin
+        conflict_found = 1'b1;
+        conflict_way   = 2'(way);
+      end
+      if (!way_valid[way]) begin
+        free_found = 1'b1;
+        free_way   = 2'(way);
+      end
+    end
+    for (int way = 0; way < WAYS; way++) begin
+      if (way_valid[way] && !way_pending[way] && (!old_found || way_age[way] > way_age[old_way])) begin
+        old_found = 1'b1;
+        old_way   = 2'(way);
+      end
+    end
+
+    if (conflict_found) begin
+      victim_found = !way_pending[conflict_way];
+      victim_way   = conflict_way;
+      victim_evict = 1'b1;
+    end else if (free_found) begin
+      victim_found = 1'b1;
+      victim_way   = free_way;
+      victim_evict = 1'b0;
+    end else begin
+      victim_found = old_found;
+      victim_way   = old_way;
+      victim_evict = 1'b1;
+    end
+
+    victim_mask = mask_word[victim_way];
+    if (bypass_mask && write_back_way == victim_way) begin
+      victim_mask = write_back_line_mask;
+    end
+    victim_lines = victim_evict ? way_lines_used[victim_way] : 4'b0000;
+  end
+
+  // ==========================================================================
+  // Eviction group registers
+  // ==========================================================================
+  logic            group_free;
+  logic            group_choice;
+
+  assign group_free   = !group_busy[0] || !group_busy[1];
+  assign group_choice = group_busy[0];
+
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      group_busy[g] = |group_lines[g];
+    end
+  end
+
+  // ==========================================================================
+  // Decision
+  // ==========================================================================
+  logic host_read_hit;
+  logic host_read_merge;
+  logic host_read_miss;
+  logic host_stall;
+  logic evict_short;
+  logic do_host;
+  logic do_evict;
+
+  assign host_read_hit   = !host_write && hit && line_full;
+  assign host_read_merge = !host_write && hit && !line_full;
+  assign host_read_miss  = !host_write && !hit;
+  assign evict_short     = (|victim_lines) && (!group_free || (victim_lines & ~quarter_free) != 4'b0000);
+
+  always_comb begin
+    host_stall = match_hit || group_match || !queue_space;
+    if (!host_write && !host_read_hit && !any_free) begin
+      host_stall = 1'b1;
+    end
+    if (host_write && !hit && (!victim_found || evict_short)) begin
+      host_stall = 1'b1;
+    end
+  end
+
+  assign host_take = select_host && !host_stall;
+  assign do_host   = host_take;
+  assign do_evict  = do_host && host_write && !hit && |victim_lines;
+
+  // ==========================================================================
+  // Pending table updates
+  // ==========================================================================
+  assign alloc_read         = do_host && !host_write && !host_read_hit;
+  assign alloc_merge        = host_read_merge;
+  assign alloc_address      = host_address;
+  assign alloc_id           = host_id;
+  assign alloc_evict        = do_evict ? victim_lines : 4'b0000;
+  assign alloc_evict_group  = group_choice;
+
+  assign lookup_done       = select_done || select_fill;
+  assign lookup_done_entry = select_done ? done_entry[0] : fill_entry;
+  assign lookup_done_free  = select_done || fill_error || (!fill_merge && slot_owned);
+
+  // ==========================================================================
+  // Request to the channel queue
+  // ==========================================================================
+  always_comb begin
+    request_write       = 1'b0;
+    request_op          = OP_READ_HIT;
+    request_channel     = op_line;
+    request_address     = op_address[33:2];
+    request_be          = '0;
+    request_id          = host_id;
+    request_entry       = any_index;
+    request_from_fill   = 1'b0;
+    request_evict_lines = alloc_evict;
+    request_evict_group = group_choice;
+
+    if (do_host) begin
+      if (host_write) begin
+        request_write = 1'b1;
+        request_op    = OP_WRITE;
+        request_be    = host_be;
+      end else if (host_read_hit) begin
+        request_write = 1'b1;
+        request_op    = OP_READ_HIT;
+      end else if (host_read_miss) begin
+        request_write = 1'b1;
+        request_op    = OP_READ_MISS;
+      end
+    end
+
+    if (select_fill) begin
+      request_id        = fill_id;
+      request_entry     = fill_entry;
+      request_from_fill = 1'b1;
+      if (fill_merge && !fill_error) begin
+        request_write = 1'b1;
+        request_op    = OP_MERGE;
+        request_be    = hit_mask;
+      end else if (!fill_merge && !slot_owned) begin
+        request_write = 1'b1;
+        request_op    = OP_FILL;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Write-back
+  // ==========================================================================
+  logic [1:0]             target_way;
+  logic [255:0]           target_mask;
+  logic [3:0][31:0]       tag_next;
+  logic                   write_back_next;
+
+  assign target_way = hit ? hit_way : victim_way;
+
+  always_comb begin
+    target_mask = hit_sector_mask;
+    if (do_host && host_write) begin
+      target_mask[op_line*LINE_BYTES +: LINE_BYTES] = target_mask[op_line*LINE_BYTES +: LINE_BYTES] | host_be;
+    end
+    if (select_done) begin
+      target_mask[op_line*LINE_BYTES +: LINE_BYTES] = '1;
+    end
+  end
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      tag_next[way]     = tag_word[way];
+      tag_next[way][31] = 1'b0;
+
+      // Replacement age
+      if (do_host && (hit || host_write)) begin
+        if (target_way == 2'(way)) begin
+          tag_next[way][TAG_AGE +: 2] = 2'd0;
+        end else if (way_age[way] != 2'd3) begin
+          tag_next[way][TAG_AGE +: 2] = way_age[way] + 2'd1;
+        end
+      end
+
+      // Allocation
+      if (do_host && host_write && !hit && victim_way == 2'(way)) begin
+        tag_next[way][23:0]              = op_tag;
+        tag_next[way][TAG_VALID]         = 1'b1;
+        tag_next[way][TAG_PENDING +: 4]  = 4'b0000;
+      end
+
+      // Merge in flight on this line
+      if (do_host && host_read_merge && hit_way == 2'(way)) begin
+        tag_next[way][TAG_PENDING + int'(op_line)] = 1'b1;
+      end
+      if ((select_done || (select_fill && fill_merge && fill_error)) && way_hit[way]) begin
+        tag_next[way][TAG_PENDING + int'(op_line)] = 1'b0;
+      end
+    end
+  end
+
+  assign write_back_next = do_host || select_done || (select_fill && fill_merge && fill_error);
+
+  always_ff @(posedge clk_ctl) begin
+    if (!rst_n) begin
+      write_back_valid <= 1'b0;
+      write_back_mask  <= 1'b0;
+    end else if (sweep_active) begin
+      write_back_valid <= 1'b1;
+      write_back_mask  <= 1'b1;
+    end else begin
+      write_back_valid <= write_back_next;
+      write_back_mask  <= (do_host && host_write) || (select_done && hit);
+    end
+  end
+
+  always_ff @(posedge clk_ctl) begin
+    if (sweep_active) begin
+      write_back_set   <= sweep_set;
+      write_back_all   <= 1'b1;
+      write_back_way   <= 2'd0;
+      write_back_tag   <= '0;
+      write_back_words <= '0;
+    end else begin
+      write_back_set   <= op_set;
+      write_back_all   <= 1'b0;
+      write_back_way   <= target_way;
+      write_back_tag   <= tag_next;
+      write_back_words <= {target_mask[255:128], target_mask[127:0]};
+    end
+  end
+
+  // ==========================================================================
+  // Eviction groups
+  // ==========================================================================
+  always_ff @(posedge clk_ctl) begin
+    for (int g = 0; g < 2; g++) begin
+      if (!rst_n) begin
+        group_lines[g] <= 4'b0000;
+      end else begin
+        for (int line = 0; line < 4; line++) begin
+          if (far_write_done && far_write_done_entry == group_entry[g][line]) begin
+            group_lines[g][line] <= 1'b0;
+          end
+        end
+        if (do_evict && group_choice == 1'(g)) begin
+          group_lines[g] <= victim_lines;
+        end
+      end
+    end
+  end
+
+  // A free group loads on every host write lookup, and becomes busy only
+  // when that lookup evicts.
+  for (genvar g = 0; g < 2; g++) begin : g_group
+    logic                             group_clock;
+
+    dce_clock_gate u_gate (
+      .clock       (clk_ctl),
+      .enable      (host_valid && host_write && group_choice == 1'(g) && !group_busy[g]),
+      .test_enable (scan_en),
+      .gated_clock (group_clock)
+    );
+
+    logic [31:0]                      sector_q;
+    logic [3:0][LINE_BYTES-1:0]       be_q;
+    logic [3:0][ENTRY_BITS-1:0]       entry_q;
+
+    always_ff @(posedge group_clock) begin
+      sector_q <= {tag_word[victim_way][23:0], op_set};
+      be_q     <= victim_mask;
+      entry_q  <= quarter_index;
+    end
+
+    assign group_sector[g] = sector_q;
+    assign group_be[g]     = be_q;
+    assign group_entry[g]  = entry_q;
+  end
+
+endmodule

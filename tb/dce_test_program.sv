@@ -1,0 +1,812 @@
+// ============================================================================
+// dce_test_program.sv : Fatimar-DCE testbench test sequences
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module dce_test_program
+  import dce_tb_pkg::*;
+(
+  input  logic        clk_mem,
+  input  logic        clk_ring,
+  input  logic        phase_far,
+  input  logic        host_req_ready,
+  output logic        rst_mem_n,
+  output logic        rst_ctl_n,
+  output logic        rst_far_n,
+  output logic        rst_ring_n,
+  output logic [63:0] seed
+);
+
+  localparam int RESET_MEM  = 0;
+  localparam int RESET_CTL  = 1;
+  localparam int RESET_FAR  = 2;
+  localparam int RESET_RING = 3;
+
+  string       test_name    = "random";
+  int unsigned seed_value   = 1;
+  real         period_ns    = 0.909;
+  real         watchdog_ns  = 400000.0;
+  int unsigned tag_next     = 1;
+  logic [63:0] random_state = 64'd0;
+  real         minimum_ns[4];
+
+  initial begin
+    rst_mem_n  = 1'b1;
+    rst_ctl_n  = 1'b1;
+    rst_far_n  = 1'b1;
+    rst_ring_n = 1'b1;
+    seed       = 64'd1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Helpers
+  // ---------------------------------------------------------------------------
+  function automatic int unsigned next_random();
+    random_state = xorshift(random_state);
+    return random_state[63:32];
+  endfunction
+
+  function automatic logic [511:0] random_data();
+    logic [511:0] value;
+    for (int k = 0; k < 16; k++)
+      value[32*k +: 32] = next_random();
+    return value;
+  endfunction
+
+  task automatic wait_mem(int unsigned cycles);
+    repeat (cycles) @(posedge clk_mem);
+  endtask
+
+  task automatic wait_ctl(int unsigned cycles);
+    longint unsigned target;
+    target = ctl_cycle + cycles;
+    while (ctl_cycle < target)
+      @(posedge clk_mem);
+  endtask
+
+  function automatic int unsigned request(logic [33:0] line, bit write, logic [63:0] be);
+    host_request_t entry;
+    entry.line  = line;
+    entry.write = write;
+    entry.data  = random_data();
+    entry.be    = write ? be : {next_random(), next_random()};
+    entry.tag   = tag_next[15:0];
+    host_queue.push_back(entry);
+    return tag_next++;
+  endfunction
+
+  task automatic wait_tag(int unsigned tag);
+    longint unsigned start;
+    start = mem_cycle;
+    while (!tag_done.exists(tag)) begin
+      @(posedge clk_mem);
+      if (mem_cycle - start > 40000) begin
+        fail($sformatf("request %0d never completed", tag));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_idle(int unsigned limit = 60000);
+    longint unsigned start;
+    start = mem_cycle;
+    while (host_queue.size() > 0 || random_budget > 0 || outstanding > 0 || host_offering) begin
+      @(posedge clk_mem);
+      if (mem_cycle - start > limit) begin
+        fail($sformatf("host traffic did not drain: %0d outstanding, %0d queued", outstanding, host_queue.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_issued();
+    while (random_budget > 0 || host_queue.size() > 0)
+      @(posedge clk_mem);
+  endtask
+
+  task automatic ring_wait();
+    longint unsigned start;
+    start = mem_cycle;
+    @(posedge clk_ring);
+    while (ring_queue.size() > 0 || ring_expected > 0) begin
+      @(posedge clk_ring);
+      if (mem_cycle - start > 20000) begin
+        fail("register ring frames never came back");
+        return;
+      end
+    end
+  endtask
+
+  function automatic ring_frame_t ring_frame(bit done, int unsigned hop, bit write, int unsigned index,
+                                             logic [7:0] data);
+    ring_frame_t frame;
+    frame.header = {done, hop[2:0], write, index[2:0]};
+    frame.data   = data;
+    return frame;
+  endfunction
+
+  task automatic traffic_space(int unsigned tags, int unsigned first_slot, int unsigned slots,
+                               int unsigned first_set, int unsigned sets);
+    line_pool.delete();
+    tag_count    = tags;
+    slot_first   = first_slot;
+    slot_count   = slots;
+    set_first    = first_set;
+    set_count    = sets;
+    channel_only = -1;
+  endtask
+
+  // Read every line of the current address space, or a sample of it
+  task automatic read_back(int unsigned limit = 4096);
+    int unsigned count;
+    count = 0;
+    for (int unsigned tag = 0; tag < tag_count; tag++)
+      for (int unsigned slot = slot_first; slot < slot_first + slot_count; slot++)
+        for (int unsigned set = set_first; set < set_first + set_count; set++)
+          for (int unsigned channel = 0; channel < 4; channel++)
+            if (count < limit && (limit >= 4096 || next_random() % 8 == 0)) begin
+              void'(request(make_line(tag, slot, set, channel), 1'b0, '0));
+              count++;
+            end
+    wait_idle();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+  function automatic bit near_ring_edge();
+    real offset;
+    offset = $realtime - 3.141;
+    offset = offset - 5.0 * $rtoi(offset / 5.0);
+    return (offset < 0.1) || (offset > 4.9);
+  endfunction
+
+  // Pins change 200 ps after a clk_mem rising edge, so no pin edge meets a
+  // clock edge; each pin stays low for its own length.
+  task automatic apply_resets(bit [3:0] which, real length_ns[4]);
+    real    elapsed;
+    real    next;
+    bit [3:0] held;
+    #0.2;
+    if (which[RESET_RING] && near_ring_edge())
+      #0.15;
+    held = which;
+    $display("note: %s%s%s%sasserted at %0.3f ns", which[RESET_MEM] ? "rst_mem_n " : "",
+             which[RESET_CTL] ? "rst_ctl_n " : "", which[RESET_FAR] ? "rst_far_n " : "",
+             which[RESET_RING] ? "rst_ring_n " : "", $realtime);
+    if (which[RESET_MEM])  rst_mem_n  = 1'b0;
+    if (which[RESET_CTL])  rst_ctl_n  = 1'b0;
+    if (which[RESET_FAR])  rst_far_n  = 1'b0;
+    if (which[RESET_RING]) rst_ring_n = 1'b0;
+    elapsed = 0.0;
+    while (held != 0) begin
+      next = 1.0e9;
+      for (int k = 0; k < 4; k++)
+        if (held[k] && length_ns[k] < next)
+          next = length_ns[k];
+      #(next - elapsed);
+      elapsed = next;
+      for (int k = 0; k < 4; k++)
+        if (held[k] && length_ns[k] <= next + 0.0001) begin
+          held[k] = 1'b0;
+          case (k)
+            RESET_MEM: rst_mem_n  = 1'b1;
+            RESET_CTL: rst_ctl_n  = 1'b1;
+            RESET_FAR: rst_far_n  = 1'b1;
+            default:   rst_ring_n = 1'b1;
+          endcase
+        end
+    end
+  endtask
+
+  // Wait until the tracker sweep after a reset is over
+  task automatic wait_ready();
+    longint unsigned start;
+    start = mem_cycle;
+    do begin
+      @(posedge clk_mem);
+      if (mem_cycle - start > 4000) begin
+        fail("host_req_ready never rose after reset");
+        return;
+      end
+    end while (!host_req_ready || !rst_mem_n || !rst_ctl_n);
+  endtask
+
+  task automatic power_up();
+    #0.1;
+    rst_mem_n  = 1'b0;
+    rst_ctl_n  = 1'b0;
+    rst_far_n  = 1'b0;
+    rst_ring_n = 1'b0;
+    #50;
+    rst_mem_n  = 1'b1;
+    rst_ctl_n  = 1'b1;
+    rst_far_n  = 1'b1;
+    rst_ring_n = 1'b1;
+    wait_ready();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Verdict
+  // ---------------------------------------------------------------------------
+  task automatic report_and_stop();
+    $display("summary: test %s, %0d requests, %0d responses, %0d far reads, %0d far writes, %0d read errors, %0d reorders, %0d ring bytes",
+             test_name, accepted_count, response_count, far_read_count, far_write_count, read_error_count,
+             controller_reorders[0] + controller_reorders[1] + controller_reorders[2] + controller_reorders[3],
+             ring_frames_out);
+    $display("FIGURE cycles %0d", mem_cycle);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d failures in test %s", error_count, test_name);
+    $finish;
+  endtask
+
+  task automatic finish_run();
+    random_budget = 0;
+    wait_idle();
+    ring_wait();
+    wait_mem(400);
+    if (rst_mem_n)
+      for (int channel = 0; channel < 4; channel++) begin
+        if (up_credits[channel] != 8)
+          fail($sformatf("channel %0d holds %0d of 8 up credits after the traffic drained", channel,
+                         up_credits[channel]));
+        if (down_in_flight[channel] != 0)
+          fail($sformatf("channel %0d has %0d down beats without a credit back after the traffic drained",
+                         channel, down_in_flight[channel]));
+      end
+    report_and_stop();
+  endtask
+
+  initial begin
+    forever begin
+      #1000;
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, $realtime));
+        report_and_stop();
+      end
+      if (outstanding > 0 && mem_cycle - last_response > 50000) begin
+        fail($sformatf("no host response for 50000 clk_mem cycles with %0d requests outstanding", outstanding));
+        report_and_stop();
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Workload: throughput over 512 resident sectors, then one channel
+  // ---------------------------------------------------------------------------
+  task automatic test_workload();
+    logic [33:0]     all_lines[$];
+    logic [33:0]     channel_lines[$];
+    longint unsigned accepted_start;
+    longint unsigned lines_start;
+    longint unsigned cycle_start;
+    longint unsigned stalls_start;
+    real             start_ns;
+    int unsigned     host_figure;
+    int unsigned     channel_figure;
+
+    // Two sectors per tracker set, each in its own DRAM slot
+    for (int unsigned set = 0; set < 256; set++)
+      for (int unsigned slot = 1; slot <= 2; slot++)
+        for (int unsigned channel = 0; channel < 4; channel++) begin
+          all_lines.push_back(make_line(0, slot, set, channel));
+          if (channel == 0)
+            channel_lines.push_back(make_line(0, slot, set, channel));
+        end
+
+    // Warm-up: every line written whole
+    foreach (all_lines[i])
+      void'(request(all_lines[i], 1'b1, '1));
+    wait_idle();
+
+    // All channels
+    line_pool       = all_lines;
+    write_percent   = 50;
+    partial_percent = 50;
+    random_budget   = 4000;
+    wait_ctl(500);
+    accepted_start = accepted_count;
+    cycle_start    = ctl_cycle;
+    start_ns       = $realtime;
+    wait_ctl(2000);
+    host_figure = (accepted_count - accepted_start) * 1000 / (ctl_cycle - cycle_start);
+    $display("FIGURE host_lines_per_kcycle %0d", host_figure);
+    $display("FIGURE workload_start_ns %0d", $rtoi(start_ns));
+    $display("FIGURE workload_end_ns %0d", $rtoi($realtime));
+    random_budget = 0;
+    wait_idle();
+
+    // One channel
+    line_pool     = channel_lines;
+    random_budget = 4000;
+    wait_ctl(500);
+    lines_start    = controller_lines[0];
+    accepted_start = accepted_count;
+    stalls_start   = credit_stalls[0];
+    cycle_start    = ctl_cycle;
+    wait_ctl(2000);
+    channel_figure = (controller_lines[0] - lines_start) * 1000 / (ctl_cycle - cycle_start);
+    $display("FIGURE channel_lines_per_kcycle %0d", channel_figure);
+    $display("note: one channel: %0d host lines and %0d clk_mem cycles of answers waiting for up credits per 1000 clk_ctl cycles",
+             (accepted_count - accepted_start) * 1000 / (ctl_cycle - cycle_start),
+             (credit_stalls[0] - stalls_start) * 1000 / (ctl_cycle - cycle_start));
+    random_budget = 0;
+    wait_idle();
+    line_pool.delete();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Mixed traffic
+  // ---------------------------------------------------------------------------
+  task automatic test_random();
+    traffic_space(3, 1, 4, 16, 4);
+    write_percent     = 55;
+    partial_percent   = 60;
+    valid_percent     = 85;
+    rsp_ready_percent = 70;
+    far_ready_percent = 70;
+    far_valid_percent = 70;
+    far_latency_min   = 2;
+    far_latency_max   = 16;
+    random_budget     = 4000;
+    wait_issued();
+    wait_idle();
+    read_back();
+  endtask
+
+  // Working set of 2,560 sectors against 1,024 tracker ways
+  task automatic test_evict();
+    longint unsigned writes_before;
+    traffic_space(2, 32, 5, 0, 256);
+    write_percent     = 70;
+    partial_percent   = 70;
+    rsp_ready_percent = 90;
+    far_ready_percent = 90;
+    far_valid_percent = 90;
+    far_latency_min   = 2;
+    far_latency_max   = 8;
+    writes_before     = far_write_count;
+    random_budget     = 5000;
+    wait_issued();
+    wait_idle();
+    if (far_write_count - writes_before < 1000)
+      fail($sformatf("eviction stress wrote only %0d lines to far memory", far_write_count - writes_before));
+    write_percent = 0;
+    random_budget = 800;
+    wait_issued();
+    wait_idle();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Ordering cases of the design review
+  // ---------------------------------------------------------------------------
+  // DR-04: without contention the last beat of a request reaches its
+  // controller within 6 clk_ctl cycles (12 clk_mem edges) of the host
+  // handshake.
+  task automatic check_latency(int unsigned tag, logic [33:0] line, bit write, string what,
+                               inout int unsigned worst);
+    longint unsigned accept;
+    longint unsigned arrival;
+    bit              found;
+    wait_tag(tag);
+    accept = tag_accept[tag];
+    found  = 1'b0;
+    foreach (down_events[i])
+      if (!found && down_events[i].cycle > accept && down_events[i].channel == line[1:0] &&
+          down_events[i].dram_line == dram_line_of(line) && down_events[i].write == write) begin
+        found   = 1'b1;
+        arrival = down_events[i].cycle;
+      end
+    if (!found) begin
+      fail($sformatf("DR-04 %s line %h: no controller command seen", what, line));
+    end else begin
+      if (arrival - accept > 12)
+        fail($sformatf("DR-04 %s line %h reached its controller %0d clk_mem cycles after the host handshake, over 6 clk_ctl cycles",
+                       what, line, arrival - accept));
+      if (arrival - accept > worst)
+        worst = arrival - accept;
+    end
+    down_events.delete();
+  endtask
+
+  task automatic case_unloaded_latency();
+    int unsigned worst;
+    int unsigned tag;
+    logic [33:0] line;
+    worst       = 0;
+    record_down = 1'b1;
+    down_events.delete();
+    for (int unsigned channel = 0; channel < 4; channel++) begin
+      line = make_line(0, 'h40, 'h20 + channel, channel);
+      tag  = request(line, 1'b1, '1);
+      check_latency(tag, line, 1'b1, "write miss", worst);
+      line = make_line(0, 'h40, 'h20 + channel, (channel + 1) % 4);
+      tag  = request(line, 1'b1, 64'h00FF_0000_0000_FF00);
+      check_latency(tag, line, 1'b1, "write hit", worst);
+      line = make_line(0, 'h40, 'h20 + channel, channel);
+      tag  = request(line, 1'b0, '0);
+      check_latency(tag, line, 1'b0, "read hit", worst);
+      line = make_line(0, 'h41, 'h28 + channel, channel);
+      tag  = request(line, 1'b0, '0);
+      check_latency(tag, line, 1'b0, "read miss", worst);
+      wait_idle();
+    end
+    record_down = 1'b0;
+    $display("DR-04 unloaded latency: at most %0d clk_mem cycles from host handshake to controller", worst);
+  endtask
+
+  // DR-01: a partial line evicted from a slot that held a clean line of
+  // another sector must not read back that sector's bytes
+  task automatic case_write_evict_read();
+    logic [33:0]     clean_line;
+    logic [33:0]     partial_line;
+    longint unsigned writes_before;
+
+    // Eviction by a sector of the same DRAM slot
+    clean_line   = make_line(1, 'h50, 'h30, 2);
+    partial_line = make_line(2, 'h50, 'h30, 2);
+    void'(request(clean_line, 1'b0, '0));
+    wait_idle();
+    void'(request(partial_line, 1'b1, 64'h0000_0000_00FF_0000));
+    wait_idle();
+    writes_before = far_write_count;
+    void'(request(make_line(1, 'h50, 'h30, 0), 1'b1, '1));
+    void'(request(partial_line, 1'b0, '0));
+    void'(request(clean_line, 1'b0, '0));
+    wait_idle();
+    if (far_write_count == writes_before)
+      fail("DR-01: writing a sector of the same DRAM slot evicted nothing");
+
+    // Eviction from a full tracker set
+    clean_line   = make_line(3, 'h51, 'h31, 1);
+    partial_line = make_line(0, 'h51, 'h31, 1);
+    void'(request(clean_line, 1'b0, '0));
+    wait_idle();
+    void'(request(partial_line, 1'b1, 64'h0000_FF00_0000_0000));
+    wait_idle();
+    writes_before = far_write_count;
+    for (int unsigned slot = 'h52; slot < 'h58; slot++)
+      void'(request(make_line(0, slot, 'h31, 1), 1'b1, '1));
+    void'(request(partial_line, 1'b0, '0));
+    void'(request(clean_line, 1'b0, '0));
+    wait_idle();
+    if (far_write_count == writes_before)
+      fail("DR-01: overfilling a tracker set evicted nothing");
+  endtask
+
+  // DR-02: reads to one channel answered out of order
+  task automatic case_out_of_order();
+    longint unsigned reorders_before;
+    for (int unsigned slot = 0; slot < 16; slot++)
+      void'(request(make_line(0, 'h60 + slot, 'h40, 1), 1'b1, '1));
+    wait_idle();
+    reorders_before           = controller_reorders[1];
+    controller_alternate[1]   = 1'b1;
+    for (int unsigned slot = 0; slot < 16; slot++)
+      void'(request(make_line(0, 'h60 + slot, 'h40, 1), 1'b0, '0));
+    for (int unsigned slot = 0; slot < 8; slot++)
+      void'(request(make_line(2, 'h60 + slot, 'h41, 1), 1'b0, '0));
+    wait_idle();
+    controller_alternate[1] = 1'b0;
+    if (controller_reorders[1] == reorders_before)
+      fail("DR-02: the controller model returned no read out of order");
+  endtask
+
+  // DR-03: lines back to back to one channel
+  task automatic case_back_to_back();
+    for (int unsigned i = 0; i < 64; i++)
+      void'(request(make_line(0, 'h70 + i / 16, 'h60 + i % 16, 3), 1'b1, '1));
+    for (int unsigned i = 0; i < 64; i++)
+      void'(request(make_line(0, 'h70 + i / 16, 'h60 + i % 16, 3), 1'b1, {next_random(), next_random()}));
+    for (int unsigned i = 0; i < 64; i++)
+      void'(request(make_line(0, 'h70 + i / 16, 'h60 + i % 16, 3), 1'b0, '0));
+    wait_idle();
+  endtask
+
+  // DR-05: the merge completes only after its write took credits, and a
+  // write to the same line waits for it
+  task automatic case_merge_credits();
+    logic [33:0]     line;
+    int unsigned     read_tag;
+    int unsigned     write_tag;
+    longint unsigned start;
+    longint unsigned merge_cycle;
+    longint unsigned write_cycle;
+    bit              merge_seen;
+    bit              write_seen;
+    bit              read_seen;
+
+    line = make_line(0, 'h80, 'h50, 1);
+    void'(request(line, 1'b1, 64'h0000_0000_0000_00FF));
+    wait_idle();
+
+    // Leave the block two down credits on channel 1
+    far_latency_min           = 24;
+    far_latency_max           = 24;
+    controller_withhold[1]    = 1'b1;
+    for (int unsigned k = 0; k < 7; k++)
+      void'(request(make_line(0, 'h81 + k, 'h51 + k, 1), 1'b1, '1));
+    wait_idle();
+
+    record_down = 1'b1;
+    down_events.delete();
+    read_tag = request(line, 1'b0, '0);
+
+    // The merge's DRAM read takes one of the two credits
+    start     = mem_cycle;
+    read_seen = 1'b0;
+    while (!read_seen && mem_cycle - start < 4000) begin
+      @(posedge clk_mem);
+      foreach (down_events[i])
+        if (!down_events[i].write && down_events[i].dram_line == dram_line_of(line))
+          read_seen = 1'b1;
+    end
+    if (!read_seen)
+      fail("DR-05: the merge never read DRAM");
+    write_tag = request(line, 1'b1, 64'h0000_0000_0000_FF00);
+    wait_mem(300);
+    if (tag_done.exists(read_tag))
+      fail("DR-05: the merged read completed before its DRAM write had credits");
+    foreach (down_events[i])
+      if (down_events[i].write)
+        fail("DR-05: a DRAM write went out with one down credit");
+
+    controller_withhold[1] = 1'b0;
+    wait_tag(read_tag);
+    wait_tag(write_tag);
+    merge_seen = 1'b0;
+    write_seen = 1'b0;
+    foreach (down_events[i])
+      if (down_events[i].write && down_events[i].dram_line == dram_line_of(line)) begin
+        if (down_events[i].full && !merge_seen) begin
+          merge_seen  = 1'b1;
+          merge_cycle = down_events[i].cycle;
+        end else if (!down_events[i].full && !write_seen) begin
+          write_seen  = 1'b1;
+          write_cycle = down_events[i].cycle;
+        end
+      end
+    if (!merge_seen || !write_seen)
+      fail("DR-05: the merged write or the later write never reached DRAM");
+    else if (write_cycle < merge_cycle)
+      fail("DR-05: the later write reached DRAM before the merged write");
+    else if (tag_done[read_tag] < merge_cycle)
+      fail("DR-05: the merged read completed before the merged write reached its controller");
+    record_down = 1'b0;
+    void'(request(line, 1'b0, '0));
+    wait_idle();
+    far_latency_min = 2;
+    far_latency_max = 6;
+  endtask
+
+  // DR-10: partial reads and tag misses beyond the 64 pending entries
+  task automatic case_full_pending_table();
+    for (int unsigned i = 0; i < 96; i++)
+      void'(request(make_line(0, 'h90 + i / 48, 'h80 + i % 48, i % 4), 1'b1, 64'hFF << (8 * (i % 8))));
+    wait_idle();
+    far_latency_min = 40;
+    far_latency_max = 48;
+    outstanding_max = 0;
+    for (int unsigned i = 0; i < 96; i++)
+      void'(request(make_line(0, 'h90 + i / 48, 'h80 + i % 48, i % 4), 1'b0, '0));
+    for (int unsigned i = 0; i < 32; i++)
+      void'(request(make_line(5, 'h98, 'h80 + i, i % 4), 1'b0, '0));
+    wait_idle();
+    if (outstanding_max <= 64)
+      fail($sformatf("DR-10: at most %0d reads were outstanding, the pending table never filled", outstanding_max));
+    far_latency_min = 2;
+    far_latency_max = 6;
+  endtask
+
+  // DR-11: two sectors of one DRAM slot, a fill racing a write
+  task automatic case_shared_slot();
+    logic [33:0] first;
+    logic [33:0] second;
+    far_latency_min = 10;
+    far_latency_max = 20;
+    for (int unsigned i = 0; i < 8; i++) begin
+      first  = make_line(3, 'hA0 + i, 'hC0, i % 4);
+      second = make_line(4, 'hA0 + i, 'hC0, i % 4);
+      if (i % 2 == 0) begin
+        void'(request(first, 1'b0, '0));
+        void'(request(second, 1'b1, 64'h0000_00FF_0000_0000));
+        void'(request(second, 1'b0, '0));
+        void'(request(first, 1'b0, '0));
+      end else begin
+        void'(request(second, 1'b1, '1));
+        void'(request(first, 1'b0, '0));
+        void'(request(second, 1'b0, '0));
+        void'(request(first, 1'b1, 64'hF0));
+        void'(request(first, 1'b0, '0));
+      end
+    end
+    wait_idle();
+    far_latency_min = 2;
+    far_latency_max = 6;
+  endtask
+
+  task automatic test_order();
+    case_unloaded_latency();
+    case_write_evict_read();
+    case_out_of_order();
+    case_back_to_back();
+    case_merge_credits();
+    case_full_pending_table();
+    case_shared_slot();
+
+    // Dense collisions on slots and sets
+    traffic_space(4, 'hB0, 2, 'hD0, 2);
+    write_percent   = 50;
+    partial_percent = 70;
+    random_budget   = 2000;
+    wait_issued();
+    wait_idle();
+    read_back();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets in traffic
+  // ---------------------------------------------------------------------------
+  task automatic reset_traffic_setup();
+    traffic_space(2, 1, 4, 8, 8);
+    write_percent     = 50;
+    partial_percent   = 60;
+    valid_percent     = 90;
+    rsp_ready_percent = 80;
+    far_ready_percent = 80;
+    far_valid_percent = 80;
+    far_latency_min   = 4;
+    far_latency_max   = 24;
+  endtask
+
+  // The host keeps offering a request through the reset, so it is taken in
+  // the first cycle that host_req_ready allows
+  task automatic test_reset_alone(int unsigned kind);
+    real              length_ns[4];
+    bit [3:0]         which;
+    longint unsigned  errors_before;
+    reset_traffic_setup();
+    length_ns     = '{2.0 * minimum_ns[0], 2.0 * minimum_ns[1], 2.0 * minimum_ns[2], 2.0 * minimum_ns[3]};
+    which         = 4'b0001 << kind;
+    errors_before = read_error_count;
+    random_budget = 1000000;
+    for (int unsigned round = 0; round < 3; round++) begin
+      wait_ctl(300 + next_random() % 600);
+      if (kind == RESET_FAR)
+        for (int unsigned k = 0; k < 2000 && far_pending_now == 0; k++)
+          @(posedge clk_mem);
+      if (kind == RESET_MEM)
+        for (int unsigned node = 0; node < 5; node++)
+          ring_queue.push_back(ring_frame(1'b0, node, 1'b0, 0, 8'h00));
+      @(posedge clk_mem);
+      apply_resets(which, length_ns);
+      if (kind == RESET_MEM || kind == RESET_CTL)
+        wait_ready();
+      wait_ctl(400);
+    end
+    random_budget = 0;
+    wait_idle();
+    if (kind == RESET_FAR && read_error_count == errors_before)
+      fail("no far reset caught a fetch in flight");
+    read_back();
+  endtask
+
+  // Register ring: identifiers, scratch, passing frames, ring reset
+  task automatic test_reset_ring();
+    real length_ns[4];
+    reset_traffic_setup();
+    random_budget = 1000000;
+
+    for (int unsigned node = 0; node < 5; node++)
+      ring_queue.push_back(ring_frame(1'b0, node, 1'b0, 0, 8'h5A));
+    for (int unsigned node = 0; node < 5; node++)
+      ring_queue.push_back(ring_frame(1'b0, node, 1'b1, 1, 8'h30 + node));
+    for (int unsigned node = 0; node < 5; node++)
+      for (int unsigned index = 0; index < 8; index++)
+        ring_queue.push_back(ring_frame(1'b0, node, 1'b0, index, 8'hA5));
+    for (int unsigned node = 0; node < 5; node++) begin
+      ring_queue.push_back(ring_frame(1'b0, node, 1'b1, 0, 8'h11));
+      ring_queue.push_back(ring_frame(1'b0, node, 1'b1, 6, 8'h22));
+      ring_queue.push_back(ring_frame(1'b0, node, 1'b0, 0, 8'h00));
+      ring_queue.push_back(ring_frame(1'b0, node, 1'b0, 6, 8'h00));
+    end
+
+    // Frames that belong to no node
+    ring_queue.push_back(ring_frame(1'b1, 0, 1'b0, 1, 8'h66));
+    ring_queue.push_back(ring_frame(1'b1, 3, 1'b1, 1, 8'h77));
+    for (int unsigned hop = 5; hop < 8; hop++)
+      ring_queue.push_back(ring_frame(1'b0, hop, 1'b1, 1, 8'h88));
+    ring_wait();
+
+    // Back-to-back frames
+    ring_gap = 0;
+    for (int unsigned node = 0; node < 5; node++) begin
+      ring_queue.push_back(ring_frame(1'b0, node, 1'b1, 1, 8'hC0 + node));
+      ring_queue.push_back(ring_frame(1'b0, node, 1'b0, 1, 8'h00));
+    end
+    ring_wait();
+    ring_gap = 1;
+
+    // Ring reset in traffic; frames keep coming from before the reset until after it
+    length_ns = '{0.0, 0.0, 0.0, 60.0};
+    for (int unsigned k = 0; k < 24; k++)
+      ring_queue.push_back(ring_frame(1'b0, k % 5, 1'b0, 1, 8'h00));
+    repeat (10) @(posedge clk_ring);
+    @(posedge clk_mem);
+    apply_resets(4'b1000, length_ns);
+    ring_gap = 2;
+    for (int unsigned k = 0; k < 24; k++)
+      ring_queue.push_back(ring_frame(1'b0, k % 5, 1'b0, 1, 8'h00));
+    ring_wait();
+    ring_gap = 1;
+    for (int unsigned node = 0; node < 5; node++) begin
+      ring_queue.push_back(ring_frame(1'b0, node, 1'b0, 1, 8'h00));
+      ring_queue.push_back(ring_frame(1'b0, node, 1'b1, 1, 8'h50 + node));
+      ring_queue.push_back(ring_frame(1'b0, node, 1'b0, 1, 8'h00));
+      ring_queue.push_back(ring_frame(1'b0, node, 1'b0, 0, 8'h00));
+    end
+    ring_wait();
+    if (ring_frames_out < 200)
+      fail($sformatf("only %0d ring bytes came back", ring_frames_out));
+    random_budget = 0;
+    wait_idle();
+    read_back();
+  endtask
+
+  // Each reset at its minimum length, alone and all together, asserted in
+  // each clk_mem cycle of a clk_far cycle
+  task automatic test_reset_minimum();
+    bit [3:0] which;
+    reset_traffic_setup();
+    random_budget = 1000000;
+    for (int unsigned kind = 0; kind < 5; kind++)
+      for (int unsigned offset = 0; offset < 4; offset++) begin
+        which = (kind == 4) ? 4'b1111 : 4'b0001 << kind;
+        wait_ctl(50 + next_random() % 250);
+        for (int unsigned node = 0; node < 5; node++)
+          ring_queue.push_back(ring_frame(1'b0, node, 1'b0, next_random() % 2, 8'h00));
+        @(posedge phase_far);
+        repeat (offset) @(posedge clk_mem);
+        apply_resets(which, minimum_ns);
+        if (which[RESET_MEM] || which[RESET_CTL])
+          wait_ready();
+      end
+    wait_ctl(200);
+    random_budget = 0;
+    wait_idle();
+    read_back();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main
+  // ---------------------------------------------------------------------------
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed_value));
+    trace_on = $value$plusargs("trace_slot=%h", trace_slot);
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.909;
+    seed         = {32'h9E3779B9, seed_value};
+    random_state = seed ^ 64'hB7E151628AED2A6B;
+    minimum_ns   = '{16.0 * period_ns, 16.0 * period_ns, 32.0 * period_ns, 40.0};
+
+    power_up();
+    case (test_name)
+      "workload":    test_workload();
+      "random":      test_random();
+      "evict":       test_evict();
+      "order":       test_order();
+      "reset_mem":   test_reset_alone(RESET_MEM);
+      "reset_ctl":   test_reset_alone(RESET_CTL);
+      "reset_far":   test_reset_alone(RESET_FAR);
+      "reset_ring":  test_reset_ring();
+      "reset_min":   test_reset_minimum();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
