@@ -21,3 +21,16 @@ sdc  = ["constraints/dce_channel_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/dce_channel_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Memories of the top, simulated around the partition by the top's bench
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/fakeram7_64x256.sv"]
