@@ -85,8 +85,14 @@ module dce_channel_router
   logic                        slot_evicting;
   logic [1:0]                  evict_line;
   logic                        slot_pop;
+  logic [3:0][LINE_BYTES-1:0]  evict_be;
+  logic [3:0][ENTRY_BITS-1:0]  evict_entry;
+  logic [31:0]                 evict_sector;
 
   assign slot_evicting = |slot_evict;
+  assign evict_be      = group_be[slot_group];
+  assign evict_entry   = group_entry[slot_group];
+  assign evict_sector  = group_sector[slot_group];
   assign output_load   = !output_valid || line_req_ready[output_channel];
   assign slot_pop      = output_load && slot_valid && !slot_evicting;
   assign queue_space   = !slot_valid || slot_pop;
@@ -163,9 +169,9 @@ module dce_channel_router
     if (slot_evicting) begin
       output_channel <= evict_line;
       line_req_op    <= OP_EVICT;
-      line_req_addr  <= group_sector[slot_group];
-      line_req_be    <= group_be[slot_group][evict_line];
-      line_req_entry <= group_entry[slot_group][evict_line];
+      line_req_addr  <= evict_sector;
+      line_req_be    <= evict_be[evict_line];
+      line_req_entry <= evict_entry[evict_line];
     end else begin
       output_channel <= slot_channel;
       line_req_op    <= slot_op;

@@ -181,9 +181,12 @@ module dce_fetch_engine
   // ==========================================================================
   // Far request register
   // ==========================================================================
-  logic                  request_valid;
-  logic                  request_load;
-  logic                  request_clock;
+  logic                       request_valid;
+  logic                       request_load;
+  logic                       request_clock;
+  logic [3:0][LINE_BYTES-1:0] candidate_group_be;
+
+  assign candidate_group_be = group_be[candidate_group];
 
   assign request_load  = !request_valid || far_req_ready;
   assign far_req_valid = far_rst_n && request_valid;
@@ -218,7 +221,7 @@ module dce_fetch_engine
   always_ff @(posedge request_clock) begin
     far_req_addr  <= candidate_address;
     far_req_data  <= fill_data;
-    far_req_be    <= candidate_write ? group_be[candidate_group][candidate_entry[5:4]] : '0;
+    far_req_be    <= candidate_write ? candidate_group_be[candidate_entry[5:4]] : '0;
     far_req_id    <= {generation, candidate_entry};
     far_req_write <= candidate_write;
   end

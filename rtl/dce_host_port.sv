@@ -67,7 +67,6 @@ module dce_host_port
   output logic [2:0]              response_kind,
   output logic [ENTRY_BITS-1:0]   response_entry,
   output logic                    merge_done_push,
-  input  logic                    merge_done_space,
   input  logic                    merge_port_free,
   output logic                    evict_write,
   input  logic                    evict_write_grant,
@@ -172,7 +171,7 @@ module dce_host_port
     if (picked_host && !host_space) begin
       picked_accept = 1'b0;
     end
-    if (picked_kind == RSP_MERGE_DONE && !(merge_done_space && merge_port_free)) begin
+    if (picked_kind == RSP_MERGE_DONE && !merge_port_free) begin
       picked_accept = 1'b0;
     end
     if (picked_kind == RSP_EVICT_DATA && !evict_write_grant) begin

@@ -177,7 +177,9 @@ module dce_pending_table
   always_comb begin
     match_hit = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (!is_free[i] && !is_evict[i] && address[i][29:0] == match_location) begin
+      logic [29:0] entry_location;
+      entry_location = 30'(address[i]);
+      if (!is_free[i] && !is_evict[i] && entry_location == match_location) begin
         match_hit = 1'b1;
       end
     end
@@ -259,7 +261,8 @@ module dce_pending_table
   // Next state
   // ==========================================================================
   // Events for one entry never meet in one cycle, except far_lost with the
-  // far events of the same cycle, which it overrides.
+  // far events of the same cycle. It overrides them, but not a far write
+  // taken by far memory, whose eviction group is already released.
   logic [ENTRIES-1:0][3:0] state_next;
   logic [ENTRIES-1:0]      error_next;
 
@@ -301,7 +304,7 @@ module dce_pending_table
         state_next[i] = STATE_RESPOND;
         error_next[i] = 1'b1;
       end
-      if (far_lost && (state[i] == STATE_FAR_SENT || hit_write_taken[i])) begin
+      if (far_lost && (state[i] == STATE_FAR_SENT || hit_write_taken[i]) && !hit_write_done[i]) begin
         state_next[i] = STATE_FAR_WRITE;
       end
       if (hit_respond[i]) begin

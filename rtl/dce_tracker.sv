@@ -23,7 +23,6 @@ module dce_tracker
   // Merge completions from the response chain
   input  logic                      merge_done_push,
   input  logic [ENTRY_BITS-1:0]     merge_done_entry,
-  output logic                      merge_done_space,
 
   // Pending table
   output logic [29:0]               match_location,
@@ -102,40 +101,26 @@ module dce_tracker
   assign sweep_busy = sweep_active;
 
   // ==========================================================================
-  // Merge completion queue
+  // Merge completion register
   // ==========================================================================
-  logic [1:0]                  done_valid;
-  logic [1:0][ENTRY_BITS-1:0]  done_entry;
-  logic [1:0][33:0]            done_address;
-  logic                        done_pop;
-
-  assign merge_done_space = !done_valid[1];
+  // A merge completion takes the next lookup cycle without condition, so one
+  // register always has room.
+  logic                  done_valid;
+  logic [ENTRY_BITS-1:0] done_entry;
+  logic [33:0]           done_address;
 
   always_ff @(posedge clk_ctl) begin
     if (!rst_n) begin
-      done_valid <= 2'b00;
+      done_valid <= 1'b0;
     end else begin
-      case ({merge_done_push, done_pop})
-        2'b10   : done_valid <= {done_valid[0], 1'b1};
-        2'b01   : done_valid <= {1'b0, done_valid[1]};
-        default : done_valid <= done_valid;
-      endcase
+      done_valid <= merge_done_push;
     end
   end
 
   always_ff @(posedge clk_ctl) begin
-    if (done_pop) begin
-      done_entry[0]   <= done_entry[1];
-      done_address[0] <= done_address[1];
-    end
     if (merge_done_push) begin
-      if (done_pop ? !done_valid[1] : !done_valid[0]) begin
-        done_entry[0]   <= merge_done_entry;
-        done_address[0] <= port_address;
-      end else begin
-        done_entry[1]   <= merge_done_entry;
-        done_address[1] <= port_address;
-      end
+      done_entry   <= merge_done_entry;
+      done_address <= port_address;
     end
   end
 
@@ -196,15 +181,14 @@ module dce_tracker
   logic [1:0]  op_line;
 
   assign fill_ready  = fill_valid && fill_data_ready;
-  assign select_done = done_valid[0];
+  assign select_done = done_valid;
   assign select_fill = !select_done && fill_ready && (queue_space || fill_error);
   assign select_host = !select_done && !fill_ready && host_valid && !sweep_active;
-  assign done_pop    = select_done;
   assign fill_take   = select_fill;
 
   always_comb begin
     if (select_done) begin
-      op_address = done_address[0];
+      op_address = done_address;
     end else if (fill_ready) begin
       op_address = fill_address;
     end else begin
@@ -218,14 +202,19 @@ module dce_tracker
   assign match_location = host_address[29:0];
 
   // Eviction lines in flight, matched by group
-  logic [1:0][3:0] group_lines;
-  logic            group_match;
+  logic [3:0]  group_lines [2];
+  logic [31:0] group_address [2];
+  logic        group_match;
 
   always_comb begin
     group_match = 1'b0;
     for (int g = 0; g < 2; g++) begin
+      logic [3:0]  lines;
+      logic [27:0] sector;
+      lines  = group_lines[g];
+      sector = 28'(group_address[g]);
       for (int line = 0; line < 4; line++) begin
-        if (group_lines[g][line] && {group_sector[g][27:0], 2'(line)} == host_address[29:0]) begin
+        if (lines[line] && {sector, 2'(line)} == host_address[29:0]) begin
           group_match = 1'b1;
         end
       end
@@ -240,7 +229,7 @@ module dce_tracker
   // in the first clk_mem cycle, so it selects the read address.
   logic                          write_back_valid;
   logic [7:0]                    write_back_set;
-  logic [3:0][31:0]              write_back_tag;
+  logic [31:0]                   write_back_tag [4];
   logic                          write_back_mask;
   logic                          write_back_all;
   logic [1:0]                    write_back_way;
@@ -248,8 +237,8 @@ module dce_tracker
 
   logic [7:0]                    memory_address;
   logic                          read_enable;
-  logic [3:0][31:0]              tag_read;
-  logic [3:0][1:0][127:0]        mask_read;
+  logic [31:0]                   tag_read [4];
+  logic [127:0]                  mask_read [4][2];
 
   assign read_enable    = select_done || fill_ready || (host_valid && !sweep_active);
   assign memory_address = mem_phase_ctl ? op_set : write_back_set;
@@ -290,8 +279,8 @@ module dce_tracker
   // bypassed after the way is chosen, for the hit way and the victim only.
   logic                   bypass;
   logic                   bypass_mask;
-  logic [3:0][31:0]       tag_word;
-  logic [3:0][255:0]      mask_word;
+  logic [31:0]            tag_word [4];
+  logic [255:0]           mask_word [4];
   logic [255:0]           write_back_line_mask;
 
   assign bypass               = write_back_valid && write_back_set == op_set;
@@ -311,16 +300,25 @@ module dce_tracker
   logic [3:0]      way_line_full;
 
   always_comb begin
+    logic [3:0] bypass_used;
+    logic       bypass_full;
+    for (int line = 0; line < 4; line++) begin
+      bypass_used[line] = |write_back_line_mask[line*LINE_BYTES +: LINE_BYTES];
+    end
+    bypass_full = &write_back_line_mask[op_line*LINE_BYTES +: LINE_BYTES];
     for (int way = 0; way < WAYS; way++) begin
       logic [255:0] sector_mask;
+      logic [3:0]   used;
       sector_mask = mask_word[way];
-      if (bypass_mask && write_back_way == 2'(way)) begin
-        sector_mask = write_back_line_mask;
-      end
       for (int line = 0; line < 4; line++) begin
-        way_lines_used[way][line] = |sector_mask[line*LINE_BYTES +: LINE_BYTES];
+        used[line] = |sector_mask[line*LINE_BYTES +: LINE_BYTES];
       end
+      way_lines_used[way] = used;
       way_line_full[way] = &sector_mask[op_line*LINE_BYTES +: LINE_BYTES];
+      if (bypass_mask && write_back_way == 2'(way)) begin
+        way_lines_used[way] = bypass_used;
+        way_line_full[way]  = bypass_full;
+      end
     end
   end
 
@@ -342,12 +340,14 @@ module dce_tracker
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      way_valid[way]     = tag_word[way][TAG_VALID];
-      way_hit[way]       = way_valid[way] && tag_word[way][23:0] == op_tag;
-      way_slot[way]      = way_valid[way] && tag_word[way][19:0] == op_tag[19:0];
+      logic [31:0] word;
+      word               = tag_word[way];
+      way_valid[way]     = word[TAG_VALID];
+      way_hit[way]       = way_valid[way] && word[23:0] == op_tag;
+      way_slot[way]      = way_valid[way] && word[19:0] == op_tag[19:0];
       way_conflict[way]  = way_slot[way] && !way_hit[way];
-      way_pending[way]   = |tag_word[way][TAG_PENDING +: 4];
-      way_age[way]       = tag_word[way][TAG_AGE +: 2];
+      way_pending[way]   = |word[TAG_PENDING +: 4];
+      way_age[way]       = word[TAG_AGE +: 2];
     end
   end
 
@@ -491,7 +491,7 @@ module dce_tracker
   assign alloc_evict_group  = group_choice;
 
   assign lookup_done       = select_done || select_fill;
-  assign lookup_done_entry = select_done ? done_entry[0] : fill_entry;
+  assign lookup_done_entry = select_done ? done_entry : fill_entry;
   assign lookup_done_free  = select_done || fill_error || (!fill_merge && slot_owned);
 
   // ==========================================================================
@@ -543,7 +543,7 @@ module dce_tracker
   // ==========================================================================
   logic [1:0]             target_way;
   logic [255:0]           target_mask;
-  logic [3:0][31:0]       tag_next;
+  logic [31:0]            tag_next [4];
   logic                   write_back_next;
 
   assign target_way = hit ? hit_way : victim_way;
@@ -560,32 +560,35 @@ module dce_tracker
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      tag_next[way]     = tag_word[way];
-      tag_next[way][31] = 1'b0;
+      logic [31:0] word;
+      word     = tag_word[way];
+      word[31] = 1'b0;
 
       // Replacement age
       if (do_host && (hit || host_write)) begin
         if (target_way == 2'(way)) begin
-          tag_next[way][TAG_AGE +: 2] = 2'd0;
+          word[TAG_AGE +: 2] = 2'd0;
         end else if (way_age[way] != 2'd3) begin
-          tag_next[way][TAG_AGE +: 2] = way_age[way] + 2'd1;
+          word[TAG_AGE +: 2] = way_age[way] + 2'd1;
         end
       end
 
       // Allocation
       if (do_host && host_write && !hit && victim_way == 2'(way)) begin
-        tag_next[way][23:0]              = op_tag;
-        tag_next[way][TAG_VALID]         = 1'b1;
-        tag_next[way][TAG_PENDING +: 4]  = 4'b0000;
+        word[23:0]             = op_tag;
+        word[TAG_VALID]        = 1'b1;
+        word[TAG_PENDING +: 4] = 4'b0000;
       end
 
       // Merge in flight on this line
       if (do_host && host_read_merge && hit_way == 2'(way)) begin
-        tag_next[way][TAG_PENDING + int'(op_line)] = 1'b1;
+        word[TAG_PENDING + int'(op_line)] = 1'b1;
       end
       if ((select_done || (select_fill && fill_merge && fill_error)) && way_hit[way]) begin
-        tag_next[way][TAG_PENDING + int'(op_line)] = 1'b0;
+        word[TAG_PENDING + int'(op_line)] = 1'b0;
       end
+
+      tag_next[way] = word;
     end
   end
 
@@ -609,41 +612,47 @@ module dce_tracker
       write_back_set   <= sweep_set;
       write_back_all   <= 1'b1;
       write_back_way   <= 2'd0;
-      write_back_tag   <= '0;
       write_back_words <= '0;
     end else begin
       write_back_set   <= op_set;
       write_back_all   <= 1'b0;
       write_back_way   <= target_way;
-      write_back_tag   <= tag_next;
       write_back_words <= {target_mask[255:128], target_mask[127:0]};
+    end
+    for (int way = 0; way < WAYS; way++) begin
+      write_back_tag[way] <= sweep_active ? 32'd0 : tag_next[way];
     end
   end
 
   // ==========================================================================
   // Eviction groups
   // ==========================================================================
-  always_ff @(posedge clk_ctl) begin
-    for (int g = 0; g < 2; g++) begin
+  // A free group loads on every host write lookup, and becomes busy only
+  // when that lookup evicts. A line stays busy until its far write is taken.
+  logic [23:0] victim_tag;
+
+  assign victim_tag = 24'(tag_word[victim_way]);
+
+  for (genvar g = 0; g < 2; g++) begin : g_group
+    logic                       group_clock;
+    logic [3:0]                 lines_q;
+    logic [31:0]                sector_q;
+    logic [3:0][LINE_BYTES-1:0] be_q;
+    logic [3:0][ENTRY_BITS-1:0] entry_q;
+
+    always_ff @(posedge clk_ctl) begin
       if (!rst_n) begin
-        group_lines[g] <= 4'b0000;
+        lines_q <= 4'b0000;
+      end else if (do_evict && group_choice == 1'(g)) begin
+        lines_q <= victim_lines;
       end else begin
         for (int line = 0; line < 4; line++) begin
-          if (far_write_done && far_write_done_entry == group_entry[g][line]) begin
-            group_lines[g][line] <= 1'b0;
+          if (far_write_done && far_write_done_entry == entry_q[line]) begin
+            lines_q[line] <= 1'b0;
           end
-        end
-        if (do_evict && group_choice == 1'(g)) begin
-          group_lines[g] <= victim_lines;
         end
       end
     end
-  end
-
-  // A free group loads on every host write lookup, and becomes busy only
-  // when that lookup evicts.
-  for (genvar g = 0; g < 2; g++) begin : g_group
-    logic                             group_clock;
 
     dce_clock_gate u_gate (
       .clock       (clk_ctl),
@@ -652,19 +661,17 @@ module dce_tracker
       .gated_clock (group_clock)
     );
 
-    logic [31:0]                      sector_q;
-    logic [3:0][LINE_BYTES-1:0]       be_q;
-    logic [3:0][ENTRY_BITS-1:0]       entry_q;
-
     always_ff @(posedge group_clock) begin
-      sector_q <= {tag_word[victim_way][23:0], op_set};
+      sector_q <= {victim_tag, op_set};
       be_q     <= victim_mask;
       entry_q  <= quarter_index;
     end
 
-    assign group_sector[g] = sector_q;
-    assign group_be[g]     = be_q;
-    assign group_entry[g]  = entry_q;
+    assign group_lines[g]   = lines_q;
+    assign group_address[g] = sector_q;
+    assign group_sector[g]  = sector_q;
+    assign group_be[g]      = be_q;
+    assign group_entry[g]   = entry_q;
   end
 
 endmodule

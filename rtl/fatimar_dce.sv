@@ -151,7 +151,6 @@ module fatimar_dce
   logic [2:0]                       response_kind;
   logic [ENTRY_BITS-1:0]            response_entry;
   logic                             merge_done_push;
-  logic                             merge_done_space;
   logic                             evict_write;
   logic                             evict_write_grant;
   logic [LINE_BITS-1:0]             evict_data;
@@ -324,7 +323,6 @@ module fatimar_dce
     .response_kind     (response_kind),
     .response_entry    (response_entry),
     .merge_done_push   (merge_done_push),
-    .merge_done_space  (merge_done_space),
     .merge_port_free   (merge_port_free),
     .evict_write       (evict_write),
     .evict_write_grant (evict_write_grant),
@@ -349,7 +347,6 @@ module fatimar_dce
     .sweep_busy           (sweep_busy),
     .merge_done_push      (merge_done_push),
     .merge_done_entry     (response_entry),
-    .merge_done_space     (merge_done_space),
     .match_location       (match_location),
     .match_hit            (match_hit),
     .quarter_free         (quarter_free),
