@@ -166,15 +166,11 @@ module dce_gearbox_down
   logic [WORD_BITS-1:0] word_next;
   logic [WORD_BITS-1:0] down_word;
 
-  always_comb begin
-    command_word                                      = '0;
-    command_word[SB_OPCODE_LSB-BEAT_DATA +: 2]        = candidate_opcode;
-    command_word[SB_ID_LSB-BEAT_DATA +: MC_ID_BITS]   = {generation, candidate_slot};
-    command_word[SB_ADDR_LSB-BEAT_DATA +: 28]         = candidate_addr[27:0];
-    metadata_word                                     = '0;
-    metadata_word[SB_TAG_LSB-BEAT_DATA +: 4]          = candidate_addr[31:28];
-    metadata_word[SB_VALID_BIT-BEAT_DATA]             = candidate_meta_valid;
-  end
+  assign command_word  = (SIDE_BITS'(candidate_opcode)               << (SB_OPCODE_LSB - BEAT_DATA))
+                       | (SIDE_BITS'({generation, candidate_slot}) << (SB_ID_LSB - BEAT_DATA))
+                       | (SIDE_BITS'(candidate_addr[27:0])         << (SB_ADDR_LSB - BEAT_DATA));
+  assign metadata_word = (SIDE_BITS'(candidate_addr[31:28])        << (SB_TAG_LSB - BEAT_DATA))
+                       | (SIDE_BITS'(candidate_meta_valid)         << (SB_VALID_BIT - BEAT_DATA));
 
   assign first_word[BEAT_DATA-1:0]          = candidate_write ? candidate_data[BEAT_DATA-1:0] : '0;
   assign first_word[BEAT_BITS-1:BEAT_DATA]  = command_word;

@@ -87,13 +87,15 @@ module dce_gearbox_up
     .data_out (ctl_active)
   );
 
-  assign generation_flip = ctl_active_last & ~ctl_active;
+  // The flip is taken at a mid-cycle edge only, because it marks the entries
+  // that the line side reads as stale.
+  assign generation_flip = phase_flag[0] & ctl_active_last & ~ctl_active;
 
   always_ff @(posedge clk_mem) begin
     if (!mem_rst_n) begin
       ctl_active_last <= 1'b0;
       generation      <= 1'b0;
-    end else begin
+    end else if (phase_flag[0]) begin
       ctl_active_last <= ctl_active;
       generation      <= generation ^ generation_flip;
     end
@@ -157,6 +159,7 @@ module dce_gearbox_up
   logic [UP_INDEX_BITS-1:0] write_index;
   logic [UP_INDEX_BITS-1:0] read_index;
   logic [UP_COUNT_BITS-1:0] line_count;
+  logic                     line_landed;
   logic                     pop_request;
   logic                     pop;
   logic                     credit_pulse;
@@ -177,11 +180,17 @@ module dce_gearbox_up
   // A pop requested in clk_ctl takes effect at the following mid-cycle edge.
   assign pop = phase_flag[0] & pop_request & (line_count != '0);
 
+  // line_count is the number of lines the line side may read, and it changes
+  // at mid-cycle edges only. A line that lands at a clk_ctl edge is held in
+  // line_landed and counted at the next mid-cycle edge, so clk_ctl never
+  // samples the count or an entry on the edge where it changes. Two lines
+  // cannot land on consecutive edges.
   always_ff @(posedge clk_mem) begin
     if (!mem_rst_n) begin
       write_index   <= '0;
       read_index    <= '0;
       line_count    <= '0;
+      line_landed   <= 1'b0;
       credit_pulse  <= 1'b0;
       credit_second <= 1'b0;
     end else begin
@@ -191,7 +200,12 @@ module dce_gearbox_up
       if (pop) begin
         read_index <= read_index + 1'b1;
       end
-      line_count    <= line_count + UP_COUNT_BITS'(beat1_write) - UP_COUNT_BITS'(pop);
+      if (phase_flag[0]) begin
+        line_count  <= line_count + UP_COUNT_BITS'(line_landed | beat1_write) - UP_COUNT_BITS'(pop);
+        line_landed <= 1'b0;
+      end else begin
+        line_landed <= beat1_write;
+      end
       credit_pulse  <= pop | credit_second;
       credit_second <= pop;
     end

@@ -129,16 +129,19 @@ module dce_line_out
   end
 
   // --------------------------------------------------------------------------
-  // Round-robin arbitration
+  // Arbitration
   // --------------------------------------------------------------------------
-  localparam logic [1:0] SOURCE_RETURN     = 2'd0;
-  localparam logic [1:0] SOURCE_MERGED     = 2'd1;
-  localparam logic [1:0] SOURCE_COMPLETION = 2'd2;
-
+  // Merge entries go first, then write completions, then returned lines. A
+  // full completion queue would stop writes at the head of the request queue
+  // and leave response cycles unused later, while a returned line can wait in
+  // the up buffer with the controller held back by credits. A returned line
+  // that has waited three cycles goes first, so a stream of writes cannot
+  // starve reads.
   logic       response_valid;
   logic       response_free;
   logic       completion_request;
-  logic [1:0] last_grant;
+  logic [1:0] return_wait;
+  logic       return_overdue;
   logic       grant_return;
   logic       grant_merged;
   logic       grant_completion;
@@ -146,61 +149,24 @@ module dce_line_out
 
   assign response_free      = ~response_valid | line_rsp_ready;
   assign completion_request = (queue_count != '0);
+  assign return_overdue     = return_request & (return_wait == 2'd3);
 
-  always_comb begin
-    grant_return     = 1'b0;
-    grant_merged     = 1'b0;
-    grant_completion = 1'b0;
-    case (last_grant)
-      SOURCE_RETURN: begin
-        if (merged_valid) begin
-          grant_merged = 1'b1;
-        end else if (completion_request) begin
-          grant_completion = 1'b1;
-        end else begin
-          grant_return = return_request;
-        end
-      end
-      SOURCE_MERGED: begin
-        if (completion_request) begin
-          grant_completion = 1'b1;
-        end else if (return_request) begin
-          grant_return = 1'b1;
-        end else begin
-          grant_merged = merged_valid;
-        end
-      end
-      default: begin
-        if (return_request) begin
-          grant_return = 1'b1;
-        end else if (merged_valid) begin
-          grant_merged = 1'b1;
-        end else begin
-          grant_completion = completion_request;
-        end
-      end
-    endcase
-    grant_return     = grant_return & response_free;
-    grant_merged     = grant_merged & response_free;
-    grant_completion = grant_completion & response_free;
+  assign grant_return     = response_free & return_request & (return_overdue | (~merged_valid & ~completion_request));
+  assign grant_merged     = response_free & ~return_overdue & merged_valid;
+  assign grant_completion = response_free & ~return_overdue & ~merged_valid & completion_request;
+
+  always_ff @(posedge clk_ctl) begin
+    if (!ctl_rst_n || !return_request || grant_return) begin
+      return_wait <= '0;
+    end else if (return_wait != 2'd3) begin
+      return_wait <= return_wait + 1'b1;
+    end
   end
 
   assign grant_any      = grant_return | grant_merged | grant_completion;
   assign merged_grant   = grant_merged;
   assign queue_pop      = grant_completion;
   assign return_consume = return_valid & (return_drop | return_to_entry | grant_return);
-
-  always_ff @(posedge clk_ctl) begin
-    if (!ctl_rst_n) begin
-      last_grant <= SOURCE_RETURN;
-    end else if (grant_return) begin
-      last_grant <= SOURCE_RETURN;
-    end else if (grant_merged) begin
-      last_grant <= SOURCE_MERGED;
-    end else if (grant_completion) begin
-      last_grant <= SOURCE_COMPLETION;
-    end
-  end
 
   // --------------------------------------------------------------------------
   // Response register
