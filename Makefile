@@ -17,16 +17,24 @@ all: ci
 # ----------------------------------------------------------------------------
 RTL_FILES := rtl/dce_pkg.sv $(filter-out rtl/dce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
+KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
+KIT_MODELS  := $(KIT_VERILOG)/fakeram_256x128.v $(KIT_VERILOG)/fakeram7_256x32.sv \
+               $(KIT_VERILOG)/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
+               $(KIT_VERILOG)/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+               $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# Warnings inside the kit's models are theirs; the project's files must lint clean.
 lint:
-	verilator --lint-only -Wall -Wno-fatal --top-module fatimar_dce -Irtl \
-	  $(RTL_FILES) $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v \
-	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x32.sv > build/lint.log 2>&1 || { cat build/lint.log; exit 1; }
-	@grep -c '%Warning' build/lint.log | sed 's/^/lint warnings: /'
+	mkdir -p build
+	verilator --lint-only -Wall -Wno-fatal --timescale 1ns/1ps --top-module fatimar_dce \
+	  tests/lint/waivers.vlt $(RTL_FILES) $(KIT_MODELS) > build/lint.log 2>&1 || { cat build/lint.log; exit 1; }
+	@! grep -E '%(Warning|Error)[^:]*: rtl/' build/lint.log || { echo "lint: warnings in rtl/"; exit 1; }
+	@echo "lint: rtl/ clean"
 
 phase:
 	tests/phase/run.sh
 
-include model/model.mk
+-include model/model.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off groups run in CI
