@@ -23,6 +23,71 @@ name = "shift"
 sdc  = ["constraints/fatimar_dce_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets outside the specification's modes
+# ----------------------------------------------------------------------------
+# The specification budgets the functional ports in func and the scan ports
+# in shift. In shift the functional ports keep their func budgets, and in
+# func the scan ports keep their shift budgets, so that every port stays
+# constrained in both modes. Clocks and resets get the same driver and load.
+[[timing.port]]
+name = "host_*"
+modes = ["shift"]
+input_ns = [0.0, 0.82]
+output_ns = [0.0, 0.82]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "far_*"
+modes = ["shift"]
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "mc*"
+modes = ["shift"]
+input_ns = [0.0, 0.59]
+output_ns = [0.0, 0.59]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "phase_*"
+modes = ["shift"]
+output_ns = [0.0, 0.59]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]
@@ -40,3 +105,15 @@ name = "dce_channel"
 lef  = "build/dce_channel/dce_channel.lef"
 gds  = "build/dce_channel/6_final.gds"
 lib  = { slow = "build/dce_channel/dce_channel_slow.lib", typical = "build/dce_channel/dce_channel_typical.lib", fast = "build/dce_channel/dce_channel_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+# The divider register is written with a blocking assignment so that the
+# divided clocks change in the same simulation step as clk_mem, as the
+# balanced clock tree makes them do in silicon. Read through Yosys it becomes
+# an ordinary register update one step later, which is a different circuit
+# in zero-delay simulation.
+[[mutants.keep]]
+module = "dce_clock_div"
+reason = "its blocking update is its timing function: the divided clocks rise in the same step as clk_mem"

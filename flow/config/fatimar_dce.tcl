@@ -1,0 +1,44 @@
+# ============================================================================
+# fatimar_dce.tcl : top level flow settings
+# ============================================================================
+
+set top_module          fatimar_dce
+set macro_masters       {fakeram_256x128 fakeram7_256x32 fakeram7_64x256}
+set block_masters       {dce_channel}
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+set black_boxes         {dce_channel}
+set abc_delay_ps        700
+set slvt_share_max      0.28
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The outline follows from the partition's width, the 12 um channels, the
+# band between partitions and SRAMs, and the tracker SRAM row.
+set channel_um          12.0
+set band_um             24.0
+set core_margin_um      2.16
+set sram_channel_um     20.0
+set sram_gap_um         4.32
+set macro_halo_um       2.0
+set min_routing_layer   M2
+set max_routing_layer   M7
+set supply_pin_layer    M7
+set edge_pin_layers     {south M5 north M5 west M4 east M4}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# scan_in[0] to scan_in[19] feed the partitions' chains, five each.
+set scan_chains         5
+set scan_first_port     20
+set sync_first_stage    *first_stage*
+set scan_last_group     clk_ring
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density       0.60
