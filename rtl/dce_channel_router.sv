@@ -190,46 +190,60 @@ module dce_channel_router
   // ==========================================================================
   // Response chain
   // ==========================================================================
-  // One stage beside each of partitions 3, 2 and 1. A stage takes from the
-  // chain or from its own partition, alternating when both wait. Stage 3 has
-  // no chain input.
-  logic [3:1]                    stage_valid;
-  logic [3:1][2:0]               stage_kind;
-  logic [3:1][LINE_BITS-1:0]     stage_data;
-  logic [3:1][HOST_ID_BITS-1:0]  stage_id;
-  logic [3:1][ENTRY_BITS-1:0]    stage_entry;
-  logic [3:1]                    stage_error;
-  logic [3:1]                    stage_load;
-  logic [3:1]                    stage_take;
-  logic [3:1]                    stage_upstream;
-  logic [3:1]                    stage_local;
-  logic [3:1]                    local_first;
+  // One stage beside each of partitions 2 and 1. Partition 3 drives the
+  // chain input of stage 2 directly from its line response register. A
+  // stage takes from the chain or from its own partition, alternating when
+  // both wait.
+  logic [2:1]                    upstream_valid;
+  logic [2:1][2:0]               upstream_kind;
+  logic [2:1][LINE_BITS-1:0]     upstream_data;
+  logic [2:1][HOST_ID_BITS-1:0]  upstream_id;
+  logic [2:1][ENTRY_BITS-1:0]    upstream_entry;
+  logic [2:1]                    upstream_error;
+  logic [2:1]                    stage_valid;
+  logic [2:1][2:0]               stage_kind;
+  logic [2:1][LINE_BITS-1:0]     stage_data;
+  logic [2:1][HOST_ID_BITS-1:0]  stage_id;
+  logic [2:1][ENTRY_BITS-1:0]    stage_entry;
+  logic [2:1]                    stage_error;
+  logic [2:1]                    stage_load;
+  logic [2:1]                    stage_take;
+  logic [2:1]                    stage_local;
+  logic [2:1]                    local_first;
 
-  assign stage_take[1]     = chain_take;
-  assign stage_upstream[3] = 1'b0;
-  assign stage_upstream[2] = stage_valid[3];
-  assign stage_upstream[1] = stage_valid[2];
+  assign upstream_valid[2] = line_rsp_valid[3];
+  assign upstream_kind[2]  = line_rsp_kind[3];
+  assign upstream_data[2]  = line_rsp_data[3];
+  assign upstream_id[2]    = line_rsp_id[3];
+  assign upstream_entry[2] = line_rsp_entry[3];
+  assign upstream_error[2] = line_rsp_error[3];
+  assign upstream_valid[1] = stage_valid[2];
+  assign upstream_kind[1]  = stage_kind[2];
+  assign upstream_data[1]  = stage_data[2];
+  assign upstream_id[1]    = stage_id[2];
+  assign upstream_entry[1] = stage_entry[2];
+  assign upstream_error[1] = stage_error[2];
 
+  assign stage_take[1]  = chain_take;
   assign stage_load[1]  = !stage_valid[1] || stage_take[1];
-  assign stage_local[1] = !stage_upstream[1] || (line_rsp_valid[1] && local_first[1]);
+  assign stage_local[1] = !upstream_valid[1] || (line_rsp_valid[1] && local_first[1]);
   assign stage_take[2]  = stage_load[1] && !stage_local[1];
   assign stage_load[2]  = !stage_valid[2] || stage_take[2];
-  assign stage_local[2] = !stage_upstream[2] || (line_rsp_valid[2] && local_first[2]);
-  assign stage_take[3]  = stage_load[2] && !stage_local[2];
-  assign stage_load[3]  = !stage_valid[3] || stage_take[3];
-  assign stage_local[3] = 1'b1;
+  assign stage_local[2] = !upstream_valid[2] || (line_rsp_valid[2] && local_first[2]);
 
-  assign line_rsp_ready = {3{rst_n}} & stage_load & stage_local;
+  assign line_rsp_ready[1] = rst_n && stage_load[1] && stage_local[1];
+  assign line_rsp_ready[2] = rst_n && stage_load[2] && stage_local[2];
+  assign line_rsp_ready[3] = rst_n && stage_load[2] && !stage_local[2];
 
   always_ff @(posedge clk_ctl) begin
     if (!rst_n) begin
-      stage_valid <= 3'b000;
-      local_first <= 3'b000;
+      stage_valid <= 2'b00;
+      local_first <= 2'b00;
     end else begin
-      for (int stage = 1; stage <= 3; stage++) begin
+      for (int stage = 1; stage <= 2; stage++) begin
         if (stage_load[stage]) begin
           stage_valid[stage] <= stage_local[stage] ? line_rsp_valid[stage] : 1'b1;
-          if (stage_upstream[stage] && line_rsp_valid[stage]) begin
+          if (upstream_valid[stage] && line_rsp_valid[stage]) begin
             local_first[stage] <= !local_first[stage];
           end
         end
@@ -238,16 +252,13 @@ module dce_channel_router
   end
 
   // Stage registers load only when a response moves in
-  for (genvar stage = 1; stage <= 3; stage++) begin : g_stage
+  for (genvar stage = 1; stage <= 2; stage++) begin : g_stage
     logic                    stage_clock;
-    logic                    from_local;
     logic [2:0]              kind_q;
     logic [LINE_BITS-1:0]    data_q;
     logic [HOST_ID_BITS-1:0] id_q;
     logic [ENTRY_BITS-1:0]   entry_q;
     logic                    error_q;
-
-    assign from_local = stage == 3 || stage_local[stage];
 
     dce_clock_gate u_gate (
       .clock       (clk_ctl),
@@ -257,11 +268,11 @@ module dce_channel_router
     );
 
     always_ff @(posedge stage_clock) begin
-      kind_q  <= from_local ? line_rsp_kind[stage]  : stage_kind[stage == 3 ? 3 : stage + 1];
-      data_q  <= from_local ? line_rsp_data[stage]  : stage_data[stage == 3 ? 3 : stage + 1];
-      id_q    <= from_local ? line_rsp_id[stage]    : stage_id[stage == 3 ? 3 : stage + 1];
-      entry_q <= from_local ? line_rsp_entry[stage] : stage_entry[stage == 3 ? 3 : stage + 1];
-      error_q <= from_local ? line_rsp_error[stage] : stage_error[stage == 3 ? 3 : stage + 1];
+      kind_q  <= stage_local[stage] ? line_rsp_kind[stage]  : upstream_kind[stage];
+      data_q  <= stage_local[stage] ? line_rsp_data[stage]  : upstream_data[stage];
+      id_q    <= stage_local[stage] ? line_rsp_id[stage]    : upstream_id[stage];
+      entry_q <= stage_local[stage] ? line_rsp_entry[stage] : upstream_entry[stage];
+      error_q <= stage_local[stage] ? line_rsp_error[stage] : upstream_error[stage];
     end
 
     assign stage_kind[stage]  = kind_q;

@@ -215,23 +215,18 @@ module dce_host_port
   assign output_space = !spare_valid;
   assign output_load  = !output_valid || host_rsp_ready;
 
-  always_comb begin
-    push_valid = fill_take || (picked_accept && picked_host);
-    push_write = 1'b0;
-    if (fill_take) begin
-      push_data  = fill_data;
-      push_id    = fill_id;
-      push_error = fill_error;
-    end else begin
-      push_data  = pick_local ? local_data : chain_data;
-      push_id    = pick_local ? local_id : chain_id;
-      push_error = pick_local ? local_error : chain_error;
-      push_write = picked_kind == RSP_HOST_WRITE;
-      if (push_write) begin
-        push_data = '0;
-      end
-    end
-  end
+  // Response data, zero for a write completion
+  logic take_local;
+  logic take_chain;
+
+  assign take_local = !fill_take && pick_local && picked_kind != RSP_HOST_WRITE;
+  assign take_chain = !fill_take && !pick_local && picked_kind != RSP_HOST_WRITE;
+  assign push_valid = fill_take || (picked_accept && picked_host);
+  assign push_write = !fill_take && picked_kind == RSP_HOST_WRITE;
+  assign push_data  = ({LINE_BITS{fill_take}} & fill_data) | ({LINE_BITS{take_local}} & local_data) |
+                      ({LINE_BITS{take_chain}} & chain_data);
+  assign push_id    = fill_take ? fill_id : (pick_local ? local_id : chain_id);
+  assign push_error = fill_take ? fill_error : (pick_local ? local_error : chain_error);
 
   always_ff @(posedge clk_ctl) begin
     if (!rst_n) begin

@@ -10,7 +10,7 @@ module dce_pending_table
   input  logic                       scan_en,
 
   // Location match for the host request under lookup
-  input  logic [29:0]                match_location,
+  input  logic [11:0]                match_location,
   output logic                       match_hit,
 
   // Free entries, one candidate in each quarter
@@ -173,17 +173,16 @@ module dce_pending_table
   // ==========================================================================
   // Location match
   // ==========================================================================
-  // Eviction lines are matched against their eviction group instead.
-  always_comb begin
-    match_hit = 1'b0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      logic [29:0] entry_location;
-      entry_location = 30'(address[i]);
-      if (!is_free[i] && !is_evict[i] && entry_location == match_location) begin
-        match_hit = 1'b1;
-      end
-    end
+  // Only addr[17:6] is compared. A request that shares those bits with the
+  // entry of another location waits for it as if it matched, which costs
+  // time but never order. Eviction lines are matched against their group.
+  logic [ENTRIES-1:0] entry_match;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_match
+    assign entry_match[i] = !is_free[i] && !is_evict[i] && address[i][11:0] == match_location;
   end
+
+  assign match_hit = |entry_match;
 
   // ==========================================================================
   // Shared read port
@@ -191,6 +190,7 @@ module dce_pending_table
   // Far requests go first, then merge completions, fill operations and host
   // responses. Grants depend on requests of higher rank only.
   logic [ENTRY_BITS-1:0] port_entry;
+  logic [1:0]            port_quarter;
 
   assign merge_port_free    = !far_port_request;
   assign fill_port_grant    = fill_port_want && fill_op_valid && !far_port_request && !merge_port_request;
@@ -209,14 +209,15 @@ module dce_pending_table
     end
   end
 
-  assign port_id    = id[port_entry];
-  assign port_merge = kind[port_entry] == KIND_MERGE;
-  assign port_error = error[port_entry];
-  assign port_group = group[port_entry];
+  assign port_quarter = port_entry[5:4];
+  assign port_id      = id[port_entry];
+  assign port_merge   = kind[port_entry] == KIND_MERGE;
+  assign port_error   = error[port_entry];
+  assign port_group   = group[port_entry];
 
   always_comb begin
     if (is_evict[port_entry]) begin
-      port_address = {group_sector[port_group], port_entry[5:4]};
+      port_address = {group_sector[port_group], port_quarter};
     end else begin
       port_address = address[port_entry];
     end
@@ -326,7 +327,7 @@ module dce_pending_table
   // Entry fields
   // ==========================================================================
   // Each entry loads from one allocation bus on its own gated clock. An
-  // eviction line keeps only its kind and group: its address comes from the
+  // eviction line keeps only its kind and group. Its sector comes from the
   // group and its line from the quarter of the entry.
   logic [1:0] alloc_kind;
 

@@ -25,7 +25,7 @@ module dce_tracker
   input  logic [ENTRY_BITS-1:0]     merge_done_entry,
 
   // Pending table
-  output logic [29:0]               match_location,
+  output logic [11:0]               match_location,
   input  logic                      match_hit,
   input  logic [3:0]                quarter_free,
   input  logic [3:0][ENTRY_BITS-1:0] quarter_index,
@@ -85,8 +85,8 @@ module dce_tracker
   // ==========================================================================
   // Clearing sweep
   // ==========================================================================
-  logic       sweep_active;
-  logic [7:0] sweep_set;
+  logic                    sweep_active;
+  logic [$clog2(SETS)-1:0] sweep_set;
 
   always_ff @(posedge clk_ctl) begin
     if (!rst_n) begin
@@ -94,7 +94,7 @@ module dce_tracker
       sweep_set    <= 8'd0;
     end else if (sweep_active) begin
       sweep_set    <= sweep_set + 8'd1;
-      sweep_active <= sweep_set != 8'd255;
+      sweep_active <= sweep_set != 8'(SWEEP_CYCLES - 1);
     end
   end
 
@@ -199,27 +199,24 @@ module dce_tracker
   assign op_set         = op_address[9:2];
   assign op_tag         = op_address[33:10];
   assign op_line        = op_address[1:0];
-  assign match_location = host_address[29:0];
+  assign match_location = host_address[11:0];
 
   // Eviction lines in flight, matched by group
-  logic [3:0]  group_lines [2];
-  logic [31:0] group_address [2];
-  logic        group_match;
+  logic [1:0][3:0] group_lines;
+  logic [1:0][3:0] group_line_match;
+  logic            group_match;
+  logic            group_choice;
 
-  always_comb begin
-    group_match = 1'b0;
-    for (int g = 0; g < 2; g++) begin
-      logic [3:0]  lines;
-      logic [27:0] sector;
-      lines  = group_lines[g];
-      sector = 28'(group_address[g]);
-      for (int line = 0; line < 4; line++) begin
-        if (lines[line] && {sector, 2'(line)} == host_address[29:0]) begin
-          group_match = 1'b1;
-        end
-      end
+  assign group_choice = group_busy[0];
+
+  for (genvar g = 0; g < 2; g++) begin : g_group_match
+    for (genvar line = 0; line < 4; line++) begin : g_line
+      assign group_line_match[g][line] = group_lines[g][line] &&
+                                         {group_sector[g][27:0], 2'(line)} == host_address[29:0];
     end
   end
+
+  assign group_match = |group_line_match;
 
   // ==========================================================================
   // Tracker memories
@@ -301,20 +298,24 @@ module dce_tracker
 
   always_comb begin
     logic [3:0] bypass_used;
+    logic [3:0] bypass_lines_full;
     logic       bypass_full;
     for (int line = 0; line < 4; line++) begin
-      bypass_used[line] = |write_back_line_mask[line*LINE_BYTES +: LINE_BYTES];
+      bypass_used[line]       = |write_back_line_mask[line*LINE_BYTES +: LINE_BYTES];
+      bypass_lines_full[line] = &write_back_line_mask[line*LINE_BYTES +: LINE_BYTES];
     end
-    bypass_full = &write_back_line_mask[op_line*LINE_BYTES +: LINE_BYTES];
+    bypass_full = bypass_lines_full[op_line];
     for (int way = 0; way < WAYS; way++) begin
       logic [255:0] sector_mask;
       logic [3:0]   used;
+      logic [3:0]   full;
       sector_mask = mask_word[way];
       for (int line = 0; line < 4; line++) begin
         used[line] = |sector_mask[line*LINE_BYTES +: LINE_BYTES];
+        full[line] = &sector_mask[line*LINE_BYTES +: LINE_BYTES];
       end
       way_lines_used[way] = used;
-      way_line_full[way] = &sector_mask[op_line*LINE_BYTES +: LINE_BYTES];
+      way_line_full[way]  = full[op_line];
       if (bypass_mask && write_back_way == 2'(way)) begin
         way_lines_used[way] = bypass_used;
         way_line_full[way]  = bypass_full;
@@ -338,17 +339,16 @@ module dce_tracker
   logic                        line_full;
   logic                        slot_owned;
 
-  always_comb begin
-    for (int way = 0; way < WAYS; way++) begin
-      logic [31:0] word;
-      word               = tag_word[way];
-      way_valid[way]     = word[TAG_VALID];
-      way_hit[way]       = way_valid[way] && word[23:0] == op_tag;
-      way_slot[way]      = way_valid[way] && word[19:0] == op_tag[19:0];
-      way_conflict[way]  = way_slot[way] && !way_hit[way];
-      way_pending[way]   = |word[TAG_PENDING +: 4];
-      way_age[way]       = word[TAG_AGE +: 2];
-    end
+  for (genvar way = 0; way < WAYS; way++) begin : g_compare
+    logic [31:0] word;
+
+    assign word              = tag_word[way];
+    assign way_valid[way]    = word[TAG_VALID];
+    assign way_hit[way]      = way_valid[way] && word[23:0] == op_tag;
+    assign way_slot[way]     = way_valid[way] && word[19:0] == op_tag[19:0];
+    assign way_conflict[way] = way_slot[way] && !way_hit[way];
+    assign way_pending[way]  = |word[TAG_PENDING +: 4];
+    assign way_age[way]      = word[TAG_AGE +: 2];
   end
 
   always_comb begin
@@ -436,21 +436,6 @@ module dce_tracker
   end
 
   // ==========================================================================
-  // Eviction group registers
-  // ==========================================================================
-  logic            group_free;
-  logic            group_choice;
-
-  assign group_free   = !group_busy[0] || !group_busy[1];
-  assign group_choice = group_busy[0];
-
-  always_comb begin
-    for (int g = 0; g < 2; g++) begin
-      group_busy[g] = |group_lines[g];
-    end
-  end
-
-  // ==========================================================================
   // Decision
   // ==========================================================================
   logic host_read_hit;
@@ -464,7 +449,7 @@ module dce_tracker
   assign host_read_hit   = !host_write && hit && line_full;
   assign host_read_merge = !host_write && hit && !line_full;
   assign host_read_miss  = !host_write && !hit;
-  assign evict_short     = (|victim_lines) && (!group_free || (victim_lines & ~quarter_free) != 4'b0000);
+  assign evict_short     = (|victim_lines) && (&group_busy || (victim_lines & ~quarter_free) != 4'b0000);
 
   always_comb begin
     host_stall = match_hit || group_match || !queue_space;
@@ -476,65 +461,92 @@ module dce_tracker
     end
   end
 
-  assign host_take = select_host && !host_stall;
-  assign do_host   = host_take;
-  assign do_evict  = do_host && host_write && !hit && |victim_lines;
+  assign do_host  = select_host && !host_stall;
+  assign do_evict = do_host && host_write && !hit && |victim_lines;
 
   // ==========================================================================
   // Pending table updates
   // ==========================================================================
-  assign alloc_read         = do_host && !host_write && !host_read_hit;
-  assign alloc_merge        = host_read_merge;
-  assign alloc_address      = host_address;
-  assign alloc_id           = host_id;
-  assign alloc_evict        = do_evict ? victim_lines : 4'b0000;
-  assign alloc_evict_group  = group_choice;
+  logic                  result_alloc_read;
+  logic                  result_alloc_merge;
+  logic [3:0]            result_alloc_evict;
+  logic                  result_done_free;
 
+  assign result_alloc_read  = do_host && !host_write && !host_read_hit;
+  assign result_alloc_merge = host_read_merge;
+  assign result_alloc_evict = do_evict ? victim_lines : 4'b0000;
+  assign result_done_free   = select_done || fill_error || (!fill_merge && slot_owned);
+
+  assign alloc_address     = host_address;
+  assign alloc_id          = host_id;
+  assign alloc_evict_group = group_choice;
   assign lookup_done       = select_done || select_fill;
   assign lookup_done_entry = select_done ? done_entry : fill_entry;
-  assign lookup_done_free  = select_done || fill_error || (!fill_merge && slot_owned);
 
   // ==========================================================================
   // Request to the channel queue
   // ==========================================================================
+  logic                  result_write;
+  logic [2:0]            result_op;
+  logic [LINE_BYTES-1:0] result_be;
+
+  assign request_channel     = op_line;
+  assign request_address     = op_address[33:2];
+  assign request_id          = select_fill ? fill_id : host_id;
+  assign request_entry       = select_fill ? fill_entry : any_index;
+  assign request_from_fill   = select_fill;
+  assign request_evict_lines = alloc_evict;
+  assign request_evict_group = group_choice;
+
   always_comb begin
-    request_write       = 1'b0;
-    request_op          = OP_READ_HIT;
-    request_channel     = op_line;
-    request_address     = op_address[33:2];
-    request_be          = '0;
-    request_id          = host_id;
-    request_entry       = any_index;
-    request_from_fill   = 1'b0;
-    request_evict_lines = alloc_evict;
-    request_evict_group = group_choice;
+    result_write = 1'b0;
+    result_op    = OP_READ_HIT;
+    result_be    = '0;
 
     if (do_host) begin
       if (host_write) begin
-        request_write = 1'b1;
-        request_op    = OP_WRITE;
-        request_be    = host_be;
+        result_write = 1'b1;
+        result_op    = OP_WRITE;
+        result_be    = host_be;
       end else if (host_read_hit) begin
-        request_write = 1'b1;
-        request_op    = OP_READ_HIT;
+        result_write = 1'b1;
+        result_op    = OP_READ_HIT;
       end else if (host_read_miss) begin
-        request_write = 1'b1;
-        request_op    = OP_READ_MISS;
+        result_write = 1'b1;
+        result_op    = OP_READ_MISS;
       end
     end
 
     if (select_fill) begin
-      request_id        = fill_id;
-      request_entry     = fill_entry;
-      request_from_fill = 1'b1;
       if (fill_merge && !fill_error) begin
-        request_write = 1'b1;
-        request_op    = OP_MERGE;
-        request_be    = hit_mask;
+        result_write = 1'b1;
+        result_op    = OP_MERGE;
+        result_be    = hit_mask;
       end else if (!fill_merge && !slot_owned) begin
-        request_write = 1'b1;
-        request_op    = OP_FILL;
+        result_write = 1'b1;
+        result_op    = OP_FILL;
       end
+    end
+  end
+
+  // ==========================================================================
+  // Result latches
+  // ==========================================================================
+  // The tracker memories change rd_out on the clk_mem edge that ends the
+  // clk_ctl cycle, the same edge at which clk_ctl registers take the lookup
+  // result. Every result that depends on rd_out passes a latch that is open
+  // only while clk_mem is low, so it holds across that edge in silicon and in
+  // zero-delay simulation, whichever order the simulator gives the two clocks.
+  always_latch begin
+    if (!clk_mem) begin
+      host_take        = do_host;
+      alloc_read       = result_alloc_read;
+      alloc_merge      = result_alloc_merge;
+      alloc_evict      = result_alloc_evict;
+      lookup_done_free = result_done_free;
+      request_write    = result_write;
+      request_op       = result_op;
+      request_be       = result_be;
     end
   end
 
@@ -594,7 +606,18 @@ module dce_tracker
 
   assign write_back_next = do_host || select_done || (select_fill && fill_merge && fill_error);
 
-  always_ff @(posedge clk_ctl) begin
+  // The write-back register is on clk_mem and loads at the edge that ends
+  // the clk_ctl cycle, where the memories write it one clk_ctl cycle later.
+  logic write_back_clock;
+
+  dce_clock_gate u_write_back_gate (
+    .clock       (clk_mem),
+    .enable      (!mem_phase_ctl),
+    .test_enable (scan_en),
+    .gated_clock (write_back_clock)
+  );
+
+  always_ff @(posedge write_back_clock) begin
     if (!rst_n) begin
       write_back_valid <= 1'b0;
       write_back_mask  <= 1'b0;
@@ -607,7 +630,7 @@ module dce_tracker
     end
   end
 
-  always_ff @(posedge clk_ctl) begin
+  always_ff @(posedge write_back_clock) begin
     if (sweep_active) begin
       write_back_set   <= sweep_set;
       write_back_all   <= 1'b1;
@@ -629,6 +652,9 @@ module dce_tracker
   // ==========================================================================
   // A free group loads on every host write lookup, and becomes busy only
   // when that lookup evicts. A line stays busy until its far write is taken.
+  // The sector and masks come from rd_out, so they load on clk_mem at the
+  // edge that ends the clk_ctl cycle. They are read only while their group
+  // is busy, and a busy group never loads.
   logic [23:0] victim_tag;
 
   assign victim_tag = 24'(tag_word[victim_way]);
@@ -643,8 +669,8 @@ module dce_tracker
     always_ff @(posedge clk_ctl) begin
       if (!rst_n) begin
         lines_q <= 4'b0000;
-      end else if (do_evict && group_choice == 1'(g)) begin
-        lines_q <= victim_lines;
+      end else if (|alloc_evict && group_choice == 1'(g)) begin
+        lines_q <= alloc_evict;
       end else begin
         for (int line = 0; line < 4; line++) begin
           if (far_write_done && far_write_done_entry == entry_q[line]) begin
@@ -655,8 +681,8 @@ module dce_tracker
     end
 
     dce_clock_gate u_gate (
-      .clock       (clk_ctl),
-      .enable      (host_valid && host_write && group_choice == 1'(g) && !group_busy[g]),
+      .clock       (clk_mem),
+      .enable      (!mem_phase_ctl && host_valid && host_write && group_choice == 1'(g) && !group_busy[g]),
       .test_enable (scan_en),
       .gated_clock (group_clock)
     );
@@ -667,11 +693,11 @@ module dce_tracker
       entry_q  <= quarter_index;
     end
 
-    assign group_lines[g]   = lines_q;
-    assign group_address[g] = sector_q;
-    assign group_sector[g]  = sector_q;
-    assign group_be[g]      = be_q;
-    assign group_entry[g]   = entry_q;
+    assign group_lines[g]  = lines_q;
+    assign group_busy[g]   = |lines_q;
+    assign group_sector[g] = sector_q;
+    assign group_be[g]     = be_q;
+    assign group_entry[g]  = entry_q;
   end
 
 endmodule

@@ -166,7 +166,7 @@ module fatimar_dce
 
   // Pending table
   logic                             match_hit;
-  logic [29:0]                      match_location;
+  logic [11:0]                      match_location;
   logic [3:0]                       quarter_free;
   logic [3:0][ENTRY_BITS-1:0]       quarter_index;
   logic                             any_free;
