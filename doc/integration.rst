@@ -53,8 +53,10 @@ chains shift at 100 MHz.
 3 Resets
 ========
 
-Each clock domain has its own active-low reset pin, asserted asynchronously and released inside the block. Any
-reset can be asserted alone, in any cycle. The minimum asserted times are the following.
+Each clock domain has its own active-low reset pin, asserted asynchronously and released inside the block at the
+fourth edge of its own clock after the pin rises. After rst_mem_n the divided clocks start at the fifth clk_mem edge,
+and the ctl and far resets are released at the 11th and 17th. Any reset can be asserted alone, in any cycle. The
+minimum asserted times are the following, and the testbench applies exactly these lengths.
 
 ==========  =================  =====  =============================================================
 Reset       Minimum            In ns  Also resets
@@ -68,13 +70,15 @@ rst_ring_n  4 clk_ring cycles  40.0
 At power-up every reset is asserted with clk_mem and clk_ring running for at least its minimum time. The subchannel
 controllers must be reset by the same rst_mem_n, because the link credits restart at both ends. After rst_mem_n or
 rst_ctl_n is released, the block clears its tracker for 256 clk_ctl cycles and keeps host_req_ready low until it is
-done.
+done. phase_ctl and phase_far are held high during the mem reset and mark no clock edges until the divided clocks
+start.
 
 The system must keep three timing rules for the resets.
 
 * rst_mem_n is asserted only while far memory has no read outstanding from the block, or far memory is reset with it.
 * Far memory answers every read before the block's third assertion of rst_ctl_n or rst_far_n after the request.
-* Every controller answers every read within 256 clk_ctl cycles.
+* Every controller answers every read before the partition's second assertion of rst_ctl_n after the read. An answer
+  within 256 clk_ctl cycles always meets this.
 
 A reset of the clk_mem or clk_ctl domain loses the host data written since the lines were last evicted. What each
 reset does to the transfers in flight is given in the Fatimar-DCE specification, section 7.
@@ -113,8 +117,10 @@ wherever they are reported.
 +---------------------------------------------------------+----------------------------------------------------------+
 | SRAM power and the IR drop that depends on it           | 3 mW per SRAM                                            |
 +---------------------------------------------------------+----------------------------------------------------------+
-| cell counts and partition outline                       | 26,000 cells per partition and 16,000 at the top until   |
-|                                                         | the first synthesis, outline fixed at RTL freeze         |
+| cell counts and partition outline                       | The partition is sized for 26,000 cells, close to the    |
+|                                                         | placed count. The top has 43,527 cells after synthesis   |
+|                                                         | against an estimate of 16,000. Outlines are fixed at RTL |
+|                                                         | freeze.                                                  |
 +---------------------------------------------------------+----------------------------------------------------------+
 | top outline, 556 x 190 um                               | floorplan estimate until placed results at RTL freeze    |
 +---------------------------------------------------------+----------------------------------------------------------+

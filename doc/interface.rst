@@ -297,7 +297,8 @@ clock, reset, phase and scan pins are set by the floorplan and given in the pin 
 3.2 Operations
 --------------
 
-Each line request carries one of the following operations. Codes 6 and 7 are never sent.
+Each line request carries one of the following operations. Codes 6 and 7 are never sent, and a partition treats
+them as READ_HIT.
 
 +------+-----------+------------------------------------------------+------------------------------------------------+
 | Code | Name      | Partition action                               | Response                                       |
@@ -348,9 +349,10 @@ Each line response carries one of the following kinds. Code 7 is never sent.
 3.4 Errors
 ----------
 
-A DRAM read whose up beat 0 returns a nonzero status gives HOST_READ, READ_FREE or MERGE_DONE with error set. For an
-EVICT it gives EVICT_DATA with error set, and the far write is still performed with the given byte enables. A
-READ_MISS whose DRAM read fails returns READ_FREE with error set and does not fetch.
+A DRAM read whose up beat 0 returns a nonzero status gives HOST_READ or MERGE_DONE with error set. A MERGE still
+writes the merged line back. For an EVICT it gives EVICT_DATA with error set, and the far write is still performed
+with the given byte enables. A READ_MISS whose DRAM read fails gives READ_FREE with error set when the metadata tag
+hits, and FETCH without error when it misses. FETCH, HOST_WRITE and FILL_DONE carry a zero line.
 
 ===========
 4 Host port
@@ -360,16 +362,18 @@ READ_MISS whose DRAM read fails returns READ_FREE with error set and does not fe
 ------------
 
 A request names one 64 B line. A write carries 64 byte enables, and only the enabled bytes change. A read ignores
-host_req_be and host_req_data. host_req_ready is low during every reset of the clk_ctl domain and during the tracker
-sweep that follows rst_mem_n or rst_ctl_n, and it can be low while a request is stalled.
+host_req_be and host_req_data. host_req_ready comes from a register. It is low during every reset of the clk_ctl
+domain, during the tracker sweep that follows rst_mem_n or rst_ctl_n, and while a second request waits in the skid
+register behind a stalled one.
 
 4.2 Responses
 -------------
 
 Every accepted request gets exactly one response, unless a reset of the clk_ctl domain comes first. A read response
 carries the line and host_rsp_write clear. A write completion carries host_rsp_write set and host_rsp_data 0.
-Responses may come in any order. A host that holds host_rsp_ready low stops the response chain, which also carries
-the completions that retire pending entries, so requests to those locations stall until it rises.
+Responses may come in any order. Fetched lines go to the host ahead of partition responses, and partition 0 and the
+response chain alternate when both wait. A host that holds host_rsp_ready low stops the response chain, which also
+carries the completions that retire pending entries, so requests to those locations stall until it rises.
 
 4.3 Errors
 ----------
@@ -387,7 +391,7 @@ completion never has it set.
 +--------------------------+-----------------------------------------------------------------------------------------+
 | far read error           | far memory returned far_rsp_error set for the fetch                                     |
 +--------------------------+-----------------------------------------------------------------------------------------+
-| fetch lost to rst_far_n  | the far read was outstanding when rst_far_n asserted                                    |
+| fetch lost to rst_far_n  | the far read had reached the far request register when rst_far_n asserted               |
 +--------------------------+-----------------------------------------------------------------------------------------+
 
 ==========
@@ -403,10 +407,12 @@ far_req_id[7:6]  generation  cleared by rst_mem_n, advanced at every assertion o
 far_req_id[5:0]  entry       pending-table entry and fill-buffer line
 ===============  ==========  ===========================================================================
 
-A far read asks for one whole line, and far_req_data and far_req_be carry no meaning on it. Far memory answers every
-read with one response carrying the request's id, in any order. A far write carries the byte enables of the evicted
-line, all set where the line was whole, and gets no response. Far memory must keep the order of requests to one
-address. The block accepts a response whose generation differs from the current one and drops it. Far memory must
+A far read asks for one whole line. Its far_req_be is 0, and its far_req_data carries no meaning. Far memory answers
+every read with one response carrying the request's id, in any order. A far write carries the byte enables of the
+evicted line, all set where the line was whole. Far writes are posted. They get no response, and a write is done
+when far_req_valid and far_req_ready are both high. Far memory must keep the order of requests to one address.
+far_rsp_ready is low only while the far reset is asserted. The block accepts a response whose generation differs
+from the current one, or whose entry waits for no far read, and drops it. Far memory must
 answer every read before the block's third reset of clk_ctl or clk_far after the request, and must have no read
 outstanding when rst_mem_n is asserted unless it is reset with it.
 
@@ -458,9 +464,10 @@ The link is credit-based in both directions. The credit rules are the following.
 |           | block                            | sent only when both of its       | high for one clk_mem cycle       |
 |           |                                  | credits are held                 |                                  |
 +-----------+----------------------------------+----------------------------------+----------------------------------+
-| up        | 8 beat credits held by the       | one per beat, and a response is  | one per mcN_up_credit pulse,     |
-|           | controller                       | sent only when both of its       | when the block frees the beat's  |
-|           |                                  | credits are held                 | buffer slot                      |
+| up        | 8 beat credits held by the       | one per beat, and a response is  | one per mcN_up_credit pulse, two |
+|           | controller                       | sent only when both of its       | pulses on consecutive clk_mem    |
+|           |                                  | credits are held                 | cycles when a line leaves the    |
+|           |                                  |                                  | block's up buffer                |
 +-----------+----------------------------------+----------------------------------+----------------------------------+
 
 A credit returned in the same cycle as a beat is spent is counted as well. The block never holds more than 16 down
@@ -473,8 +480,10 @@ every mem reset.
 
 The partition tracks up to 32 outstanding reads in slots. The generation bit is cleared by rst_mem_n and flips at
 every assertion of rst_ctl_n. A response whose generation differs from the current one, or whose slot has no read
-outstanding, is dropped, and its two up credits are still returned. The controller must answer every read within
-256 clk_ctl cycles, so that no slot is reused with the same generation while an older response is outstanding.
+outstanding, is dropped, and its two up credits are still returned. A line already in the up buffer when the
+generation flips is dropped too. The controller must answer every read before the partition's second assertion of
+rst_ctl_n after the read, so that no slot is reused with the same generation while an older response is
+outstanding. An answer within 256 clk_ctl cycles always meets this.
 
 ===============
 7 Register ring
@@ -536,9 +545,9 @@ status words are the following.
 +-----------+------------------+-------------------------------------------------------------------------------------+
 | Node      | Functional clock | status[15:0]                                                                        |
 +===========+==================+=====================================================================================+
-| top       | clk_ctl          | [15:9] pending entries in use, [8] tracker sweep busy, [7:6] router request queue   |
-|           |                  | entries in use, [5:4] eviction groups busy, [3] host request waiting at the head,   |
-|           |                  | [2] host_rsp_valid, [1:0] 0                                                         |
+| top       | clk_ctl          | [15:9] pending entries in use, [8] tracker sweep busy, [7:6] router queue entries   |
+|           |                  | in use (0 or 1), [5:4] eviction groups busy, [3] request held in the host request   |
+|           |                  | register, [2] host_rsp_valid, [1:0] 0                                               |
 +-----------+------------------+-------------------------------------------------------------------------------------+
 | partition | clk_mem          | [15:11] down credits held, [10:5] controller reads outstanding, [4:0] 0             |
 +-----------+------------------+-------------------------------------------------------------------------------------+
@@ -557,8 +566,8 @@ the order is free. Request order means the order in which the host port accepted
 +====================================================+===============================================================+
 | read after write, same line                        | The read returns the write's bytes. The read's lookup sees    |
 |                                                    | the write's mask through the bypass, and the read's DRAM      |
-|                                                    | access follows the write in the channel queue and at the      |
-|                                                    | controller.                                                   |
+|                                                    | access follows the write through the router's queue and at    |
+|                                                    | the controller.                                               |
 +----------------------------------------------------+---------------------------------------------------------------+
 | write after write, same line                       | Each byte holds the data of the later of the two writes that  |
 |                                                    | enabled it. The order of the two completions is free.         |
@@ -577,9 +586,9 @@ the order is free. Request order means the order in which the host port accepted
 |                                                    | unaffected.                                                   |
 +----------------------------------------------------+---------------------------------------------------------------+
 | two sectors in one DRAM slot, write                | A write to sector T while sector S with the same slots is     |
-|                                                    | tracked evicts S first. S's eviction reads enter the channel  |
-|                                                    | queues ahead of T's write, and requests to S's lines stall    |
-|                                                    | until its eviction lines retire.                              |
+|                                                    | tracked evicts S first. The router sends S's eviction reads   |
+|                                                    | ahead of T's write, and requests to S's lines stall until far |
+|                                                    | memory accepts their writes.                                  |
 +----------------------------------------------------+---------------------------------------------------------------+
 | two sectors in one DRAM slot, read                 | A read of T while S is tracked misses the tracker and the     |
 |                                                    | tag, and returns far memory's line. The line is not written   |
@@ -587,10 +596,11 @@ the order is free. Request order means the order in which the host port accepted
 |                                                    | channel where S wrote nothing returns T's clean line from     |
 |                                                    | DRAM if its valid bit is set.                                 |
 +----------------------------------------------------+---------------------------------------------------------------+
-| two requests for one DRAM location                 | A request whose addr[35:6] matches a pending entry stalls     |
-|                                                    | until the entry retires, whichever sector the entry belongs   |
-|                                                    | to, so a fill never lands after a write of another sector to  |
-|                                                    | the same location.                                            |
+| two requests for one DRAM location                 | A request whose addr[17:6] matches that of a pending read,    |
+|                                                    | merge or fill entry stalls until the entry retires, whichever |
+|                                                    | sector the entry belongs to, so a fill never lands after a    |
+|                                                    | write of another sector to the same location. A request to    |
+|                                                    | another location with the same addr[17:6] stalls too.         |
 +----------------------------------------------------+---------------------------------------------------------------+
 | eviction and an earlier write to the victim        | Writes accepted before the eviction's lookup reach DRAM ahead |
 |                                                    | of the eviction read, so far memory receives their bytes.     |
@@ -616,8 +626,8 @@ the order is free. Request order means the order in which the host port accepted
 | far writes to one address                          | Sent in the order they were accepted by the fetch engine. A   |
 |                                                    | write repeated after rst_far_n carries the same data.         |
 +----------------------------------------------------+---------------------------------------------------------------+
-| completions and host requests at the lookup        | Completions go first. A completion that needs no channel      |
-|                                                    | queue slot is never held behind a fill waiting for one.       |
+| completions and host requests at the lookup        | Merge completions go first and never wait. Fill operations    |
+|                                                    | come next and host requests last.                             |
 +----------------------------------------------------+---------------------------------------------------------------+
 | merged line and new requests in a partition        | The merged line's write goes to the controller first.         |
 +----------------------------------------------------+---------------------------------------------------------------+
@@ -646,8 +656,10 @@ their domains are the following.
 | ring_out_valid                 | rst_ring_n is asserted                                                            |
 +--------------------------------+-----------------------------------------------------------------------------------+
 
-phase_ctl and phase_far carry no meaning while rst_mem_n is asserted. They are in phase from the first clk_mem cycle
-in which the dividers run again, and the phase simulation checks this after every reset.
+phase_ctl and phase_far are high from the second clk_mem edge after rst_mem_n asserts until the sixth clk_mem edge
+after its release, because they are registered without reset from flags that the mem reset sets. The fifth edge is
+the first rising edge of clk_ctl and clk_far, so both outputs are in phase from that edge on, and the phase
+simulation checks this after every reset. A host or far memory must not take them as marking clock edges before it.
 
 What each reset does to the transfers in flight, and its minimum length, are given in the Fatimar-DCE specification,
 section 7.

@@ -12,9 +12,9 @@ written sector are valid. A read of an invalid byte fetches the line from far me
 sector is written to far memory as masked lines, or as whole lines where they were fetched and merged.
 
 The block is built on ASAP7 at 1.1 GHz in two levels. The top level ``fatimar_dce`` holds the host port, tracker,
-pending table, fetch engine, channel router, clock and reset unit and one ring node, about 16,000 cells and 14 SRAMs.
-It instantiates four copies of the hardened partition ``dce_channel`` (``u_channel0`` to ``u_channel3``), one for
-each DDR5-8800 subchannel, of about 26,000 cells each. ``LINE_STAGES``, the number of line-staging entries in each
+pending table, fetch engine, channel router, clock and reset unit and one ring node, 43,527 cells after synthesis
+and 14 SRAMs. It instantiates four copies of the hardened partition ``dce_channel`` (``u_channel0`` to
+``u_channel3``), one for each DDR5-8800 subchannel, of about 26,000 cells each. ``LINE_STAGES``, the number of line-staging entries in each
 partition, is 2. One and three are accepted, but two are needed for the stated throughput.
 
 The top level contains the following units.
@@ -25,19 +25,21 @@ The top level contains the following units.
 | dce_clock_reset    | clk_mem                   | dividers, test clock muxes, reset synchronizers and distribution, |
 |                    |                           | phase registers, far id generation                                |
 +--------------------+---------------------------+-------------------------------------------------------------------+
-| dce_host_port      | clk_ctl                   | request and response registers, last stage of the response chain, |
-|                    |                           | phase_ctl output register                                         |
+| dce_host_port      | clk_ctl                   | request register with skid register, last stage of the response   |
+|                    |                           | chain, response register with skid register, phase_ctl output     |
+|                    |                           | register                                                          |
 +--------------------+---------------------------+-------------------------------------------------------------------+
-| dce_tracker        | clk_ctl, SRAMs on clk_mem | lookup pipeline, compare, mask merge, replacement, bypass, 12     |
-|                    |                           | SRAMs double-pumped                                               |
+| dce_tracker        | clk_ctl, clk_mem          | lookup pipeline, compare, mask merge, replacement, bypass, 12     |
+|                    |                           | SRAMs double-pumped on clk_mem, write-back register and eviction  |
+|                    |                           | groups on clk_mem                                                 |
 +--------------------+---------------------------+-------------------------------------------------------------------+
 | dce_pending_table  | clk_ctl                   | 64-entry line table with location match and stall                 |
 +--------------------+---------------------------+-------------------------------------------------------------------+
 | dce_fetch_engine   | clk_ctl, clk_far          | far request and response registers, fill buffer (2 SRAMs),        |
 |                    |                           | eviction sequencing, phase_far output register                    |
 +--------------------+---------------------------+-------------------------------------------------------------------+
-| dce_channel_router | clk_ctl                   | channel request queues, one request bus east, response chain west |
-|                    |                           | from partition 3 to the host port                                 |
+| dce_channel_router | clk_ctl                   | request queue entry, output register on the request bus east,     |
+|                    |                           | response chain stages beside partitions 2 and 1                   |
 +--------------------+---------------------------+-------------------------------------------------------------------+
 | dce_ring_node      | clk_ring                  | ring registers and the status handshake into clk_ctl              |
 +--------------------+---------------------------+-------------------------------------------------------------------+
@@ -56,7 +58,7 @@ Each partition contains the following units.
 +------------------+------------------+------------------------------------------------------------------------------+
 | dce_fill_merge   | clk_ctl          | LINE_STAGES merge entries holding fill line and mask, byte merge             |
 +------------------+------------------+------------------------------------------------------------------------------+
-| dce_line_out     | clk_ctl          | response staging and line response register                                  |
+| dce_line_out     | clk_ctl          | 4-entry completion queue, response arbitration, line response register       |
 +------------------+------------------+------------------------------------------------------------------------------+
 | dce_ring_node    | clk_ring         | ring registers and the status handshake into clk_mem                         |
 +------------------+------------------+------------------------------------------------------------------------------+
@@ -115,9 +117,19 @@ Two sectors that differ only in addr[39:36] share DRAM slots. They fall in the s
 2.2 Tracker
 -----------
 
-The tracker holds 256 sets of four ways. A way holds the sector's tag, a valid bit and replacement state in a
-32-bit tag word, and the sector's 256-bit byte-valid mask in two 128-bit words. A tracked sector is dirty. Its valid
-bytes are in DRAM and nowhere else, so the tracker mask is the only record of which of its bytes are valid.
+The tracker holds 256 sets of four ways. A way holds the sector's 32-bit tag word and its 256-bit byte-valid mask
+in two 128-bit words. A tracked sector is dirty. Its valid bytes are in DRAM and nowhere else, so the tracker mask is
+the only record of which of its bytes are valid. The tag word holds the following fields.
+
+=======  ===============  ===========================================================================
+Bits     Field            Use
+=======  ===============  ===========================================================================
+[23:0]   tag              addr[39:16] of the sector
+[24]     valid            way in use
+[28:25]  merge pending    one bit per line, set while a merge of that line is in flight
+[30:29]  age              replacement age, 0 for the way used last, saturating at 3
+[31]     0
+=======  ===============  ===========================================================================
 
 2.3 DRAM metadata
 -----------------
@@ -191,48 +203,69 @@ id get two responses in either order.
 
 The tracker performs one lookup per clk_ctl cycle. The SRAMs are double-pumped on clk_mem. In each clk_ctl cycle
 they read the lookup's set at the clk_mem edge in mid-cycle and write the previous lookup's result at the edge that
-ends the cycle. A clk_mem phase register steers their address and write-enable muxes. The stages of a host request
-without contention are the following, counted in clk_ctl cycles from the one in which the host offers the request.
+ends the cycle. The phase register mem_phase_ctl, high in the first clk_mem cycle of each clk_ctl cycle, steers
+their address and write-enable muxes. The stages of a host request without contention are the following. Edge n is
+the rising clk_ctl edge that ends cycle n - 1, and edge 1 is the one at which the host port accepts the request.
 
-+-------+-----------------------------------------------------+------------------------------------------------------+
-| Cycle | Register loaded at the end                          | Work in the cycle                                    |
-+=======+=====================================================+======================================================+
-| 0     | host request register                               | host_req_valid and host_req_ready high at the rising |
-|       |                                                     | clk_ctl edge                                         |
-+-------+-----------------------------------------------------+------------------------------------------------------+
-| 1     | write-back register, pending entry, channel queue   | SRAM read at mid-cycle, pending match on addr[35:6]  |
-|       | slot                                                | beside the read, four-way compare, same-slot check,  |
-|       |                                                     | mask update, replacement choice, bypass              |
-+-------+-----------------------------------------------------+------------------------------------------------------+
-| 2     | router output register, midway along the request    | SRAM write of the result at the edge that ends the   |
-|       | bus                                                 | cycle, channel queue passed straight through when    |
-|       |                                                     | empty                                                |
-+-------+-----------------------------------------------------+------------------------------------------------------+
-| 3     | partition line request register                     | request bus to the partition                         |
-+-------+-----------------------------------------------------+------------------------------------------------------+
-| 4     | controller-port register                            | beat 0 launched at the mid-cycle clk_mem edge, beat  |
-|       |                                                     | 1 at the end of the cycle, line request register     |
-|       |                                                     | read directly while the staging entries are empty    |
-+-------+-----------------------------------------------------+------------------------------------------------------+
++---------+-----------------------------------------------------------------------------------------------------------+
+| Time    | Action                                                                                                    |
++=========+===========================================================================================================+
+| edge 1  | The request is loaded into the host request register. A skid register behind it holds a second request,   |
+|         | so host_req_ready comes from a register.                                                                  |
++---------+-----------------------------------------------------------------------------------------------------------+
+| cycle 1 | First half: one operation is selected and its set is applied to all 12 SRAMs. The pending-table match and |
+|         | the eviction-line match run in parallel.                                                                  |
+|         |                                                                                                           |
+|         | Mid-cycle clk_mem edge: the SRAMs read the set.                                                           |
+|         |                                                                                                           |
+|         | Second half: write-back bypass, four-way compare, same-slot check, line-full and victim choice and mask   |
+|         | OR. The results for the clk_ctl registers pass latches that are open while clk_mem is low.                |
++---------+-----------------------------------------------------------------------------------------------------------+
+| edge 2  | The write-back register (clk_mem, clock-gated to this edge), the router's queue entry and the pending     |
+|         | table are loaded, and the request leaves the host request register.                                       |
++---------+-----------------------------------------------------------------------------------------------------------+
+| cycle 2 | The SRAMs write the write-back register at the edge that ends the cycle.                                  |
++---------+-----------------------------------------------------------------------------------------------------------+
+| edge 3  | The router output register, midway along the request bus, is loaded.                                      |
++---------+-----------------------------------------------------------------------------------------------------------+
+| edge 4  | The partition's line request register is loaded. The gearbox reads it directly while the staging entries  |
+|         | are empty.                                                                                                |
++---------+-----------------------------------------------------------------------------------------------------------+
+| cycle 4 | Beat 0 is launched on the controller pins at the mid-cycle clk_mem edge and beat 1 at edge 5.             |
++---------+-----------------------------------------------------------------------------------------------------------+
 
-A write's last beat or a read's command beat is therefore on the controller pins at most 6 clk_ctl cycles after
-the host offered the request, when no stall and no queue lies in its way.
+A write's last beat or a read's command beat is therefore on the controller pins at most 4 clk_ctl cycles after
+the host port accepted the request, when no stall and no queue lies in its way. The limit is 6 clk_ctl cycles (12
+clk_mem cycles). The testbench checks it for a write miss, a write hit, a read hit and a read miss, and its order run
+measured at most 9 clk_mem cycles from the host handshake to the command seen at the controller.
 
 3.2 Arbitration and bypasses
 ----------------------------
 
-Three sources compete for the lookup: completions from the partitions (a merge completion sets the line's 64 mask
-bits and retires its entry), completions from the fetch engine (a fetched line that must be merged or filled), and
-host requests. Completions go ahead of host requests. The bypasses are the following, and no others exist.
+Three sources compete for the lookup, in the following order.
+
+==========================  =========================================================================================
+Source                      Condition
+==========================  =========================================================================================
+merge completion            taken without condition from its one-entry register, which always empties in the next
+                            cycle, and needs no queue entry
+fill operation              a fetched line to be merged or filled, whose fill-buffer line was read in the previous
+                            cycle, taken when the queue entry is free or leaves in this cycle, or when the fetch
+                            returned an error
+host request                taken when none of the stalls of section 3.3 applies
+==========================  =========================================================================================
+
+The bypasses are the following, and no others exist.
 
 +---------------------+----------------------------------------------------------------------------------------------+
 | Bypass              | Rule                                                                                         |
 +=====================+==============================================================================================+
-| write-back register | A lookup whose set equals the set in the write-back register takes that register's tag and   |
-|                     | mask in place of the SRAM data. One entry is enough, because the SRAM write ends before the  |
-|                     | next read.                                                                                   |
+| write-back register | A lookup whose set equals the set in the write-back register takes that register's tag words |
+|                     | in place of the SRAM data, and its mask for the way it names. One entry is enough, because   |
+|                     | the SRAMs write it before the next lookup reads.                                             |
 +---------------------+----------------------------------------------------------------------------------------------+
-| channel queue       | The router's queue passes a request straight through when it is empty.                       |
+| queue entry         | The router's queue entry counts as free in the cycle in which it moves to the output         |
+|                     | register.                                                                                    |
 +---------------------+----------------------------------------------------------------------------------------------+
 | staging entries     | The gearbox reads the line request register directly while the staging entries are empty.    |
 +---------------------+----------------------------------------------------------------------------------------------+
@@ -243,41 +276,53 @@ host requests. Completions go ahead of host requests. The bypasses are the follo
 ----------
 
 A lookup starts only when every resource its result can need is free, so a lookup never waits once it has started.
-The stalls are the following.
+A host request stalls in the host request register in the following cases.
 
 +----------------+----------------------------------------------------------------------------+----------------------+
 | Stall          | Condition                                                                  | Released when        |
 +================+============================================================================+======================+
-| location match | a host request's addr[35:6] matches a pending entry, including another     | that entry retires   |
-|                | sector's line in the same slot                                             |                      |
+| location match | addr[17:6] equals that of a pending read, merge or fill entry              | that entry retires   |
 +----------------+----------------------------------------------------------------------------+----------------------+
-| no entry       | a read that may need a fill (tracker miss, or hit with clear bits) or an   | entries retire       |
-|                | eviction finds fewer free pending entries than it needs (one per eviction  |                      |
-|                | line)                                                                      |                      |
+| eviction line  | addr[35:6] equals a line of an eviction whose far write has not been       | far memory accepts   |
+|                | accepted                                                                   | that line's write    |
 +----------------+----------------------------------------------------------------------------+----------------------+
-| no victim      | every candidate way has a pending entry, or the sector sharing the slot    | those entries retire |
-|                | has one                                                                    |                      |
+| no queue entry | the router's queue entry is held and does not leave in this cycle          | the entry moves on   |
 +----------------+----------------------------------------------------------------------------+----------------------+
-| no queue space | a slot is not free in every channel request queue that the lookup's result | the queue drains     |
-|                | can write                                                                  |                      |
+| no entry       | a read other than a hit on a whole line finds no free pending entry        | an entry frees       |
++----------------+----------------------------------------------------------------------------+----------------------+
+| no victim      | a write miss finds no way that can be chosen, because the way sharing the  | the merge completes  |
+|                | slot, or every valid way of a full set, has a merge in flight              |                      |
++----------------+----------------------------------------------------------------------------+----------------------+
+| no eviction    | a write miss that must evict finds both eviction groups busy, or no free   | a group's far writes |
+| resources      | pending entry in the table quarter of one of the victim's lines            | are accepted, or an  |
+|                |                                                                            | entry frees          |
 +----------------+----------------------------------------------------------------------------+----------------------+
 | sweep          | the tracker is clearing its sets after a reset                             | the sweep ends       |
 +----------------+----------------------------------------------------------------------------+----------------------+
 
-A way with a pending entry is never chosen as a victim. The choice among the other ways is free.
+The location match compares 12 bits of the DRAM location only. A request to another location that shares those bits
+waits as well. This costs time but never order, and it cannot deadlock, because every pending entry retires without
+the host request path. An eviction line is matched on its whole DRAM location against its eviction group, which
+holds the victim's sector, its four line masks and the four entries until the far writes are accepted. Eviction
+line c always takes its entry from quarter c of the pending table.
 
-Completions never wait for a lookup slot behind a fill that waits for channel queue space. A completion that needs no
-queue slot (a merge completion) has its own path into the lookup and is taken ahead of fetch completions, and a fetch
-completion is taken only once the queue slot for its merge or fill is reserved. Without this rule, full channel
-queues could wait on the partitions, the partitions on the response chain, and the response chain on the lookup.
+A way whose merge-pending bits are not all clear is never chosen as a victim. A sector that holds the same DRAM
+slots as the request is evicted first. Otherwise a free way is taken, and else the oldest way by age.
+
+The following rule keeps the lookup free of deadlock. A host request or fill operation is looked up only when the
+queue entry is free or leaves in that cycle. Merge completions take the lookup first and need no queue entry. The
+other internal responses only change pending-table state. A fill operation waits for the queue entry without
+holding anything that a response needs, and every read that may need a fill reserves its pending entry at lookup.
+Without this rule a full queue could wait on the partitions, the partitions on the response chain, and the
+response chain on the lookup.
 
 3.4 Order
 ---------
 
-An eviction's DRAM reads enter the channel queues ahead of the request that caused the eviction. Requests to one line
-leave a channel queue in order. The subchannel controller must keep the order of accesses to one address, and far
-memory must keep the order of requests to one address. The fetch engine issues far requests in the order it accepts
-them.
+The router sends an eviction's line reads ahead of the write that caused the eviction. It has one queue entry, so
+line requests leave it in lookup order. The subchannel controller must keep the order of accesses to one address,
+and far memory must keep the order of requests to one address. The fetch engine issues far requests in the order it
+accepts them.
 
 A merge completion is sent only after the merged line has taken both beat credits, so a write that was stalled on the
 same location reaches the controller after the merged line.
@@ -287,36 +332,76 @@ same location reaches the controller after the merged line.
 ===========
 
 The partition turns 512-bit line requests at clk_ctl into 256-bit beats at clk_mem and back. Its operations and
-their responses are listed in the Fatimar-DCE interface
-specification, section 3. A read holds one of 32 read slots until its
-response returns. A merge holds one of LINE_STAGES merge entries from its DRAM read until the merged line has been
-written. The gearbox sends at most one command per clk_ctl cycle, and sends a write only when it holds both beat
-credits.
+their responses are listed in the Fatimar-DCE interface specification, section 3.
 
-The gearbox's phase flag is high in the first clk_mem cycle of every clk_ctl cycle. The down gearbox selects 352 bits
-(beat and mask) with it, so at no more than 48 loads per copy the flag needs at least 8 copies.
+The down gearbox issues at most one request per clk_ctl cycle. It decides at the mid-cycle clk_mem edge, and a
+merged line waiting for write-back goes ahead of new requests. A request is issued only when it holds the
+resources of the following table.
 
-A response from the controller is dropped when its generation bit differs from the current one, or when its slot
-has no read outstanding. Its up credits are returned in both cases.
+==========  ==============================================================================================
+Operation   Needs
+==========  ==============================================================================================
+read        one down credit and a free read slot (32 slots)
+write       both down credits, reserved before beat 0, and room in the 4-entry completion queue
+fill        as a write
+merge       one down credit, a free read slot and a free merge entry (LINE_STAGES entries)
+eviction    one down credit, a free read slot and a free merge entry
+==========  ==============================================================================================
+
+Beat 0 of a request accepted at a clk_ctl edge is on mc_dn_valid one clk_mem cycle later, and beat 1 follows in the
+next cycle. A read takes the lowest free slot and frees it when its line is consumed. The controller id is
+{generation, slot}, and writes carry slot 0. HOST_WRITE and FILL_DONE enter the completion queue once both beats
+have taken their credits, and a merge's MERGE_DONE is sent once the merged write has done so.
+
+A returned line reaches line_rsp_valid at the first clk_ctl edge that is at least 4 clk_mem edges after the
+controller launched up beat 0. Every time a line leaves the up buffer (answered, moved into a merge entry or
+dropped), the partition pulses mc_up_credit on two consecutive clk_mem cycles. The line response register is
+loaded in the following order of priority.
+
+============================  =================================================================================
+Source                        Rule
+============================  =================================================================================
+late returned line            a returned line that has waited 3 clk_ctl cycles goes first, so a stream of
+                              writes cannot starve reads
+merge entry                   MERGE_DONE and EVICT_DATA, so merge entries drain
+completion queue              HOST_WRITE and FILL_DONE, so writes at the head of the request queue are not held
+returned line                 HOST_READ, READ_FREE and FETCH, which can wait in the up buffer because the
+                              controller is held back by credits
+============================  =================================================================================
+
+A MERGE whose DRAM read fails still writes the merged line back and responds with error set. A READ_MISS whose DRAM
+read fails gives READ_FREE with error set on a tag hit and FETCH without error on a tag miss. FETCH and the
+completions carry a zero line, and the reserved operations 6 and 7 act as READ_HIT.
+
+The gearbox phase flag is high in the first clk_mem cycle of every clk_ctl cycle. The down gearbox selects 352 bits
+(beat and mask) with it. It keeps 8 copies for these bits at no more than 44 loads each and one copy for control,
+and the up gearbox keeps one copy. Wide registers are loaded through 49 clock gates, whose test enable is scan_en.
+
+A response from the controller is dropped when its generation bit differs from the current one, when it was in the
+up buffer as the generation flipped, or when its slot has no read outstanding. Its up credits are returned in every
+case. The generation bit is flipped by the ctl reset, synchronized into clk_mem and taken at a mid-cycle edge, and
+it is cleared by the mem reset.
 
 ======================
 5 Far memory and fills
 ======================
 
 The fill buffer holds 64 lines, one for each pending entry. A read that may need a fill and each eviction line
-reserve an entry and its fill line at lookup. The entry is freed on a tag hit, and retires when the fill, the merge
-or the far write is done. A far write is done when far memory accepts it, because the far port returns no response
-to a write.
+reserve an entry and its fill line at lookup. A read miss first reads DRAM, and its entry is freed on a tag hit. A
+read of a tracked line with clear mask bits fetches at once. The entry retires when the fill, the merge or the far
+write is done. Far writes are posted. A far write is done when far memory accepts it, because the far port returns
+no response to a write.
 
 The far id is ``{generation[1:0], entry[5:0]}``. The generation is cleared by rst_mem_n and advances at every
 assertion of rst_ctl_n or rst_far_n, the resets that abandon far transfers without clearing the far memory behind
-them. A far response whose generation differs from the current one is accepted and dropped. This is correct as long
-as far memory answers every read before the block's third such reset after the request. Because rst_mem_n returns
-the generation to 0, the system must also assert rst_mem_n only when far memory has no read outstanding from the
-block, or reset far memory with it.
+them. far_rsp_ready is low only during the far reset, so every response is accepted. A response whose generation
+differs from the current one, or whose entry is not waiting for a far read, is dropped. This is correct as long as
+far memory answers every read before the block's third such reset after the request. Because rst_mem_n returns the
+generation to 0, the system must also assert rst_mem_n only when far memory has no read outstanding from the block,
+or reset far memory with it.
 
 A far read that returns an error completes the host read with error set. No merge or fill follows, and the entry
-retires.
+retires. For a merge, a lookup without a request then clears the line's merge-pending bit.
 
 ==================
 6 Clocks and modes
@@ -344,8 +429,9 @@ reset and leave it on the same clk_mem edge, so the first rising edges of clk_ct
 rising clk_far edge is a rising clk_ctl edge. The divided clocks are generated clocks defined at the divider outputs,
 so every crossing between them and clk_mem is timed on its real edges.
 
-A phase flag marks the first clk_mem cycle of every divided-clock cycle, and each copy is driven one register stage
-ahead of the place where it is used. The flags are the following.
+A phase flag marks the first clk_mem cycle of every divided-clock cycle. The clock and reset unit drives each flag
+that is registered again on its way one clk_mem cycle early, and the tracker uses mem_phase_ctl as it is. The flags
+are the following.
 
 +---------------------+-----------------------------------------+----------------------------------------------------+
 | Flag                | High in the first clk_mem cycle of each | Where                                              |
@@ -362,12 +448,24 @@ ahead of the place where it is used. The flags are the following.
 +---------------------+-----------------------------------------+----------------------------------------------------+
 
 The phase simulation checks that both dividers, every gearbox flag and both phase outputs start in this phase after
-every reset.
+every reset, and that a divided-clock register takes the clk_mem value from before a shared edge.
+
+The divided clocks come from registers on clk_mem. In zero-delay simulation of the netlist, and of RTL read by
+Yosys, a divided-clock register can therefore take the new value of a clk_mem register that changes on the same
+edge, while the RTL divider, written with a blocking assignment, gives the old value. Every clk_mem register read by
+clk_ctl or clk_far logic is therefore changed only at the mid-cycle clk_mem edges, using the phase flag as its
+enable. This covers the up buffer's line count and the controller id generation in the partition and far_gen in the
+clock and reset unit. The tracker SRAMs change their outputs at the end-of-cycle write as well, so the 76 bits of
+lookup result that clk_ctl registers take (host_take, alloc_read, alloc_merge, alloc_evict, lookup_done_free,
+request_write, request_op and request_be) pass latches that are open while clk_mem is low. The latches hold across
+the edge at which the SRAMs write, in silicon and in simulation alike. Paths from clk_ctl to clk_mem need no such
+care.
 
 There are two modes. In ``func`` the clocks run as above. In ``shift`` (scan_mode and scan_en high) the clock muxes
 replace clk_ctl and clk_far by clk_mem, which the tester drives at 100 MHz, and clk_ring also runs at 100 MHz. The
-top has 25 scan chains. Twenty of them pass through the partitions, five in each, and five are the top's own. No
-chain mixes clk_ring registers with clk_mem-derived ones, so no lockup latch is needed between those groups.
+top has 25 scan chains. Partition N takes scan_in[5N+4:5N], and scan_in[24:20] feed the top's own five chains.
+scan_out is tied low in the RTL and connected by scan insertion. No chain mixes clk_ring registers with
+clk_mem-derived ones, so no lockup latch is needed between those groups.
 
 ========
 7 Resets
@@ -382,10 +480,23 @@ same number at the top and in the partitions. Functional registers use synchrono
 flop with an asynchronous reset. Every ready and valid output of a port is ANDed with its domain's distributed
 reset, so no port accepts or offers a transfer while the logic behind it is in reset, even with its clock stopped.
 
-rst_mem_n also stops the dividers, so it asserts the ctl and far resets asynchronously as well. Their synchronizers
-release them a fixed number of divided-clock cycles after the dividers restart, so the registers of those domains
-see clock edges while still in reset. The subchannel controllers are reset by the same rst_mem_n, which keeps the
-link credits consistent at both ends.
+Each reset asserted alone is released at the fourth edge of its own clock after its pin rises. rst_mem_n also stops
+the dividers, so it asserts the ctl and far resets asynchronously as well. Their synchronizers release them a fixed
+number of divided-clock edges after the dividers restart, so the registers of those domains see clock edges while
+still in reset. The release after rst_mem_n is the following, counted in clk_mem edges after the pin rises.
+
+=====  ===================================================================
+Edge   Event
+=====  ===================================================================
+4      mem_rst_n released
+5      first rising edge of clk_ctl and clk_far, phase counting starts
+11     ctl_rst_n released (fourth clk_ctl edge)
+17     far_rst_n released (fourth clk_far edge)
+=====  ===================================================================
+
+The subchannel controllers are reset by the same rst_mem_n, which keeps the link credits consistent at both ends.
+The phase outputs are high while the mem reset is asserted, as given in the Fatimar-DCE interface specification,
+section 9.
 
 After every release of rst_mem_n or rst_ctl_n, the tracker writes all 256 sets to invalid in 256 clk_ctl cycles with
 host_req_ready low. host_req_ready rises only after this sweep, so no SRAM content from before the reset or from
@@ -409,19 +520,22 @@ port lowers a valid before the transfer. The effect of each reset on the transfe
 +------------+---------------------------------------------------+---------------------------------------------------+
 | rst_ctl_n  | host port, tracker, pending table, fetch engine's | Every host request without a response is lost and |
 |            | clk_ctl side, router, partition line side         | gets none, and dirty lines revert as in section   |
-|            |                                                   | 2.3. A DRAM write whose beat 0 was sent always    |
-|            |                                                   | completes with beat 1, and lines not yet in a     |
-|            |                                                   | gearbox are dropped. The controller id generation |
-|            |                                                   | flips, so read responses issued before are        |
-|            |                                                   | dropped with their up credits returned. The far   |
-|            |                                                   | generation advances, so late far responses are    |
-|            |                                                   | dropped. A far request already in the far request |
-|            |                                                   | register is still offered, and an eviction write  |
+|            |                                                   | 2.3. A DRAM write already issued reaches DRAM     |
+|            |                                                   | with both beats and no completion, and lines not  |
+|            |                                                   | yet issued are dropped. The controller id         |
+|            |                                                   | generation flips, so reads and merges in flight   |
+|            |                                                   | are dropped with their up credits returned. The   |
+|            |                                                   | far generation advances, so late far responses    |
+|            |                                                   | are dropped. A far request already in the far     |
+|            |                                                   | request register, which the far reset alone       |
+|            |                                                   | clears, is still offered, and an eviction write   |
 |            |                                                   | accepted after the reset updates far memory.      |
 +------------+---------------------------------------------------+---------------------------------------------------+
-| rst_far_n  | far request and response registers                | A fetch whose far read was accepted, or was       |
-|            |                                                   | waiting in the far request register, completes to |
-|            |                                                   | the host with error set and retires its entry. An |
+| rst_far_n  | far request and response registers                | The fetch engine sees the reset as a change of    |
+|            |                                                   | the far generation. A fetch whose far read had    |
+|            |                                                   | reached the far request register, accepted or     |
+|            |                                                   | not, completes to the host with error set and     |
+|            |                                                   | retires its entry. An                             |
 |            |                                                   | eviction not yet accepted by far memory stays in  |
 |            |                                                   | the fill buffer with its pending entry and is     |
 |            |                                                   | sent again after the reset, and a repeated write  |
@@ -442,9 +556,10 @@ ends.
 7.3 Minimum lengths
 -------------------
 
-A reset must be asserted long enough for every clock, pipeline and handshake it clears. The minimum asserted times
-are the following. They are counted in cycles of the slowest clock the reset must clear and remain to be confirmed
-against the release latency of the clock and reset unit.
+Each reset is asserted asynchronously and released a fixed number of edges after its pin, whatever its asserted
+time, so the release logic needs no minimum of its own. The minimum asserted times are the following. They are the
+lengths that the testbench applies in its reset_min run, alone and all together and in each clk_mem cycle of a
+clk_far cycle, and rst_mem_n must also meet the controllers' own reset requirement.
 
 +------------+-----------------------+-------+-----------------------------------------------------------------------+
 | Reset      | Minimum asserted time | In ns | Must clear                                                            |
@@ -465,9 +580,10 @@ against the release latency of the clock and reset unit.
 
 Two generation counters keep responses of abandoned requests from being taken for new ones. The far generation is
 described in section 5. The controller id carries one generation bit per partition, kept in clk_mem, cleared by
-rst_mem_n and flipped at every assertion of rst_ctl_n. One bit is enough because a slot can be reused with the same
-generation only after two ctl resets and the sweep that follows each. The controller must therefore answer every read
-within 256 clk_ctl cycles (512 clk_mem cycles).
+rst_mem_n and flipped at every assertion of rst_ctl_n. A slot can be reused with the same generation only after a
+second ctl reset and the sweep that follows it. A controller must therefore answer every read before the
+partition's second ctl reset after the read was issued. An answer within 256 clk_ctl cycles (512 clk_mem cycles)
+always meets this, because the sweep alone lasts that long.
 
 ===========
 8 Floorplan
@@ -529,8 +645,9 @@ total                                         190
 ============================================  ===========
 
 Over the partitions only the top's M7, which is vertical, is free, so all east-west traffic runs in the band. The
-router therefore sends one request bus east (626 bits) and chains the responses west from partition 3 through a
-stage beside each partition to the host port (595 bits), instead of four buses converging on one arbiter. The band's
+router therefore sends one request bus east (626 bits) and chains the responses west (595 bits), instead of four
+buses converging on one arbiter. Partition 3 drives the stage beside partition 2, the stages beside partitions 2 and
+1 alternate between their own partition and the chain, and the host port takes partition 0 and the chain in turn. The band's
 horizontal tracks are 32 um x (25.9 on M2 + 20.8 on M4 + 15.6 on M6) per um, about 2,000 tracks, so the two buses
 take about 61% of them before local wiring. The SRAMs block only M1 to M4, so M6 over the SRAM row adds about 1,300
 tracks. The router's output registers sit midway along the request bus.
@@ -546,6 +663,29 @@ south, controller link N                        676    124 um below partition N 
 south, middle channel, clocks, resets and scan  58     12 um                     125 (M5)    46%
 east, ring_out                                  9      190 um                    1,979 (M4)  under 1%
 ==============================================  =====  ========================  ==========  ========
+
+8.3 Cell counts
+---------------
+
+The plan's estimates and the synthesized counts are the following. The top is far above its estimate, mainly in the
+pending table and the router, and within the limit of 1.5 times the 32,000 cells planned for it in the sign-off
+limits. About 6,200 of its cells are inverters beside flip-flops that have only an inverted output in the library.
+The partition count is from placement at LINE_STAGES = 2, and one staging entry more or less moves it by about
+1,900 flip-flops.
+
+====================  ========  ====================================
+Level or unit         Estimate  Synthesized
+====================  ========  ====================================
+fatimar_dce (top)     16,000    43,527 (46,771 at first synthesis)
+dce_pending_table               14,700
+dce_channel_router              8,200
+dce_tracker                     7,900
+dce_host_port                   7,300
+dce_fetch_engine                5,000
+dce_channel           26,000    about 26,000 placed
+====================  ========  ====================================
+
+The outlines of sections 8.1 and 8.2 remain estimates until placed results at RTL freeze.
 
 ========
 9 Timing
@@ -604,28 +744,34 @@ exception has a written reason in the constraints.
 9.3 Tracker loop
 ----------------
 
-The path from the tracker SRAM output through compare, mask merge and bypass to the write-back register starts at
-the mid-cycle clk_mem edge and ends at the next clk_ctl edge, one clk_mem period later. With the SRAM clock pins
-leading the tracker's clk_ctl registers by L, the budget for logic and wire is the following.
+The path from the tracker SRAM outputs through bypass, compare, victim choice and mask merge starts at the mid-cycle
+clk_mem edge and ends one clk_mem period later at the edge that ends the clk_ctl cycle. It ends in two places: the
+write-back register, which is on clk_mem, and the clk_mem-low latches, whose outputs the tracker's and the pending
+table's clk_ctl registers take at that edge. With the SRAM clock pins leading the capturing clock by L, the budget
+for logic and wire is the following.
 
-===========================  ==========
-Term                         Value
-===========================  ==========
-clk_mem period               909 ps
-SRAM access with 10% derate  -240 ps
-clk_ctl setup uncertainty    -55 ps
-setup                        -30 ps
-clock lead L                 +L
-logic and wire               584 ps + L
-===========================  ==========
+===========================  ===================  ==================================
+Term                         Write-back register  clk_ctl registers through latches
+===========================  ===================  ==================================
+clk_mem period               909 ps               909 ps
+SRAM access with 10% derate  -240 ps              -240 ps
+setup uncertainty            -30 ps (clk_mem)     -55 ps (clk_ctl)
+setup                        -30 ps               -30 ps
+latch D to Q                                      -t_latch
+clock lead L                 +L                   +L
+logic and wire               609 ps + L           584 ps + L - t_latch
+===========================  ===================  ==================================
 
-With the trees built level and the full 100 ps of adverse skew (L = -100 ps) only 484 ps would remain. The tracker
-SRAM clock pins are therefore built 50 to 100 ps ahead of the tracker's clk_ctl registers, inside the 100 ps skew
-limit, which gives 634 to 684 ps. The logic and wire are designed to 560 ps, which keeps 74 ps for tree variation at
-the smallest lead. The lead also removes hold delay from the SRAM inputs, because the SRAMs capture before the
-registers that feed them change. The lead costs the address path from the clk_ctl registers to the mid-cycle read up
-to 100 ps of its 909 ps, which is short because it is only a mux. The skew script checks the sign and size of the
-lead.
+With the trees built level and the full 100 ps of adverse skew (L = -100 ps) only 484 ps less the latch delay would
+remain toward the clk_ctl registers. The tracker SRAM clock pins are therefore built 50 to 100 ps ahead of the
+tracker's clk_ctl registers and of the write-back register, inside the 100 ps skew limit. This gives 659 to 709 ps
+toward the write-back register and 634 to 684 ps less the latch delay toward the clk_ctl registers. The logic and
+wire are designed to 560 ps. The latches also set the hold
+side. They close at the edge at which the SRAMs write and change their outputs, and they open again only half a
+clk_mem period later, so the clk_ctl registers keep that half period of hold margin. The lead also removes hold delay
+from the SRAM inputs, because the SRAMs capture before the registers that feed them change. The lead costs the
+address path from the clk_ctl registers to the mid-cycle read up to 100 ps of its 909 ps, which is short because it
+is only a mux. The skew script checks the sign and size of the lead.
 
 9.4 Clock trees
 ---------------
@@ -652,7 +798,8 @@ Clock trees are built to the following targets at the slow corner. Insertion is 
 |                                      | 695 ps                               |                                      |
 +--------------------------------------+--------------------------------------+--------------------------------------+
 | tracker SRAM clock lead              | 50 to 100 ps ahead of the tracker's  | tracker loop of section 9.3          |
-|                                      | clk_ctl registers                    |                                      |
+|                                      | clk_ctl registers and write-back     |                                      |
+|                                      | register                             |                                      |
 +--------------------------------------+--------------------------------------+--------------------------------------+
 
 ==============================
