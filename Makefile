@@ -59,8 +59,13 @@ early: place-dce_channel synth-fatimar_dce
 	$(SIGNOFF) run signoff/dce_channel.toml --early build/dce_channel/3_place.odb --out build/signoff/early_dce_channel
 	$(SIGNOFF) run signoff/fatimar_dce.toml --early build/fatimar_dce/1_synth.v --out build/signoff/early_fatimar_dce
 
+# The check must also fail on settings that break a target.
 check-floorplan: place-dce_channel
 	$(MAKE) -f flow/flow.mk LEVEL=dce_channel check
+	! LEVEL=dce_channel SETTINGS=tests/cases/floorplan_bad_top_layer.tcl \
+	  openroad -no_init -no_splash -exit tests/floorplan/check_floorplan.tcl > build/check_floorplan_bad.log 2>&1
+	grep -q "FAIL settings_top_layer" build/check_floorplan_bad.log
+	@echo "floorplan check fails on tests/cases/floorplan_bad_top_layer.tcl, as it must"
 
 # ----------------------------------------------------------------------------
 # Continuous integration

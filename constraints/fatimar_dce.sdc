@@ -147,10 +147,14 @@ if {$::sdc_mode eq "shift"} {
     set_output_delay {*}$ring_outside -max 4000 $ring_scan_out
     set_output_delay {*}$ring_outside -min 0    $ring_scan_out
 } else {
-    set_input_delay  {*}$outside      100 $mem_scan_in
-    set_output_delay {*}$outside      100 $mem_scan_out
-    set_input_delay  {*}$ring_outside 100 $ring_scan_in
-    set_output_delay {*}$ring_outside 100 $ring_scan_out
+    set_input_delay  {*}$outside -max 100 $mem_scan_in
+    set_input_delay  {*}$outside -min 0   $mem_scan_in
+    set_output_delay {*}$outside -max 100 $mem_scan_out
+    set_output_delay {*}$outside -min 0   $mem_scan_out
+    set_input_delay  {*}$ring_outside -max 100 $ring_scan_in
+    set_input_delay  {*}$ring_outside -min 0   $ring_scan_in
+    set_output_delay {*}$ring_outside -max 100 $ring_scan_out
+    set_output_delay {*}$ring_outside -min 0   $ring_scan_out
 }
 
 # ----------------------------------------------------------------------------

@@ -208,6 +208,10 @@ module dce_gearbox_down
   end
 
   assign mc_dn_valid = down_valid & mem_rst_n;
+
+  // The constraints bound mem_rst_n to mc_dn_valid without a hold check. That
+  // holds only because the register is already clear when the reset releases.
+  a_valid_clear_at_release : assert property (@(posedge clk_mem) $rose(mem_rst_n) |-> !down_valid);
   assign mc_dn_beat  = down_word[BEAT_BITS-1:0];
   assign mc_dn_mask  = down_word[WORD_BITS-1:BEAT_BITS];
 

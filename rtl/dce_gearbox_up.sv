@@ -213,6 +213,10 @@ module dce_gearbox_up
 
   assign mc_up_credit = credit_pulse & mem_rst_n;
 
+  // As for mc_dn_valid: the release of mem_rst_n reaches the pin untimed for
+  // hold, so the credit register must be clear when it releases.
+  a_credit_clear_at_release : assert property (@(posedge clk_mem) $rose(mem_rst_n) |-> !credit_pulse);
+
   // Entries that are in the buffer when the generation flips are stale too.
   always_ff @(posedge clk_mem) begin
     for (int line = 0; line < UP_LINES; line++) begin

@@ -105,15 +105,3 @@ name = "dce_channel"
 lef  = "build/dce_channel/dce_channel.lef"
 gds  = "build/dce_channel/6_final.gds"
 lib  = { slow = "build/dce_channel/dce_channel_slow.lib", typical = "build/dce_channel/dce_channel_typical.lib", fast = "build/dce_channel/dce_channel_fast.lib" }
-
-# ----------------------------------------------------------------------------
-# Function
-# ----------------------------------------------------------------------------
-# The divider register is written with a blocking assignment so that the
-# divided clocks change in the same simulation step as clk_mem, as the
-# balanced clock tree makes them do in silicon. Read through Yosys it becomes
-# an ordinary register update one step later, which is a different circuit
-# in zero-delay simulation.
-[[mutants.keep]]
-module = "dce_clock_div"
-reason = "its blocking update is its timing function: the divided clocks rise in the same step as clk_mem"
