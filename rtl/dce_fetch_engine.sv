@@ -123,10 +123,41 @@ module dce_fetch_engine
   assign far_lost = ctl_rst_n && generation != far_gen;
 
   // ==========================================================================
+  // Far request choice
+  // ==========================================================================
+  // The pending table's work lists are sampled in the last clk_ctl cycle of a
+  // clk_far cycle, with the current candidate left out, so that the shared
+  // read port in the next cycle is addressed from registers. An entry that
+  // becomes ready for the far port in that last cycle waits for the next
+  // clk_far cycle.
+  logic                  choice_valid;
+  logic                  choice_write;
+  logic [ENTRY_BITS-1:0] choice_entry;
+
+  always_ff @(posedge clk_ctl) begin
+    if (!ctl_rst_n) begin
+      choice_valid <= 1'b0;
+      choice_write <= 1'b0;
+    end else if (far_edge_next) begin
+      choice_valid <= far_write_valid || far_read_valid;
+      choice_write <= far_write_valid;
+    end
+  end
+
+  always_ff @(posedge clk_ctl) begin
+    if (far_edge_next) begin
+      choice_entry <= far_write_valid ? far_write_entry : far_read_entry;
+    end
+  end
+
+  // ==========================================================================
   // Far request candidate
   // ==========================================================================
   // Chosen in the first clk_ctl cycle of a clk_far cycle and held through the
   // second, so that the far request register loads it on the clk_far edge.
+  // A candidate that the far request register did not take is still pending,
+  // so it competes with the sampled choice under the same priority as in the
+  // work lists (writes first, then the lowest entry).
   logic                  candidate_valid;
   logic                  candidate_write;
   logic [ENTRY_BITS-1:0] candidate_entry;
@@ -134,17 +165,33 @@ module dce_fetch_engine
   logic                  candidate_group;
   logic                  candidate_fresh;
   logic                  candidate_ready;
+  logic                  candidate_kept;
+  logic                  candidate_first;
+  logic                  candidate_taken;
+  logic                  pick_valid;
+  logic                  pick_write;
+  logic [ENTRY_BITS-1:0] pick_entry;
   logic                  request_taken;
   logic                  request_accepted;
   logic                  accepted_write;
   logic [ENTRY_BITS-1:0] accepted_entry;
   logic                  far_write_read;
 
-  assign far_write_read    = !far_edge_next && far_write_valid;
-  assign far_exclude       = candidate_valid && request_taken;
+  assign candidate_taken = candidate_valid && request_taken;
+  assign candidate_kept  = candidate_valid && !request_taken;
+  assign candidate_first = candidate_kept &&
+                           (!choice_valid || (candidate_write && !choice_write) ||
+                            (candidate_write == choice_write && candidate_entry < choice_entry));
+
+  assign pick_valid = candidate_kept || choice_valid;
+  assign pick_write = candidate_first ? candidate_write : choice_write;
+  assign pick_entry = candidate_first ? candidate_entry : choice_entry;
+
+  assign far_write_read    = !far_edge_next && pick_write;
+  assign far_exclude       = candidate_valid;
   assign far_exclude_entry = candidate_entry;
-  assign far_port_request  = !far_edge_next && (far_write_valid || far_read_valid);
-  assign far_port_entry    = far_write_valid ? far_write_entry : far_read_entry;
+  assign far_port_request  = !far_edge_next && pick_valid;
+  assign far_port_entry    = pick_entry;
 
   // A candidate counts only in the cycle after it was chosen. While the far
   // reset holds far_toggle, every edge looks like a clk_far edge, so no
@@ -165,15 +212,15 @@ module dce_fetch_engine
 
   always_ff @(posedge clk_ctl) begin
     if (far_port_request) begin
-      candidate_write   <= far_write_valid;
-      candidate_entry   <= far_port_entry;
+      candidate_write   <= pick_write;
+      candidate_entry   <= pick_entry;
       candidate_address <= port_address;
       candidate_group   <= port_group;
     end
   end
 
-  assign far_read_taken       = !far_edge_next && far_exclude && !candidate_write;
-  assign far_write_taken      = !far_edge_next && far_exclude && candidate_write;
+  assign far_read_taken       = !far_edge_next && candidate_taken && !candidate_write;
+  assign far_write_taken      = !far_edge_next && candidate_taken && candidate_write;
   assign far_taken_entry      = candidate_entry;
   assign far_write_done       = !far_edge_next && request_accepted && accepted_write;
   assign far_write_done_entry = accepted_entry;
@@ -338,7 +385,7 @@ module dce_fetch_engine
       buffer_address = response_entry;
       buffer_data    = response_data;
     end else if (far_write_read) begin
-      buffer_address = far_write_entry;
+      buffer_address = pick_entry;
     end else if (evict_write) begin
       buffer_write   = 1'b1;
       buffer_address = evict_entry;

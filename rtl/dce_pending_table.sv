@@ -113,12 +113,17 @@ module dce_pending_table
   // State decode and picks
   // ==========================================================================
   function automatic logic [ENTRY_BITS-1:0] lowest_index(input logic [ENTRIES-1:0] vector);
-    lowest_index = '0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (vector[i]) begin
-        lowest_index = ENTRY_BITS'(i);
+    logic [ENTRIES-1:0]                 found;
+    logic [ENTRIES-1:0][ENTRY_BITS-1:0] index;
+    found = vector;
+    index = '0;
+    for (int level = 0; level < ENTRY_BITS; level++) begin
+      for (int i = 0; i < (ENTRIES >> (level + 1)); i++) begin
+        index[i] = found[2*i] ? index[2*i] : index[2*i+1] | (ENTRY_BITS'(found[2*i+1]) << level);
+        found[i] = found[2*i] || found[2*i+1];
       end
     end
+    lowest_index = index[0];
   endfunction
 
   logic [ENTRIES-1:0] is_free;

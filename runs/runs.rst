@@ -1,0 +1,47 @@
+====================
+Fatimar-DCE run log
+====================
+
+1 Runs
+======
+
+Each run below is one pass of the flow at one level, on the commit named. All
+timing is at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, 5% OCV and
+the specification's uncertainty. No run has reached clock tree synthesis yet,
+so hold, overflow and DRC have no figures.
+
+The table lists every run that decided something.
+
+====  ============  ===========  ==============  ===========================  =======  ========  ==========  =====  =========
+Run   Level         Commit       Stage reached   WNS (ps)                     TNS (ns) Hold      Overflow    DRC    Area (um2)
+====  ============  ===========  ==============  ===========================  =======  ========  ==========  =====  =========
+R001  dce_channel   486f65e      placement       clk_mem -354, clk_ctl -229   -250.4   not run   not run     n/a    4,556
+R002  dce_channel   486f65e      placement       clk_mem +43, clk_ctl +5      0        not run   not run     n/a    4,530
+R003  fatimar_dce   e55dfd6      placement       clk_ctl -511, clk_mem -238   -720.9   not run   not run     n/a    8,495
+R004  dce_channel   14150f9      placement       clk_mem +5, clk_ctl +101     0        not run   not run     n/a    4,549
+R005  fatimar_dce   38640a5      placement       clk_ctl -509, clk_mem -506   -549.0   not run   not run     n/a    7,650
+====  ============  ===========  ==============  ===========================  =======  ========  ==========  =====  =========
+
+Area is standard-cell area after placement, without macros or the partitions
+at the top. The records are ``r002_channel_setup_repair.rst`` (R001, R002) and
+``r005_top_place.rst`` (R003, R005); R004 repeated R002 on the RTL of 14150f9.
+
+2 Bench figures
+===============
+
+The workload run of the testbench gives the throughput figures. They come from
+``signoff run signoff/fatimar_dce.toml --only bench`` on the commits named.
+
+=======  ========================  ===========================
+Commit   host lines per kcycle     channel lines per kcycle
+=======  ========================  ===========================
+e55dfd6  1000                      963
+14150f9  999                       998
+=======  ========================  ===========================
+
+3 Notes
+=======
+
+The flow scripts were first committed at 01dae87. Runs R001 to R003 used the
+RTL of the commit named and earlier states of those scripts, so they cannot be
+repeated exactly from the repository; R004 and R005 can.
