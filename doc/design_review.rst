@@ -14,8 +14,9 @@ part of the Fatimar-DCE specification.
 A cover names the testbench runs (``test=NAME``) whose cases drive the failing case, the phase simulation, or the
 Murphi models of the specification, section 12. The testbench runs are workload, random (seeds 1 and 2), evict,
 order, reset_mem, reset_ctl, reset_far, reset_ring and reset_min, and the order run holds the cases of DR-01 to
-DR-05, DR-10 and DR-11. The model results are not yet recorded, so a model is named but not counted as a cover. A
-cover marked planned has no run yet.
+DR-05, DR-10 and DR-11. A model cover names a passing run of ``make model`` (protocol, protocol_resets,
+protocol_deadlock or pipeline), which checks the protocol at the sizes of the specification, section 12, and not the
+RTL. A cover marked planned has no run yet.
 
 The findings of the first review are the following.
 
@@ -25,9 +26,9 @@ The findings of the first review are the following.
 | DR-01 | A partial write of sector S   | critical | Metadata valid is set only for | test=order (partial line       |
 |       | lands in a slot holding a     |          | a whole line, narrowed by SR-1 | evicted from a slot that held  |
 |       | clean line of sector T. Once  |          | to clean fills. A partial line | a clean line), test=evict,     |
-|       | S is evicted, a read of S     |          | fails the tag check once       | message model                  |
-|       | finds tag S valid and returns |          | untracked.                     |                                |
-|       | T's other bytes as S's.       |          |                                |                                |
+|       | S is evicted, a read of S     |          | fails the tag check once       | model runs protocol and        |
+|       | finds tag S valid and returns |          | untracked.                     | protocol_resets (clean-line    |
+|       | T's other bytes as S's.       |          |                                | check)                         |
 +-------+-------------------------------+----------+--------------------------------+--------------------------------+
 | DR-02 | Two beats leave no sideband   | critical | Beat 0 sideband carries        | test=order (reads answered out |
 |       | room for command, address and |          | command, id and DRAM slot,     | of order), test=random with    |
@@ -50,9 +51,9 @@ The findings of the first review are the following.
 +-------+-------------------------------+----------+--------------------------------+--------------------------------+
 | DR-05 | A merge completion retires    | high     | The merge completion is sent   | test=order (down credits       |
 |       | its entry before the merged   |          | only after the merged write    | withheld during a merge, then  |
-|       | write takes credits, so a     |          | took both credits.             | a write to the line), pipeline |
-|       | stalled write to the line     |          |                                | model                          |
-|       | reaches DRAM first and is     |          |                                |                                |
+|       | write takes credits, so a     |          | took both credits.             | a write to the line), model    |
+|       | stalled write to the line     |          |                                | run pipeline (early MERGE_DONE |
+|       | reaches DRAM first and is     |          |                                | fault found)                   |
 |       | overwritten.                  |          |                                |                                |
 +-------+-------------------------------+----------+--------------------------------+--------------------------------+
 | DR-06 | A single-channel stream       | medium   | The workload uses at most 512  | FIGURE lines of test=workload  |
@@ -88,17 +89,17 @@ The findings of the first review are the following.
 +-------+-------------------------------+----------+--------------------------------+--------------------------------+
 | DR-10 | A read miss needing a fill    | high     | An entry and fill line are     | test=order (partial reads and  |
 |       | returns behind 64 merges, and |          | reserved at lookup by every    | misses beyond 64 entries),     |
-|       | only those merges can free    |          | read that may need a fill.     | test=random, pipeline model    |
-|       | the entry it needs while it   |          |                                |                                |
-|       | blocks their data in the      |          |                                |                                |
+|       | only those merges can free    |          | read that may need a fill.     | test=random, model runs        |
+|       | the entry it needs while it   |          |                                | protocol_deadlock and pipeline |
+|       | blocks their data in the      |          |                                | (two entries)                  |
 |       | in-order up path.             |          |                                |                                |
 +-------+-------------------------------+----------+--------------------------------+--------------------------------+
 | DR-11 | A read miss of S' plans a     | high     | The pending match compares the | test=order (two sectors of one |
 |       | clean fill of a slot, a write |          | DRAM location addr[35:6], not  | slot, a fill racing a write),  |
-|       | of S to the same slot is      |          | the line address.              | test=evict, message model      |
-|       | allocated before the fill     |          |                                |                                |
-|       | lands, and the fill           |          |                                |                                |
-|       | overwrites it.                |          |                                |                                |
+|       | of S to the same slot is      |          | the line address.              | test=evict, model run protocol |
+|       | allocated before the fill     |          |                                | (protected by the fill         |
+|       | lands, and the fill           |          |                                | decision, specification        |
+|       | overwrites it.                |          |                                | section 12.3)                  |
 +-------+-------------------------------+----------+--------------------------------+--------------------------------+
 | DR-12 | The tracker loop budget left  | high     | Tracker SRAM clocks lead the   | planned: routed slow-corner    |
 |       | out crossing skew. 909 ps     |          | tracker's clk_ctl registers by | timing of the loop, skew       |
@@ -141,9 +142,9 @@ The findings of the second review are the following.
 | SR-1 | A host write or merge that     | critical | Metadata valid is set only by  | test=reset_ctl and             |
 |      | completes a line stores it     |          | fills of clean lines, and      | test=reset_mem with lines      |
 |      | with metadata valid set. A     |          | writes and merges store valid  | reverting in the reference     |
-|      | reset that clears the tracker  |          | clear. The system clears all   | model, message model           |
-|      | leaves the line looking clean, |          | DRAM metadata after power-up.  |                                |
-|      | so reads return the written    |          |                                |                                |
+|      | reset that clears the tracker  |          | clear. The system clears all   | model, model run               |
+|      | leaves the line looking clean, |          | DRAM metadata after power-up.  | protocol_resets                |
+|      | so reads return the written    |          |                                | (valid-on-merge fault found)   |
 |      | bytes until the line is        |          |                                |                                |
 |      | evicted or refilled and then   |          |                                |                                |
 |      | the older far-memory data.     |          |                                |                                |
@@ -151,8 +152,8 @@ The findings of the second review are the following.
 | SR-2 | After rst_far_n a far response | high     | The far id is widened to 8     | test=reset_far with far        |
 |      | to a read issued before the    |          | bits with a 2-bit generation   | responses delayed across the   |
 |      | reset arrives late and is      |          | that advances on every reset   | reset (4 to 24 cycles),        |
-|      | taken for a new fetch that     |          | that abandons far transfers,   | test=reset_min                 |
-|      | reuses the entry and so the    |          | and responses of another       |                                |
+|      | taken for a new fetch that     |          | that abandons far transfers,   | test=reset_min, model run      |
+|      | reuses the entry and so the    |          | and responses of another       | protocol_resets                |
 |      | same 6-bit id.                 |          | generation are dropped.        |                                |
 +------+--------------------------------+----------+--------------------------------+--------------------------------+
 | SR-3 | Host and far port budgets are  | high     | Host, far and phase port       | planned: insertion script on   |
@@ -175,12 +176,14 @@ The findings of the second review are the following.
 +------+--------------------------------+----------+--------------------------------+--------------------------------+
 | SR-5 | With every channel queue full, | high     | A host request or fill         | test=order (full pending       |
 |      | a lookup holding a fill waits  |          | operation is looked up only    | table), test=random with host  |
-|      | for queue space, the queues    |          | when the queue entry is free   | responses held back, pipeline  |
-|      | wait for the partitions, and   |          | or leaves. Merge completions   | model deadlock check.          |
-|      | the partitions wait for the    |          | take the lookup first and need | Controller credits are         |
-|      | response chain, whose          |          | no queue entry.                | withheld only in the DR-05     |
-|      | completions wait for the       |          |                                | case.                          |
-|      | lookup.                        |          |                                |                                |
+|      | for queue space, the queues    |          | when the queue entry is free   | responses held back, model     |
+|      | wait for the partitions, and   |          | or leaves. Merge completions   | runs protocol_deadlock and     |
+|      | the partitions wait for the    |          | take the lookup first and need | pipeline (deadlock check with  |
+|      | response chain, whose          |          | no queue entry.                | a two-entry queue,             |
+|      | completions wait for the       |          |                                | specification section 12.4).   |
+|      | lookup.                        |          |                                | Controller credits are         |
+|      |                                |          |                                | withheld only in the DR-05     |
+|      |                                |          |                                | case.                          |
 +------+--------------------------------+----------+--------------------------------+--------------------------------+
 
 The finding from simulation of the RTL is the following.

@@ -843,9 +843,187 @@ cover are listed in the Fatimar-DCE design review record.
 12 Murphi model findings
 ========================
 
-Two Murphi models check the protocol before the tracker RTL. The message model exchanges the messages between host
-port, tracker, pending table, partitions, fetch engine, controller and far memory, and treats a message that a state
-does not expect as an error. The pipeline model steps the lookup pipeline cycle by cycle with its tables and only the
-stalls and bypasses of section 3. Both run at the smallest size at which requests collide, including two sectors in
-one DRAM slot, and check ownership, data, order and deadlock. ``make model`` runs them. Their results, the decisions
-made in writing them and what each leaves out are not yet recorded.
+12.1 Models
+-----------
+
+Two Murphi models check the protocol of sections 2 to 5 apart from the RTL, at the smallest sizes at which requests
+collide, including two sectors in one DRAM slot. Every consumer in a model asserts the state it expects, so a
+message or event that a state does not expect is an error. ``make model`` generates, compiles and runs every check
+with rumur, 4 threads and stuck-state deadlock detection. A run fails if any cover of its model is never reached.
+
+The message model (``dce_protocol.m``) exchanges atomic messages between the host port, tracker, pending table,
+fetch engine, channel queue, one partition, the subchannel controller and far memory. The controller reorders
+accesses to different DRAM slots, keeps the order within a slot and stores the metadata tag and valid bit. Far memory
+takes a far read's content at acceptance and answers in any order. The model includes rst_ctl_n, rst_mem_n and
+rst_far_n with the far and controller id generations. It checks the following.
+
+* Data. A host read returns, for every byte, the last write looked up before it or far content. After a reset that
+  clears the tracker the expected content reverts to far memory as the far port has seen it, so a value that
+  reverts later fails.
+* Clean lines. A DRAM line with metadata valid set always holds the far content of its tag sector.
+* Ownership. At most one tracked sector owns a DRAM slot, and a tracked sector has at least one written byte.
+* Order. Every DRAM access carries a ticket taken at lookup, and the controller never performs an access while an
+  older one to the same slot is owed.
+* Deadlock. A rule stops host requests and resets, and every path must then drain.
+
+The covers of the message model are a merge, a clean-line read, a fill not written because the slot is owned, a
+same-slot eviction, a controller reorder and, in the reset run, a stale far write and stale far and controller
+responses.
+
+The pipeline model (``dce_pipeline.m``) steps one clk_ctl cycle per rule through the lookup of section 3. It holds
+the host request register, the mid-cycle SRAM read, the write-back register and its bypass, the pending match in the
+lookup cycle, the source order of section 3.2, the queue reservation, the eviction reads ahead of the write, the
+merge-pending way that is never a victim, two line stages and MERGE_DONE after the merged write took its credits. In
+each cycle the environment chooses a host request, whether the controller performs its oldest command with a tag hit
+or miss, whether a far transfer ends and which ready stage the gearbox takes. It checks that every lookup sees,
+through the bypass, the mask of a reference tracker updated atomically per lookup, that the tickets reach the
+controller in order, and the same drain condition as the message model.
+
+The models have the following sizes.
+
+=====================  ==========================================  ==================
+Quantity               Message model                               Pipeline model
+=====================  ==========================================  ==================
+sectors                3, sectors 0 and 1 share DRAM slot 0        2, one per slot
+tracker                1 set, 2 ways                               1 set, 1 way
+bytes per line         2, data on byte 0 of sector 0 only          2, masks only
+pending entries        2                                           2
+channel queue          2 requests                                  2 requests
+line stages            1                                           2
+down-beat credits      3 (2 in the deadlock run)                   2
+host ids               2 (1 in the reset run, 3 in the deadlock    none
+                       run)
+state                  372 to 391 bits                             201 bits
+source                 1,348 lines                                 835 lines
+=====================  ==========================================  ==================
+
+12.2 Runs
+---------
+
+The four runs of ``make model`` set their sizes by rewriting constants in a copy of the model, and make fails if a
+constant was not rewritten. All four pass with every cover reached, with the following counts on 4 threads.
+
+=================  ==============  =================================================  ===========  ==========
+Run                Model           Sizes                                              States       Check time
+=================  ==============  =================================================  ===========  ==========
+protocol           message         2 host ids, no reset                               4,562,460    29 s
+protocol_resets    message         1 host id, one reset of any kind in each path      21,215,326   144 s
+protocol_deadlock  message         3 host ids, no data, 2 down-beat credits           7,046,804    51 s
+pipeline           pipeline        sizes of section 12.1                              1,119,222    42 s
+=================  ==============  =================================================  ===========  ==========
+
+The whole ``make model`` takes 5 min 8 s, including about 12 s to generate and compile each checker.
+
+12.3 Decisions
+--------------
+
+The models settle the following points, which sections 2 to 5 leave open.
+
+The clean fill of a read miss is decided at the fill's own lookup from the tracker as it is then. No DRAM write
+follows if a tracked sector owns the slot at that time. The host receives the fill data at that lookup, before
+FILL_DONE. A decision taken at the miss lookup would need the pending match on the DRAM location to be safe, and with
+the decision at the fill lookup the location match is not what protects the case of DR-11. The tracker makes this
+decision at the fill lookup as well.
+
+A host request or fill operation starts its lookup only if the channel queue has room for every request that the
+lookup adds, one or two for a write that evicts. Partition completions (READ_FREE, MERGE_DONE and FILL_DONE) add
+none and go first, then fill operations, then host requests. FETCH, EVICT_DATA and host responses never wait for the
+lookup. Because a write that evicts adds its eviction read and its write in one lookup, the modelled queue holds two
+requests. With one entry and this reservation such a write would never start.
+
+Line requests to one DRAM line leave the modelled partition in order, while the merged write-back may leave before or
+after them. The partition of section 4 sends the merged line first, which is one of the modelled orders. The write
+that DR-05 holds back is therefore checked against the worse case, and the rule that MERGE_DONE follows the merged
+write's credits is required in the model as well as in the partition.
+
+rst_ctl_n leaves the far request register in clk_far as it is, so an eviction line already there is written after
+the reset and becomes far content, as section 7.2 states. The expected data of the message model, like the
+testbench's far model, takes a far write as content when far memory accepts it, and a byte not written since the
+reset must read back that value.
+
+The far generation of section 5 is modelled as 2 bits, and the model needs far memory to accept every request, not
+only to answer every read, before the third such reset after it. A far write held across four resets would otherwise
+retire a newer entry with the same id. The 1-bit controller id generation is safe in the model because each path
+holds at most one reset, so the bound of section 7.4 holds by construction and is not checked.
+
+A merge uses the line's mask as read at the fill lookup. Writes to the line stall meanwhile, so this equals the mask
+at the read's lookup. rst_far_n ends with an error only the fetches whose far read was in the far request register or
+accepted, and a fetch not yet issued leaves after the reset with the new generation, as in section 7.2.
+
+12.4 Differences from the RTL
+-----------------------------
+
+The RTL differs from the models in the following points, which the models therefore do not cover.
+
+* The router of section 3.4 has one queue entry, shared by all four channels. A write that evicts holds that entry
+  while the router sends the victim's lines from the eviction-group registers, then the write itself. The eviction
+  lines never pass through the queue, so the lookup rule is "queue entry free or leaving" instead of the modelled
+  room for two requests. The one-entry queue, the two eviction groups, the eviction-line stall against them and the
+  no-eviction-resources stall of section 3.3 are not modelled. Their order and deadlock freedom rest on the
+  testbench runs (order, random and evict).
+* The modelled pending table also holds the eviction lines and matches them on the DRAM location. The RTL matches
+  them in the eviction groups, and its location match compares addr[17:6] only, which adds stalls but no order.
+* The RTL reports an accepted far write by its entry alone, without the far generation. The pending table frees only
+  an entry whose far write was sent, but the eviction groups clear a line on that report without such a check. A
+  write accepted after rst_ctl_n that names a reused entry is therefore not covered by the models.
+
+12.5 Planted faults
+-------------------
+
+``make model-faults`` runs each model with one fault switched on and passes only if the checker stops on the named
+error. All seven faults are found. The table gives each counterexample and the testbench run that drives its
+scenario.
+
++-------------------------+----------------------------------------------------------+-------------------------------+
+| Fault                   | Counterexample (states, depth)                           | Testbench run                 |
++=========================+==========================================================+===============================+
+| no queue reservation    | With a merge of C in the partition, a write of A and its | not yet. Random and evict mix |
+| (deadlock run)          | eviction fill the queue, a write of B that evicts A      | merges with same-slot         |
+|                         | holds the lookup, and MERGE_DONE of C never gets it      | evictions, but no run         |
+|                         | (313,323, 21).                                           | withholds credits then.       |
++-------------------------+----------------------------------------------------------+-------------------------------+
+| merged line stored with | A partial write of A and a read of A store the merged    | reset_ctl and reset_mem, in   |
+| valid set               | line with valid set and a dirty byte (261,669, 24).      | random traffic                |
++-------------------------+----------------------------------------------------------+-------------------------------+
+| fill decided at the     | A read miss of A plans a fill of the free slot, a whole  | order (shared-slot case, with |
+| miss and sector match   | write of B to the same DRAM location lands, the fill     | a partial write of B), evict  |
+| (DR-11)                 | overwrites it and a read of B finds tag A (1,368,167,    |                               |
+|                         | 33).                                                     |                               |
++-------------------------+----------------------------------------------------------+-------------------------------+
+| eviction read behind    | A write of A that evicts B from the shared slot queues   | evict and random, in random   |
+| its write               | its write first, so B's far line takes A's byte and a    | traffic. The order run evicts |
+|                         | read of B returns it (288,400, 38).                      | through another line.         |
++-------------------------+----------------------------------------------------------+-------------------------------+
+| no far generation       | A far read for a partial read of B is accepted,          | reset_ctl (far memory answers |
+| (reset run)             | rst_ctl_n clears the table and an idle entry takes the   | reads across the ctl reset)   |
+|                         | late response (1,685, 11).                               |                               |
++-------------------------+----------------------------------------------------------+-------------------------------+
+| no write-back bypass    | A read of A in the cycle after a write of A sees the     | random, order (dense traffic  |
+| (pipeline)              | mask without the written byte (110, 3).                  | on two sets)                  |
++-------------------------+----------------------------------------------------------+-------------------------------+
+| early MERGE_DONE        | MERGE_DONE leaves when the merge's DRAM read returns,    | order (merge with credits     |
+| (pipeline, DR-05)       | the entry retires and a later read of A reaches the      | withheld, then a write to the |
+|                         | controller before the merged write (719,785, 17).        | line)                         |
++-------------------------+----------------------------------------------------------+-------------------------------+
+
+Two further runs show which rule protects a case. The sector match alone, with the fill decided at the fill lookup,
+passes (12,305,708 states, 108 s). The pipeline model without the queue reservation passes at its size (4,506,894
+states, 237 s), because a held lookup output fits once the queue pops. Its deadlock needs a write that evicts and
+therefore a third sector, and that size did not finish within five minutes.
+
+12.6 Limits
+-----------
+
+Each model has one channel and one line per sector, and lines of two bytes. Only byte 0 of sector 0 carries data,
+and every write toggles it, so for the other sectors the data check shows only that no foreign byte appears. The
+reverse cases follow by the symmetry of sectors 0 and 1. Up credits are abstracted, because the partition always
+takes up beats.
+
+The reset run applies one reset to each path and uses one host id. Sequences of resets, the wrap of the 2-bit far
+generation and the third-reset bound are not exercised. Resets are atomic, so minimum lengths, synchronizers and the
+256-cycle sweep are not modelled, and the pipeline model has no resets.
+
+The models leave out DRAM read errors, far error responses, the READ_HIT tag error, host response back-pressure,
+beats and the gearbox phase, clock ratios, the ring and scan. The pipeline model has no data and an in-order
+controller, and its far timing is a free choice. Deadlock is checked as draining once input stops, so livelock and
+starvation under continuous input are not checked.
