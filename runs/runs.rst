@@ -20,11 +20,12 @@ R002  dce_channel   486f65e      placement       clk_mem +43, clk_ctl +5      0 
 R003  fatimar_dce   e55dfd6      placement       clk_ctl -511, clk_mem -238   -720.9   not run   not run     n/a    8,495
 R004  dce_channel   14150f9      placement       clk_mem +5, clk_ctl +101     0        not run   not run     n/a    4,549
 R005  fatimar_dce   38640a5      placement       clk_ctl -509, clk_mem -506   -549.0   not run   not run     n/a    7,650
+R006  fatimar_dce   bfaeeef      placement       clk_mem -474, clk_ctl -434   -572.3   not run   not run     n/a    8,076
 ====  ============  ===========  ==============  ===========================  =======  ========  ==========  =====  =========
 
 Area is standard-cell area after placement, without macros or the partitions
 at the top. The records are ``r002_channel_setup_repair.rst`` (R001, R002) and
-``r005_top_place.rst`` (R003, R005); R004 repeated R002 on the RTL of 14150f9.
+``r005_top_place.rst`` (R003, R005, R006); R004 repeated R002 on the RTL of 14150f9.
 
 2 Bench figures
 ===============
@@ -44,4 +45,4 @@ e55dfd6  1000                      963
 
 The flow scripts were first committed at 01dae87. Runs R001 to R003 used the
 RTL of the commit named and earlier states of those scripts, so they cannot be
-repeated exactly from the repository; R004 and R005 can.
+repeated exactly from the repository; R004 to R006 can.

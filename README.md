@@ -8,45 +8,76 @@ from far memory and merge it, and evictions write masked or merged lines back.
 The block is built on ASAP7 at 1.1 GHz in two levels: four hardened `dce_channel`
 partitions, one per DDR5-8800 subchannel, and the top `fatimar_dce` with 14 SRAMs.
 
-![Top level after global placement](runs/img/fatimar_dce_place.png)
+![Top level after placement (run R006)](runs/img/fatimar_dce_place.png)
 
 The design is **not signed off**. The RTL, testbench, constraints and the flow
 through placement exist for both levels; clock trees, routing, GDS and the full
-sign-off run are not built yet. The specification is `doc/spec.rst`, the ports
+sign-off run are not built yet. The figures below are from commit bfaeeef. The specification is `doc/spec.rst`, the ports
 and registers are in `doc/interface.rst`, and the review record is in
 `doc/design_review.rst`.
 
 ## Targets and results
 
-Figures come from commit `HEAD` of this landing and the runs named in
-`runs/runs.rst`; slow corner (SS, 0.63 V, 100 C) with 5% OCV and uncertainty.
+The figures below are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
+the specification's uncertainty, with ideal clocks, since no clock tree is
+built yet. Each names its run in `runs/runs.rst` or the bench run on the commit
+given there.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_mem / clk_ctl / clk_far / clk_ring | 909 / 1818 / 3636 / 10000 ps | dce_channel placed: clk_mem +8.6 ps, clk_ctl -5.6 ps WNS | R003 |
-| Host throughput | >= 990 lines per 1,000 clk_ctl cycles | 999 | bench workload |
-| One-channel throughput | >= 990 lines per 1,000 clk_ctl cycles | 998 | bench workload |
-| Partition size | about 26,000 cells (limit 52,000) | 25,986 placed | R003 |
-| Top size | about 16,000 cells (limit 32,000) | 46,524 synthesized | R002 |
-| Partition utilization | 52% | 53.0% placed | R003 |
-| Partition outline | 2:1 | 133.6 x 67.8 um die | R003 |
-| SLVT share | at most 28% of cells | 7.2% (dce_channel synthesis) | R003 |
-| Setup and hold, every mode and corner | no negative slack | not run (no routed layout) | |
-| Skew, insertion, IR drop, DRC, LVS | see the specification | not run | |
+| dce_channel setup, placed | no negative slack | clk_mem +5.0 ps, clk_ctl +101.2 ps | R004 (14150f9) |
+| fatimar_dce setup, placed | no negative slack | clk_mem -473.9 ps, clk_ctl -433.5 ps, clk_far +230.4 ps | R006 (bfaeeef) |
+| Host throughput | >= 990 lines per 1,000 clk_ctl cycles | 999 | bench workload (bfaeeef) |
+| One-channel throughput | >= 990 lines per 1,000 clk_ctl cycles | 998 | bench workload (bfaeeef) |
+| Unloaded latency, host to controller | 6 clk_ctl cycles | 4 (worst seen 9 clk_mem cycles) | bench order |
+| Partition size | about 26,000 cells | 26,083 placed | R004 |
+| Top size | about 16,000 cells (limit 32,000) | 46,551 synthesized, 55,470 placed | R006 |
+| Partition utilization and outline | 52%, 2:1 | 52.9%, die 133.6 x 68.0 um | R004 |
+| Top channels | at most 12 um | 11.99 um | R006 |
+| SLVT share | at most 28% of cells | 6.8% partition, 11.2% top (synthesis) | R004, R006 |
+| Hold, skew, insertion, IR drop, DRC, LVS, power | see the specification | not run: no clock tree or routing | |
+
+The sizing parameter LINE_STAGES is 2, which places the partition nearest its
+26,000-cell estimate.
 
 ## What is closed and what is open
 
-Closed: the RTL of both levels, the self-checking testbench with ten runs that
-pass on the RTL (`signoff run --only lock,design,bench` on both levels), the
-phase simulation, the constraints of both modes, synthesis, floorplan, power grid
-and placement of both levels.
+Closed:
 
-Open, each listed in `signoff/pending` with its figure:
+- RTL of both levels, lint-clean, with the controller-output reset assertions.
+- The self-checking testbench: ten runs pass on the RTL at both levels
+  (`signoff run --only lock,design,bench`), including each reset alone, resets
+  at their minimum length and the design-review cases.
+- The phase simulation (`tests/phase/run.sh`), which also fails on a
+  one-cycle shift of mem_phase.
+- The Murphi message and pipeline models (`make model`, outside CI).
+- Constraints for func and shift at both levels; `signoff run --early` passes
+  on the placed partition.
+- Synthesis, floorplan, power grid, scan stitching and placement of both
+  levels; the floorplan and scan check passes on the partition and fails on
+  the bad settings in `tests/cases/`.
 
-- mutants: the mutant runs read the RTL through Yosys, where the clock divider
-  becomes an ordinary register update; the bench then fails with no mutant on.
-- top-level size against its estimate, and placed timing of the top.
-- clock trees, routing, GDS, hand-off views and the full sign-off run.
+Open, listed in `signoff/pending` where a sign-off check would report it:
+
+- Top-level setup at placement: the tracker loop through the clk_mem-low
+  latches into the pending-table state (-433 ps), and clk_ctl paths into the
+  clk_mem write-back register, which need a two-cycle exception backed by an
+  assertion.
+- The top is 46,551 cells in synthesis against its 16,000 estimate (the
+  pending table alone is about 15,000).
+- Mutants: with no mutant on, the workload run fails on the RTL as Yosys reads
+  it (a lost write to line 0x8cf), so mutants are not in CI yet; the cause is
+  being traced.
+- `make check` at the top fails: the 28 reserved sideband bits of each
+  controller down beat are tied low inside the partition and leave 112 top
+  ports unconstrained.
+- Weaknesses found by reading, not yet tested: an accepted far write is
+  reported to the tracker by entry number without its generation, so a stale
+  write accepted after rst_ctl_n could release a reused entry's eviction stall
+  early; the bench's far model drops outstanding reads on rst_far_n, so no late
+  far response after a far reset is driven.
+- Clock trees, routing, GDS, hand-off views, coverage, gate-level simulation
+  and the full sign-off run.
 
 ## Tools
 
