@@ -560,13 +560,20 @@ module dce_tracker
 
   assign target_way = hit ? hit_way : victim_way;
 
+  // Each line slice is written with a constant index. A variable part-select
+  // on the left reaches Yosys netlists as a select from a negative offset,
+  // which Verilator takes as offset zero, so only line 0 would be updated.
   always_comb begin
     target_mask = hit_sector_mask;
-    if (do_host && host_write) begin
-      target_mask[op_line*LINE_BYTES +: LINE_BYTES] = target_mask[op_line*LINE_BYTES +: LINE_BYTES] | host_be;
-    end
-    if (select_done) begin
-      target_mask[op_line*LINE_BYTES +: LINE_BYTES] = '1;
+    for (int line = 0; line < 4; line++) begin
+      if (op_line == 2'(line)) begin
+        if (do_host && host_write) begin
+          target_mask[line*LINE_BYTES +: LINE_BYTES] = target_mask[line*LINE_BYTES +: LINE_BYTES] | host_be;
+        end
+        if (select_done) begin
+          target_mask[line*LINE_BYTES +: LINE_BYTES] = '1;
+        end
+      end
     end
   end
 
