@@ -8,7 +8,7 @@ SIGNOFF    ?= signoff
 LEVELS     := dce_channel fatimar_dce
 export TMPDIR ?= /tmp
 
-.PHONY: all lint phase model bench mutants synth place early check-floorplan ci signoff clean
+.PHONY: all lint phase model bench mutants synth place early check-floorplan ci ci-function ci-flow signoff clean
 
 all: ci
 
@@ -44,7 +44,8 @@ bench:
 	$(SIGNOFF) run signoff/fatimar_dce.toml --only lock,design,bench --out build/signoff/bench_fatimar_dce
 
 mutants:
-	$(SIGNOFF) run signoff/fatimar_dce.toml --only mutants --out build/signoff/mutants_fatimar_dce
+	$(SIGNOFF) run signoff/fatimar_dce.toml --only mutants -j 6 --out build/signoff/mutants_fatimar_dce
+	$(SIGNOFF) run signoff/dce_channel.toml --only mutants -j 6 --out build/signoff/mutants_dce_channel
 
 # ----------------------------------------------------------------------------
 # Physical flow
@@ -70,7 +71,13 @@ check-floorplan: place-dce_channel
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: lint phase bench place-dce_channel early check-floorplan
+# The simulations and the flow run side by side: 6 and 8 threads.
+ci: lint phase
+	$(MAKE) -j2 ci-function ci-flow
+
+ci-function: bench mutants
+
+ci-flow: early check-floorplan
 
 clean:
 	rm -rf build/*
