@@ -245,7 +245,7 @@ module dce_controller_model
             credit_stalls[CHANNEL]++;
             break;
           end
-      end else begin
+      end else if (!controller_hold[CHANNEL]) begin
         pick = -1;
         foreach (reads[i])
           if (reads[i].due <= cycle && (pick < 0 || reads[i].due < reads[pick].due))
@@ -266,9 +266,10 @@ module dce_controller_model
       end
     end
 
-    up_credits[CHANNEL]      = credits;
-    down_in_flight[CHANNEL]  = in_flight;
-    controller_busy[CHANNEL] = reads.size() + beat1_next + credit_due.size() + backlog;
+    up_credits[CHANNEL]       = credits;
+    down_in_flight[CHANNEL]   = in_flight;
+    controller_busy[CHANNEL]  = reads.size() + beat1_next + credit_due.size() + backlog;
+    controller_reads[CHANNEL] = reads.size();
   end
 
   // ---------------------------------------------------------------------------

@@ -49,7 +49,7 @@ module dce_ring_driver
   end
 
   // ---------------------------------------------------------------------------
-  // What the ring makes of a frame; status registers are not predicted
+  // What the ring makes of a frame; status bytes go to ring_status_data
   // ---------------------------------------------------------------------------
   task automatic pass_frame(input ring_frame_t frame, input bit apply, output ring_frame_t result,
                             output logic [7:0] data_care);
@@ -114,6 +114,8 @@ module dce_ring_driver
         if (ring_out_valid && (ring_out_data & expected[0].care) == (expected[0].value & expected[0].care)) begin
           ring_frames_out++;
           ring_last_data = ring_out_data;
+          if (expected[0].care == 8'h00)
+            ring_status_data.push_back(ring_out_data);
         end else if (!expected[0].lenient) begin
           if (!ring_out_valid)
             fail($sformatf("ring byte %h missing at ring_out", expected[0].value));

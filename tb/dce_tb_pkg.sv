@@ -53,6 +53,7 @@ package dce_tb_pkg;
   int unsigned controller_extra_max = 8;
   bit          controller_alternate[4] = '{default: 1'b0};
   bit          controller_withhold[4]  = '{default: 1'b0};
+  bit          controller_hold[4]      = '{default: 1'b0};
 
   // ---------------------------------------------------------------------------
   // Shared counters
@@ -77,6 +78,7 @@ package dce_tb_pkg;
   int unsigned     up_credits[4]          = '{default: 0};
   int unsigned     down_in_flight[4]      = '{default: 0};
   int unsigned     controller_busy[4]     = '{default: 0};
+  int unsigned     controller_reads[4]    = '{default: 0};
 
   // Down commands seen by the controllers, for the latency and merge cases
   typedef struct packed {
@@ -110,6 +112,7 @@ package dce_tb_pkg;
   int unsigned     ring_expected     = 0;
   longint unsigned ring_frames_out   = 0;
   logic [7:0]      ring_last_data    = 8'd0;
+  logic [7:0]      ring_status_data[$];
 
   // Event trace of one DRAM location (line address bits [29:0], all ones for
   // every location), for diagnosis

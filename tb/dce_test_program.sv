@@ -126,6 +126,55 @@ module dce_test_program
     return frame;
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // Node status through the ring
+  // ---------------------------------------------------------------------------
+  task automatic read_status(int unsigned node, output logic [15:0] status);
+    ring_status_data.delete();
+    ring_queue.push_back(ring_frame(1'b0, node, 1'b0, 2, 8'h00));
+    ring_queue.push_back(ring_frame(1'b0, node, 1'b0, 3, 8'h00));
+    ring_wait();
+    if (ring_status_data.size() != 2) begin
+      fail($sformatf("node %0d status read returned %0d of 2 bytes", node, ring_status_data.size()));
+      status = 'x;
+      return;
+    end
+    status = {ring_status_data[1], ring_status_data[0]};
+  endtask
+
+  function automatic void check_top_status(logic [15:0] status, int unsigned pending, string when);
+    if (status[15:9] !== pending[6:0])
+      fail($sformatf("top status %h %s: %0d pending entries in use, expected %0d", status, when, status[15:9],
+                     pending));
+    if (status[8:0] !== 9'd0)
+      fail($sformatf("top status %h %s: sweep, router, eviction or host port bits set", status, when));
+  endfunction
+
+  function automatic void check_channel_status(int unsigned channel, logic [15:0] status, int unsigned reads,
+                                               string when);
+    if (status[15:11] !== 5'd16)
+      fail($sformatf("channel %0d status %h %s: %0d down credits held, expected 16", channel, status, when,
+                     status[15:11]));
+    if (status[10:5] !== reads[5:0])
+      fail($sformatf("channel %0d status %h %s: %0d controller reads outstanding, expected %0d", channel, status,
+                     when, status[10:5], reads));
+    if (status[4:0] !== 5'd0)
+      fail($sformatf("channel %0d status %h %s: bits [4:0] set", channel, status, when));
+  endfunction
+
+  // The snapshot trails the functional domain by a few clk_ring cycles, so
+  // the drained state is given 2 us to reach every node before it is read.
+  task automatic check_idle_status();
+    logic [15:0] status;
+    repeat (200) @(posedge clk_ring);
+    read_status(0, status);
+    check_top_status(status, 0, "after the traffic drained");
+    for (int unsigned channel = 0; channel < 4; channel++) begin
+      read_status(channel + 1, status);
+      check_channel_status(channel, status, 0, "after the traffic drained");
+    end
+  endtask
+
   task automatic traffic_space(int unsigned tags, int unsigned first_slot, int unsigned slots,
                                int unsigned first_set, int unsigned sets);
     line_pool.delete();
@@ -257,6 +306,8 @@ module dce_test_program
           fail($sformatf("channel %0d has %0d down beats without a credit back after the traffic drained",
                          channel, down_in_flight[channel]));
       end
+    if (rst_mem_n && rst_ctl_n && rst_ring_n)
+      check_idle_status();
     report_and_stop();
   endtask
 
@@ -668,6 +719,7 @@ module dce_test_program
     real              length_ns[4];
     bit [3:0]         which;
     longint unsigned  errors_before;
+    bit               sweep_seen;
     reset_traffic_setup();
     length_ns     = '{2.0 * minimum_ns[0], 2.0 * minimum_ns[1], 2.0 * minimum_ns[2], 2.0 * minimum_ns[3]};
     which         = 4'b0001 << kind;
@@ -683,8 +735,21 @@ module dce_test_program
           ring_queue.push_back(ring_frame(1'b0, node, 1'b0, 0, 8'h00));
       @(posedge clk_mem);
       apply_resets(which, length_ns);
+      if (kind == RESET_CTL) begin
+        ring_status_data.delete();
+        for (int unsigned k = 0; k < 10; k++)
+          ring_queue.push_back(ring_frame(1'b0, 0, 1'b0, 3, 8'h00));
+      end
       if (kind == RESET_MEM || kind == RESET_CTL)
         wait_ready();
+      if (kind == RESET_CTL) begin
+        ring_wait();
+        sweep_seen = 1'b0;
+        foreach (ring_status_data[i])
+          sweep_seen |= ring_status_data[i][0];
+        if (ring_status_data.size() != 10 || !sweep_seen)
+          fail($sformatf("top status never showed the sweep in %0d reads after rst_ctl_n", ring_status_data.size()));
+      end
       wait_ctl(400);
     end
     random_budget = 0;
@@ -696,7 +761,9 @@ module dce_test_program
 
   // Register ring: identifiers, scratch, passing frames, ring reset
   task automatic test_reset_ring();
-    real length_ns[4];
+    real             length_ns[4];
+    longint unsigned start;
+    logic [15:0]     status;
     reset_traffic_setup();
     random_budget = 1000000;
 
@@ -752,6 +819,23 @@ module dce_test_program
     if (ring_frames_out < 200)
       fail($sformatf("only %0d ring bytes came back", ring_frames_out));
     random_budget = 0;
+    wait_idle();
+
+    // Three reads of untouched sectors held at channel 2's controller
+    controller_hold[2] = 1'b1;
+    for (int unsigned k = 0; k < 3; k++)
+      void'(request(make_line(7, 'h3F0 + k, 'h40 + 4 * k, 2), 1'b0, '0));
+    start = mem_cycle;
+    while (controller_reads[2] < 3 && mem_cycle - start < 4000)
+      @(posedge clk_mem);
+    if (controller_reads[2] != 3)
+      fail($sformatf("channel 2 holds %0d of 3 reads", controller_reads[2]));
+    repeat (200) @(posedge clk_ring);
+    read_status(0, status);
+    check_top_status(status, 3, "with three reads held");
+    read_status(3, status);
+    check_channel_status(2, status, 3, "with three reads held");
+    controller_hold[2] = 1'b0;
     wait_idle();
     read_back();
   endtask

@@ -65,9 +65,11 @@ Open, listed in `signoff/pending` where a sign-off check would report it:
   assertion.
 - The top is 46,551 cells in synthesis against its 16,000 estimate (the
   pending table alone is about 15,000).
-- Mutants: with no mutant on, the workload run fails on the RTL as Yosys reads
-  it (a lost write to line 0x8cf), so mutants are not in CI yet; the cause is
-  being traced.
+- Mutants: the top's benches catch 25 of 30 mutants and the partition's 23 of
+  30, against 26; the control-logic draws pass. The survivors sit in the ring
+  nodes' status handshake, the merge entries' error paths and read-slot
+  bookkeeping, which the bench does not yet exercise (no ring status reads, no
+  controller or far error injection).
 - `make check` at the top fails: the 28 reserved sideband bits of each
   controller down beat are tied low inside the partition and leave 112 top
   ports unconstrained.
@@ -93,10 +95,12 @@ The test command, which CI runs on a clean checkout:
 
     make ci
 
-It lints the RTL, runs the phase simulation, runs `signoff run --only
-lock,design,bench` on both levels, takes `dce_channel` through global and
-detailed placement, runs `signoff run --early` on both levels, and checks the
-placed partition against its floorplan and scan targets.
+It lints the RTL, runs the phase simulation, then runs side by side
+`signoff run --only lock,design,bench` and the mutant check on both levels,
+and the flow: `dce_channel` through detailed placement, `signoff run --early`
+on the placed partition and on the top's synthesized netlist, and the floorplan
+and scan check, which must also fail on the bad settings in `tests/cases/`.
+A clean run takes about 30 minutes on 15 cores.
 
 Other targets: `make model` (Murphi models), `make synth-LEVEL`,
 `make place-LEVEL` (LEVEL is `dce_channel` or `fatimar_dce`). Results go to
