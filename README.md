@@ -45,7 +45,8 @@ The sizing parameter LINE_STAGES is 2, which places the partition nearest its
 Closed:
 
 - RTL of both levels, lint-clean, with the controller-output reset assertions.
-- The self-checking testbench: ten runs pass on the RTL at both levels
+- The self-checking testbench: ten runs pass on the RTL at both levels, and
+  the top's mutant check passes
   (`signoff run --only lock,design,bench`), including each reset alone, resets
   at their minimum length and the design-review cases.
 - The phase simulation (`tests/phase/run.sh`), which also fails on a
@@ -65,11 +66,10 @@ Open, listed in `signoff/pending` where a sign-off check would report it:
   assertion.
 - The top is 46,551 cells in synthesis against its 16,000 estimate (the
   pending table alone is about 15,000).
-- Mutants: the top's benches catch 25 of 30 mutants and the partition's 23 of
-  30, against 26; the control-logic draws pass. The survivors sit in the ring
-  nodes' status handshake, the merge entries' error paths and read-slot
-  bookkeeping, which the bench does not yet exercise (no ring status reads, no
-  controller or far error injection).
+- Mutants of the partition: 24 of 30 caught against 26 (the control draw
+  passes). The survivors sit in the merge entries' error paths, read-slot
+  bookkeeping and the up path's phase tracking; the bench injects no
+  controller or far errors yet. The top's draws pass (28 of 30, 19 of 20).
 - `make check` at the top fails: the 28 reserved sideband bits of each
   controller down beat are tied low inside the partition and leave 112 top
   ports unconstrained.
