@@ -123,6 +123,9 @@ foreach macro {fakeram_256x128 fakeram7_256x32 fakeram7_64x256} {
 # Drivers and loads
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The clock pins are driven by the chip's clock distribution, whose last stage
+# is a strong clock buffer, not a data driver.
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk_mem clk_ring}]
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -851,21 +851,27 @@ Each clock gets a tree of its own, built with LVT buffers and sized for wires on
 above. The gated branches below the clock gates make some trees deeper than others, so the flow then levels the
 clocks that cross every cycle at their roots. In the partition the earlier of clk_mem and clk_ctl gets delay buffers
 at its port until the mean register insertions agree within 10 ps. At the top the same is done for clk_mem, clk_ctl
-and clk_far. The two dividers take clk_mem from the pin, ahead of that delay, so that delaying clk_mem does not move
-the divided clocks with it, and the inverters that drive the test muxes are the strong LVT ones. Each partition clock
-pin then gets buffers in front of it until the partition's registers, whose own mean insertion comes with the
-partition's timing views, see clk_mem and clk_ctl at the same time, and at 595 ps where the divided clocks allow it.
-The tree builder's own latency balancing is off at the top, because it finds no timing paths to the divided clocks'
-sinks behind the test muxes.
+and clk_far. The tree builder's own latency balancing is off at the top, because it finds no timing paths to the
+divided clocks' sinks behind the test muxes.
 
-In the present build the clk_ctl tree of the top needs about 700 ps after its mux, because its gated branches of 500
-to 600 registers spread over the whole die. All clocks therefore reach their registers about 1 ns after the clk_mem
-pin, and the partitions' registers at 1.17 to 1.29 ns, against the 595 ps target. A shallow clk_ctl branch of its own
-to the four partition pins and a clk_ctl tree built in clusters per unit are the planned changes.
+clk_mem enters the top in the channel between partitions 1 and 2. The two dividers, the inverters in front of the test
+muxes and the muxes are placed together where that channel meets the band above the partitions. A BUFx16f there
+drives the clk_mem root and the dividers, which thus take clk_mem ahead of the root delay, and each divided clock
+leaves its mux through another BUFx16f. The clock pins are expected to be driven by a clock buffer of at least BUFx8
+strength.
 
-The SRAM clock pins are taken off the clock nets before the tree is built and then joined to the tree buffer near
-the SRAM whose output arrives closest to 75 ps ahead of the mean of the clk_ctl registers of the SRAM's unit. This
-gives the tracker SRAMs their lead and every SRAM input that margin for hold.
+The partition clock pins are not sinks of the trees. Each gets a branch of its own from its clock's source (the
+clk_mem entry buffer or the test mux), a BUFx16f every 80 um along the band, and delay buffers in front of the pin
+until the partition's registers, whose own mean insertion comes with the partition's timing views, see clk_mem and
+clk_ctl at the same time and at 595 ps. The partition's crossing paths keep less than 20 ps of hold and setup slack in
+some directions, so its two clock pins are always levelled together. A divided clock reaches its mux about 200 ps
+after the clk_mem pin, and a branch to an outer partition adds about 160 ps over 220 um, so the outer partitions'
+registers are clocked later than 595 ps in the present build.
+
+The SRAM clock pins are taken off the clock nets before the tree is built. Each then takes its clock from the
+nearest tree buffer that arrives early enough, through a BUFx16f beside that buffer, with delay buffers in front of
+its pin until it arrives 75 ps ahead of the mean of the clk_ctl registers of the SRAM's unit. This gives the tracker
+SRAMs their lead and every SRAM input that margin for hold.
 
 Every input port has a zero hold budget against the mean clock arrival, so the first register behind a port needs
 hold delay for its own distance from the mean, the OCV of the clock paths that the two do not share, and the hold

@@ -42,9 +42,17 @@ foreach inst [[ord::get_db_block] getInsts] {
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
+set detached_block_pins {}
+set ::tree_buffer_skip {}
 if {[llength $block_masters] || [llength $macro_clock_pins]} {
     source flow/cts_top.tcl
     strengthen_clock_sources
+}
+if {[llength $block_masters]} {
+    set detached_block_pins [detach_block_clock_pins]
+}
+if {[info exists clock_entry_port]} {
+    gather_clock_sources $clock_entry_port $clock_entry_cells
 }
 
 clock_tree_synthesis \
@@ -66,13 +74,27 @@ clock_tree_synthesis \
 # level, so the earlier roots are delayed by buffers at their ports. The
 # registers that make other clocks take clk_mem ahead of that delay, or the
 # clocks they make would move with it.
+set entry_net {}
+if {[info exists ::gathered_clock_cells]} {
+    foreach inst $::gathered_clock_cells {
+        $inst setPlacementStatus PLACED
+    }
+}
+if {[info exists clock_entry_port]} {
+    set entry_net [buffer_clock_port $clock_entry_port $clock_entry_buffer]
+    buffer_generated_clock_sources $clock_entry_buffer
+}
 set kept {}
 foreach pattern $clock_source_registers {
     foreach cell [get_cells -quiet $pattern] {
         set pin [get_pins [get_full_name $cell]/CLK]
         set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
         $iterm disconnect
-        $iterm connect [[ord::get_db_block] findNet [get_full_name [get_ports clk_mem]]]
+        if {$entry_net ne {}} {
+            $iterm connect [[ord::get_db_block] findNet [get_full_name $entry_net]]
+        } else {
+            $iterm connect [[ord::get_db_block] findNet [get_full_name [get_ports clk_mem]]]
+        }
         lappend kept $pin
     }
 }
@@ -88,22 +110,51 @@ foreach clock $balanced_clocks {
     set source [lindex [get_property [get_clocks $clock] sources] 0]
     if {[llength [get_ports -quiet [get_full_name $source]]]} {
         set root_net [get_nets [get_full_name $source]]
+        if {$entry_net ne {} && [get_full_name $source] eq $clock_entry_port} {
+            set root_net $entry_net
+        }
     } else {
         set root_net [get_nets -of_objects $source]
     }
+    # The stages stand beside the root's driver.
+    set driver [get_cells -of_objects [get_pins -of_objects $root_net -filter "direction == output"]]
+    if {[llength $driver]} {
+        lassign [[[ord::get_db_block] findInst [get_full_name $driver]] getLocation] x y
+    } else {
+        set x [[[[ord::get_db_block] findBTerm [get_full_name $source]] getBBox] xMin]
+        set y [[[[ord::get_db_block] findBTerm [get_full_name $source]] getBBox] yMin]
+    }
+    set root_location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+
+    # Stages go in by batches of about two thirds of the shortfall, since
+    # each estimate of the parasitics takes several seconds at this size.
     set stages 0
-    while {$latest - [clock_mean_latency $clock] > $root_stage_ps / 2 && $stages < $root_stage_limit} {
-        set loads [get_pins -of_objects $root_net -filter "direction == input"]
-        set loads [lmap pin $loads {expr {$pin in $kept ? [continue] : $pin}}]
-        insert_buffer -buffer_cell $root_delay_buffer -net $root_net -load_pins $loads -buffer_name ${clock}_delay_$stages
+    while {[set short [expr {$latest - [clock_mean_latency $clock]}]] > $root_stage_ps / 2 && $stages < $root_stage_limit} {
+        set batch [expr {min($root_stage_limit - $stages, max(1, int(0.67 * $short / $root_stage_ps)))}]
+        for {set step 0} {$step < $batch} {incr step} {
+            set loads [get_pins -of_objects $root_net -filter "direction == input"]
+            set loads [lmap pin $loads {expr {$pin in $kept ? [continue] : $pin}}]
+            insert_buffer -buffer_cell $root_delay_buffer -net $root_net -load_pins $loads -buffer_name ${clock}_delay_$stages \
+                -location $root_location
+            incr stages
+        }
         estimate_parasitics -placement
-        incr stages
     }
     puts [format "cts: %s mean latency %.1f ps after %d root stages" $clock [clock_mean_latency $clock] $stages]
 }
 
+
 # Partition clock pins and SRAM clock pins at the top
 if {[llength $block_masters]} {
+    # Each partition clock pin has a branch of its own from its clock's
+    # source: the entry buffer for clk_mem, the mux for a divided clock.
+    set branch_sources [dict create $clock_entry_port $entry_net]
+    foreach {clock port wanted} $block_clock_targets {
+        if {[get_property [get_clocks $clock] is_generated]} {
+            dict set branch_sources $clock [get_nets -of_objects [lindex [get_property [get_clocks $clock] sources] 0]]
+        }
+    }
+    route_block_clock_pins $detached_block_pins $branch_sources $clock_entry_port
     balance_block_clock_pins
 }
 if {[llength $macro_clock_pins]} {
@@ -114,39 +165,8 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 write_db $build_dir/4_1_tree.odb
 
-# ----------------------------------------------------------------------------
-# Timing with the built tree
-# ----------------------------------------------------------------------------
-# Port budgets count from the registers' mean clock arrival, which the
-# constraints find once the tree exists, so they are read again.
-set ::clock_tree_built 1
-read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-repair_design
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations -max_buffer_percent $hold_buffer_percent
-
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-estimate_parasitics -placement
-set file [open $build_dir/reports/4_cts.txt w]
-report_size $file
-report_group_slack $file
-report_group_slack $file min
+set file [open $build_dir/reports/4_1_tree.txt w]
 report_clock_latencies $file
 close $file
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} \
-    > $build_dir/reports/4_cts_setup.txt
-report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} \
-    > $build_dir/reports/4_cts_hold.txt
-report_clock_skew > $build_dir/reports/4_cts_skew.txt
-
-write_db $build_dir/4_cts.odb

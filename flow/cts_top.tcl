@@ -76,11 +76,14 @@ proc balance_block_clock_pins {} {
                 set inner [partition_latency $master $clock]
                 set pin [get_pins [get_full_name $inst]/$port]
                 set stages 0
-                while {$target - $inner - [pin_arrival $pin] > $root_stage_ps / 2 && $stages < 40} {
-                    insert_buffer -buffer_cell $root_delay_buffer -load_pins $pin \
-                        -buffer_name [get_full_name $inst]_${port}_delay_$stages
+                while {[set short [expr {$target - $inner - [pin_arrival $pin]}]] > $root_stage_ps / 2 && $stages < 40} {
+                    set batch [expr {min(40 - $stages, max(1, int(0.67 * $short / $root_stage_ps)))}]
+                    for {set step 0} {$step < $batch} {incr step} {
+                        insert_buffer -buffer_cell $root_delay_buffer -load_pins $pin \
+                            -buffer_name [get_full_name $inst]_${port}_delay_$stages
+                        incr stages
+                    }
                     estimate_parasitics -placement
-                    incr stages
                 }
                 puts [format "cts: %s/%s arrives at %.1f ps, registers at %.1f ps after %d stages (target %.1f ps)" \
                     [get_full_name $inst] $port [pin_arrival $pin] [expr {[pin_arrival $pin] + $inner}] $stages $target]
@@ -111,6 +114,17 @@ proc tree_buffers {net_name} {
             if {![string match BUF* $master] && ![string match CLKBUF* $master]} {
                 continue
             }
+            # Partition branches serve their pins alone.
+            set skip 0
+            foreach pattern $::tree_buffer_skip {
+                if {[string match $pattern [$inst getName]]} {
+                    set skip 1
+                    break
+                }
+            }
+            if {$skip} {
+                continue
+            }
             set output [$inst findITerm Y]
             set next [$output getNet]
             if {$next ne "NULL"} {
@@ -123,7 +137,7 @@ proc tree_buffers {net_name} {
 }
 
 proc attach_macro_clock_pins {macro_clock_pins} {
-    global sram_clock_lead_ps
+    global sram_clock_lead_ps sram_tap_early_ps block_pin_driver root_delay_buffer root_stage_ps
     foreach entry $macro_clock_pins {
         lassign $entry iterm net_name
         set inst [$iterm getInst]
@@ -139,27 +153,255 @@ proc attach_macro_clock_pins {macro_clock_pins} {
         }
         set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $sram_clock_lead_ps}]
 
-        set box [$inst getBBox]
-        set x0 [$box xMin]
-        set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+        # The SRAM taps the nearest tree buffer that is early enough, through
+        # a driver of its own beside that buffer, and delay stages in front of
+        # its pin make up the rest.
+        lassign [$iterm getAvgXY] ok x0 y0
         set best {}
-        set best_cost 1e30
+        set best_distance 1e30
+        set earliest {}
+        set earliest_arrival 1e30
         foreach buffer [tree_buffers $net_name] {
             set arrival [pin_arrival [get_pins [$buffer getName]/Y]]
+            if {$arrival < $earliest_arrival} {
+                set earliest_arrival $arrival
+                set earliest $buffer
+            }
+            if {$arrival > $target - $sram_tap_early_ps} {
+                continue
+            }
             lassign [$buffer getLocation] x y
             set distance [ord::dbu_to_microns [expr {abs($x - $x0) + abs($y - $y0)}]]
-            set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
-            if {$cost < $best_cost} {
-                set best_cost $cost
+            if {$distance < $best_distance} {
+                set best_distance $distance
                 set best $buffer
             }
+        }
+        if {$best eq {}} {
+            set best $earliest
         }
         if {$best eq {}} {
             error "cts: no tree buffer on $net_name for [$inst getName]"
         }
         $iterm connect [[$best findITerm Y] getNet]
         estimate_parasitics -placement
-        puts [format "cts: %s clock on %s, %.1f ps against a target of %.1f ps" [$inst getName] [$best getName] \
-            [pin_arrival [get_pins [$inst getName]/clk]] $target]
+        set pin [get_pins [$inst getName]/clk]
+        lassign [$best getLocation] bx by
+        set base [string map {. _ [ _ ] _} [$inst getName]]_clk
+        insert_buffer -buffer_cell $block_pin_driver -load_pins $pin -buffer_name ${base}_driver \
+            -location [list [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by]]
+        estimate_parasitics -placement
+        set stages 0
+        while {[set short [expr {$target - [pin_arrival $pin]}]] > $root_stage_ps / 2 && $stages < 40} {
+            set batch [expr {min(40 - $stages, max(1, int(0.67 * $short / $root_stage_ps)))}]
+            for {set step 0} {$step < $batch} {incr step} {
+                insert_buffer -buffer_cell $root_delay_buffer -load_pins $pin -buffer_name ${base}_delay_$stages \
+                    -location [list [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0]]
+                incr stages
+            }
+            estimate_parasitics -placement
+        }
+        lappend ::tree_buffer_skip ${base}_*
+        puts [format "cts: %s clock from %s (%.0f um away) with %d stages, %.1f ps against a target of %.1f ps" \
+            [$inst getName] [$best getName] $best_distance $stages [pin_arrival $pin] $target]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Clock entry
+# ----------------------------------------------------------------------------
+# clk_mem enters in the channel between two partitions. The dividers, their
+# select inverters and the test muxes are gathered where that channel meets
+# the band above the partitions, so that neither the port's wire nor a
+# divided clock's wire crosses the die before its tree starts (in R011 those
+# wires cost about 450 ps ahead of the trees).
+proc clock_entry_point {port} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        error "cts: no port $port"
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [[$block getCoreArea] yMin]
+    global block_masters
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $block_masters [[$inst getMaster] getName]] >= 0} {
+            set y [expr {max($y, [[$inst getBBox] yMax])}]
+        }
+    }
+    return [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 2.0}]]
+}
+
+proc gather_clock_sources {port patterns} {
+    set ::gathered_clock_cells {}
+    lassign [clock_entry_point $port] x y
+    set block [ord::get_db_block]
+    set cells {}
+    foreach pattern $patterns {
+        foreach cell [get_cells -quiet $pattern] {
+            lappend cells $cell
+        }
+    }
+    # One level of drivers of the dividers' data and the muxes' inputs comes
+    # along, so that the feedback and select wires stay short.
+    foreach cell $cells {
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq "" || [get_full_name $pin] eq ""} {
+                continue
+            }
+            if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] != 1} {
+                continue
+            }
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                set driving [get_cells -of_objects $driver]
+                if {[llength [get_pins -quiet [get_full_name $driving]/CLK]] \
+                    || [string match TIE* [get_property $driving ref_name]]} {
+                    continue
+                }
+                if {[lsearch -exact [lmap c $cells {get_full_name $c}] [get_full_name $driving]] < 0} {
+                    lappend cells $driving
+                }
+            }
+        }
+    }
+    set moved 0
+    foreach cell $cells {
+        set inst [$block findInst [get_full_name $cell]]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set dx [expr {($moved % 6) * 1.5 - 3.75}]
+        set dy [expr {($moved / 6) * 0.27}]
+        $inst setLocation [ord::microns_to_dbu [expr {$x + $dx}]] [ord::microns_to_dbu [expr {$y + $dy}]]
+        # The tree builder moved a mux that was left PLACED back to its sinks.
+        $inst setPlacementStatus FIRM
+        lappend ::gathered_clock_cells $inst
+        incr moved
+    }
+    puts [format "cts: %d clock source cells gathered at (%.1f, %.1f) um" $moved $x $y]
+}
+
+# A strong buffer where the port's wire leaves the channel drives the clock's
+# root and the dividers. Returns its output net.
+proc buffer_clock_port {port cell} {
+    lassign [clock_entry_point $port] x y
+    set net [get_nets [get_full_name [get_ports $port]]]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location [list $x $y] \
+        -buffer_name ${port}_entry -net_name ${port}_entry
+    set buffer [get_cells -of_objects [get_pins -of_objects $net -filter "direction == input"]]
+    set entry [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+    puts "cts: $port enters through ${port}_entry ($cell) at ($x, $y) um"
+    return $entry
+}
+
+# ----------------------------------------------------------------------------
+# Partition clock pins off the tree
+# ----------------------------------------------------------------------------
+# The partitions' clock pins are not sinks of the tree: their registers lie
+# 300 ps or more behind the pin, so a pin wants the clock well ahead of the
+# top's own registers. They are taken off before the tree and joined after it
+# to the tree buffer nearest to them that arrives early enough; delay stages
+# then bring their registers to the target.
+proc detach_block_clock_pins {} {
+    global block_masters block_clock_targets
+    set detached {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[lsearch -exact $block_masters [[$inst getMaster] getName]] < 0} {
+            continue
+        }
+        foreach {clock port wanted} $block_clock_targets {
+            set iterm [$inst findITerm $port]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                error "cts: [$inst getName]/$port has no net"
+            }
+            lappend detached [list $iterm [$net getName] $clock $wanted]
+            $iterm disconnect
+        }
+    }
+    return $detached
+}
+
+proc route_block_clock_pins {detached sources entry_port} {
+    global block_pin_driver block_pin_source block_pin_step_um
+    lassign [clock_entry_point $entry_port] ex ey
+    set block [ord::get_db_block]
+    set firsts [dict create]
+    set ends {}
+    foreach entry $detached {
+        lassign $entry iterm net_name clock wanted
+        set inst [$iterm getInst]
+        set port [[$iterm getMTerm] getName]
+        set source [$block findNet [get_full_name [dict get $sources $clock]]]
+        $iterm connect $source
+        estimate_parasitics -placement
+        # The branch runs up from the pin to the band above the partitions
+        # and along it to the entry, with a repeater every step.
+        lassign [$iterm getAvgXY] ok px py
+        set px [ord::dbu_to_microns $px]
+        set py [ord::dbu_to_microns $py]
+        set rise [expr {abs($ey - $py)}]
+        set length [expr {$rise + abs($ex - $px)}]
+        set count [expr {max(1, int(ceil($length / $block_pin_step_um)))}]
+        set load [get_pins [$inst getName]/$port]
+        set pin $load
+        set base [string map {. _ [ _ ] _} [$inst getName]]_${port}
+        lappend ::tree_buffer_skip ${base}_branch_* [$inst getName]_${port}_delay_*
+        for {set k 0} {$k < $count} {incr k} {
+            set d [expr {$k * $block_pin_step_um}]
+            if {$d <= $rise} {
+                set x $px
+                set y [expr {$py + ($ey > $py ? $d : -$d)}]
+            } else {
+                set x [expr {$px + ($ex > $px ? 1 : -1) * min($d - $rise, abs($ex - $px))}]
+                set y $ey
+            }
+            insert_buffer -buffer_cell $block_pin_driver -load_pins $load -buffer_name ${base}_branch_$k \
+                -location [list $x $y]
+            set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+            set load [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+        }
+        dict lappend firsts $clock $load
+        lappend ends [list $inst $port $clock $wanted $count $length]
+    }
+
+    # One strong buffer beside each source drives its clock's branches, so
+    # that the mux or the entry buffer sees a single extra load.
+    dict for {clock loads} $firsts {
+        lappend ::tree_buffer_skip ${clock}_branches*
+        set net [dict get $sources $clock]
+        set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+        lassign [[$block findInst [get_full_name $driver]] getLocation] x y
+        insert_buffer -buffer_cell $block_pin_source -net $net -load_pins [concat {*}$loads] -buffer_name ${clock}_branches \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+    estimate_parasitics -placement
+    foreach end $ends {
+        lassign $end inst port clock wanted count length
+        set pin [get_pins [$inst getName]/$port]
+        puts [format "cts: %s/%s through %d repeaters over %.0f um, pin at %.1f ps against %.1f ps" [$inst getName] \
+            $port $count $length [pin_arrival $pin] [expr {$wanted - [partition_latency [[$inst getMaster] getName] $clock]}]]
+    }
+}
+
+# A divided clock's mux is a small cell; a strong buffer beside it drives the
+# wire to the tree's root buffer.
+proc buffer_generated_clock_sources {cell} {
+    foreach clock [all_clocks] {
+        if {![get_property $clock is_generated]} {
+            continue
+        }
+        set source [lindex [get_property $clock sources] 0]
+        set net [get_nets -of_objects $source]
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $source]]]
+        lassign [$inst getLocation] x y
+        set name [get_name $clock]_source
+        insert_buffer -buffer_cell $cell -net $net -load_pins $loads -buffer_name $name -net_name $name \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        puts "cts: [get_name $clock] leaves [get_full_name $source] through $name"
     }
 }

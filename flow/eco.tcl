@@ -98,8 +98,19 @@ puts "eco: [llength $buffered] port buffers: $buffered"
 # Sizing and pin swaps first, so that few cells move; hold buffers last,
 # only where hold is missed, since the margin was built at the tree.
 global_route -start_incremental
-repair_design
-repair_timing -setup -sequence "sizeup,swap,buffer" -skip_last_gasp
+# The reroute below lengthens some nets again, so slew and setup are repaired
+# with margins that the level's settings give.
+set eco_slew_margin    [expr {[info exists eco_slew_margin_percent] ? $eco_slew_margin_percent : 0}]
+set eco_setup_margin   [expr {[info exists eco_setup_margin_ps] ? $eco_setup_margin_ps : 0}]
+if {[info exists eco_max_fanout]} {
+    set_max_fanout $eco_max_fanout [current_design]
+}
+repair_design -slew_margin $eco_slew_margin
+if {![info exists setup_repair_tns_percent]} {
+    set setup_repair_tns_percent 100
+}
+repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer" -skip_last_gasp \
+    -repair_tns $setup_repair_tns_percent
 repair_timing -hold -hold_margin 0 -allow_setup_violations -max_buffer_percent 5
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -59,11 +59,12 @@ $(LOG_DIR) $(BUILD_DIR)/reports:
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan place cts grt route eco final abstract check clean_level
+.PHONY: synth floorplan place tree cts grt route eco final abstract check clean_level
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
+tree: $(BUILD_DIR)/4_1_tree.odb
 cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_2_route.odb
@@ -107,7 +108,9 @@ $(eval $(call stage_inputs,floorplan,$(BUILD_DIR)/1_synth.v $(PARTITION_VIEWS) f
                                      flow/pdn.tcl flow/scan.tcl flow/load.tcl flow/config/$(LEVEL).tcl $(SDC)))
 $(eval $(call stage_inputs,place,$(BUILD_DIR)/2_floorplan.odb flow/place.tcl flow/scan.tcl flow/load.tcl flow/report.tcl \
                                  flow/image.py flow/config/$(LEVEL).tcl $(SDC)))
-$(eval $(call stage_inputs,cts,$(BUILD_DIR)/3_place.odb $(FAST_LIBS) flow/cts.tcl flow/load.tcl flow/report.tcl \
+$(eval $(call stage_inputs,tree,$(BUILD_DIR)/3_place.odb $(FAST_LIBS) flow/cts.tcl flow/cts_top.tcl flow/load.tcl \
+                                flow/report.tcl flow/config/$(LEVEL).tcl $(ROUTE_CONFIG) $(SDC)))
+$(eval $(call stage_inputs,cts,$(BUILD_DIR)/4_1_tree.odb flow/cts_repair.tcl flow/load.tcl flow/report.tcl \
                                flow/config/$(LEVEL).tcl $(ROUTE_CONFIG) $(SDC)))
 $(eval $(call stage_inputs,grt,$(BUILD_DIR)/4_cts.odb flow/global_route.tcl flow/load.tcl flow/report.tcl $(ROUTE_CONFIG) $(SDC)))
 $(eval $(call stage_inputs,route,$(BUILD_DIR)/5_1_grt.odb flow/detail_route.tcl flow/load.tcl $(ROUTE_CONFIG)))
@@ -131,8 +134,11 @@ $(BUILD_DIR)/3_place.odb: $(STAMP_DIR)/place.sha
 	$(OPENROAD_RUN) -log $(LOG_DIR)/3_place.log flow/place.tcl > $(LOG_DIR)/3_place.out
 	$(PYTHON_EXE) flow/image.py
 
+$(BUILD_DIR)/4_1_tree.odb: $(STAMP_DIR)/tree.sha
+	CORNERS="slow fast" $(OPENROAD_RUN) -log $(LOG_DIR)/4_1_tree.log flow/cts.tcl > $(LOG_DIR)/4_1_tree.out
+
 $(BUILD_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sha
-	CORNERS="slow fast" $(OPENROAD_RUN) -log $(LOG_DIR)/4_cts.log flow/cts.tcl > $(LOG_DIR)/4_cts.out
+	CORNERS="slow fast" $(OPENROAD_RUN) -log $(LOG_DIR)/4_cts.log flow/cts_repair.tcl > $(LOG_DIR)/4_cts.out
 
 $(BUILD_DIR)/5_1_grt.odb: $(STAMP_DIR)/grt.sha
 	CORNERS="slow fast" $(OPENROAD_RUN) -log $(LOG_DIR)/5_1_grt.log flow/global_route.tcl > $(LOG_DIR)/5_1_grt.out

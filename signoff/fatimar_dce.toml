@@ -28,7 +28,7 @@ sdc  = ["constraints/fatimar_dce_shift.sdc"]
 # The specification budgets the functional ports in func and the scan ports
 # in shift. In shift the functional ports keep their func budgets, and in
 # func the scan ports keep their shift budgets, so that every port stays
-# constrained in both modes. Clocks and resets get the same driver and load.
+# constrained in both modes.
 [[timing.port]]
 name = "host_*"
 modes = ["shift"]
@@ -80,6 +80,12 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# The clock pins are driven by the chip's clock distribution.
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx8_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]

@@ -33,3 +33,14 @@ set route_adjustments   {M2 0.45 M3 0.30 M4 0.20 M5 0.15 M6 0.15}
 set antenna_iterations  5
 set route_end_iteration 64
 set port_buffer_cell    BUFx4f_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Repair on the routed level
+# ----------------------------------------------------------------------------
+# In R013 the reroute after the repair left 18 pins up to 16 ps over the slew
+# limit and six output paths 28 ps short. With the margins below R016 left one
+# path 2 ps short and one net of 86 loads over the slew limit, so the repair
+# also splits nets above 32 loads.
+set eco_slew_margin_percent 20
+set eco_setup_margin_ps     45
+set eco_max_fanout          32

@@ -16,6 +16,10 @@ set cts_cluster_diameter 40
 # partition pins are levelled below.
 set cts_extra_args      {-no_insertion_delay -delay_buffer_derate 0}
 set hold_margin_ps      10
+# The head_take paths into the host port's clock gates miss by about 550 ps
+# after the tree, which no sizing mends; setup repair takes the worst tenth
+# of the violating endpoints only.
+set setup_repair_tns_percent 10
 set hold_buffer_percent 45
 
 # The divided clocks leave a divider register and the test mux, so clk_mem
@@ -38,6 +42,9 @@ set block_clock_targets {clk_mem clk_mem 595 clk_ctl clk_ctl 595}
 
 # SRAM clock pins lead the clk_ctl registers of their unit.
 set sram_clock_lead_ps  75
+# An SRAM taps a tree buffer at least this much earlier than its target,
+# through a driver of its own.
+set sram_tap_early_ps   60
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -46,3 +53,17 @@ set route_adjustments   {M2 0.45 M3 0.30 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
 set antenna_iterations  5
 set route_end_iteration 64
 set port_buffer_cell    BUFx4f_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Clock entry and partition clock pins
+# ----------------------------------------------------------------------------
+# The dividers and test muxes stand where clk_mem leaves its channel, behind
+# a strong buffer; each divided clock leaves its mux through another.
+set clock_entry_port    clk_mem
+set clock_entry_cells   {u_clock_reset.u_divide_* u_clock_reset.u_mux_*}
+set clock_entry_buffer  BUFx16f_ASAP7_75t_L
+# Each partition clock pin gets a branch of its own from its clock's source,
+# with a repeater every step.
+set block_pin_source    BUFx16f_ASAP7_75t_L
+set block_pin_driver    BUFx16f_ASAP7_75t_L
+set block_pin_step_um   80
