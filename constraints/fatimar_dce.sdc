@@ -131,6 +131,19 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # ----------------------------------------------------------------------------
+# Mean clock arrival
+# ----------------------------------------------------------------------------
+# Each measurement walks every register of the level, so each clock is
+# measured once and its arrival reused below.
+set measured_clocks {clk_mem clk_ring}
+if {$::sdc_mode ne "shift"} {
+    lappend measured_clocks clk_ctl clk_far
+}
+foreach clock $measured_clocks {
+    set mean_arrival($clock) [at_mean_arrival $clock]
+}
+
+# ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
 # The reset pins are asynchronous. Each reaches only reset synchronizers
@@ -138,8 +151,8 @@ source /opt/signoff/sdc.tcl
 # bounded to 1.8 ns and has no hold or removal check. The zero delay on the
 # domain's clock only keeps the ports constrained.
 set reset_ports [get_ports {rst_mem_n rst_ctl_n rst_far_n rst_ring_n}]
-set_input_delay {*}[at_mean_arrival clk_mem] 0 [get_ports {rst_mem_n rst_ctl_n rst_far_n}]
-set_input_delay {*}[at_mean_arrival clk_ring] 0 [get_ports rst_ring_n]
+set_input_delay {*}$mean_arrival(clk_mem) 0 [get_ports {rst_mem_n rst_ctl_n rst_far_n}]
+set_input_delay {*}$mean_arrival(clk_ring) 0 [get_ports rst_ring_n]
 set_max_delay 1800 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
@@ -150,7 +163,7 @@ set_false_path -hold -from $reset_ports
 # only keeps them constrained. The flow mode leaves scan_en free, so that the
 # shift paths are timed beside the functional ones, but times nothing from
 # it: the enable settles over many test clock cycles.
-set outside [at_mean_arrival clk_mem]
+set outside $mean_arrival(clk_mem)
 set_input_delay {*}$outside 0 [get_ports {scan_mode scan_en}]
 if {$::sdc_mode eq "flow"} {
     set_false_path -from [get_ports scan_en]
@@ -172,7 +185,7 @@ for {set bit 0} {$bit < 25} {incr bit} {
 }
 set mem_scan_in  [get_ports $mem_scan_in]
 set mem_scan_out [get_ports $mem_scan_out]
-set ring_outside [at_mean_arrival clk_ring]
+set ring_outside $mean_arrival(clk_ring)
 if {$::sdc_mode eq "shift"} {
     set_input_delay  {*}$outside      -max 4000 $mem_scan_in
     set_input_delay  {*}$outside      -min 0    $mem_scan_in
@@ -218,7 +231,7 @@ set_false_path -hold -through [get_pins u_channel*/mem_rst_n] -to $gated_outputs
 # ----------------------------------------------------------------------------
 # In shift the divided clocks are clk_mem, and these ports count from it.
 if {$::sdc_mode ne "shift"} {
-    set outside [at_mean_arrival clk_ctl]
+    set outside $mean_arrival(clk_ctl)
 }
 set host_inputs  [get_ports {host_req_valid host_req_addr* host_req_data* host_req_be* host_req_id* host_req_write host_rsp_ready}]
 set host_outputs [get_ports {host_req_ready host_rsp_valid host_rsp_data* host_rsp_id* host_rsp_write host_rsp_error}]
@@ -231,7 +244,7 @@ set_output_delay {*}$outside -min 0   $host_outputs
 # clk_far ports
 # ----------------------------------------------------------------------------
 if {$::sdc_mode ne "shift"} {
-    set outside [at_mean_arrival clk_far]
+    set outside $mean_arrival(clk_far)
 }
 set far_inputs  [get_ports {far_req_ready far_rsp_valid far_rsp_data* far_rsp_id* far_rsp_error}]
 set far_outputs [get_ports {far_req_valid far_req_addr* far_req_data* far_req_be* far_req_id* far_req_write far_rsp_ready}]
@@ -243,7 +256,7 @@ set_output_delay {*}$outside -min 0    $far_outputs
 # ----------------------------------------------------------------------------
 # clk_ring ports
 # ----------------------------------------------------------------------------
-set outside [at_mean_arrival clk_ring]
+set outside $mean_arrival(clk_ring)
 set ring_inputs  [get_ports {ring_in_valid ring_in_data*}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
 set_input_delay  {*}$outside -max 4000 $ring_inputs

@@ -24,12 +24,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # A level whose worst paths no sizing can mend repairs only the worst share
-# of its violating endpoints, so that the stage ends.
+# of its violating endpoints, or none, so that the stage ends.
 if {![info exists setup_repair_tns_percent]} {
     set setup_repair_tns_percent 100
 }
 repair_design
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -skip_last_gasp -repair_tns $setup_repair_tns_percent
+if {$setup_repair_tns_percent > 0} {
+    repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -skip_last_gasp -repair_tns $setup_repair_tns_percent
+}
 repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations -max_buffer_percent $hold_buffer_percent
 
 detailed_placement

@@ -109,8 +109,10 @@ repair_design -slew_margin $eco_slew_margin
 if {![info exists setup_repair_tns_percent]} {
     set setup_repair_tns_percent 100
 }
-repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer" -skip_last_gasp \
-    -repair_tns $setup_repair_tns_percent
+if {$setup_repair_tns_percent > 0} {
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer" -skip_last_gasp \
+        -repair_tns $setup_repair_tns_percent
+}
 repair_timing -hold -hold_margin 0 -allow_setup_violations -max_buffer_percent 5
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -40,7 +40,9 @@ estimate_parasitics -global_routing
 if {![info exists setup_repair_tns_percent]} {
     set setup_repair_tns_percent 100
 }
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -skip_last_gasp -repair_tns $setup_repair_tns_percent
+if {$setup_repair_tns_percent > 0} {
+    repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -skip_last_gasp -repair_tns $setup_repair_tns_percent
+}
 repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement

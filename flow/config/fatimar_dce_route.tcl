@@ -17,9 +17,10 @@ set cts_cluster_diameter 40
 set cts_extra_args      {-no_insertion_delay -delay_buffer_derate 0}
 set hold_margin_ps      10
 # The head_take paths into the host port's clock gates miss by about 550 ps
-# after the tree, which no sizing mends; setup repair takes the worst tenth
-# of the violating endpoints only.
-set setup_repair_tns_percent 10
+# after the tree, which no sizing mends, and setup repair on a tenth of the
+# violating endpoints had not ended after 40 minutes. The top repairs hold,
+# slew and capacitance only.
+set setup_repair_tns_percent 0
 set hold_buffer_percent 45
 
 # The divided clocks leave a divider register and the test mux, so clk_mem
