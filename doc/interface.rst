@@ -661,6 +661,10 @@ their domains are the following.
 | ring_out_valid                 | rst_ring_n is asserted                                                            |
 +--------------------------------+-----------------------------------------------------------------------------------+
 
+host_rsp_write and host_rsp_error are cleared by the ctl reset, and far_req_write by the far reset. They stay 0 after
+the release until the first response or far request is offered. The data, address, id and byte enable outputs of both
+ports are not reset and have no meaning while their valid is low.
+
 phase_ctl and phase_far are high from the second clk_mem edge after rst_mem_n asserts until the sixth clk_mem edge
 after its release, because they are registered without reset from flags that the mem reset sets. The fifth edge is
 the first rising edge of clk_ctl and clk_far, so both outputs are in phase from that edge on, and the phase

@@ -257,20 +257,28 @@ module dce_fetch_engine
     accepted_entry <= far_req_id[ENTRY_BITS-1:0];
   end
 
-  // An eviction line's entry sits in the quarter of its line
+  // The gate stays open during the far reset so that far_req_write clears.
   dce_clock_gate u_request_gate (
     .clock       (clk_far),
-    .enable      (request_load && candidate_ready),
+    .enable      (!far_rst_n || (request_load && candidate_ready)),
     .test_enable (scan_en),
     .gated_clock (request_clock)
   );
 
+  // An eviction line's entry sits in the quarter of its line
   always_ff @(posedge request_clock) begin
-    far_req_addr  <= candidate_address;
-    far_req_data  <= fill_data;
-    far_req_be    <= candidate_write ? candidate_group_be[candidate_entry[5:4]] : '0;
-    far_req_id    <= {generation, candidate_entry};
-    far_req_write <= candidate_write;
+    far_req_addr <= candidate_address;
+    far_req_data <= fill_data;
+    far_req_be   <= candidate_write ? candidate_group_be[candidate_entry[5:4]] : '0;
+    far_req_id   <= {generation, candidate_entry};
+  end
+
+  always_ff @(posedge request_clock) begin
+    if (!far_rst_n) begin
+      far_req_write <= 1'b0;
+    end else begin
+      far_req_write <= candidate_write;
+    end
   end
 
   // ==========================================================================

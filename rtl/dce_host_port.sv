@@ -243,9 +243,10 @@ module dce_host_port
   logic output_clock;
   logic spare_clock;
 
+  // The gate stays open during reset so that the qualifiers below clear.
   dce_clock_gate u_output_gate (
     .clock       (clk_ctl),
-    .enable      (output_load && (spare_valid || push_valid)),
+    .enable      (!rst_n || (output_load && (spare_valid || push_valid))),
     .test_enable (scan_en),
     .gated_clock (output_clock)
   );
@@ -258,10 +259,18 @@ module dce_host_port
   );
 
   always_ff @(posedge output_clock) begin
-    host_rsp_data  <= spare_valid ? spare_data : push_data;
-    host_rsp_id    <= spare_valid ? spare_id : push_id;
-    host_rsp_write <= spare_valid ? spare_write : push_write;
-    host_rsp_error <= spare_valid ? spare_error : push_error;
+    host_rsp_data <= spare_valid ? spare_data : push_data;
+    host_rsp_id   <= spare_valid ? spare_id : push_id;
+  end
+
+  always_ff @(posedge output_clock) begin
+    if (!rst_n) begin
+      host_rsp_write <= 1'b0;
+      host_rsp_error <= 1'b0;
+    end else begin
+      host_rsp_write <= spare_valid ? spare_write : push_write;
+      host_rsp_error <= spare_valid ? spare_error : push_error;
+    end
   end
 
   always_ff @(posedge spare_clock) begin

@@ -1038,33 +1038,46 @@ module dce_test_program
   // Every read slot of one channel in use while its controller holds the
   // answers. A write follows the 23rd read, so slot 23 is offered in a cycle
   // that takes no read, and the next read comes alone. Once all 32 slots are
-  // busy, one answer frees exactly one slot.
-  task automatic case_read_slots();
+  // busy, one answer frees exactly one slot. Answers then pass one at a time
+  // until every slot has been the only free one, and each time a waiting
+  // read must take it. Each partition has its own slot table, so every
+  // channel is filled in turn.
+  task automatic case_read_slots(int unsigned channel);
     logic [15:0] status;
     int unsigned write_tag;
-    controller_hold[1] = 1'b1;
+    controller_hold[channel] = 1'b1;
     for (int unsigned k = 0; k < 23; k++)
-      void'(request(make_line(0, 'h200, 'h50 + k, 1), 1'b0, '0));
-    write_tag = request(make_line(0, 'h201, 'h50, 1), 1'b1, 64'h0000_0000_0000_FFFF);
-    wait_reads_held(1, 23);
+      void'(request(make_line(0, 'h200, 'h50 + k, channel), 1'b0, '0));
+    write_tag = request(make_line(0, 'h201, 'h50, channel), 1'b1, 64'h0000_0000_0000_FFFF);
+    wait_reads_held(channel, 23);
     wait_tag(write_tag);
     wait_mem(100);
 
     for (int unsigned k = 23; k < 36; k++)
-      void'(request(make_line(0, 'h200, 'h50 + k, 1), 1'b0, '0));
-    wait_reads_held(1, 32);
+      void'(request(make_line(0, 'h200, 'h50 + k, channel), 1'b0, '0));
+    wait_reads_held(channel, 32);
     wait_mem(400);
-    if (controller_reads[1] != 32)
-      fail($sformatf("channel 1 controller holds %0d reads, expected one for each of the 32 read slots",
-                     controller_reads[1]));
-    controller_hold_pass[1] = 1;
+    if (controller_reads[channel] != 32)
+      fail($sformatf("channel %0d controller holds %0d reads, expected one for each of the 32 read slots",
+                     channel, controller_reads[channel]));
+    controller_hold_pass[channel] = 1;
     wait_mem(400);
-    if (controller_reads[1] != 32)
-      fail($sformatf("channel 1 controller holds %0d reads after one answer, expected 32", controller_reads[1]));
+    if (controller_reads[channel] != 32)
+      fail($sformatf("channel %0d controller holds %0d reads after one answer, expected 32", channel,
+                     controller_reads[channel]));
     repeat (200) @(posedge clk_ring);
-    read_status(2, status);
-    check_channel_status(1, status, 32, "with 32 reads held");
-    controller_hold[1] = 1'b0;
+    read_status(channel + 1, status);
+    check_channel_status(channel, status, 32, "with 32 reads held");
+
+    for (int unsigned k = 36; k < 68; k++) begin
+      void'(request(make_line(0, 'h200, 'h50 + k, channel), 1'b0, '0));
+      controller_hold_pass[channel] = 1;
+      while (controller_hold_pass[channel] != 0)
+        @(posedge clk_mem);
+      wait_mem(1);
+      wait_reads_held(channel, 32);
+    end
+    controller_hold[channel] = 1'b0;
     wait_idle();
   endtask
 
@@ -1140,7 +1153,8 @@ module dce_test_program
   endtask
 
   task automatic test_stale();
-    case_read_slots();
+    for (int unsigned channel = 0; channel < 4; channel++)
+      case_read_slots(channel);
     case_held_across_ctl_reset();
     case_late_far_response();
   endtask

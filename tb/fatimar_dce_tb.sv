@@ -288,6 +288,31 @@ module fatimar_dce_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Qualifiers after reset
+  // ---------------------------------------------------------------------------
+  // From the end of its domain's reset until the first response or far
+  // request, host_rsp_write, host_rsp_error and far_req_write are 0.
+  bit host_after_reset = 1'b0;
+  bit far_after_reset  = 1'b0;
+
+  always @(posedge clk_mem) begin
+    if (!rst_mem_n || !rst_ctl_n)
+      host_after_reset = 1'b1;
+    else if (host_rsp_valid)
+      host_after_reset = 1'b0;
+    else if (host_after_reset && host_req_ready && (host_rsp_write || host_rsp_error))
+      fail($sformatf("host_rsp_write %0d host_rsp_error %0d before the first response after reset",
+                     host_rsp_write, host_rsp_error));
+
+    if (!rst_mem_n || !rst_far_n)
+      far_after_reset = 1'b1;
+    else if (far_req_valid)
+      far_after_reset = 1'b0;
+    else if (far_after_reset && far_rsp_ready && far_req_write)
+      fail("far_req_write 1 before the first far request after reset");
+  end
+
+  // ---------------------------------------------------------------------------
   // Phase outputs
   // ---------------------------------------------------------------------------
   // While the dividers are stopped the phase outputs only hold a constant.
