@@ -28,15 +28,23 @@ R010  fatimar_dce   409bdda      placement       clk_mem -40, clk_ctl -509    -6
 R011  fatimar_dce   409bdda      clock tree      see r009_top_clock_tree      n/a      n/a       not run     n/a    n/a
 R012  dce_channel   849eeba      repair, GDS     clk_mem -5, clk_ctl -18      -0.12    +5.0      0           0      5,095
 R013  dce_channel   ef8aa96      repair, GDS     clk_mem -28, clk_ctl +2      -0.06    +5.6      0           0      5,095
+R014  fatimar_dce   c921d0c      placement       clk_ctl -224, clk_mem -96    -31.7    not run   not run     n/a    7,841
+R015  fatimar_dce   547480e      clock tree      clk_ctl -547 (after tree)    -75.5    -335      not run     n/a    n/a
+R016  dce_channel   547480e      repair, GDS     clk_mem -2, clk_ctl +25      -0.002   +2.9      0           0      5,129
+R017  dce_channel   547480e      repair, GDS     clk_mem -81, clk_ctl -77     -23.4    +0.2      0           n/a    5,153
 ====  ============  ===========  ==============  ===========================  =======  ========  ==========  =====  =========
 
 Area is standard-cell area at the stage reached, without fill, macros or the
 partitions at the top. The records are ``r002_channel_setup_repair.rst`` (R001,
 R002), ``r005_top_place.rst`` (R003, R005, R006), ``r007_channel_route.rst``
-(R007, R008, R012, R013) and ``r009_top_clock_tree.rst`` (R009 to R011); R004 repeated R002
+(R007, R008, R012, R013), ``r009_top_clock_tree.rst`` (R009 to R011) and
+``r014_top_clock_entry.rst`` (R014 to R017); R004 repeated R002
 on the RTL of 14150f9. R010's clk_ctl figure is an artifact of the tracker
 latches' former two-cycle exception, which moved their launch a clk_mem period
-late and was removed before R011.
+late and was removed before R011. R016 ran with routed-level repair margins
+of 10% and 30 ps, which 547480e had raised for R017 and a later commit set
+back. R015's tree was built by the scripts of 547480e, and its repair by those
+of 2cd995f, which skip setup repair at the top.
 
 2 Bench figures
 ===============

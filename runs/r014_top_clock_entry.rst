@@ -1,0 +1,148 @@
+==============================================================
+R014 to R017: top clock entry and branches, partition repair
+==============================================================
+
+1 Result
+========
+
+The top was placed again with the partition views of R013 (R014) and given a
+new clock structure (R015). The top's registers now see their clocks at 625 to
+645 ps mean instead of about 1 ns, and the inner partitions' registers at 612
+to 618 ps against 595 ps. The outer partitions' registers are at 701 to 705 ps.
+The partition took two more repair rounds on its routed database (R016, R017).
+
+====  ============  ========  =====================================================
+Run   Level         Commit    What changed
+====  ============  ========  =====================================================
+R014  fatimar_dce   c921d0c   placement with the tracker latches' single-cycle check
+R015  fatimar_dce   547480e   clock entry, partition branches, SRAM drivers
+R016  dce_channel   see text  repair with 10% slew and 30 ps setup margins
+R017  dce_channel   547480e   20% slew and 45 ps setup margins, fanout limit of 32
+====  ============  ========  =====================================================
+
+R016 ran the scripts of 547480e with margins of 10% and 30 ps, which were
+raised in that commit before R017.
+
+2 Top placement (R014)
+======================
+
+With the latch exception gone, placed timing at the slow corner misses by
+224 ps on clk_ctl and 96 ps on clk_mem, against about 5% of each period.
+
+=====================  ==========  =============
+Group                  WNS (ps)    TNS (ns)
+=====================  ==========  =============
+clk_ctl                -223.9      -6.3
+clk_mem                -96.3       -25.3
+clk_far                +121.6      0
+=====================  ==========  =============
+
+The clk_ctl paths start at the tracker's host_take latch, which the lookup
+reaches about 390 ps into its clk_mem-low window, and end at the enables of the
+host port's head and skid clock gates (ICG setup 62 ps) 200 um away at the west
+edge. The clk_mem paths run from the host port's head address through the
+pending-table compare into the result latches, which the timer checks against
+the first of the two clk_mem-low windows of a clk_ctl cycle.
+
+::
+
+   Startpoint: _76058_ (negative level-sensitive latch clocked by clk_mem)
+   Endpoint: u_host_port.u_skid_gate.u_gate
+     388.88  843.38   time given to startpoint
+    1925.27           data arrival time
+    1701.39           data required time
+    -223.87           slack (VIOLATED)
+
+A host port with two request entries behind read and write pointers, so that
+the take reaches only three control registers, was placed in a scratch build:
+clk_ctl -158.5 ps, clk_mem -238.8 ps. The head address then passes a mux whose
+select drives 600 bits, so the change was not taken.
+
+3 Top clock structure (R015)
+============================
+
+In R011 the clk_mem pin, driven by the data ports' BUFx2, reached the two
+dividers over 300 um of wire, 232 ps after the pin and with 613 ps of slew. The
+divider's output crossed another 200 um to its test mux. About 450 ps passed
+before either divided clock's tree began.
+
+R015 gathers the dividers, the inverters in front of the muxes and the muxes
+where clk_mem leaves its channel, behind a BUFx16f, and drives each divided
+clock from its mux through another. The clock pins are modelled with a BUFx8
+driver. The partition clock pins are taken off the trees and get a branch
+each, with a BUFx16f every 80 um, and the SRAM clock pins a driver each.
+
+======================  ==========  ==========
+Mean insertion (ps)     R011        R015
+======================  ==========  ==========
+clk_mem registers       994         642
+clk_ctl registers       991         633
+clk_far registers       1,000       644
+clk_mem root stages     22          14
+======================  ==========  ==========
+
+The partitions' registers come out as follows, with each partition's two pins
+levelled together, because the partition's crossings keep under 20 ps of hold
+slack in one direction and 2 ps of setup slack in the other.
+
+===========  ======================  =============  =========================
+Partition    clk_ctl pin (ps)        Branch         Registers (ps)
+===========  ======================  =============  =========================
+u_channel0   381                     3 x 80 um      701 to 703
+u_channel1   292                     1 x 70 um      612 to 614
+u_channel2   298                     1 x 80 um      617 to 618
+u_channel3   385                     3 x 80 um      705
+===========  ======================  =============  =========================
+
+A divided clock leaves its mux about 200 ps after the clk_mem pin (entry
+buffer 30 ps, the divider's clock-to-output 90 ps, inverter and mux 80 ps), and
+the branch to an outer partition adds about 150 ps. With the partition's own
+insertion of 315 to 330 ps, the outer partitions cannot reach 595 ps. A
+shallower tree inside the partition is the remaining lever.
+
+The SRAM drivers brought the tracker SRAMs to within 7 ps of their 75 ps lead.
+The fill-buffer SRAMs are 101 and 127 ps later than their target, because no
+clk_ctl buffer near them arrives early enough.
+
+After the tree, setup misses by 547 ps at the skid gate's enable, the R014
+path with the propagated clocks.
+
+4 Partition repair rounds (R016, R017)
+======================================
+
+R013 left six output paths 28 ps short and 18 pins over the slew limit after
+its reroute. R016 repaired with a slew margin of 10% and a setup margin of
+30 ps. Its sign-off read setup -2.3 ps on one endpoint, and 12 to 25 pins over
+the slew limit, all on one net of 86 loads behind a BUFx16f that repair_design
+had inserted. R017 added a fanout limit of 32 to the routed-level repair and
+raised the margins to 20% and 45 ps. The limit split 312 nets with 483
+buffers, and after the full reroute the flow's own report read setup -81 ps,
+so R017 was not taken and its settings were withdrawn.
+
+==========================  ===============  ===============  ===============
+Item                        R013 sign-off    R016 sign-off    R017 flow only
+==========================  ===============  ===============  ===============
+setup, worst (SS)           -27.8 ps (6)     -2.3 ps (1)      -81.4 ps
+hold, worst (FF)            +6.3 ps          +2.9 ps          +0.2 ps (SS)
+slew, worst (FF)            0.336 ns         0.347 ns         not run
+cells                       32,297           32,303           32,778
+power                       5.0 mW           5.07 mW          not run
+==========================  ===============  ===============  ===============
+
+R016 passes every other sign-off check, as R013 did: structure, crossings,
+equivalence, RTL, parasitics, routing, DRC, LVS, power, IR drop (0.20%),
+gate-level simulation, bench, coverage, mutants, clocks and constraints. The
+mutant check passes at 30 of 30 and 18 of 20 control mutants. The two control
+survivors (104 and 109) are in the line response arbitration of dce_line_out.
+
+Each repair round on the routed database removes every signal wire and routes
+afresh, so its result moves by tens of picoseconds from what the repair saw.
+Three rounds (R013, R016, R017) have not closed the last 2.3 ps and the one net
+over the slew limit, which stay open with R016 as the best result.
+
+5 Not run
+=========
+
+The top's repair after the tree (R015) was still inserting hold buffers when
+this record was written; its routing, GDS and sign-off, the flat timing
+across both levels and the layout script on the top are not run.

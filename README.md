@@ -8,14 +8,16 @@ from far memory and merge it, and evictions write masked or merged lines back.
 The block is built on ASAP7 at 1.1 GHz in two levels: four hardened `dce_channel`
 partitions, one per DDR5-8800 subchannel, and the top `fatimar_dce` with 14 SRAMs.
 
-![dce_channel after routing and repair (run R013)](runs/img/dce_channel_route.png)
+![dce_channel after routing and its second repair round (run R016)](runs/img/dce_channel_route.png)
 
 The design is **not signed off**. Both levels have RTL, testbench, constraints
 and a scripted flow to GDS. The partition is routed to GDS, repaired on its routed
-database and through the full sign-off run (R013); the top has its clock trees
-built (R011), and its repair after the tree, routing and GDS are open. The specification is `doc/spec.rst`, the ports and registers
-are in `doc/interface.rst`, and the review record is in `doc/design_review.rst`.
-The run log is `runs/runs.rst`.
+database and through the full sign-off run (R016), which fails on 2.3 ps of setup
+and one net over the slew limit. The top is placed (R014) and has its clock trees
+(R015); its repair after the tree, routing, GDS and sign-off are open. The
+specification is `doc/spec.rst`, the ports and registers are in
+`doc/interface.rst`, and the review record is in `doc/design_review.rst`. The
+run log is `runs/runs.rst`.
 
 ## Targets and results
 
@@ -25,23 +27,26 @@ the bench run on the commit given.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| dce_channel setup, routed | no negative slack | -27.8 ps on 6 endpoints (sign-off) | R013 (ef8aa96) |
-| dce_channel hold, routed | no negative slack | +6.3 ps (sign-off) | R013 |
-| dce_channel sign-off | SIGNOFF PASS | FAIL: 24 checks pass; slack and slew open | R013 |
-| dce_channel power, IR drop | IR drop at most 1.0% | 5.0 mW, 0.20% | R013 |
-| dce_channel routing | no violation, no overflow | 0 violations, 0 overflow | R013 |
-| dce_channel skew | at most 80 ps | 42 ps (sign-off clock_skew_ns) | R013 |
-| fatimar_dce setup, placed | no negative slack | clk_mem -40.3 ps, clk_ctl -509.0 ps (an artifact of the former latch exception, see the run log) | R010 (409bdda) |
-| Host throughput | >= 990 lines per 1,000 clk_ctl cycles | 999 | bench workload (409bdda) |
-| One-channel throughput | >= 990 lines per 1,000 clk_ctl cycles | 998 | bench workload (409bdda) |
-| Partition size | about 26,000 cells | 27,396 synthesized with scan, 32,297 routed | R013 |
-| Top size | about 16,000 cells (limit 32,000) | 47,105 synthesized, 52,914 placed | R010 |
-| Partition utilization and outline | 52%, 2:1 | 52% sized, 59.2% routed; die 133.6 x 68.0 um | R013 |
+| dce_channel setup, routed | no negative slack | -2.3 ps on 1 endpoint (sign-off) | R016 (547480e, margins 10% and 30 ps) |
+| dce_channel hold, routed | no negative slack | +2.9 ps (sign-off) | R016 |
+| dce_channel sign-off | SIGNOFF PASS | FAIL: 24 checks pass; slack and slew open | R016 |
+| dce_channel power, IR drop | IR drop at most 1.0% | 5.07 mW, 0.20% | R016 |
+| dce_channel routing | no violation, no overflow | 0 violations, 0 overflow, DRC clean | R016 |
+| dce_channel skew | at most 80 ps | 45 ps (sign-off clock_skew_ns) | R016 |
+| fatimar_dce setup, placed | within about 5% of each period | clk_ctl -223.9 ps, clk_mem -96.3 ps | R014 (c921d0c) |
+| fatimar_dce after the tree | no negative slack | setup -547 ps, hold -335 ps (flow, before repair) | R015 |
+| Host throughput | >= 990 lines per 1,000 clk_ctl cycles | 999 | bench workload (d49522c) |
+| One-channel throughput | >= 990 lines per 1,000 clk_ctl cycles | 998 | bench workload (d49522c) |
+| Partition size | about 26,000 cells | 27,396 synthesized with scan, 32,303 routed | R016 |
+| Top size | about 16,000 cells (limit 32,000) | 47,105 synthesized, 54,188 placed | R014 |
+| Partition utilization and outline | 52%, 2:1 | 52% sized, 59.6% routed; die 133.6 x 68.0 um | R016 |
 | Top channels | at most 12 um | 11.66 to 11.99 um (layout script, placed top of 91f1274) | R009 |
 | SLVT share | at most 28% of cells | 2.8% partition (after the tree), 4.0% whole block (placed) | R008 |
-| Insertion at partition flops | 595 ps from the top's clk_mem pin | 1,172 to 1,289 ps: not met, see open items | R011 |
-| Mutants | signoff mutant check | partition 30 of 30, top pass | 9a7ce2a |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | 9a7ce2a |
+| Insertion at partition flops | 595 ps from the top's clk_mem pin | 612 to 618 ps (partitions 1, 2), 701 to 705 ps (0, 3), tree step estimate | R015 |
+| Top registers, mean insertion | divided clocks within 100 ps of clk_mem | clk_mem 642, clk_ctl 633, clk_far 644 ps | R015 |
+| Mutants | signoff mutant check | top 30 of 30 and 20 of 20 control; partition 30 of 30 and 18 of 20 control | d49522c |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | d49522c |
+| Reset simulation | no control output unknown after reset | top 20 of 20, partition 8 of 8 | d49522c |
 
 ## What is closed and what is open
 
@@ -52,16 +57,20 @@ Closed:
   forwarded to the next lookup, which removed the tracker loop's -402 ps at
   synthesis.
 - The self-checking testbench: twelve runs pass on the RTL at both levels,
-  including controller and far read errors and responses held across resets.
-  Mutants pass at both levels (the partition catches 30 of 30) and coverage is
-  100% of lines and branches.
+  including controller and far read errors, responses held across resets, and
+  the 32 read slots of every channel filled and released one at a time. The
+  response and far-request qualifiers are reset, and the four-state reset
+  simulation passes. Mutants pass at both levels (the top catches 30 of 30 and
+  20 of 20 control mutants) and coverage is 100% of lines and branches.
 - The phase simulation and the Murphi message and pipeline models.
 - Constraints for func and shift at both levels, with the tracker's two-cycle
   exceptions and their assertion.
 - The flow: synthesis, floorplan, power grid, scan stitching by clock net,
-  placement, clock trees, global and detailed routing, a repair stage on the
-  routed database, fill, GDS, netlist, SPEF and one Liberty view per corner
-  (`make handoff`). Stages rebuild when the content of their inputs changes.
+  placement, clock trees (the top's with its clock entry, partition branches
+  and SRAM clock drivers), repair after the tree as a stage of its own, global
+  and detailed routing, a repair stage on the routed database, fill, GDS,
+  netlist, SPEF and one Liberty view per corner (`make handoff`). Stages
+  rebuild when the content of their inputs changes.
 - dce_channel routed to GDS with no routing violation. Its sign-off run passes
   placement, grid, power, IR drop, LVS, bench, coverage, mutants, corners,
   clocks, constraints and exceptions.
@@ -72,20 +81,33 @@ Closed:
 
 Open:
 
-- dce_channel sign-off (R013): 24 checks pass, among them structure,
-  crossings, equivalence, parasitics, routing, DRC, LVS, power (5.0 mW), IR
-  drop (0.20%), gate-level simulation and mutants. Setup misses by 27.8 ps on
-  6 endpoints and slew by 16 ps on up to 18 pins; both are in
-  `signoff/pending`, and a second repair round after the new route is the
-  next step.
-- Top clock tree: the divided clocks reach their registers about 1 ns after
-  the clk_mem pin, because the clk_ctl tree is deep and starts behind the
-  divider and test mux. The partition registers therefore see clk_mem at
-  700 to 790 ps instead of 595 ps, and clk_ctl and clk_mem are levelled by
-  delaying the earlier root. A shallower clk_ctl tree with a dedicated branch
-  to the partition pins is the planned fix.
-- Top: the timing repair after the tree (R011) had not finished when this
-  pass ended, so routing, GDS, sign-off and flat timing across both levels
+- dce_channel sign-off (R016): 24 checks pass, among them structure,
+  crossings, equivalence, parasitics, routing, DRC, LVS, power (5.07 mW), IR
+  drop (0.20%), gate-level simulation and mutants. Setup misses by 2.3 ps on
+  one endpoint, and one net of 86 loads is up to 27 ps over the slew limit;
+  both are in `signoff/pending`. Three repair rounds on the routed database
+  (R013, R016, R017) have not closed them, because each reroutes every net
+  afresh and moves slack by tens of picoseconds.
+- Top placed timing (R014) misses by 224 ps on clk_ctl and 96 ps on clk_mem.
+  The clk_ctl paths run from the tracker's host_take latch to the host port's
+  clock-gate enables at the west edge; the clk_mem paths run from the head
+  address through the pending-table compare into the result latches, which the
+  timer checks against the first of the two clk_mem-low windows of a clk_ctl
+  cycle. A two-entry host port that keeps the take off the gate enables moved
+  the misses to -158 and -239 ps and was not taken.
+- Top clock trees (R015): the dividers and test muxes now sit where clk_mem
+  enters, and each partition clock pin has a repeated branch of its own. The
+  top's registers see their clocks at 633 to 644 ps mean (about 1 ns before),
+  partitions 1 and 2 at 612 to 618 ps, but partitions 0 and 3 at 701 to
+  705 ps, because a divided clock leaves its mux about 200 ps after the pin
+  and the outer branches add about 150 ps. A shallower tree inside the
+  partition (315 to 330 ps now) is the remaining lever.
+- Top repair after the tree (R015): setup misses by 547 ps at the skid gate
+  enable, which no sizing mends, so the top skips setup repair; hold misses by
+  up to 335 ps between gated and free branches of the trees (for example
+  clk_ctl registers of the fetch engine on a free branch against its gated
+  clk_far request registers), which the hold repair was still working on when
+  this pass landed. Routing, GDS, sign-off and flat timing across both levels
   (`tests/flat`, written and seen to fail on its short-period case) are open.
 - The top is 47,105 cells in synthesis against its 16,000 estimate.
 - After a merge or eviction whose DRAM read fails, the merged line or far
@@ -97,9 +119,10 @@ Open:
 - No directed test covers a lookup in the cycle right after an allocation to
   the same location or eviction group; random, order and eviction runs and the
   mutants cover it only in passing.
-- The reset simulation fails on host_rsp_write, host_rsp_error and
-  far_req_write, which come from payload registers without reset.
-- The layout script fails partition utilization: 59.2% routed against 52%
+- Two control mutants of the partition survive (104 and 109, in the line
+  response arbitration of dce_line_out); the mutant check passes at 18 of 20,
+  and a bench check of response order is being written for them.
+- The layout script fails partition utilization: 59.6% routed against 52%
   within 2 points, after about 5,700 hold buffers, most of them for the zero
   hold budget of the input ports.
 - Flat timing reads each partition SPEF with -path, which leaves out the wire
