@@ -410,6 +410,10 @@ returned line                 HOST_READ, READ_FREE and FETCH, which can wait in 
                               controller is held back by credits
 ============================  =================================================================================
 
+The wait of a returned line is counted in clk_ctl cycles from the cycle in which it becomes the oldest line in the up
+buffer, including cycles in which the response register is held, and it starts again after every returned line is
+loaded.
+
 A MERGE whose DRAM read fails still writes the merged line back and responds with error set. A READ_MISS whose DRAM
 read fails gives READ_FREE with error set on a tag hit and FETCH without error on a tag miss. FETCH and the
 completions carry a zero line, and the reserved operations 6 and 7 act as READ_HIT.

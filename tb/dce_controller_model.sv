@@ -277,8 +277,10 @@ module dce_controller_model
         if (pick >= 0) begin
           sending = reads[pick];
           reads.delete(pick);
-          if (controller_hold[CHANNEL])
+          if (controller_hold[CHANNEL]) begin
             controller_hold_pass[CHANNEL]--;
+            controller_pass_cycle[CHANNEL] = mem_cycle;
+          end
           foreach (reads[i])
             if (reads[i].order < sending.order) begin
               controller_reorders[CHANNEL]++;

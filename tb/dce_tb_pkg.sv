@@ -56,12 +56,13 @@ package dce_tb_pkg;
   int unsigned far_fail_reads[logic [33:0]];
 
   // Controllers
-  int unsigned controller_extra_max = 8;
-  bit          controller_alternate[4] = '{default: 1'b0};
-  bit          controller_withhold[4]  = '{default: 1'b0};
-  bit          controller_hold[4]      = '{default: 1'b0};
-  int unsigned controller_hold_pass[4] = '{default: 0};
-  int unsigned controller_error_percent = 0;
+  int unsigned     controller_extra_max = 8;
+  bit              controller_alternate[4]  = '{default: 1'b0};
+  bit              controller_withhold[4]   = '{default: 1'b0};
+  bit              controller_hold[4]       = '{default: 1'b0};
+  int unsigned     controller_hold_pass[4]  = '{default: 0};
+  longint unsigned controller_pass_cycle[4] = '{default: 0};
+  int unsigned     controller_error_percent = 0;
 
   // Next reads of a DRAM location (line address bits [29:0]) answered with a
   // nonzero status

@@ -679,6 +679,81 @@ module dce_test_program
     far_latency_max = 6;
   endtask
 
+  // Response priority in a partition: a write completion goes ahead of a
+  // returned line that has waited less than 3 clk_ctl cycles, and the line
+  // follows in the next cycle. A read held at channel 0's controller is
+  // released at 16 offsets against a write to another line, so that both
+  // reach the arbiter together in some trials. With the other channels idle
+  // and host_rsp_ready high, the host sees partition 0's order unchanged.
+  task automatic case_response_priority();
+    logic [33:0]     read_line;
+    logic [33:0]     write_line;
+    int unsigned     read_tag;
+    int unsigned     write_tag;
+    longint          write_latency[16];
+    longint          read_latency[16];
+    longint          read_after_write[16];
+    int unsigned     read_phase[16];
+    longint          read_fastest[2];
+    int unsigned     behind_write;
+
+    read_line  = make_line(0, 'hE0, 'hE0, 0);
+    write_line = make_line(0, 'hE0, 'hE1, 0);
+    void'(request(read_line, 1'b1, '1));
+    void'(request(write_line, 1'b1, '1));
+    wait_idle();
+
+    // Read released 2 clk_mem cycles before the write is queued, up to 13 after
+    controller_hold[0] = 1'b1;
+    for (int trial = 0; trial < 16; trial++) begin
+      read_tag = request(read_line, 1'b0, '0);
+      wait_reads_held(0, 1);
+
+      // The held answer is due within 32 cycles
+      wait_mem(40);
+      if (trial < 2) begin
+        controller_hold_pass[0] = 1;
+        wait_mem(2 - trial);
+        write_tag = request(write_line, 1'b1, {next_random(), next_random()});
+      end else begin
+        write_tag = request(write_line, 1'b1, {next_random(), next_random()});
+        wait_mem(trial - 2);
+        controller_hold_pass[0] = 1;
+      end
+      wait_tag(read_tag);
+      wait_tag(write_tag);
+      write_latency[trial]    = tag_done[write_tag] - tag_accept[write_tag];
+      read_latency[trial]     = tag_done[read_tag] - controller_pass_cycle[0];
+      read_after_write[trial] = longint'(tag_done[read_tag]) - longint'(tag_done[write_tag]);
+      read_phase[trial]       = (controller_pass_cycle[0] - tag_accept[read_tag]) % 2;
+      wait_idle();
+    end
+    controller_hold[0] = 1'b0;
+
+    // Unloaded read time for each phase of the release against clk_ctl
+    read_fastest = '{1000, 1000};
+    for (int trial = 0; trial < 16; trial++)
+      if (read_latency[trial] < read_fastest[read_phase[trial]])
+        read_fastest[read_phase[trial]] = read_latency[trial];
+
+    behind_write = 0;
+    for (int trial = 0; trial < 16; trial++) begin
+      if (write_latency[trial] != write_latency[0])
+        fail($sformatf("response priority trial %0d: write completed %0d clk_mem cycles after its handshake, %0d in trial 0",
+                       trial, write_latency[trial], write_latency[0]));
+      if (read_latency[trial] > read_fastest[read_phase[trial]]) begin
+        behind_write++;
+        if (read_latency[trial] != read_fastest[read_phase[trial]] + 2 || read_after_write[trial] != 2)
+          fail($sformatf("response priority trial %0d: read answered %0d clk_mem cycles after its release, %0d after the write completion; expected one clk_ctl cycle behind the write",
+                         trial, read_latency[trial], read_after_write[trial]));
+      end
+    end
+    if (behind_write == 0)
+      fail("response priority: no trial met the write completion and the returned line in one cycle");
+    $display("note: response priority: write completion %0d clk_mem cycles after its handshake in trial 0, read behind it in %0d of 16 trials",
+             write_latency[0], behind_write);
+  endtask
+
   task automatic test_order();
     case_unloaded_latency();
     case_write_evict_read();
@@ -687,6 +762,7 @@ module dce_test_program
     case_merge_credits();
     case_full_pending_table();
     case_shared_slot();
+    case_response_priority();
 
     // Dense collisions on slots and sets
     traffic_space(4, 'hB0, 2, 'hD0, 2);

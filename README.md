@@ -44,7 +44,7 @@ the bench run on the commit given.
 | SLVT share | at most 28% of cells | 2.8% partition (after the tree), 4.0% whole block (placed) | R008 |
 | Insertion at partition flops | 595 ps from the top's clk_mem pin | 612 to 618 ps (partitions 1, 2), 701 to 705 ps (0, 3), tree step estimate | R015 |
 | Top registers, mean insertion | divided clocks within 100 ps of clk_mem | clk_mem 642, clk_ctl 633, clk_far 644 ps | R015 |
-| Mutants | signoff mutant check | top 30 of 30 and 20 of 20 control; partition 30 of 30 and 18 of 20 control | d49522c |
+| Mutants | signoff mutant check | top 30 of 30 and 20 of 20 control; partition 30 of 30 and 20 of 20 control | this commit's bench, RTL of d49522c |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | d49522c |
 | Reset simulation | no control output unknown after reset | top 20 of 20, partition 8 of 8 | d49522c |
 
@@ -58,10 +58,11 @@ Closed:
   synthesis.
 - The self-checking testbench: twelve runs pass on the RTL at both levels,
   including controller and far read errors, responses held across resets, and
-  the 32 read slots of every channel filled and released one at a time. The
+  the 32 read slots of every channel filled and released one at a time, and
+  the partition's response priority when a returned line meets a completion. The
   response and far-request qualifiers are reset, and the four-state reset
-  simulation passes. Mutants pass at both levels (the top catches 30 of 30 and
-  20 of 20 control mutants) and coverage is 100% of lines and branches.
+  simulation passes. Mutants pass at both levels, each catching 30 of 30 and
+  20 of 20 control mutants, and coverage is 100% of lines and branches.
 - The phase simulation and the Murphi message and pipeline models.
 - Constraints for func and shift at both levels, with the tracker's two-cycle
   exceptions and their assertion.
@@ -119,9 +120,6 @@ Open:
 - No directed test covers a lookup in the cycle right after an allocation to
   the same location or eviction group; random, order and eviction runs and the
   mutants cover it only in passing.
-- Two control mutants of the partition survive (104 and 109, in the line
-  response arbitration of dce_line_out); the mutant check passes at 18 of 20,
-  and a bench check of response order is being written for them.
 - The layout script fails partition utilization: 59.6% routed against 52%
   within 2 points, after about 5,700 hold buffers, most of them for the zero
   hold budget of the input ports.
