@@ -66,6 +66,12 @@ clock_tree_synthesis \
     -apply_ndr none \
     {*}$cts_extra_args
 
+if {[info exists leaf_level_clocks]} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    level_clock_leaves $leaf_level_clocks $clock_source_registers $root_delay_buffer $leaf_stage_ps $leaf_level_percentile
+}
+
 # ----------------------------------------------------------------------------
 # Balance between clocks
 # ----------------------------------------------------------------------------

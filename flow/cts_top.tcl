@@ -405,3 +405,104 @@ proc buffer_generated_clock_sources {cell} {
         puts "cts: [get_name $clock] leaves [get_full_name $source] through $name"
     }
 }
+
+# ----------------------------------------------------------------------------
+# Leaf levelling
+# ----------------------------------------------------------------------------
+# The tree builder balances the branches behind clock gates against the free
+# ones only coarsely: in R015 a free clk_ctl branch of the fetch engine was
+# clocked 190 ps before the gated clk_far branch that it feeds, which left
+# 9,400 hold misses. Each leaf net of a clock whose registers arrive more than
+# a stage earlier than the clock's later leaves is delayed at its driver.
+proc level_clock_leaves {clocks skip_cells buffer stage_ps percentile} {
+    set skip [dict create]
+    foreach pattern $skip_cells {
+        foreach cell [get_cells -quiet $pattern] {
+            dict set skip [get_full_name $cell] 1
+        }
+    }
+    foreach clock $clocks {
+        # Registers of the clocks generated from this one are left out.
+        set others [dict create]
+        foreach other [all_clocks] {
+            if {[get_name $other] ne $clock && [get_property $other is_generated]} {
+                foreach pin [all_registers -clock [get_name $other] -clock_pins] {
+                    dict set others [get_full_name $pin] 1
+                }
+            }
+        }
+        for {set round 0} {$round < 3} {incr round} {
+            set leaves [dict create]
+            set leaf_pins [dict create]
+            foreach pin [all_registers -clock $clock -clock_pins] {
+                if {[dict exists $skip [get_full_name [get_cells -of_objects $pin]]]
+                    || [dict exists $others [get_full_name $pin]]} {
+                    continue
+                }
+                set net [get_nets -quiet -of_objects $pin]
+                if {$net eq ""} {
+                    continue
+                }
+                set arrival [get_property $pin arrival_max_rise]
+                if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+                    continue
+                }
+                dict lappend leaves [get_full_name $net] $arrival
+                dict lappend leaf_pins [get_full_name $net] $pin
+            }
+            set means {}
+            dict for {name times} $leaves {
+                lappend means [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            }
+            if {![llength $means]} {
+                break
+            }
+            set sorted [lsort -real $means]
+            set last [expr {[llength $sorted] - 1}]
+            set target [lindex $sorted [expr {int($percentile / 100.0 * $last)}]]
+            puts [format "cts: %s leaf means %.1f %.1f %.1f %.1f %.1f ps at 0, 25, 50, 75 and 100%%" $clock \
+                [lindex $sorted 0] [lindex $sorted [expr {$last / 4}]] [lindex $sorted [expr {$last / 2}]] \
+                [lindex $sorted [expr {3 * $last / 4}]] [lindex $sorted $last]]
+            set delayed 0
+            dict for {name times} $leaves {
+                set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+                set stages [expr {int(($target - $mean) / $stage_ps + 0.5)}]
+                if {$stages < 1} {
+                    continue
+                }
+                set net [get_nets $name]
+                set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+                if {![llength $driver]} {
+                    continue
+                }
+                # The stages stand beside the leaf's driver.
+                set driver_name [get_full_name [get_cells -of_objects $driver]]
+                set cell [[ord::get_db_block] findInst $driver_name]
+                if {$cell eq "NULL"} {
+                    set cell [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $driver_name]]
+                }
+                set location {}
+                if {$cell ne "NULL"} {
+                    lassign [$cell getLocation] x y
+                    set location [list -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+                }
+                # Only this clock's registers on the net are delayed, since the
+                # same net may also drive clock gates and their branches.
+                set loads [dict get $leaf_pins $name]
+                for {set stage 0} {$stage < $stages} {incr stage} {
+                    insert_buffer -buffer_cell $buffer -net $net -load_pins $loads {*}$location \
+                        -buffer_name ${clock}_leaf_delay
+                    set inserted [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
+                    set loads [get_pins -of_objects [get_cells -of_objects $inserted] -filter "direction == input"]
+                }
+                incr delayed
+            }
+            estimate_parasitics -placement
+            puts [format "cts: %s leaves levelled to %.1f ps, %d of %d delayed in round %d" $clock $target $delayed \
+                [dict size $leaves] $round]
+            if {!$delayed} {
+                break
+            }
+        }
+    }
+}

@@ -23,6 +23,12 @@ set hold_margin_ps      10
 set setup_repair_tns_percent 0
 set hold_buffer_percent 45
 
+# Leaves of these clocks that are earlier than the given percentile of the
+# clock's leaves by more than half a stage get delay stages at their driver.
+set leaf_level_clocks     {clk_mem clk_ctl clk_far}
+set leaf_stage_ps         25
+set leaf_level_percentile 50
+
 # The divided clocks leave a divider register and the test mux, so clk_mem
 # is delayed at its root until the three trees are level.
 set balanced_clocks     {clk_mem clk_ctl clk_far}
