@@ -105,7 +105,43 @@ The fill-buffer SRAMs are 101 and 127 ps later than their target, because no
 clk_ctl buffer near them arrives early enough.
 
 After the tree, setup misses by 547 ps at the skid gate's enable, the R014
-path with the propagated clocks.
+path with the propagated clocks. Hold misses on 9,427 endpoints, by up to
+335 ps at the slow corner. At the fast corner the worst path runs from a
+clk_ctl register of the fetch engine on a free branch (clocked at 263 ps) to a
+clk_far request register behind the request gate (449 ps).
+
+::
+
+   Startpoint: u_fetch_engine.far_exclude_entry[0]_reg (clk_ctl)
+   Endpoint: u_fetch_engine.far_req_id[0]_reg (clk_far)
+     262.66   u_fetch_engine.far_exclude_entry[0]_reg/CLK
+     343.34   u_fetch_engine.u_request_gate.u_gate/GCLK
+     449.13   u_fetch_engine.far_req_id[0]_reg/CLK
+    -144.77   slack (VIOLATED, FF)
+
+The root levelling matches only the clocks' means, and the tree builder
+balances the gated branches against the free ones only coarsely. Setup repair
+on a tenth of the violating endpoints had not ended after 40 minutes, and the
+hold repair had not ended after 50, so R015 was stopped there.
+
+The tree step now also levels the leaves of each clock: a leaf net whose
+registers arrive earlier than the clock's median leaf gets delay stages at its
+driver, for its own registers only. On the placement of R014 this gave the
+following spread of the leaf nets' mean arrival (tree step, slow corner,
+before the root levelling).
+
+=========  ====================  ====================
+Clock      Before (ps)           After three rounds
+=========  ====================  ====================
+clk_mem    185 to 370            319 to 360
+clk_ctl    591 to 896            754 to 884
+clk_far    539 to 788            711 to 777
+=========  ====================  ====================
+
+The means at the registers rose by 18 to 23 ps (clk_mem 660, clk_ctl 655,
+clk_far 667 ps), and the partition pins were unchanged. The run that takes
+this tree through its repair and routing (R018) rebuilds the top from
+synthesis on the RTL of d49522c.
 
 4 Partition repair rounds (R016, R017)
 ======================================
@@ -143,6 +179,7 @@ over the slew limit, which stay open with R016 as the best result.
 5 Not run
 =========
 
-The top's repair after the tree (R015) was still inserting hold buffers when
-this record was written; its routing, GDS and sign-off, the flat timing
-across both levels and the layout script on the top are not run.
+The top's repair after the tree of R015 was stopped, and R018 had not reached
+its tree when this record was written. The top's routing, GDS and sign-off,
+the flat timing across both levels and the layout script on the top are not
+run.

@@ -44,8 +44,8 @@ the bench run on the commit given.
 | SLVT share | at most 28% of cells | 2.8% partition (after the tree), 4.0% whole block (placed) | R008 |
 | Insertion at partition flops | 595 ps from the top's clk_mem pin | 612 to 618 ps (partitions 1, 2), 701 to 705 ps (0, 3), tree step estimate | R015 |
 | Top registers, mean insertion | divided clocks within 100 ps of clk_mem | clk_mem 642, clk_ctl 633, clk_far 644 ps | R015 |
-| Mutants | signoff mutant check | top 30 of 30 and 20 of 20 control; partition 30 of 30 and 20 of 20 control | this commit's bench, RTL of d49522c |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | d49522c |
+| Mutants | signoff mutant check | top 30 of 30 and 20 of 20 control; partition 30 of 30 and 20 of 20 control | 348443d |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | 348443d |
 | Reset simulation | no control output unknown after reset | top 20 of 20, partition 8 of 8 | d49522c |
 
 ## What is closed and what is open
@@ -104,12 +104,16 @@ Open:
   and the outer branches add about 150 ps. A shallower tree inside the
   partition (315 to 330 ps now) is the remaining lever.
 - Top repair after the tree (R015): setup misses by 547 ps at the skid gate
-  enable, which no sizing mends, so the top skips setup repair; hold misses by
-  up to 335 ps between gated and free branches of the trees (for example
+  enable, which no sizing mends, so the top skips setup repair. Hold missed by
+  up to 335 ps between free and gated branches of the trees (for example
   clk_ctl registers of the fetch engine on a free branch against its gated
-  clk_far request registers), which the hold repair was still working on when
-  this pass landed. Routing, GDS, sign-off and flat timing across both levels
-  (`tests/flat`, written and seen to fail on its short-period case) are open.
+  clk_far request registers), and the hold repair had not ended after 50
+  minutes. The tree step now levels each clock's leaves to its median leaf,
+  which on R014's placement narrowed the clk_ctl leaves from 591-896 ps to
+  754-884 ps. R018 rebuilds the top with it from synthesis and was running
+  when this pass landed. Routing, GDS, sign-off and flat timing across both
+  levels (`tests/flat`, written and seen to fail on its short-period case) are
+  open.
 - The top is 47,105 cells in synthesis against its 16,000 estimate.
 - After a merge or eviction whose DRAM read fails, the merged line or far
   write carries the failed read's bytes and the error is reported once; the
