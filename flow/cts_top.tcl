@@ -187,7 +187,7 @@ proc attach_macro_clock_pins {macro_clock_pins} {
         estimate_parasitics -placement
         set pin [get_pins [$inst getName]/clk]
         lassign [$best getLocation] bx by
-        set base [string map {. _ [ _ ] _} [$inst getName]]_clk
+        set base [string map {\\ {} . _ [ _ ] _} [$inst getName]]_clk
         insert_buffer -buffer_cell $block_pin_driver -load_pins $pin -buffer_name ${base}_driver \
             -location [list [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by]]
         estimate_parasitics -placement
@@ -348,7 +348,7 @@ proc route_block_clock_pins {detached sources entry_port} {
         set count [expr {max(1, int(ceil($length / $block_pin_step_um)))}]
         set load [get_pins [$inst getName]/$port]
         set pin $load
-        set base [string map {. _ [ _ ] _} [$inst getName]]_${port}
+        set base [string map {\\ {} . _ [ _ ] _} [$inst getName]]_${port}
         lappend ::tree_buffer_skip ${base}_branch_* [$inst getName]_${port}_delay_*
         for {set k 0} {$k < $count} {incr k} {
             set d [expr {$k * $block_pin_step_um}]
