@@ -95,10 +95,9 @@ proc balance_block_clock_pins {} {
 # ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
-# Each SRAM joins its own clock's tree at the buffer nearest to it whose
-# output arrives the lead ahead of the mean of the registers of its unit.
-# The tracker's SRAMs thereby read early enough for the lookup, and every
-# SRAM input gains that lead as hold margin.
+# Each SRAM's clock arrives the lead ahead of the mean of the clk_ctl
+# registers of its unit. The tracker's SRAMs thereby read early enough for
+# the lookup, and every SRAM input gains that lead as hold margin.
 proc tree_buffers {net_name} {
     set found {}
     set pending [list [[ord::get_db_block] findNet $net_name]]
