@@ -18,6 +18,7 @@ R014  fatimar_dce   c921d0c   placement with the tracker latches' single-cycle c
 R015  fatimar_dce   547480e   clock entry, partition branches, SRAM drivers
 R016  dce_channel   see text  repair with 10% slew and 30 ps setup margins
 R017  dce_channel   547480e   20% slew and 45 ps setup margins, fanout limit of 32
+R018  fatimar_dce   7f64cc2   rebuilt from synthesis with reset qualifiers and leaf levelling
 ====  ============  ========  =====================================================
 
 R016 ran the scripts of 547480e with margins of 10% and 30 ps, which were
@@ -52,6 +53,12 @@ the first of the two clk_mem-low windows of a clk_ctl cycle.
     1925.27           data arrival time
     1701.39           data required time
     -223.87           slack (VIOLATED)
+
+R018 rebuilt the top from synthesis on the RTL of d49522c, which resets the
+host response and far request qualifiers. Its placement reads clk_ctl
+-240.5 ps (TNS -12.3 ns) and clk_mem -109.3 ps (TNS -41.5 ns) on the same two
+path families, the worst clk_mem path now starting at the tracker's
+done_valid register.
 
 A host port with two request entries behind read and write pointers, so that
 the take reaches only three control registers, was placed in a scratch build:
@@ -179,7 +186,7 @@ over the slew limit, which stay open with R016 as the best result.
 5 Not run
 =========
 
-The top's repair after the tree of R015 was stopped, and R018 had not reached
+The top's repair after the tree of R015 was stopped, and R018 was building
 its tree when this record was written. The top's routing, GDS and sign-off,
 the flat timing across both levels and the layout script on the top are not
 run.

@@ -13,8 +13,8 @@ partitions, one per DDR5-8800 subchannel, and the top `fatimar_dce` with 14 SRAM
 The design is **not signed off**. Both levels have RTL, testbench, constraints
 and a scripted flow to GDS. The partition is routed to GDS, repaired on its routed
 database and through the full sign-off run (R016), which fails on 2.3 ps of setup
-and one net over the slew limit. The top is placed (R014) and has its clock trees
-(R015); its repair after the tree, routing, GDS and sign-off are open. The
+and one net over the slew limit. The top is placed (R018) and has had its clock trees
+built (R015); its repair after the tree, routing, GDS and sign-off are open. The
 specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the review record is in `doc/design_review.rst`. The
 run log is `runs/runs.rst`.
@@ -33,12 +33,12 @@ the bench run on the commit given.
 | dce_channel power, IR drop | IR drop at most 1.0% | 5.07 mW, 0.20% | R016 |
 | dce_channel routing | no violation, no overflow | 0 violations, 0 overflow, DRC clean | R016 |
 | dce_channel skew | at most 80 ps | 45 ps (sign-off clock_skew_ns) | R016 |
-| fatimar_dce setup, placed | within about 5% of each period | clk_ctl -223.9 ps, clk_mem -96.3 ps | R014 (c921d0c) |
+| fatimar_dce setup, placed | within about 5% of each period | clk_ctl -240.5 ps, clk_mem -109.3 ps | R018 (7f64cc2) |
 | fatimar_dce after the tree | no negative slack | setup -547 ps, hold -335 ps (flow, before repair) | R015 |
 | Host throughput | >= 990 lines per 1,000 clk_ctl cycles | 999 | bench workload (d49522c) |
 | One-channel throughput | >= 990 lines per 1,000 clk_ctl cycles | 998 | bench workload (d49522c) |
 | Partition size | about 26,000 cells | 27,396 synthesized with scan, 32,303 routed | R016 |
-| Top size | about 16,000 cells (limit 32,000) | 47,105 synthesized, 54,188 placed | R014 |
+| Top size | about 16,000 cells (limit 32,000) | 47,126 synthesized, 54,232 placed | R018 |
 | Partition utilization and outline | 52%, 2:1 | 52% sized, 59.6% routed; die 133.6 x 68.0 um | R016 |
 | Top channels | at most 12 um | 11.66 to 11.99 um (layout script, placed top of 91f1274) | R009 |
 | SLVT share | at most 28% of cells | 2.8% partition (after the tree), 4.0% whole block (placed) | R008 |
@@ -89,7 +89,8 @@ Open:
   both are in `signoff/pending`. Three repair rounds on the routed database
   (R013, R016, R017) have not closed them, because each reroutes every net
   afresh and moves slack by tens of picoseconds.
-- Top placed timing (R014) misses by 224 ps on clk_ctl and 96 ps on clk_mem.
+- Top placed timing misses by 241 ps on clk_ctl and 109 ps on clk_mem (R018;
+  224 and 96 ps in R014 before the reset qualifiers).
   The clk_ctl paths run from the tracker's host_take latch to the host port's
   clock-gate enables at the west edge; the clk_mem paths run from the head
   address through the pending-table compare into the result latches, which the
@@ -114,7 +115,7 @@ Open:
   when this pass landed. Routing, GDS, sign-off and flat timing across both
   levels (`tests/flat`, written and seen to fail on its short-period case) are
   open.
-- The top is 47,105 cells in synthesis against its 16,000 estimate.
+- The top is 47,126 cells in synthesis (R018) against its 16,000 estimate.
 - After a merge or eviction whose DRAM read fails, the merged line or far
   write carries the failed read's bytes and the error is reported once; the
   interface document does not yet say what data a failed read leaves behind.
