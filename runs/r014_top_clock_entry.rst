@@ -183,10 +183,24 @@ afresh, so its result moves by tens of picoseconds from what the repair saw.
 Three rounds (R013, R016, R017) have not closed the last 2.3 ps and the one net
 over the slew limit, which stay open with R016 as the best result.
 
-5 Not run
+5 Tree of R018
+==============
+
+R018's tree step, with the leaf levelling, gave these means at the top's
+registers (slow corner, the step's own estimate): clk_mem 694 ps after 17
+root stages, clk_ctl 680 ps, clk_far 692 ps after 6 root stages. The clk_ctl
+leaves spread from 764 to 885 ps before the root levelling (564 to 893 ps
+before the leaf levelling), and the clk_far leaves from 716 to 747 ps. The
+partitions' registers came out at 607 to 616 ps (partitions 1 and 2) and 695
+to 702 ps (0 and 3). With the drivers' names fixed, each SRAM taps a tree
+buffer. The tracker SRAMs' target was 600 ps, and the last two of them arrive
+71 and 96 ps after it, since the nearest early buffer is 118 to 138 um away.
+The repair after the tree was running when this record was written.
+
+6 Not run
 =========
 
-The top's repair after the tree of R015 was stopped, and R018 was building
-its tree when this record was written. The top's routing, GDS and sign-off,
+The top's repair after the tree of R015 was stopped, and R018's was running
+when this record was written. The top's routing, GDS and sign-off,
 the flat timing across both levels and the layout script on the top are not
 run.

@@ -42,8 +42,8 @@ the bench run on the commit given.
 | Partition utilization and outline | 52%, 2:1 | 52% sized, 59.6% routed; die 133.6 x 68.0 um | R016 |
 | Top channels | at most 12 um | 11.66 to 11.99 um (layout script, placed top of 91f1274) | R009 |
 | SLVT share | at most 28% of cells | 2.8% partition (after the tree), 4.0% whole block (placed) | R008 |
-| Insertion at partition flops | 595 ps from the top's clk_mem pin | 612 to 618 ps (partitions 1, 2), 701 to 705 ps (0, 3), tree step estimate | R015 |
-| Top registers, mean insertion | divided clocks within 100 ps of clk_mem | clk_mem 642, clk_ctl 633, clk_far 644 ps | R015 |
+| Insertion at partition flops | 595 ps from the top's clk_mem pin | 607 to 616 ps (partitions 1, 2), 695 to 702 ps (0, 3), tree step estimate | R018 |
+| Top registers, mean insertion | divided clocks within 100 ps of clk_mem | clk_mem 694, clk_ctl 680, clk_far 692 ps (with leaf levelling) | R018 |
 | Mutants | signoff mutant check | top 30 of 30 and 20 of 20 control; partition 30 of 30 and 20 of 20 control | 348443d |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | 348443d |
 | Reset simulation | no control output unknown after reset | top 20 of 20, partition 8 of 8 | d49522c |
@@ -111,7 +111,8 @@ Open:
   clk_far request registers), and the hold repair had not ended after 50
   minutes. The tree step now levels each clock's leaves to its median leaf,
   which on R014's placement narrowed the clk_ctl leaves from 591-896 ps to
-  754-884 ps. R018 rebuilds the top with it from synthesis and was running
+  754-884 ps. R018 rebuilt the top with it from synthesis; its tree has the
+  clk_ctl leaves within 764-885 ps, and its repair after the tree was running
   when this pass landed. Routing, GDS, sign-off and flat timing across both
   levels (`tests/flat`, written and seen to fail on its short-period case) are
   open.
