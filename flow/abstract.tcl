@@ -19,16 +19,22 @@ if {$::env(VIEW) eq "lef"} {
 # ----------------------------------------------------------------------------
 # Timing view of one corner
 # ----------------------------------------------------------------------------
-# One corner is loaded, so that the view gets that corner's delays only. The
-# inputs are driven ideally, because the top drives the pins with its own
-# cells and a driver here would enter every arc.
+# One corner is loaded, so that the view gets that corner's delays only.
 set corner $corners
 set ::sdc_mode func
 set tree_built [expr {$source ne "3_place"}]
 if {$tree_built} {
     set ::clock_tree_built 1
 }
+# The constraints' set_driving_cell is left out while they are read:
+# write_timing_model would count the driving cell of the clock port into
+# every arc, and the top's own cells drive these pins. An ideal drive takes
+# its place.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
 read_sdc constraints/$level.sdc
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
 set_drive 0 [all_inputs]
 source $platform_dir/setRC.tcl
 if {$source eq "6_final"} {
