@@ -47,20 +47,9 @@ if {$::sdc_mode eq "shift"} {
     create_generated_clock -name clk_far -source [get_ports clk_mem] -divide_by 4 \
         [get_pins -of_objects $far_mux -filter "direction == output"]
 
-    # The tracker's result latches open only while clk_mem is low in the
-    # second half of a clk_ctl cycle, because their gate is enabled by
-    # !mem_phase_ctl. Their clock is defined with exactly those edges (the
-    # falling clk_mem edge at 1363.5 ps and the rising one at 1818 ps), so
-    # that paths through the latches are timed against that window. As
-    # inverted clk_mem, the timer would also check them against the first
-    # low phase and launch their outputs from it. The assertion
-    # a_phase_follows_ctl checks the phase of the enable in every bench run.
-    create_generated_clock -name clk_result -source [get_ports clk_mem] -edges {4 5 8} \
-        [get_pins u_tracker.u_result_gate.u_gate/GCLK]
     set_clock_uncertainty -setup 30  [get_clocks clk_mem]
     set_clock_uncertainty -setup 55  [get_clocks clk_ctl]
     set_clock_uncertainty -setup 100 [get_clocks clk_far]
-    set_clock_uncertainty -setup 55  [get_clocks clk_result]
     set_clock_uncertainty -setup 300 [get_clocks clk_ring]
     set_clock_uncertainty -hold  10  [all_clocks]
     set_clock_uncertainty -setup 55  -from [get_clocks clk_mem] -to [get_clocks clk_ctl]
@@ -84,54 +73,6 @@ set_max_delay 1800 -ignore_clock_latency -from [get_clocks clk_ring] -to $ring_p
 set_max_delay 1800 -ignore_clock_latency -from $ring_partner -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_ring] -to $ring_partner
 set_false_path -hold -from $ring_partner -to [get_clocks clk_ring]
-
-# ----------------------------------------------------------------------------
-# Tracker lookup results
-# ----------------------------------------------------------------------------
-# The tracker's write-back and eviction-group registers are on clk_mem behind
-# gates enabled by !mem_phase_ctl, so they load only at the clk_mem edge that
-# ends a clk_ctl cycle. Paths from clk_ctl into them therefore have the whole
-# clk_ctl cycle, two clk_mem periods, and hold stays at the launch edge. The
-# result latches are on clk_result and need no exception.
-# The assertion a_phase_follows_ctl in the tracker checks in every bench run
-# that mem_phase_ctl is high exactly in the first clk_mem cycle of each
-# clk_ctl cycle. The tracker SRAMs read at the mid-cycle edge and keep one
-# period.
-if {$::sdc_mode ne "shift"} {
-    set tracker_gated {}
-    foreach cell [all_registers -clock clk_mem -cells] {
-        set name [get_full_name $cell]
-        if {[string match u_tracker.* $name] && ![string match fakeram* [get_property $cell ref_name]]} {
-            lappend tracker_gated $cell
-        }
-    }
-    set_multicycle_path -setup 2 -end -from [get_clocks clk_ctl] -to $tracker_gated
-    set_multicycle_path -hold  1 -end -from [get_clocks clk_ctl] -to $tracker_gated
-
-    # The eviction groups' gate enables are ANDed with !mem_phase_ctl, so at
-    # the mid-cycle edge they are low whatever the clk_ctl logic does, and
-    # only the edge that ends the cycle samples that logic.
-    set group_enables [get_pins u_tracker.g_group*.u_gate.u_gate/ENA]
-    set_multicycle_path -setup 2 -end -from [get_clocks clk_ctl] -to $group_enables
-    set_multicycle_path -hold  1 -end -from [get_clocks clk_ctl] -to $group_enables
-
-    # The gated registers also launch only at that edge. What they feed in
-    # the tracker (each other, and the SRAMs, which write them at the end of
-    # the next cycle and read the lookup's own address at mid cycle) is taken
-    # two clk_mem periods later.
-    set tracker_srams [get_cells -filter "ref_name =~ fakeram*" u_tracker.*]
-    set_multicycle_path -setup 2 -end -from $tracker_gated -to [concat $tracker_gated $tracker_srams]
-    set_multicycle_path -hold  1 -end -from $tracker_gated -to [concat $tracker_gated $tracker_srams]
-
-    # For the same reason, their paths into the result latches and into
-    # clk_ctl logic start at the edge that ends the previous clk_ctl cycle, not
-    # at the mid-cycle edge that the timer also launches them from: the launch
-    # moves back one clk_mem period (-start), and hold stays at the launch
-    # edge. On R029's tree this moved clk_result from -172.5 to -90.6 ps, with
-    # hold unchanged.
-    set_multicycle_path -setup 2 -start -from $tracker_gated -to [get_clocks {clk_result clk_ctl}]
-    set_multicycle_path -hold  1 -start -from $tracker_gated -to [get_clocks {clk_result clk_ctl}]
-}
 
 # ----------------------------------------------------------------------------
 # On-chip variation

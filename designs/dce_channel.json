@@ -54,7 +54,6 @@
       "rtl/dce_reset_sync.sv",
       "rtl/dce_clock_div.sv",
       "rtl/dce_clock_mux.sv",
-      "rtl/dce_clock_gate_low.sv",
       "rtl/dce_clock_reset.sv",
       "rtl/dce_sram_mask.sv",
       "rtl/dce_sram_tag.sv",

@@ -7,7 +7,6 @@
     "rtl/dce_clock_div.sv",
     "rtl/dce_clock_mux.sv",
     "rtl/dce_clock_gate.sv",
-    "rtl/dce_clock_gate_low.sv",
     "rtl/dce_clock_reset.sv",
     "rtl/dce_ring_node.sv",
     "rtl/dce_line_in.sv",

@@ -36,6 +36,8 @@ module dce_host_port
   output logic [LINE_BYTES-1:0]   lookup_be,
   output logic [HOST_ID_BITS-1:0] lookup_id,
   output logic                    lookup_write,
+  output logic                    lookup_next_valid,
+  output logic [7:0]              lookup_next_set,
   input  logic                    lookup_select,
   input  logic                    lookup_take,
   input  logic                    sweep_busy,
@@ -190,6 +192,31 @@ module dce_host_port
     retained_id      <= head_id;
     retained_write   <= head_write;
   end
+
+  // Next request under lookup
+  // The tracker memories read a lookup's set at the edge that starts its
+  // cycle, so the set is formed here from the terms that load the head and
+  // retained registers. The take enters only at the last select.
+  logic       retained_valid_next;
+  logic       head_valid_next;
+  logic [7:0] retained_set_next;
+  logic [7:0] head_set_next;
+
+  assign retained_valid_next = rst_n && (lookup_select ? !lookup_take : retained_valid);
+  assign retained_set_next   = head_pop ? head_address[9:2] : retained_address[9:2];
+  assign head_valid_next     = rst_n && (head_load ? (skid_valid || request_accept) : head_valid);
+
+  always_comb begin
+    head_set_next = head_address[9:2];
+    if (head_load && skid_valid) begin
+      head_set_next = skid_address[9:2];
+    end else if (head_load && request_accept) begin
+      head_set_next = host_req_addr[9:2];
+    end
+  end
+
+  assign lookup_next_valid = retained_valid_next || head_valid_next;
+  assign lookup_next_set   = retained_valid_next ? retained_set_next : head_set_next;
 
   // Oldest request first
   assign lookup_valid   = retained_valid || head_valid;

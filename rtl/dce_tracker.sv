@@ -17,6 +17,8 @@ module dce_tracker
   input  logic [LINE_BYTES-1:0]     host_be,
   input  logic [HOST_ID_BITS-1:0]   host_id,
   input  logic                      host_write,
+  input  logic                      host_next_valid,
+  input  logic [7:0]                host_next_set,
   output logic                      host_select,
   output logic                      host_take,
   output logic                      sweep_busy,
@@ -90,7 +92,10 @@ module dce_tracker
   // Clearing sweep
   // ==========================================================================
   logic                    sweep_active;
+  logic                    sweep_active_next;
   logic [$clog2(SETS)-1:0] sweep_set;
+
+  assign sweep_active_next = !rst_n || (sweep_active && sweep_set != 8'(SWEEP_CYCLES - 1));
 
   always_ff @(posedge clk_ctl) begin
     if (!rst_n) begin
@@ -233,9 +238,11 @@ module dce_tracker
   // ==========================================================================
   // Tracker memories
   // ==========================================================================
-  // Each memory reads at the clk_mem edge in mid clk_ctl cycle and writes
-  // the write-back register at the edge that ends it. mem_phase_ctl is high
-  // in the first clk_mem cycle, so it selects the read address.
+  // Each memory reads a lookup's set at the clk_mem edge that starts the
+  // lookup's clk_ctl cycle, and writes the write-back register at the edge in
+  // mid cycle. mem_phase_ctl is high in the first clk_mem cycle, so it selects
+  // the write address, and the read address is the next operation's, formed
+  // from the terms that load the operation registers above.
   logic                          write_back_valid;
   logic [7:0]                    write_back_set;
   logic [31:0]                   write_back_tag [4];
@@ -248,28 +255,54 @@ module dce_tracker
   logic [1:0][127:0]             write_back_words;
 
   logic [7:0]                    memory_address;
+  logic                          done_valid_next;
+  logic                          fill_ready_next;
+  logic [7:0]                    done_set_next;
+  logic [7:0]                    fill_set_next;
   logic                          read_enable;
+  logic [7:0]                    read_set;
+  logic                          operation_read;
   logic [31:0]                   tag_read [4];
   logic [127:0]                  mask_read [4][2];
 
-  assign read_enable    = select_done || fill_ready || (host_valid && !sweep_active);
-  assign memory_address = mem_phase_ctl ? op_set : write_back_set;
+  assign done_valid_next = rst_n && merge_done_push;
+  assign fill_ready_next = rst_n && fill_read_grant && (fill_load || (fill_valid && !fill_take));
+  assign done_set_next   = merge_done_push ? port_address[9:2] : done_address[9:2];
+  assign fill_set_next   = fill_load ? port_address[9:2] : fill_address[9:2];
+  assign read_enable     = done_valid_next || fill_ready_next || (host_next_valid && !sweep_active_next);
+
+  always_comb begin
+    if (done_valid_next) begin
+      read_set = done_set_next;
+    end else if (fill_ready_next) begin
+      read_set = fill_set_next;
+    end else begin
+      read_set = host_next_set;
+    end
+  end
+
+  assign memory_address = mem_phase_ctl ? write_back_set : read_set;
+  assign operation_read = select_done || fill_ready || (host_valid && !sweep_active);
 
   // The two-cycle paths from clk_ctl into the write-back and eviction-group
   // registers, and the result latches' generated clock, hold only while this
   // phase is kept.
   a_phase_follows_ctl : assert property (@(posedge clk_mem) disable iff (!rst_n) mem_phase_ctl == clk_ctl);
 
+  // The read at the start of a cycle is that cycle's operation.
+  a_read_is_operation : assert property (@(posedge clk_mem) disable iff (!rst_n)
+    !mem_phase_ctl |=> operation_read == $past(read_enable) && (!operation_read || op_set == $past(read_set)));
+
   for (genvar way = 0; way < WAYS; way++) begin : g_way
     logic tag_write;
     logic mask_write;
 
-    assign tag_write  = !mem_phase_ctl && write_back_valid;
-    assign mask_write = !mem_phase_ctl && write_back_mask && (write_back_all || write_back_way == 2'(way));
+    assign tag_write  = mem_phase_ctl && write_back_valid;
+    assign mask_write = mem_phase_ctl && write_back_mask && (write_back_all || write_back_way == 2'(way));
 
     dce_sram_tag u_tag (
       .clock      (clk_mem),
-      .enable     (mem_phase_ctl ? read_enable : tag_write),
+      .enable     (mem_phase_ctl ? tag_write : read_enable),
       .write      (tag_write),
       .address    (memory_address),
       .write_data (write_back_tag[way]),
@@ -279,7 +312,7 @@ module dce_tracker
     for (genvar word = 0; word < 2; word++) begin : g_word
       dce_sram_mask u_mask (
         .clock      (clk_mem),
-        .enable     (mem_phase_ctl ? read_enable : mask_write),
+        .enable     (mem_phase_ctl ? mask_write : read_enable),
         .write      (mask_write),
         .address    (memory_address),
         .write_data (write_back_words[word]),
@@ -291,8 +324,8 @@ module dce_tracker
   // ==========================================================================
   // Bypass
   // ==========================================================================
-  // The previous lookup is written at the end of this cycle, after the read,
-  // so its result is taken from the write-back register instead. Masks are
+  // The previous lookup is written in mid cycle, after the read, so its
+  // result is taken from the write-back register instead. Masks are
   // bypassed for the one way that the register names, after the line
   // summaries and the way selects, so the late SRAM data passes no extra mux.
   logic                   bypass;
@@ -353,7 +386,6 @@ module dce_tracker
   logic                  hit_bypassed;
   logic [1:0]            hit_way;
   logic [255:0]          hit_sector_mask;
-  logic [LINE_BYTES-1:0] hit_mask;
   logic                  hit_line_full;
   logic                  slot_owned;
 
@@ -386,7 +418,6 @@ module dce_tracker
     end
   end
 
-  assign hit_mask = hit_sector_mask[op_line*LINE_BYTES +: LINE_BYTES];
 
   // ==========================================================================
   // Victim choice
@@ -471,163 +502,18 @@ module dce_tracker
   end
 
   // ==========================================================================
-  // Decision
-  // ==========================================================================
-  logic host_read_merge;
-  logic do_host;
-
-  assign host_read_merge = !host_write && hit && !hit_line_full;
-  assign do_host         = host_unblocked && (host_write ? (hit || victim_ready) : (any_free || hit_line_full));
-
-  // ==========================================================================
-  // Pending table updates
-  // ==========================================================================
-  // The eviction lines are qualified here only by the source and the tag
-  // compare. The queue takes them only with request_write, and a pending
-  // allocation only with host_take, so the stall decision stays off this path.
-  logic                  result_alloc_read;
-  logic                  result_alloc_merge;
-  logic [3:0]            result_evict_lines;
-  logic                  result_done_free;
-  logic                  latched_alloc_read;
-  logic                  latched_alloc_merge;
-  logic [3:0]            evict_lines;
-  logic                  latched_done_free;
-
-  assign result_alloc_read  = host_unblocked && !host_write && any_free && !hit_line_full;
-  assign result_alloc_merge = host_read_merge;
-  assign result_evict_lines = {4{select_host && host_write && !hit}} & victim_lines;
-  assign result_done_free   = select_done || fill_error || (!fill_merge && slot_owned);
-
-  assign lookup_done       = select_done || select_fill;
-  assign lookup_done_entry = select_done ? done_entry : fill_entry;
-
-  // ==========================================================================
-  // Request to the channel queue
-  // ==========================================================================
-  // Only the write enable waits for the stall decision. The operation and
-  // byte enables follow the selected source, because the queue takes them
-  // only with the enable.
-  logic                  result_write;
-  logic [2:0]            result_op;
-  logic [LINE_BYTES-1:0] result_be;
-
-  assign request_channel     = op_line;
-  assign request_address     = op_address[33:2];
-  assign request_id          = select_fill ? fill_id : host_id;
-  assign request_entry       = select_fill ? fill_entry : any_index;
-  assign request_from_fill   = select_fill;
-  assign request_evict_lines = evict_lines;
-  assign request_evict_group = group_choice;
-
-  always_comb begin
-    result_write = do_host && !host_read_merge;
-    result_op    = OP_READ_HIT;
-    result_be    = '0;
-
-    if (select_host) begin
-      if (host_write) begin
-        result_op = OP_WRITE;
-        result_be = host_be;
-      end else if (!hit) begin
-        result_op = OP_READ_MISS;
-      end
-    end
-
-    if (select_fill) begin
-      if (fill_merge && !fill_error) begin
-        result_write = 1'b1;
-        result_op    = OP_MERGE;
-        result_be    = hit_mask;
-      end else if (!fill_merge && !slot_owned) begin
-        result_write = 1'b1;
-        result_op    = OP_FILL;
-      end
-    end
-  end
-
-  // ==========================================================================
-  // Result latches
-  // ==========================================================================
-  // The tracker memories change rd_out on the clk_mem edge that ends the
-  // clk_ctl cycle, the same edge at which clk_ctl registers take the lookup
-  // result. Every result that depends on rd_out passes a latch that is open
-  // only while clk_mem is low in the second half of the clk_ctl cycle, so it
-  // holds across that edge in silicon and in zero-delay simulation, whichever
-  // order the simulator gives the two clocks. The latches are kept closed in
-  // the first half, so that the timer sees one window per clk_ctl cycle.
-  logic result_clock;
-
-  dce_clock_gate_low u_result_gate (
-    .clock       (clk_mem),
-    .enable      (!mem_phase_ctl),
-    .test_enable (scan_en),
-    .gated_clock (result_clock)
-  );
-
-  // The latches open only in the second clk_mem-low phase, when
-  // mem_phase_ctl is low.
-  a_result_window : assert property (@(posedge result_clock) disable iff (!rst_n || scan_en) !mem_phase_ctl);
-
-  always_latch begin
-    if (result_clock) begin
-      host_take           = do_host;
-      latched_alloc_read  = result_alloc_read;
-      latched_alloc_merge = result_alloc_merge;
-      evict_lines         = result_evict_lines;
-      latched_done_free   = result_done_free;
-      request_write       = result_write;
-      request_op          = result_op;
-      request_be          = result_be;
-    end
-  end
-
-  // ==========================================================================
-  // Allocation register
-  // ==========================================================================
-  // The latches open too late in the cycle for the table's decode and state
-  // update, so the allocation and the release of a finished lookup are
-  // registered here and applied to the pending table one cycle later. The
-  // table, and the eviction groups below, add the registered allocation to
-  // what they show the next lookup.
-  always_ff @(posedge clk_ctl) begin
-    if (!rst_n) begin
-      alloc_read  <= 1'b0;
-      alloc_evict <= 4'b0000;
-      lookup_free <= 1'b0;
-    end else begin
-      alloc_read  <= latched_alloc_read;
-      alloc_evict <= {4{host_take}} & evict_lines;
-      lookup_free <= lookup_done && latched_done_free;
-    end
-  end
-
-  always_ff @(posedge clk_ctl) begin
-    if (select_host) begin
-      alloc_merge       <= latched_alloc_merge;
-      alloc_address     <= host_address;
-      alloc_id          <= host_id;
-      alloc_entry       <= any_index;
-      alloc_evict_entry <= quarter_index;
-      alloc_evict_group <= group_choice;
-    end
-    if (lookup_done) begin
-      lookup_free_entry <= lookup_done_entry;
-    end
-  end
-
-  // ==========================================================================
-  // Write-back
+  // Write-back words
   // ==========================================================================
   // The words and tags are formed for the selected host request whether or
   // not it stalls. A stalled request clears write_back_valid and
   // write_back_mask, so nothing reads them, and the data path never waits
   // for the stall decision.
-  logic [1:0]             target_way;
-  logic [255:0]           target_mask;
-  logic [31:0]            tag_next [4];
-  logic                   write_back_next;
+  logic         read_merge;
+  logic [1:0]   target_way;
+  logic [255:0] target_mask;
+  logic [31:0]  tag_next [4];
 
+  assign read_merge = !host_write && hit && !hit_line_full;
   assign target_way = hit ? hit_way : victim_way;
 
   // Each line slice is written with a constant index. A variable part-select
@@ -670,7 +556,7 @@ module dce_tracker
       end
 
       // Merge in flight on this line
-      if (select_host && host_read_merge && hit_way == 2'(way)) begin
+      if (select_host && read_merge && hit_way == 2'(way)) begin
         word[TAG_PENDING + int'(op_line)] = 1'b1;
       end
       if ((select_done || (select_fill && fill_merge && fill_error)) && way_hit[way]) begin
@@ -681,20 +567,155 @@ module dce_tracker
     end
   end
 
-  assign write_back_next = do_host || select_done || (select_fill && fill_merge && fill_error);
+  // ==========================================================================
+  // Mid-cycle registers
+  // ==========================================================================
+  // The memories write in mid cycle, and rd_out changes at that edge. What
+  // the lookup still needs from its read is therefore registered at that
+  // edge, and the stall decision and write-back take it from there in the
+  // second half of the cycle.
+  logic         mid_clock;
+  logic         mid_hit;
+  logic         mid_line_full;
+  logic         mid_slot_owned;
+  logic         mid_victim_ready;
+  logic [3:0]   mid_victim_lines;
+  // Synthesis would take the way for a state machine and recode it, so the
+  // netlist would no longer hold the RTL's register bits.
+  (* fsm_encoding = "none" *)
+  logic [1:0]   mid_target_way;
+  logic [255:0] mid_target_mask;
+  logic [31:0]  mid_tag_next [4];
 
-  // The write-back register is on clk_mem and loads at the edge that ends
-  // the clk_ctl cycle, where the memories write it one clk_ctl cycle later.
-  logic write_back_clock;
-
-  dce_clock_gate u_write_back_gate (
+  dce_clock_gate u_mid_gate (
     .clock       (clk_mem),
-    .enable      (!mem_phase_ctl),
+    .enable      (mem_phase_ctl),
     .test_enable (scan_en),
-    .gated_clock (write_back_clock)
+    .gated_clock (mid_clock)
   );
 
-  always_ff @(posedge write_back_clock) begin
+  always_ff @(posedge mid_clock) begin
+    mid_hit          <= hit;
+    mid_line_full    <= hit_line_full;
+    mid_slot_owned   <= slot_owned;
+    mid_victim_ready <= victim_ready;
+    mid_victim_lines <= victim_lines;
+    mid_target_way   <= target_way;
+    mid_target_mask  <= target_mask;
+    for (int way = 0; way < WAYS; way++) begin
+      mid_tag_next[way] <= tag_next[way];
+    end
+  end
+
+  // ==========================================================================
+  // Decision
+  // ==========================================================================
+  logic host_read_merge;
+  logic do_host;
+
+  assign host_read_merge = !host_write && mid_hit && !mid_line_full;
+  assign do_host         = host_unblocked && (host_write ? (mid_hit || mid_victim_ready) : (any_free || mid_line_full));
+  assign host_take       = do_host;
+
+  // ==========================================================================
+  // Pending table updates
+  // ==========================================================================
+  // The eviction lines are qualified here only by the source and the tag
+  // compare. The queue takes them only with request_write, and a pending
+  // allocation only with host_take, so the stall decision stays off this path.
+  logic       result_alloc_read;
+  logic [3:0] evict_lines;
+  logic       done_free;
+
+  assign result_alloc_read = host_unblocked && !host_write && any_free && !mid_line_full;
+  assign evict_lines       = {4{select_host && host_write && !mid_hit}} & mid_victim_lines;
+  assign done_free         = select_done || fill_error || (!fill_merge && mid_slot_owned);
+
+  assign lookup_done       = select_done || select_fill;
+  assign lookup_done_entry = select_done ? done_entry : fill_entry;
+
+  // ==========================================================================
+  // Request to the channel queue
+  // ==========================================================================
+  // Only the write enable waits for the stall decision. The operation and
+  // byte enables follow the selected source, because the queue takes them
+  // only with the enable.
+  assign request_channel     = op_line;
+  assign request_address     = op_address[33:2];
+  assign request_id          = select_fill ? fill_id : host_id;
+  assign request_entry       = select_fill ? fill_entry : any_index;
+  assign request_from_fill   = select_fill;
+  assign request_evict_lines = evict_lines;
+  assign request_evict_group = group_choice;
+
+  always_comb begin
+    request_write = do_host && !host_read_merge;
+    request_op    = OP_READ_HIT;
+    request_be    = '0;
+
+    if (select_host) begin
+      if (host_write) begin
+        request_op = OP_WRITE;
+        request_be = host_be;
+      end else if (!mid_hit) begin
+        request_op = OP_READ_MISS;
+      end
+    end
+
+    if (select_fill) begin
+      if (fill_merge && !fill_error) begin
+        request_write = 1'b1;
+        request_op    = OP_MERGE;
+        request_be    = mid_target_mask[op_line*LINE_BYTES +: LINE_BYTES];
+      end else if (!fill_merge && !mid_slot_owned) begin
+        request_write = 1'b1;
+        request_op    = OP_FILL;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Allocation register
+  // ==========================================================================
+  // The decision comes too late in the cycle for the table's decode and
+  // state update, so the allocation and the release of a finished lookup are
+  // registered here and applied to the pending table one cycle later. The
+  // table, and the eviction groups below, add the registered allocation to
+  // what they show the next lookup.
+  always_ff @(posedge clk_ctl) begin
+    if (!rst_n) begin
+      alloc_read  <= 1'b0;
+      alloc_evict <= 4'b0000;
+      lookup_free <= 1'b0;
+    end else begin
+      alloc_read  <= result_alloc_read;
+      alloc_evict <= {4{host_take}} & evict_lines;
+      lookup_free <= lookup_done && done_free;
+    end
+  end
+
+  always_ff @(posedge clk_ctl) begin
+    if (select_host) begin
+      alloc_merge       <= host_read_merge;
+      alloc_address     <= host_address;
+      alloc_id          <= host_id;
+      alloc_entry       <= any_index;
+      alloc_evict_entry <= quarter_index;
+      alloc_evict_group <= group_choice;
+    end
+    if (lookup_done) begin
+      lookup_free_entry <= lookup_done_entry;
+    end
+  end
+
+  // ==========================================================================
+  // Write-back
+  // ==========================================================================
+  logic write_back_next;
+
+  assign write_back_next = do_host || select_done || (select_fill && fill_merge && fill_error);
+
+  always_ff @(posedge clk_ctl) begin
     if (!rst_n) begin
       write_back_valid <= 1'b0;
       write_back_mask  <= 1'b0;
@@ -703,11 +724,11 @@ module dce_tracker
       write_back_mask  <= 1'b1;
     end else begin
       write_back_valid <= write_back_next;
-      write_back_mask  <= (do_host && host_write) || (select_done && hit);
+      write_back_mask  <= (do_host && host_write) || (select_done && mid_hit);
     end
   end
 
-  always_ff @(posedge write_back_clock) begin
+  always_ff @(posedge clk_ctl) begin
     if (sweep_active) begin
       write_back_set   <= sweep_set;
       write_back_all   <= 1'b1;
@@ -716,11 +737,11 @@ module dce_tracker
     end else begin
       write_back_set   <= op_set;
       write_back_all   <= 1'b0;
-      write_back_way   <= target_way;
-      write_back_words <= {target_mask[255:128], target_mask[127:0]};
+      write_back_way   <= mid_target_way;
+      write_back_words <= {mid_target_mask[255:128], mid_target_mask[127:0]};
     end
     for (int way = 0; way < WAYS; way++) begin
-      write_back_tag[way] <= sweep_active ? 32'd0 : tag_next[way];
+      write_back_tag[way] <= sweep_active ? 32'd0 : mid_tag_next[way];
     end
   end
 
@@ -730,8 +751,8 @@ module dce_tracker
   // A free group loads on every host write lookup, and becomes busy only
   // when that lookup evicts. A line stays busy until its far write is taken.
   // The sector and masks come from rd_out, so they load on clk_mem at the
-  // edge that ends the clk_ctl cycle. They are read only while their group
-  // is busy, and a busy group never loads.
+  // edge in mid cycle, like the registers above. They are read only while
+  // their group is busy, and a busy group never loads.
   for (genvar g = 0; g < 2; g++) begin : g_group
     logic                       group_clock;
     logic [3:0]                 lines_q;
@@ -764,7 +785,7 @@ module dce_tracker
 
     dce_clock_gate u_gate (
       .clock       (clk_mem),
-      .enable      (!mem_phase_ctl && host_valid && host_write && group_choice == 1'(g) && !group_busy[g]),
+      .enable      (mem_phase_ctl && host_valid && host_write && group_choice == 1'(g) && !group_busy[g]),
       .test_enable (scan_en),
       .gated_clock (group_clock)
     );

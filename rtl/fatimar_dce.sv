@@ -145,6 +145,8 @@ module fatimar_dce
   logic [LINE_BYTES-1:0]            lookup_be;
   logic [HOST_ID_BITS-1:0]          lookup_id;
   logic                             lookup_write;
+  logic                             lookup_next_valid;
+  logic [7:0]                       lookup_next_set;
   logic                             lookup_select;
   logic                             head_take;
   logic                             sweep_busy;
@@ -303,6 +305,8 @@ module fatimar_dce
     .lookup_be         (lookup_be),
     .lookup_id         (lookup_id),
     .lookup_write      (lookup_write),
+    .lookup_next_valid (lookup_next_valid),
+    .lookup_next_set   (lookup_next_set),
     .lookup_select     (lookup_select),
     .lookup_take       (head_take),
     .sweep_busy        (sweep_busy),
@@ -349,6 +353,8 @@ module fatimar_dce
     .host_be              (lookup_be),
     .host_id              (lookup_id),
     .host_write           (lookup_write),
+    .host_next_valid      (lookup_next_valid),
+    .host_next_set        (lookup_next_set),
     .host_select          (lookup_select),
     .host_take            (head_take),
     .sweep_busy           (sweep_busy),

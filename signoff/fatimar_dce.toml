@@ -28,18 +28,6 @@ name = "shift"
 sdc  = ["constraints/fatimar_dce_shift.sdc"]
 
 # ----------------------------------------------------------------------------
-# Clocks
-# ----------------------------------------------------------------------------
-# clk_result clocks the tracker's result latches. It is clk_mem gated to its
-# low phase in the second half of each clk_ctl cycle, so it has clk_ctl's
-# period and is held to clk_ctl's uncertainty.
-[[timing.clock]]
-name = "clk_result"
-modes = ["func"]
-period_ns = 1.818
-uncertainty_ns = [0.01, 0.055]
-
-# ----------------------------------------------------------------------------
 # Port budgets outside the specification's modes
 # ----------------------------------------------------------------------------
 # The specification budgets the functional ports in func and the scan ports
@@ -141,11 +129,6 @@ reason = "scan flops are swapped in at the floorplan and stitched at placement, 
 # ----------------------------------------------------------------------------
 # Netlist structure
 # ----------------------------------------------------------------------------
-[[allow]]
-what   = "latch"
-names  = ["request_be", "request_evict_lines", "request_op", "request_write", "head_take", "u_tracker.latched_*"]
-reason = "the tracker's lookup results pass latches, open while clk_mem is low in the second half of a clk_ctl cycle, that hold across the edge at which the SRAMs write"
-
 [[allow]]
 what   = "constant_output"
 names  = ["mc*_dn_beat[292]", "mc*_dn_beat[293]", "mc*_dn_beat[294]", "mc*_dn_beat[295]", "mc*_dn_beat[296]",

@@ -11,8 +11,8 @@ set block_masters       {dce_channel}
 # ----------------------------------------------------------------------------
 set black_boxes         {dce_channel}
 # ABC sees every register and SRAM output at time zero. The tracker's cones
-# from the SRAM outputs into the result latches have about 550 ps once the
-# SRAM access and the latch's setup are taken off, and at 700 ps ABC left a
+# from the SRAM outputs into the mid-cycle registers have about 550 ps once
+# the SRAM access and the setup are taken off, and at 700 ps ABC left a
 # chain of five OR4 gates in one of them (R020).
 set abc_delay_ps        550
 set slvt_share_max      0.28
