@@ -34,6 +34,11 @@ lint:
 phase:
 	tests/phase/run.sh
 
+.PHONY: assertions
+assertions:
+	tests/assert/run.sh
+	tests/assert/run.sh --selftest
+
 -include model/model.mk
 
 # ----------------------------------------------------------------------------

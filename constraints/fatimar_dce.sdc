@@ -75,6 +75,29 @@ set_false_path -hold -from [get_clocks clk_ring] -to $ring_partner
 set_false_path -hold -from $ring_partner -to [get_clocks clk_ring]
 
 # ----------------------------------------------------------------------------
+# Tracker memories
+# ----------------------------------------------------------------------------
+# At the clk_mem edge in mid cycle the tracker SRAMs take the write-back
+# register, which mem_phase_ctl selects, and only at the edge that ends the
+# clk_ctl cycle do they take the next lookup's set and read enable from
+# clk_ctl logic. The write-back register is on clk_mem behind a gate enabled
+# by !mem_phase_ctl, so it also loads only at that edge. Paths from clk_ctl
+# into both therefore have the whole clk_ctl cycle, and hold stays at the
+# launch edge. clk_far launches only at clk_ctl edges, so the same holds for
+# its paths. The assertion a_phase_follows_ctl checks the phase in the
+# assertion run of the bench.
+if {$::sdc_mode ne "shift"} {
+    set tracker_ends [get_cells -filter "ref_name =~ fakeram*" u_tracker.*]
+    foreach cell [all_registers -clock clk_mem -cells] {
+        if {[string match u_tracker.write_back_* [get_full_name $cell]]} {
+            lappend tracker_ends $cell
+        }
+    }
+    set_multicycle_path -setup 2 -end -from [get_clocks {clk_ctl clk_far}] -to $tracker_ends
+    set_multicycle_path -hold  1 -end -from [get_clocks {clk_ctl clk_far}] -to $tracker_ends
+}
+
+# ----------------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------------
 # The SRAMs have a typical view only, so their arcs carry 10%.

@@ -101,10 +101,18 @@ The findings of the first review are the following.
 |       | lands, and the fill           |          |                                | decision, specification        |
 |       | overwrites it.                |          |                                | section 12.3)                  |
 +-------+-------------------------------+----------+--------------------------------+--------------------------------+
-| DR-12 | The tracker loop budget left  | high     | Tracker SRAM clocks lead the   | planned: routed slow-corner    |
-|       | out crossing skew. 909 ps     |          | tracker's clk_ctl registers by | timing of the loop, skew       |
-|       | less 240, 100, 55 and 30 ps   |          | 50 to 100 ps.                  | script                         |
-|       | leaves 484 ps, not 590 ps.    |          |                                |                                |
+| DR-12 | The tracker loop budget left  | high     | Tracker SRAM clocks lead the   | planned: placed and routed     |
+|       | out crossing skew. 909 ps     |          | tracker's clk_ctl and          | slow-corner timing of both     |
+|       | less 240, 100, 55 and 30 ps   |          | mid-cycle registers by 50 to   | halves and of the next read    |
+|       | leaves 484 ps, not 590 ps.    |          | 100 ps. After the top missed   | address, skew script. On the   |
+|       |                               |          | setup on the lookup (runs R029 | earlier RTL, run R030 missed   |
+|       |                               |          | and R030), the SRAMs read at   | both.                          |
+|       |                               |          | the edge that starts the       |                                |
+|       |                               |          | clk_ctl cycle and write in     |                                |
+|       |                               |          | mid-cycle, and mid-cycle       |                                |
+|       |                               |          | registers split the lookup     |                                |
+|       |                               |          | into two clk_mem periods       |                                |
+|       |                               |          | (specification, section 9.3).  |                                |
 +-------+-------------------------------+----------+--------------------------------+--------------------------------+
 | DR-13 | clk_mem at 595 ps and divided | high     | clk_mem at 595 ps within a 30  | planned: insertion and skew    |
 |       | clocks at 714 ps leave 119 ps |          | ps window at port registers,   | scripts at the slow corner     |
@@ -193,13 +201,15 @@ The finding from simulation of the RTL is the following.
 +======+================================+==========+================================+================================+
 | RT-1 | The divided clocks come from a | high     | clk_mem state read by          | Every testbench run repeated   |
 |      | register on clk_mem.           |          | divided-clock logic changes    | with the divider register      |
-|      | Zero-delay simulation of the   |          | only at mid-cycle edges. The   | written with a nonblocking     |
-|      | netlist, or of RTL read by     |          | tracker's lookup result passes | assignment, so that            |
-|      | Yosys, lets a clk_ctl register |          | latches open while clk_mem is  | divided-clock registers take   |
-|      | take the new value of a        |          | low.                           | new values. All runs passed.   |
-|      | clk_mem register or SRAM       |          |                                | The changed divider is not in  |
-|      | output that changes on the     |          |                                | the repository, so this cover  |
-|      | same edge, while the RTL       |          |                                | cannot be repeated from it.    |
-|      | divider gives the old one, so  |          |                                |                                |
-|      | the two simulations disagree.  |          |                                |                                |
+|      | Zero-delay simulation of the   |          | only at mid-cycle edges. No    | written with a nonblocking     |
+|      | netlist, or of RTL read by     |          | clk_ctl register takes the     | assignment, so that            |
+|      | Yosys, lets a clk_ctl register |          | tracker SRAM outputs, only     | divided-clock registers take   |
+|      | take the new value of a        |          | mid-cycle registers on         | new values. All runs passed    |
+|      | clk_mem register or SRAM       |          | clk_mem, which take the value  | with the earlier result        |
+|      | output that changes on the     |          | from before the SRAMs'         | latches, and the runs are not  |
+|      | same edge, while the RTL       |          | mid-cycle write.               | yet repeated with the          |
+|      | divider gives the old one, so  |          |                                | mid-cycle registers. The       |
+|      | the two simulations disagree.  |          |                                | changed divider is not in the  |
+|      |                                |          |                                | repository, so this cover      |
+|      |                                |          |                                | cannot be repeated from it.    |
 +------+--------------------------------+----------+--------------------------------+--------------------------------+

@@ -30,8 +30,8 @@ The top level contains the following units.
 |                    |                           | phase_ctl output register                                         |
 +--------------------+---------------------------+-------------------------------------------------------------------+
 | dce_tracker        | clk_ctl, clk_mem          | lookup pipeline, compare, mask merge, replacement, bypass, 12     |
-|                    |                           | SRAMs double-pumped on clk_mem, write-back register and eviction  |
-|                    |                           | groups on clk_mem                                                 |
+|                    |                           | SRAMs double-pumped on clk_mem, mid-cycle and write-back          |
+|                    |                           | registers on clk_mem, eviction groups                             |
 +--------------------+---------------------------+-------------------------------------------------------------------+
 | dce_pending_table  | clk_ctl                   | 64-entry line table with location match and stall                 |
 +--------------------+---------------------------+-------------------------------------------------------------------+
@@ -202,30 +202,36 @@ id get two responses in either order.
 ----------
 
 The tracker performs one lookup per clk_ctl cycle. The SRAMs are double-pumped on clk_mem. In each clk_ctl cycle
-they read the lookup's set at the clk_mem edge in mid-cycle and write the previous lookup's result at the edge that
-ends the cycle. The phase register mem_phase_ctl, high in the first clk_mem cycle of each clk_ctl cycle, steers
-their address and write-enable muxes. The stages of a host request without contention are the following. Edge n is
-the rising clk_ctl edge that ends cycle n - 1, and edge 1 is the one at which the host port accepts the request.
+they read the lookup's set at the clk_mem edge that starts the cycle and write the previous lookup's result, held in
+the write-back register, at the clk_mem edge in mid-cycle. The phase register mem_phase_ctl, high in the first
+clk_mem cycle of each clk_ctl cycle, steers their address and write-enable muxes and enables the clock gates of the
+mid-cycle registers. The stages of a host request without contention are the following. Edge n is the rising
+clk_ctl edge that ends cycle n - 1, and edge 1 is the one at which the host port accepts the request.
 
 +---------+-----------------------------------------------------------------------------------------------------------+
 | Time    | Action                                                                                                    |
 +=========+===========================================================================================================+
 | edge 1  | The request is loaded into the host request register. A skid register behind it holds a second request,   |
-|         | so host_req_ready comes from a register.                                                                  |
+|         | so host_req_ready comes from a register. At the same edge the SRAMs read the request's set, which the     |
+|         | host port formed from host_req_addr in the cycle before.                                                  |
 +---------+-----------------------------------------------------------------------------------------------------------+
-| cycle 1 | First half: one operation is selected and its set is applied to all 12 SRAMs. The pending-table match and |
-|         | the eviction-line match run in parallel.                                                                  |
+| cycle 1 | First half: SRAM access, write-back bypass, four-way compare, same-slot check, line summaries, victim     |
+|         | choice, mask merge and the new tag words. The operation select, the pending-table match and the           |
+|         | eviction-line match run in parallel from registers.                                                       |
 |         |                                                                                                           |
-|         | Mid-cycle clk_mem edge: the SRAMs read the set.                                                           |
+|         | Mid-cycle clk_mem edge: the mid-cycle registers take the results of the first half. The SRAMs write the   |
+|         | previous lookup's result.                                                                                 |
 |         |                                                                                                           |
-|         | Second half: write-back bypass, four-way compare, same-slot check, line-full and victim choice and mask   |
-|         | OR. The results for the clk_ctl registers pass latches that are open while clk_mem is low in this half.   |
+|         | Second half: the stall decision (host_take) from the mid-cycle registers, the request to the router's     |
+|         | queue entry, the inputs of the allocation and write-back registers, and the address of the next read.     |
 +---------+-----------------------------------------------------------------------------------------------------------+
-| edge 2  | The write-back register (clk_mem, clock-gated to this edge), the router's queue entry and the tracker's   |
-|         | allocation register are loaded. The request leaves the host request register whether or not it stalled,   |
-|         | and a stalled request is kept in the retained register.                                                   |
+| edge 2  | The write-back register, the router's queue entry and the tracker's allocation register are loaded, and   |
+|         | for a write a free eviction group takes the victim's sector and masks from the mid-cycle registers. The   |
+|         | request leaves the host request register whether or not it stalled, and a stalled request is kept in the  |
+|         | retained register. The SRAMs read the set of the next lookup.                                             |
 +---------+-----------------------------------------------------------------------------------------------------------+
-| cycle 2 | The SRAMs write the write-back register at the edge that ends the cycle.                                  |
+| cycle 2 | The SRAMs write the write-back register at the mid-cycle clk_mem edge. A lookup of the same set in this   |
+|         | cycle has read the SRAMs before that write and takes the result through the bypass of section 3.2.        |
 +---------+-----------------------------------------------------------------------------------------------------------+
 | edge 3  | The router output register, midway along the request bus, is loaded. The pending table loads the          |
 |         | allocation, and the eviction group sets its busy lines.                                                   |
@@ -240,6 +246,37 @@ A write's last beat or a read's command beat is therefore on the controller pins
 the host port accepted the request, when no stall and no queue lies in its way. The limit is 6 clk_ctl cycles (12
 clk_mem cycles). The testbench checks it for a write miss, a write hit, a read hit and a read miss, and its order run
 measured at most 9 clk_mem cycles from the host handshake to the command seen at the controller.
+
+The read at the edge that starts a cycle must already be that cycle's operation, which the select of section 3.2
+makes only during the cycle. The read address and read enable are therefore formed in the cycle before from the
+terms that load the operation registers: the input of the merge completion register, the input of the fill
+operation register with its fill-buffer read grant, and the host port's lookup_next_valid and lookup_next_set. The
+host port gives the retained request if the current lookup stalls, and otherwise the next value of the host request
+register, so the host take enters only at the last select. The read enable is formed the same way, because the SRAM
+model makes its output unknown after an edge without enable. The assertion a_read_is_operation checks in every
+testbench run that the read at the start of a cycle is that cycle's operation.
+
+The mid-cycle registers hold what the second half of the lookup needs from the read. They are on clk_mem behind a
+clock gate enabled by mem_phase_ctl, so they load at the mid-cycle edge only, and they are the following.
+
+================  ======  ===============================================================================
+Register          Bits    Content
+================  ======  ===============================================================================
+mid_hit           1       the sector hits a way
+mid_line_full     1       the hit way has all 64 mask bits of the line set
+mid_slot_owned    1       a tracked sector holds the line's DRAM slot
+mid_victim_ready  1       a victim way can be taken, with eviction resources for its lines
+mid_victim_lines  4       the victim's lines with a valid byte
+mid_target_way    2       the way that the write-back register writes, the hit way or the victim
+mid_target_mask   256     the sector's new byte-valid mask
+mid_tag_next      4 x 32  the set's four new tag words
+mid_victim_tag    24      the victim's sector tag, for the eviction group
+mid_victim_mask   256     the victim's byte-valid mask, for the eviction group
+================  ======  ===============================================================================
+
+The write-back register is on clk_mem behind a clock gate enabled by !mem_phase_ctl, so it loads at the edge that
+ends the cycle, like a clk_ctl register, and the SRAMs' write-side inputs come from clk_mem registers only. The
+eviction groups' sector and mask registers are clk_ctl registers that load from the mid-cycle registers.
 
 3.2 Arbitration and bypasses
 ----------------------------
@@ -264,7 +301,8 @@ The bypasses are the following, and no others exist.
 +=====================+==============================================================================================+
 | write-back register | A lookup whose set equals the set in the write-back register takes that register's tag words |
 |                     | in place of the SRAM data, and its mask for the way it names. One entry is enough, because   |
-|                     | the SRAMs write it before the next lookup reads.                                             |
+|                     | the register holds the previous lookup only and the SRAMs write it in mid-cycle, before the  |
+|                     | following read.                                                                              |
 +---------------------+----------------------------------------------------------------------------------------------+
 | pending allocation  | The allocation held in the tracker's allocation register counts as loaded into the pending   |
 |                     | table, as described below.                                                                   |
@@ -277,10 +315,11 @@ The bypasses are the following, and no others exist.
 | merged write-back   | In a partition, a merged line waiting for DRAM goes ahead of new line requests.              |
 +---------------------+----------------------------------------------------------------------------------------------+
 
-The pending table and the eviction groups take a lookup's allocation one cycle late, because the result latches
-open too late in the cycle for the table's entry decode and state update. The tracker registers the allocation at
-the end of the lookup cycle, and the table loads it at the end of the next cycle. That next lookup must see the table
-as if the load were already done, so every consumer in that cycle is given the registered allocation as follows.
+The pending table and the eviction groups take a lookup's allocation one cycle late, because the stall decision is
+formed from the mid-cycle registers, and the second half of the cycle has no room after it for the table's entry
+decode and state update. The tracker registers the allocation at the end of the lookup cycle, and the table loads it
+at the end of the next cycle. That next lookup must see the table as if the load were already done, so every
+consumer in that cycle is given the registered allocation as follows.
 
 +-------------------------------+-----------------------------------------------------------------------------------+
 | Consumer in the next cycle    | What it sees                                                                      |
@@ -487,7 +526,9 @@ are the following.
 |                     |                                         | one stage behind mem_phase at the partition        |
 |                     |                                         | boundary                                           |
 +---------------------+-----------------------------------------+----------------------------------------------------+
-| tracker SRAM select | clk_ctl cycle                           | at the tracker's address and write-enable muxes    |
+| tracker SRAM select | clk_ctl cycle                           | at the tracker's SRAM address and write-enable     |
+|                     |                                         | muxes, and at the enables of its mid-cycle and     |
+|                     |                                         | write-back clock gates                             |
 +---------------------+-----------------------------------------+----------------------------------------------------+
 | phase_ctl           | clk_ctl cycle                           | at the output pin, registered in the host port     |
 +---------------------+-----------------------------------------+----------------------------------------------------+
@@ -501,19 +542,19 @@ The divided clocks come from registers on clk_mem. In zero-delay simulation of t
 Yosys, a divided-clock register can therefore take the new value of a clk_mem register that changes on the same
 edge, while the RTL divider, written with a blocking assignment, gives the old value. Every clk_mem register read by
 clk_ctl or clk_far logic is therefore changed only at the mid-cycle clk_mem edges, using the phase flag as its
-enable. This covers the up buffer's line count and the controller id generation in the partition and far_gen in the
-clock and reset unit. The tracker SRAMs change their outputs at the end-of-cycle write as well, so the 76 bits of
-lookup result that clk_ctl registers take (host_take, the read, merge and eviction allocation, the release of a
-finished lookup, request_write, request_op and request_be) pass latches that are open while clk_mem is low in the
-second half of the clk_ctl cycle. The latches hold across the edge at which the SRAMs write, in silicon and in
-simulation alike. Paths from clk_ctl to clk_mem need no such care.
+enable. This covers the up buffer's line count and the controller id generation in the partition, far_gen in the
+clock and reset unit, and the tracker's mid-cycle registers. Paths from clk_ctl to clk_mem need no such care.
 
-The latches take their enable from a clock gate on inverted clk_mem (``dce_clock_gate_low``) whose enable is
-!mem_phase_ctl, so they stay closed in the first clk_mem-low phase. The constraints define the gate's output as the
-generated clock clk_result, with the falling clk_mem edge in mid-cycle as its opening edge and the rising edge that
-ends the clk_ctl cycle as its closing edge. The timer then sees one window per clk_ctl cycle. With the latches on
-clk_mem itself it checked clk_ctl paths into them against the first window and launched their outputs from the second
-window with the time borrowed in the first, which a multicycle path did not mend.
+The tracker SRAMs change their outputs twice in a clk_ctl cycle. The read at the edge that starts the cycle gives
+the lookup's words, and after the write in mid-cycle the SRAM model gives the old word of the written set, or an
+unknown word where nothing is written. No clk_ctl register takes anything that depends on the SRAM outputs. The
+mid-cycle registers take what the lookup needs from the read at the mid-cycle edge, and clk_ctl logic uses only
+their outputs. In silicon they hold across the write because the
+SRAM outputs change only after the SRAM's clock-to-output delay, as budgeted in section 9.3. In zero-delay
+simulation the SRAM model updates rd_out with a nonblocking assignment, and the gated clk_mem edge of these
+registers passes the clock gate within the same time step, so they sample the old value, in the RTL and in the
+netlist alike. The clk_ctl registers never sample rd_out, so at the edge that starts a cycle it does not matter to
+them whether a simulator updates the SRAM outputs or the divided clock first.
 
 There are two modes. In ``func`` the clocks run as above. In ``shift`` (scan_mode and scan_en high) the clock muxes
 replace clk_ctl and clk_far by clk_mem, which the tester drives at 100 MHz, and clk_ring also runs at 100 MHz. The
@@ -807,41 +848,63 @@ exception has a written reason in the constraints.
 9.3 Tracker loop
 ----------------
 
-The path from the tracker SRAM outputs through bypass, compare, victim choice and mask merge starts at the mid-cycle
-clk_mem edge and ends one clk_mem period later at the edge that ends the clk_ctl cycle. It ends in two places: the
-write-back register, which is on clk_mem, and the clk_mem-low latches, whose outputs the tracker's allocation
-register, the host port's retained_valid register and the router's queue entry take at that edge. The pending table's entry decode does not
-fit behind the latches, so the table loads from the allocation register a cycle later (section 3.2). With the SRAM
-clock pins leading the capturing clock by L, the budget for logic and wire is the following.
+The lookup is split at the mid-cycle clk_mem edge. The first half starts with the SRAM read at the edge that starts
+the clk_ctl cycle and runs through the SRAM access, bypass, four-way compare, line summaries, victim choice, mask
+merge and new tag words into the mid-cycle registers, one clk_mem period later. The second half starts at the mid-cycle registers and ends one clk_mem period later, at the edge that
+ends the clk_ctl cycle. It holds the stall decision, the request to the router's queue entry, the inputs of the
+tracker's allocation and write-back registers and of the host port's retained_valid register, and the address of the
+next read, which the SRAMs take at that edge. At the mid-cycle edge mem_phase_ctl selects the write-back register
+at the SRAM inputs, and the write-back register, on clk_mem behind a gate enabled by !mem_phase_ctl, loads only at
+the edge that ends the cycle. The timer would capture paths from clk_ctl and clk_far into both at the mid-cycle edge,
+so a two-cycle exception moves that capture to the edge that ends the cycle, with hold at the launch edge. It rests
+on the assertion a_phase_follows_ctl, which every testbench run checks. All other tracker paths are timed over one
+clk_mem period or one clk_ctl period without an exception. The pending table's entry decode does not fit behind the decision,
+so the table loads from the allocation register a cycle later (section 3.2).
 
-===========================  ===================  ==================================
-Term                         Write-back register  clk_ctl registers through latches
-===========================  ===================  ==================================
-clk_mem period               909 ps               909 ps
-SRAM access with 10% derate  -240 ps              -240 ps
-setup uncertainty            -30 ps (clk_mem)     -55 ps (clk_ctl)
-setup                        -30 ps               -30 ps
-latch D to Q                                      -t_latch
-clock lead L                 +L                   +L
-logic and wire               609 ps + L           584 ps + L - t_latch
-===========================  ===================  ==================================
+The lookup was first built with the read in mid-cycle and all of its logic, about 700 ps after the SRAM access, in
+the following clk_mem period. The top then missed setup on clk_ctl by 460 ps after its clock tree (run R029) and by
+490 ps when routed (run R030).
 
-With the trees built level and the full 100 ps of adverse skew (L = -100 ps) only 484 ps less the latch delay would
-remain toward the clk_ctl registers. The tracker SRAM clock pins are therefore built 50 to 100 ps ahead of the
-tracker's clk_ctl registers and of the write-back register, inside the 100 ps skew limit. This gives 659 to 709 ps
-toward the write-back register and 634 to 684 ps less the latch delay toward the clk_ctl registers. The logic and
-wire are designed to 560 ps. The latches also set the hold
-side. They close at the edge at which the SRAMs write and change their outputs, and they open again only half a
-clk_mem period later, so the clk_ctl registers keep that half period of hold margin. The lead also removes hold delay
-from the SRAM inputs, because the SRAMs capture before the registers that feed them change. The lead costs the
-address path from the clk_ctl registers to the mid-cycle read up to 100 ps of its 909 ps, which is short because it
-is only a mux. The skew script checks the sign and size of the lead.
+With the SRAM clock pins leading the tracker's registers by L, the budgets for logic and wire are the following.
+
+===========================  ==================  ==================  ======================
+Term                         First half          Second half         Next read address
+===========================  ==================  ==================  ======================
+launch                       SRAM clock pin      mid-cycle register  mid-cycle register
+capture                      mid-cycle register  clk_ctl register    SRAM address pin
+clk_mem period               909 ps              909 ps              909 ps
+SRAM access with 10% derate  -240 ps
+setup uncertainty            -30 ps (clk_mem)    -55 ps (clk_ctl)    -30 ps (clk_mem)
+setup                        -30 ps              -30 ps              -50 ps (SRAM)
+clock skew                   +L                  -100 ps at most     -L
+logic and wire               609 ps + L          724 ps              829 ps - L
+===========================  ==================  ==================  ======================
+
+With the trees built level and the full 100 ps of adverse skew (L = -100 ps) only 509 ps would remain for the first
+half. The tracker SRAM clock pins are therefore built 50 to 100 ps ahead of the tracker's clk_ctl and mid-cycle
+registers, inside the 100 ps skew limit. This gives the first half 659 to 709 ps. Its logic is designed to 550 ps,
+the delay target that synthesis is given for the top, which leaves 109 to 159 ps for wire. The second half keeps the
+724 ps of an ordinary crossing from clk_mem to clk_ctl (section 9.2), and a clock-gate enable among its endpoints,
+such as that of the router's queue entry, also loses the gate's setup and its place early in the clk_ctl tree. The
+lead costs the next read address up to 100 ps, which leaves it 729 to 779 ps from the mid-cycle registers through
+the decision, the host port's last select and the tracker's address muxes to the SRAM pins. That path runs from the
+tracker to the host port at the west edge and back to the SRAM row. Paths from clk_ctl registers into the first half
+(the operation's tag and line, the free entries into the victim choice) and from the write-back register into the
+bypass and the SRAMs' write-side inputs are timed over one clk_mem period as well, but carry no SRAM access. Paths
+from clk_ctl logic to the SRAMs' read-side inputs have the whole clk_ctl cycle.
+
+The mid-cycle registers capture at the edge at which the SRAMs write and change their outputs. Their hold margin is
+the SRAM's clock-to-output delay with the early derate, 196 ps (218 ps typical), less the lead and 10 ps of hold
+uncertainty, so at least 86 ps less the registers' own hold time. The lead removes hold delay from the SRAM inputs,
+because the SRAMs capture before the registers that feed them change. The skew script checks the sign and size of
+the lead against the tracker's clk_ctl, mid-cycle and write-back registers.
 
 The host port's request register sits at the west edge, about 200 um from the tracker, and its clock-gate enables
 have no time left after the stall decision. The register therefore moves on host_select, the tracker's choice of the
 host request for the lookup, which depends on registers only. The port keeps the request that it handed over in its
-retained register, and the latched take decides only whether retained_valid stays set. The take thus ends at one
-register, and the request is looked up again from the retained register when it stalled.
+retained register, and the take decides only whether retained_valid stays set and whether the next read takes the
+retained set or the head's. The take thus ends at one register and one select, and the request is looked up again
+from the retained register when it stalled.
 
 9.4 Clock trees
 ---------------
@@ -868,8 +931,7 @@ Clock trees are built to the following targets at the slow corner. Insertion is 
 |                                      | 695 ps                               |                                      |
 +--------------------------------------+--------------------------------------+--------------------------------------+
 | tracker SRAM clock lead              | 50 to 100 ps ahead of the tracker's  | tracker loop of section 9.3          |
-|                                      | clk_ctl registers and write-back     |                                      |
-|                                      | register                             |                                      |
+|                                      | clk_ctl and mid-cycle registers      |                                      |
 +--------------------------------------+--------------------------------------+--------------------------------------+
 
 9.5 Clock tree construction
@@ -979,13 +1041,13 @@ same-slot eviction, a controller reorder and, in the reset run, a stale far writ
 responses.
 
 The pipeline model (``dce_pipeline.m``) steps one clk_ctl cycle per rule through the lookup of section 3. It holds
-the host request register, the mid-cycle SRAM read, the write-back register and its bypass, the pending match in the
-lookup cycle, the source order of section 3.2, the queue reservation, the eviction reads ahead of the write, the
-merge-pending way that is never a victim, two line stages and MERGE_DONE after the merged write took its credits. In
-each cycle the environment chooses a host request, whether the controller performs its oldest command with a tag hit
-or miss, whether a far transfer ends and which ready stage the gearbox takes. It checks that every lookup sees,
-through the bypass, the mask of a reference tracker updated atomically per lookup, that the tickets reach the
-controller in order, and the same drain condition as the message model.
+the host request register, the SRAM read at the start of the lookup cycle, the write-back register and its bypass,
+the pending match in the lookup cycle, the source order of section 3.2, the queue reservation, the eviction reads
+ahead of the write, the merge-pending way that is never a victim, two line stages and MERGE_DONE after the merged
+write took its credits. In each cycle the environment chooses a host request, whether the controller performs its
+oldest command with a tag hit or miss, whether a far transfer ends and which ready stage the gearbox takes. It
+checks that every lookup sees, through the bypass, the mask of a reference tracker updated atomically per lookup,
+that the tickets reach the controller in order, and the same drain condition as the message model.
 
 The models have the following sizes.
 
@@ -1076,6 +1138,10 @@ The RTL differs from the models in the following points, which the models theref
   modelled one. What remains is that a merge's far read can start one cycle later and a release after a finished
   lookup comes one cycle later. The pipeline model chooses far timing freely, and a later release only holds a stall
   longer, so the model still covers both.
+* The RTL forms the SRAM read address a cycle ahead and splits the lookup at the mid-cycle registers, which the
+  pipeline model does not hold. The RTL's SRAM write in mid-cycle comes after the cycle's read, as the model's write
+  at the end of a step does, so the order within a cycle is the modelled one. The assertion a_read_is_operation
+  checks the read address in the testbench runs instead.
 * The RTL reports an accepted far write by its entry alone, without the far generation. The pending table frees only
   an entry whose far write was sent, but the eviction groups clear a line on that report without such a check. A
   write accepted after rst_ctl_n that names a reused entry is therefore not covered by the models.

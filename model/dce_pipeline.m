@@ -135,7 +135,7 @@ begin
   return forall b: ByteIndex do m[b] end;
 end;
 
--- SRAM read at mid-cycle, single-entry bypass from the write-back register
+-- SRAM read at the start of the cycle, single-entry bypass from the write-back register
 function tracker_view(): TrackerWay;
 begin
   if write_back.valid & !FAULT_NO_BYPASS then

@@ -284,9 +284,8 @@ module dce_tracker
   assign memory_address = mem_phase_ctl ? write_back_set : read_set;
   assign operation_read = select_done || fill_ready || (host_valid && !sweep_active);
 
-  // The two-cycle paths from clk_ctl into the write-back and eviction-group
-  // registers, and the result latches' generated clock, hold only while this
-  // phase is kept.
+  // The write slot, the mid-cycle registers and the eviction groups rely on
+  // this phase.
   a_phase_follows_ctl : assert property (@(posedge clk_mem) disable iff (!rst_n) mem_phase_ctl == clk_ctl);
 
   // The read at the start of a cycle is that cycle's operation.
@@ -426,7 +425,8 @@ module dce_tracker
   // room for one tag. Otherwise the lowest free way, else the oldest way
   // without a merge in flight, the lowest of equal age. Each rule's way and
   // readiness are formed in parallel, and the tag compare picks among them
-  // last, so the compare and the mask summaries meet only near the latches.
+  // last, so the compare and the mask summaries meet only near the mid-cycle
+  // registers.
   logic [3:0]   conflict_first;
   logic [3:0]   free_first;
   logic [3:0]   oldest;
@@ -586,6 +586,8 @@ module dce_tracker
   logic [1:0]   mid_target_way;
   logic [255:0] mid_target_mask;
   logic [31:0]  mid_tag_next [4];
+  logic [23:0]  mid_victim_tag;
+  logic [255:0] mid_victim_mask;
 
   dce_clock_gate u_mid_gate (
     .clock       (clk_mem),
@@ -602,6 +604,8 @@ module dce_tracker
     mid_victim_lines <= victim_lines;
     mid_target_way   <= target_way;
     mid_target_mask  <= target_mask;
+    mid_victim_tag   <= victim_tag;
+    mid_victim_mask  <= victim_mask;
     for (int way = 0; way < WAYS; way++) begin
       mid_tag_next[way] <= tag_next[way];
     end
@@ -715,7 +719,20 @@ module dce_tracker
 
   assign write_back_next = do_host || select_done || (select_fill && fill_merge && fill_error);
 
-  always_ff @(posedge clk_ctl) begin
+  // The write-back register is on clk_mem and loads at the edge that ends
+  // the clk_ctl cycle, so that the memories' write-side inputs come from
+  // clk_mem registers alone and every clk_ctl path into them is a read-side
+  // one.
+  logic write_back_clock;
+
+  dce_clock_gate u_write_back_gate (
+    .clock       (clk_mem),
+    .enable      (!mem_phase_ctl),
+    .test_enable (scan_en),
+    .gated_clock (write_back_clock)
+  );
+
+  always_ff @(posedge write_back_clock) begin
     if (!rst_n) begin
       write_back_valid <= 1'b0;
       write_back_mask  <= 1'b0;
@@ -728,7 +745,7 @@ module dce_tracker
     end
   end
 
-  always_ff @(posedge clk_ctl) begin
+  always_ff @(posedge write_back_clock) begin
     if (sweep_active) begin
       write_back_set   <= sweep_set;
       write_back_all   <= 1'b1;
@@ -750,9 +767,8 @@ module dce_tracker
   // ==========================================================================
   // A free group loads on every host write lookup, and becomes busy only
   // when that lookup evicts. A line stays busy until its far write is taken.
-  // The sector and masks come from rd_out, so they load on clk_mem at the
-  // edge in mid cycle, like the registers above. They are read only while
-  // their group is busy, and a busy group never loads.
+  // The sector and masks come from the mid-cycle registers. They are read
+  // only while their group is busy, and a busy group never loads.
   for (genvar g = 0; g < 2; g++) begin : g_group
     logic                       group_clock;
     logic [3:0]                 lines_q;
@@ -784,15 +800,15 @@ module dce_tracker
     end
 
     dce_clock_gate u_gate (
-      .clock       (clk_mem),
-      .enable      (mem_phase_ctl && host_valid && host_write && group_choice == 1'(g) && !group_busy[g]),
+      .clock       (clk_ctl),
+      .enable      (host_valid && host_write && group_choice == 1'(g) && !group_busy[g]),
       .test_enable (scan_en),
       .gated_clock (group_clock)
     );
 
     always_ff @(posedge group_clock) begin
-      sector_q <= {victim_tag, op_set};
-      be_q     <= victim_mask;
+      sector_q <= {mid_victim_tag, op_set};
+      be_q     <= mid_victim_mask;
       entry_q  <= quarter_index;
     end
 

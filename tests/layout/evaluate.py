@@ -266,11 +266,11 @@ def top_clocks(top):
                   lambda name: registers.get(name, (None, None, None))[1], {"clk_mem": 0.0, "clk_ctl": 0.0, "clk_far": 0.0})
 
     # Tracker SRAM clock lead over the tracker's clk_ctl registers and its
-    # clk_mem write-back register
+    # mid-cycle and write-back registers on clk_mem
     srams = [latency for _, master, _, latency in top.srams
              if master in ("fakeram_256x128", "fakeram7_256x32") and latency is not None]
     followers = [latency for name, (clock, latency, _) in registers.items() if name.startswith("u_tracker.")
-                 and latency is not None and (clock == "clk_ctl" or (clock == "clk_mem" and "write_back" in name))]
+                 and latency is not None and (clock == "clk_ctl" or (clock == "clk_mem" and ("mid_" in name or "write_back" in name)))]
     if len(srams) != 12 or not followers:
         report(False, "top.tracker_lead", f"{len(srams)} of 12 tracker SRAM clock pins and {len(followers)} registers timed")
         return
