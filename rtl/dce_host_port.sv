@@ -37,7 +37,7 @@ module dce_host_port
   output logic [HOST_ID_BITS-1:0] lookup_id,
   output logic                    lookup_write,
   output logic                    lookup_next_valid,
-  output logic [7:0]              lookup_next_set,
+  output logic [33:0]             lookup_next_address,
   input  logic                    lookup_select,
   input  logic                    lookup_take,
   input  logic                    sweep_busy,
@@ -194,29 +194,30 @@ module dce_host_port
   end
 
   // Next request under lookup
-  // The tracker memories read a lookup's set at the edge that starts its
-  // cycle, so the set is formed here from the terms that load the head and
-  // retained registers. The take enters only at the last select.
-  logic       retained_valid_next;
-  logic       head_valid_next;
-  logic [7:0] retained_set_next;
-  logic [7:0] head_set_next;
+  // The tracker registers a lookup's address, and its memories read the set
+  // at the edge that starts the lookup's cycle, so the address is formed here
+  // from the terms that load the head and retained registers. The take
+  // enters only at the last select.
+  logic        retained_valid_next;
+  logic        head_valid_next;
+  logic [33:0] retained_address_next;
+  logic [33:0] head_address_next;
 
-  assign retained_valid_next = rst_n && (lookup_select ? !lookup_take : retained_valid);
-  assign retained_set_next   = head_pop ? head_address[9:2] : retained_address[9:2];
-  assign head_valid_next     = rst_n && (head_load ? (skid_valid || request_accept) : head_valid);
+  assign retained_valid_next   = rst_n && (lookup_select ? !lookup_take : retained_valid);
+  assign retained_address_next = head_pop ? head_address : retained_address;
+  assign head_valid_next       = rst_n && (head_load ? (skid_valid || request_accept) : head_valid);
 
   always_comb begin
-    head_set_next = head_address[9:2];
+    head_address_next = head_address;
     if (head_load && skid_valid) begin
-      head_set_next = skid_address[9:2];
+      head_address_next = skid_address;
     end else if (head_load && request_accept) begin
-      head_set_next = host_req_addr[9:2];
+      head_address_next = host_req_addr;
     end
   end
 
-  assign lookup_next_valid = retained_valid_next || head_valid_next;
-  assign lookup_next_set   = retained_valid_next ? retained_set_next : head_set_next;
+  assign lookup_next_valid   = retained_valid_next || head_valid_next;
+  assign lookup_next_address = retained_valid_next ? retained_address_next : head_address_next;
 
   // Oldest request first
   assign lookup_valid   = retained_valid || head_valid;

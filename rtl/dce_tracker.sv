@@ -18,7 +18,7 @@ module dce_tracker
   input  logic [HOST_ID_BITS-1:0]   host_id,
   input  logic                      host_write,
   input  logic                      host_next_valid,
-  input  logic [7:0]                host_next_set,
+  input  logic [33:0]               host_next_address,
   output logic                      host_select,
   output logic                      host_take,
   output logic                      sweep_busy,
@@ -184,6 +184,7 @@ module dce_tracker
   logic        select_done;
   logic        select_fill;
   logic        select_host;
+  logic [33:0] op_source;
   logic [33:0] op_address;
   logic [7:0]  op_set;
   logic [23:0] op_tag;
@@ -198,12 +199,42 @@ module dce_tracker
 
   always_comb begin
     if (select_done) begin
-      op_address = done_address;
+      op_source = done_address;
     end else if (fill_ready) begin
-      op_address = fill_address;
+      op_source = fill_address;
     end else begin
-      op_address = host_address;
+      op_source = host_address;
     end
+  end
+
+  // Next operation
+  // The operation's address is registered from the terms that load the
+  // completion, fill and host registers, so that the compare starts from a
+  // register and the memories read its set at the edge that starts the
+  // cycle.
+  logic        done_valid_next;
+  logic        fill_ready_next;
+  logic [33:0] done_address_next;
+  logic [33:0] fill_address_next;
+  logic [33:0] next_address;
+
+  assign done_valid_next   = rst_n && merge_done_push;
+  assign fill_ready_next   = rst_n && fill_read_grant && (fill_load || (fill_valid && !fill_take));
+  assign done_address_next = merge_done_push ? port_address : done_address;
+  assign fill_address_next = fill_load ? port_address : fill_address;
+
+  always_comb begin
+    if (done_valid_next) begin
+      next_address = done_address_next;
+    end else if (fill_ready_next) begin
+      next_address = fill_address_next;
+    end else begin
+      next_address = host_next_address;
+    end
+  end
+
+  always_ff @(posedge clk_ctl) begin
+    op_address <= next_address;
   end
 
   assign op_set         = op_address[9:2];
@@ -255,31 +286,14 @@ module dce_tracker
   logic [1:0][127:0]             write_back_words;
 
   logic [7:0]                    memory_address;
-  logic                          done_valid_next;
-  logic                          fill_ready_next;
-  logic [7:0]                    done_set_next;
-  logic [7:0]                    fill_set_next;
   logic                          read_enable;
   logic [7:0]                    read_set;
   logic                          operation_read;
   logic [31:0]                   tag_read [4];
   logic [127:0]                  mask_read [4][2];
 
-  assign done_valid_next = rst_n && merge_done_push;
-  assign fill_ready_next = rst_n && fill_read_grant && (fill_load || (fill_valid && !fill_take));
-  assign done_set_next   = merge_done_push ? port_address[9:2] : done_address[9:2];
-  assign fill_set_next   = fill_load ? port_address[9:2] : fill_address[9:2];
-  assign read_enable     = done_valid_next || fill_ready_next || (host_next_valid && !sweep_active_next);
-
-  always_comb begin
-    if (done_valid_next) begin
-      read_set = done_set_next;
-    end else if (fill_ready_next) begin
-      read_set = fill_set_next;
-    end else begin
-      read_set = host_next_set;
-    end
-  end
+  assign read_enable = done_valid_next || fill_ready_next || (host_next_valid && !sweep_active_next);
+  assign read_set    = next_address[9:2];
 
   assign memory_address = mem_phase_ctl ? write_back_set : read_set;
   assign operation_read = select_done || fill_ready || (host_valid && !sweep_active);
@@ -288,9 +302,12 @@ module dce_tracker
   // this phase.
   a_phase_follows_ctl : assert property (@(posedge clk_mem) disable iff (!rst_n) mem_phase_ctl == clk_ctl);
 
-  // The read at the start of a cycle is that cycle's operation.
+  // The read at the start of a cycle is that cycle's operation, and the
+  // operation register holds the selected source's address.
   a_read_is_operation : assert property (@(posedge clk_mem) disable iff (!rst_n)
     !mem_phase_ctl |=> operation_read == $past(read_enable) && (!operation_read || op_set == $past(read_set)));
+  a_operation_address : assert property (@(posedge clk_mem) disable iff (!rst_n)
+    operation_read |-> op_address == op_source);
 
   for (genvar way = 0; way < WAYS; way++) begin : g_way
     logic tag_write;

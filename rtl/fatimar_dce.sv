@@ -146,7 +146,7 @@ module fatimar_dce
   logic [HOST_ID_BITS-1:0]          lookup_id;
   logic                             lookup_write;
   logic                             lookup_next_valid;
-  logic [7:0]                       lookup_next_set;
+  logic [33:0]                      lookup_next_address;
   logic                             lookup_select;
   logic                             head_take;
   logic                             sweep_busy;
@@ -306,7 +306,7 @@ module fatimar_dce
     .lookup_id         (lookup_id),
     .lookup_write      (lookup_write),
     .lookup_next_valid (lookup_next_valid),
-    .lookup_next_set   (lookup_next_set),
+    .lookup_next_address (lookup_next_address),
     .lookup_select     (lookup_select),
     .lookup_take       (head_take),
     .sweep_busy        (sweep_busy),
@@ -354,7 +354,7 @@ module fatimar_dce
     .host_id              (lookup_id),
     .host_write           (lookup_write),
     .host_next_valid      (lookup_next_valid),
-    .host_next_set        (lookup_next_set),
+    .host_next_address    (lookup_next_address),
     .host_select          (lookup_select),
     .host_take            (head_take),
     .sweep_busy           (sweep_busy),

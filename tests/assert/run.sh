@@ -4,7 +4,8 @@
 # ============================================================================
 # Usage, from the repository root: tests/assert/run.sh [--selftest]
 # --selftest builds an RTL copy whose host port leaves the retained entry out
-# of lookup_next_set and passes only if a_read_is_operation then fires.
+# of lookup_next_address, and passes only if a_read_is_operation or
+# a_operation_address then fires.
 
 set -u
 
@@ -237,7 +238,7 @@ if [ $selftest -eq 1 ]; then
   rm -rf "$dir"
   mkdir -p "$dir/rtl"
   cp rtl/*.sv "$dir/rtl/"
-  sed -i 's/^\(\s*assign lookup_next_set\s*=\).*;/\1 head_set_next;/' "$dir/rtl/dce_host_port.sv"
+  sed -i 's/^\(\s*assign lookup_next_address\s*=\).*;/\1 head_address_next;/' "$dir/rtl/dce_host_port.sv"
   removed=$(diff rtl/dce_host_port.sv "$dir/rtl/dce_host_port.sv" | grep -c '^<')
   if [ "$removed" -ne 1 ]; then
     echo "FAIL assert.selftest the bad copy changed $removed lines instead of one"
@@ -249,12 +250,12 @@ if [ $selftest -eq 1 ]; then
   build "$dir" "$dir" || exit 1
   check_compiled "$dir" "$dir" || exit 1
   run_all "$dir" | tee "$dir/verdict.log"
-  fired=$(grep -c '^FAIL assert\.\S* \S*\.a_read_is_operation at ' "$dir/verdict.log")
+  fired=$(grep -c '^FAIL assert\.\S* \S*\.a_\(read_is_operation\|operation_address\) at ' "$dir/verdict.log")
   if [ "$fired" -eq 0 ]; then
-    echo "FAIL assert.selftest a_read_is_operation never fired without the retained set"
+    echo "FAIL assert.selftest neither a_read_is_operation nor a_operation_address fired without the retained set"
     exit 1
   fi
-  echo "PASS assert.selftest a_read_is_operation fired in $fired of ${#runs[@]} runs, $((SECONDS - start)) s"
+  echo "PASS assert.selftest the operation assertions fired in $fired of ${#runs[@]} runs, $((SECONDS - start)) s"
   exit 0
 fi
 
