@@ -248,13 +248,16 @@ clk_mem cycles). The testbench checks it for a write miss, a write hit, a read h
 measured at most 9 clk_mem cycles from the host handshake to the command seen at the controller.
 
 The read at the edge that starts a cycle must already be that cycle's operation, which the select of section 3.2
-makes only during the cycle. The read address and read enable are therefore formed in the cycle before from the
-terms that load the operation registers: the input of the merge completion register, the input of the fill
-operation register with its fill-buffer read grant, and the host port's lookup_next_valid and lookup_next_set. The
-host port gives the retained request if the current lookup stalls, and otherwise the next value of the host request
-register, so the host take enters only at the last select. The read enable is formed the same way, because the SRAM
-model makes its output unknown after an edge without enable. The assertion a_read_is_operation checks in every
-testbench run that the read at the start of a cycle is that cycle's operation.
+makes only during the cycle. The operation's address is therefore formed in the cycle before from the terms that
+load the source registers: the input of the merge completion register, the input of the fill operation register with
+its fill-buffer read grant, and the host port's lookup_next_valid and lookup_next_address. The host port gives the
+retained request if the current lookup stalls, and otherwise the next value of the host request register, so the
+host take enters only at the last select. The tracker registers that address as the operation address at the edge
+that starts the cycle, and the SRAMs read its set at the same edge. The compare and the request to the router thus
+start from a register. The read enable is formed the same way, because the SRAM model makes its output unknown after
+an edge without enable. The assertions a_read_is_operation and a_operation_address check in every testbench run
+that the read at the start of a cycle is that cycle's operation and that the operation address equals the selected
+source's.
 
 The mid-cycle registers hold what the second half of the lookup needs from the read. They are on clk_mem behind a
 clock gate enabled by mem_phase_ctl, so they load at the mid-cycle edge only, and they are the following.

@@ -178,8 +178,8 @@ clk_result     -97.2 ps / -5.33 ns
 clk_far        +353.8 ps
 =============  ======================
 
-55,311 cells placed, 8,120 um2, utilization 0.423. Its placement is the
-picture ``img/fatimar_dce_place.png``.
+55,311 cells placed, 8,120 um2, utilization 0.423. Its placement was the
+picture ``img/fatimar_dce_place.png`` until R032 replaced it.
 
 R029's tree step (86c899a, eight threads, 40 minutes) put the partitions'
 registers at 704 to 721 ps and left the mean insertion at clk_mem 792.6 ps,

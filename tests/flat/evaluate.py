@@ -12,6 +12,9 @@ from pathlib import Path
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 PARTITIONS = ["u_channel0", "u_channel1", "u_channel2", "u_channel3"]
 
+# Clocks whose mean arrival the top's constraints measure, by mode
+REFERENCED = {"func": ["clk_mem", "clk_ring", "clk_ctl", "clk_far"], "shift": ["clk_mem", "clk_ring"]}
+
 # Insertion targets at the partition registers, in ps
 MEM_INSERTION = 595.0
 MEM_WINDOW = 30.0
@@ -95,9 +98,15 @@ def groups_of(paths_file, endpoints_file):
 
 
 def unconstrained(path):
-    text = read(path)
-    match = re.search(r"There (?:are|is) (\d+) unconstrained endpoints?", text)
-    return int(match.group(1)) if match else 0
+    """Endpoint count of check_setup, which prints nothing when there are none."""
+    count = 0
+    for line in read(path).splitlines():
+        match = re.match(r"^Warning: There (?:are|is) (\d+) unconstrained endpoints?\.$", line)
+        if match:
+            count += int(match.group(1))
+        elif line.strip() and not line.startswith(" "):
+            raise Unparsed(f"{path}: unread line '{line.strip()}'")
+    return count
 
 
 # ----------------------------------------------------------------------------
@@ -115,18 +124,35 @@ def evaluate(folder):
     def info(kind, text):
         print(f"INFO flat.{kind}.{name} {text}")
 
-    status = (folder / "session.status").read_text().split() if (folder / "session.status").is_file() else []
+    status = (folder / "session.status").read_text() if (folder / "session.status").is_file() else ""
     log = (folder / "session.log").read_text() if (folder / "session.log").is_file() else ""
     figures = (folder / "figures.txt").read_text().splitlines() if (folder / "figures.txt").is_file() else []
+    status = re.match(r"^status (\d+) seconds (\d+) peak_kb (\d+)$", status.strip())
     if status:
-        info("session", f"{status[3]} s")
+        info("session", f"{status.group(2)} s, peak {int(status.group(3)) / 1048576:.1f} GB")
     errors = [line for line in log.splitlines() if re.match(r"^Error", line)]
-    if not status or status[1] != "0" or errors or "done" not in figures:
-        item("session", False, (errors or ["session did not finish"])[0])
+    if not status or status.group(1) != "0" or errors or "done" not in figures:
+        reason = f"exit status {status.group(1)}" if status and status.group(1) != "0" else "session did not finish"
+        item("session", False, (errors or [reason])[0])
 
     for line in figures:
         if line.startswith("clock "):
             info("clock", " ".join(line.split()[1:]) + " ps")
+
+    # Reference registers of the port budgets
+    references = {}
+    for line in figures:
+        fields = line.split()
+        if fields[:1] == ["reference"]:
+            references[fields[1]] = fields
+            info("reference", f"{fields[1]:<8} {fields[2]} arrival {fields[8]} ps, mean {fields[6]} ps "
+                 f"over {fields[4]} registers")
+    missing = [clock for clock in REFERENCED.get(mode, ["(mode unknown)"]) if clock not in references]
+    inside = [fields[2] for fields in references.values() if fields[2].split("/")[0] in PARTITIONS]
+    item("reference", not missing and not inside,
+         f"{len(references)} clocks measured on the top's own registers"
+         + (f", none for {' '.join(missing)}" if missing else "")
+         + (f", inside a partition: {' '.join(inside)}" if inside else ""))
 
     # Link
     missing = sorted({module for module in re.findall(r"module (\S+) not found", log)
@@ -183,7 +209,7 @@ def evaluate(folder):
     # Insertion and crossings, information only
     for line in figures:
         fields = line.split()
-        if fields[0] != "insertion":
+        if fields[:1] != ["insertion"]:
             continue
         instance, clock = fields[1], fields[2]
         mean, low, high = float(fields[6]), float(fields[8]), float(fields[10])
@@ -197,7 +223,7 @@ def evaluate(folder):
         skews = []
         for line in figures:
             fields = line.split()
-            if fields[0] == "crossing" and fields[1].startswith(instance + "/"):
+            if fields[:1] == ["crossing"] and fields[1].startswith(instance + "/"):
                 skews.append(abs(float(fields[3]) - float(fields[6])))
         if skews:
             info("crossing", f"{instance} endpoints {len(skews)} launch to capture insertion at most "

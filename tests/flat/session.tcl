@@ -22,8 +22,8 @@ foreach macro {fakeram_256x128 fakeram7_256x32 fakeram7_64x256} {
 # Netlists
 # ----------------------------------------------------------------------------
 # The partition's Liberty view is never read, so each u_channelN can only
-# link to the partition netlist. Taps and fillers have no Liberty and link
-# as black boxes, so the driver checks the log for any other.
+# link to the partition netlist. The driver removes taps and fillers, and
+# checks the log for any other cell that links as a black box.
 read_verilog $::env(PARTITION_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design fatimar_dce
@@ -45,6 +45,95 @@ foreach instance $partitions {
 flush $figures
 
 # ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# Read before the constraints, as in the sign-off, so that the mean clock
+# arrival is measured on the routed wires. Read again after them, because
+# OpenSTA times an output load that is set after the SPEF wrongly until the
+# SPEF is read again.
+proc read_parasitics {partitions} {
+    read_spef $::env(TOP_SPEF)
+    foreach instance $partitions {
+        read_spef -path $instance $::env(PARTITION_SPEF)
+    }
+}
+
+read_parasitics $partitions
+
+# ----------------------------------------------------------------------------
+# Mean clock arrival
+# ----------------------------------------------------------------------------
+# The port budgets count from the mean clock arrival at the top's registers.
+# The sign-off times the top with the partitions and SRAMs as macros, whose
+# pins the helper's at_mean_arrival leaves out. Linked flat, that procedure
+# would also average in the partitions' registers and the SRAMs' clock pins,
+# and pick a reference register inside a partition. So once the constraints
+# source the helper, at_mean_arrival is replaced by flat_mean_arrival, which
+# takes the same mean over the top's own registers, with the helper's own
+# edge and latency procedures, and returns the register nearest to it.
+proc flat_mean_arrival {clock} {
+    global flat_latencies partitions figures
+    set name [get_full_name [get_clocks $clock]]
+
+    # Latencies of every clock, measured once
+    if {![info exists flat_latencies]} {
+        foreach other [all_clocks] {
+            if {![$other is_virtual]} {
+                set_propagated_clock $other
+            }
+        }
+        sta::worst_slack_cmd max
+        set flat_latencies {}
+        foreach pin [all_registers -clock_pins] {
+            set instance [$pin instance]
+            if {[string match fakeram* [[$instance cell] name]]
+                || [lsearch -exact $partitions [lindex [split [get_full_name $instance] /] 0]] >= 0} {
+                continue
+            }
+            set vertex [lindex [$pin vertices] 0]
+            set edge [::clock_arrival::active_edge $vertex]
+            if {$edge eq ""} {
+                continue
+            }
+            dict for {label corners} [::clock_arrival::at_vertex $vertex $edge] {
+                dict set flat_latencies $label $pin [lindex $corners 1]
+            }
+        }
+    }
+    if {![dict exists $flat_latencies $name]} {
+        error "flat_mean_arrival: $name reaches none of the top's registers"
+    }
+
+    # Mean, and the rising register nearest to it
+    set latencies [dict get $flat_latencies $name]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+    set ranked {}
+    dict for {pin latency} $latencies {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {[dict exists $rising $name]} {
+            set arrival [lindex [dict get $rising $name] 1]
+            lappend ranked [list [expr {abs($arrival - $mean)}] [get_full_name $pin] $pin $arrival]
+        }
+    }
+    if {![llength $ranked]} {
+        error "flat_mean_arrival: $name reaches every register of the top inverted"
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset label pin arrival
+    puts $figures [format "reference %s %s registers %d mean %.1f arrival %.1f" $name $label \
+        [dict size $latencies] [expr {$mean * 1e12}] [expr {$arrival * 1e12}]]
+    flush $figures
+    return [list -clock $name -reference_pin $pin]
+}
+
+# Stand-in, installed behind the helper
+trace add execution source leave {apply {{command code result operation} {
+    if {$code == 0 && [file normalize [lindex $command end]] eq "/opt/signoff/sdc.tcl"} {
+        rename ::at_mean_arrival {}
+        interp alias {} ::at_mean_arrival {} ::flat_mean_arrival
+    }
+}}}
+
+# ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
 set ::clock_tree_built 1
@@ -53,31 +142,11 @@ if {$::env(MODE) eq "func"} {
     read_sdc tests/flat/flat_ring.sdc
 }
 set_propagated_clock [all_clocks]
-
-# OpenSTA passes no rising clock edge through an ICG whose SE is held at 1,
-# which leaves every gated register unclocked in shift. As in the flow's
-# constraint check, the scan flops' SE pins are held at 1 in place of scan_en.
-if {$::env(MODE) eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set scan_enables {}
-    foreach flop [get_cells -hierarchical -filter "ref_name =~ SDF*" *] {
-        lappend scan_enables [get_full_name $flop]/SE
-    }
-    set_case_analysis 1 [get_pins $scan_enables]
-}
 foreach clock [all_clocks] {
     puts $figures "clock [get_full_name $clock] period [get_property $clock period]"
 }
 
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-# Read after the constraints, because OpenSTA times an output load that is
-# set after the SPEF wrongly until the SPEF is read again.
-read_spef $::env(TOP_SPEF)
-foreach instance $partitions {
-    read_spef -path $instance $::env(PARTITION_SPEF)
-}
+read_parasitics $partitions
 report_parasitic_annotation -report_unannotated > $report_dir/annotation.txt
 
 # A driver without a load (a tie cell or a tree's dummy load left open) has
