@@ -353,8 +353,6 @@ module dce_tracker
   logic [3:0]             bypass_used;
   logic                   bypass_full;
 
-  assign bypass               = write_back_valid && write_back_set == op_set;
-  assign bypass_mask          = bypass && write_back_mask;
   assign write_back_line_mask = {write_back_words[1], write_back_words[0]};
 
   always_comb begin
@@ -732,9 +730,15 @@ module dce_tracker
   // ==========================================================================
   // Write-back
   // ==========================================================================
-  logic write_back_next;
+  logic       write_back_next;
+  logic       write_back_valid_next;
+  logic       write_back_mask_next;
+  logic [7:0] write_back_set_next;
 
-  assign write_back_next = do_host || select_done || (select_fill && fill_merge && fill_error);
+  assign write_back_next       = do_host || select_done || (select_fill && fill_merge && fill_error);
+  assign write_back_valid_next = rst_n && (sweep_active || write_back_next);
+  assign write_back_mask_next  = rst_n && (sweep_active || (do_host && host_write) || (select_done && mid_hit));
+  assign write_back_set_next   = sweep_active ? sweep_set : op_set;
 
   // The write-back register is on clk_mem and loads at the edge that ends
   // the clk_ctl cycle, so that the memories' write-side inputs come from
@@ -750,26 +754,17 @@ module dce_tracker
   );
 
   always_ff @(posedge write_back_clock) begin
-    if (!rst_n) begin
-      write_back_valid <= 1'b0;
-      write_back_mask  <= 1'b0;
-    end else if (sweep_active) begin
-      write_back_valid <= 1'b1;
-      write_back_mask  <= 1'b1;
-    end else begin
-      write_back_valid <= write_back_next;
-      write_back_mask  <= (do_host && host_write) || (select_done && mid_hit);
-    end
+    write_back_valid <= write_back_valid_next;
+    write_back_mask  <= write_back_mask_next;
+    write_back_set   <= write_back_set_next;
   end
 
   always_ff @(posedge write_back_clock) begin
     if (sweep_active) begin
-      write_back_set   <= sweep_set;
       write_back_all   <= 1'b1;
       write_back_way   <= 2'd0;
       write_back_words <= '0;
     end else begin
-      write_back_set   <= op_set;
       write_back_all   <= 1'b0;
       write_back_way   <= mid_target_way;
       write_back_words <= {mid_target_mask[255:128], mid_target_mask[127:0]};
@@ -778,6 +773,17 @@ module dce_tracker
       write_back_tag[way] <= sweep_active ? 32'd0 : mid_tag_next[way];
     end
   end
+
+  // The next lookup's bypass is decided here from the write-back register's
+  // inputs, so that the first half starts from a register instead of a set
+  // compare that fans out to every tag and mask mux.
+  always_ff @(posedge clk_ctl) begin
+    bypass      <= write_back_valid_next && write_back_set_next == next_address[9:2];
+    bypass_mask <= write_back_valid_next && write_back_mask_next && write_back_set_next == next_address[9:2];
+  end
+
+  a_bypass_registered : assert property (@(posedge clk_mem) disable iff (!rst_n)
+    mem_phase_ctl |-> bypass == (write_back_valid && write_back_set == op_set) && bypass_mask == (bypass && write_back_mask));
 
   // ==========================================================================
   // Eviction groups
