@@ -318,6 +318,11 @@ The bypasses are the following, and no others exist.
 | merged write-back   | In a partition, a merged line waiting for DRAM goes ahead of new line requests.              |
 +---------------------+----------------------------------------------------------------------------------------------+
 
+The write-back bypass is decided one cycle ahead, from the write-back register's inputs and the next operation's
+address, and held in the bypass registers, so that the first half of the lookup starts from registers rather than
+from a set compare that fans out to every tag and mask mux. The assertion a_bypass_registered checks in every
+testbench run that they equal the compare of the write-back register with the operation's set.
+
 The pending table and the eviction groups take a lookup's allocation one cycle late, because the stall decision is
 formed from the mid-cycle registers, and the second half of the cycle has no room after it for the table's entry
 decode and state update. The tracker registers the allocation at the end of the lookup cycle, and the table loads it

@@ -11,24 +11,26 @@ take what the lookup needs from the read, and the stall decision and the
 write-back follow from them in the second half. Placed at the slow corner with
 ideal clocks, the top is within 5% of each period for the first time.
 
-The placed figures of the last run on the old lookup and of both steps of the
-change are the following.
+The placed figures (WNS in ps / TNS in ns) of the last run on the old lookup
+and of the three steps of the change are the following.
 
-==========  ======================  ======================  ======================
-Group       R029 (86c899a)          R032a (b8bca47)         R032b (61785d8)
-==========  ======================  ======================  ======================
-clk_ctl     -145.3 ps / -4.92 ns     +76.3 ps                +27.6 ps
-clk_mem     -97.0 ps / -15.28 ns    -99.9 ps / -53.1 ns     -39.5 ps / -0.50 ns
-clk_result  -97.2 ps / -5.33 ns     (removed)               (removed)
-clk_far     +353.8 ps               +434.4 ps               +443.8 ps
-cells       55,311                  56,142                  56,491
-==========  ======================  ======================  ======================
+==========  ==================  ==================  ==================  ==================
+Group       R029 (86c899a)      R032a (b8bca47)     R032b (61785d8)     R032c (8ae149c)
+==========  ==================  ==================  ==================  ==================
+clk_ctl     -145.3 / -4.92      +76.3               +27.6               +25.6
+clk_mem     -97.0 / -15.28      -99.9 / -53.1       -39.5 / -0.50       -38.1 / -0.15
+clk_result  -97.2 / -5.33       (removed)           (removed)           (removed)
+clk_far     +353.8              +434.4              +443.8              +430.1
+cells       55,311              56,142              56,491              55,876
+==========  ==================  ==================  ==================  ==================
 
-R032b placed at a utilization of 0.425 (8,397.9 um2 of cells) with the
-partition views of R016. Its placement is now the picture
-``img/fatimar_dce_place.png``, which showed R029's before. Both R032 runs are
-placements of the scratch clone that became 61785d8; the clock tree and
-routing of this RTL are run R034.
+R032a and R032b placed with the partition views of R016, R032c with those of
+the rebuilt partition (R033), all at four threads in a scratch clone whose RTL
+and flow equal the commit named. R032b's placement is the picture
+``img/fatimar_dce_place.png``, which showed R029's before. R034, the flow of
+61785d8 at eight threads with R033's views, placed at clk_mem -57.6 ps
+(TNS -9.60 ns) and clk_ctl +15.7 ps, and was stopped in its tree step when
+R032c showed the registered bypass. R035 continues from R032c's placement.
 
 2 Cause and change
 ==================
@@ -87,12 +89,23 @@ builds the SRAM clocks ahead. clk_ctl's worst path is unchanged in kind: the
 ctl reset register through partition 0's reset-gated line_rsp_valid and the
 response chain into partition 3's line_rsp_ready.
 
+R034's worst clk_mem paths started at the operation register's set bits and
+ran through the bypass compare with the write-back set, whose result fans
+out to every tag and mask mux (a buffer tree of 37 loads), into the victim
+mask (-57.6 ps). 8ae149c decides the next lookup's bypass a cycle ahead from
+the write-back register's inputs and registers it. In R032c the worst
+clk_mem paths are the partitions' controller outputs (mc0_dn_beat[48],
+-38.1 ps), whose view carries the partition's own clock insertion while the
+top's clocks are still ideal, and the tracker's first half has margin.
+
 5 Checks
 ========
 
-On 61785d8's RTL the bench passes 16 of 16 runs (998 and 999 lines per 1,000
+On 8ae149c's RTL the bench passes 16 of 16 runs (998 and 999 lines per 1,000
 clk_ctl cycles, as before), lint is clean, and the assertion run
-(tests/assert) passes 12 of 12 runs with 5 assertions compiled in. Its
-selftest, with the retained entry left out of lookup_next_address, fails in
-12 of 12 runs on a_operation_address. The pipeline model passes unchanged
+(tests/assert) passes 12 of 12 runs with 6 assertions compiled in. Its
+selftest, with the retained entry left out of lookup_next_address, failed in
+12 of 12 runs on a_operation_address on 61785d8's RTL. The top's mutant check
+on 61785d8 caught 30 of 30 and 20 of 20 control mutants, and coverage
+passed. The pipeline model passes unchanged
 (1,119,222 states).
