@@ -217,6 +217,14 @@ set gated_outputs [get_ports {mc*_dn_valid mc*_up_credit}]
 set_max_delay 1800 -ignore_clock_latency -through [get_pins u_channel*/mem_rst_n] -to $gated_outputs
 set_false_path -hold -through [get_pins u_channel*/mem_rst_n] -to $gated_outputs
 
+# Each partition's ctl_rst_n gates its line_rsp_valid and line_req_ready in
+# the same way, and the assertion a_gated_outputs_low checks in every bench
+# run that both stay low in the cycle of the release. Paths from the reset
+# through them are only bounded.
+set reset_gated [get_pins {u_channel*/line_rsp_valid u_channel*/line_req_ready}]
+set_max_delay 1800 -ignore_clock_latency -through [get_pins u_channel*/ctl_rst_n] -through $reset_gated
+set_false_path -hold -through [get_pins u_channel*/ctl_rst_n] -through $reset_gated
+
 # ----------------------------------------------------------------------------
 # clk_ctl ports
 # ----------------------------------------------------------------------------

@@ -266,6 +266,10 @@ module fatimar_dce
   logic [3:0][LINE_BYTES-1:0]       line_rsp_be;
   logic [3:0][HOST_ID_BITS-1:0]     line_rsp_id;
   logic [3:0][ENTRY_BITS-1:0]       line_rsp_entry;
+
+  // The partitions' reset-gated valid and ready stay low in the cycle in
+  // which ctl_rst_n is released, which the constraints rely on.
+  a_gated_outputs_low : assert property (@(posedge clk_ctl) !ctl_rst_n |=> line_rsp_valid == 4'b0000 && line_req_ready == 4'b0000);
   logic [3:0]                       line_rsp_error;
 
   // Register ring and scan
