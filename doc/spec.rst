@@ -850,7 +850,10 @@ clk_ctl             clk_far  1,818 ps  100 ps  100 ps       1,618 ps
 ==================  =======  ========  ======  ===========  ========
 
 Crossings from clk_ring pass a synchronizer or the qualified status handshake and are bounded by set_max_delay at
-1.8 ns. No multicycle or false path lies inside one clock without a proof or a testbench assertion, and every timing
+1.8 ns. Each partition gates its controller outputs mc_dn_valid and mc_up_credit with mem_rst_n, and its
+line_rsp_valid and line_req_ready with ctl_rst_n. The assertion of these resets is asynchronous, and their release
+cannot change the gated outputs, whose registers the synchronous reset holds low (assertion a_gated_outputs_low for
+the ctl reset), so paths from the resets through them are bounded at 1.8 ns rather than timed. No multicycle or false path lies inside one clock without a proof or a testbench assertion, and every timing
 exception has a written reason in the constraints.
 
 9.3 Tracker loop

@@ -1,0 +1,79 @@
+=====================================================
+R035: the split tracker through the top's clock tree
+=====================================================
+
+1 Result
+========
+
+R035 runs the flow of 8ae149c at eight threads from R032c's placement (the
+same RTL and flow, placed at four threads in a scratch clone). Its tree step
+took 41 minutes and its repair 16 minutes, and global routing had started
+when this record was written. Timed in sessions with one corner loaded each,
+on placement parasitics, the repaired tree database gives the following
+(WNS in ps / TNS in ns).
+
+==============  ======================  ======================  ======================
+Group           R029 after the repair   R035 after the tree     R035 after the repair
+==============  ======================  ======================  ======================
+setup clk_ctl   -459.9                  -89.8 / -3.36           -82.6 / -2.56
+setup clk_mem   -243.0                  -161.1 / -65.33         -155.4 / -61.62
+clk_result      -172.5                  (removed)               (removed)
+setup clk_far   n/a                     +325.2                  +330.5
+hold, slow      -91.1                   -127.4 (clk_ring)       -127.1 (clk_ring)
+hold, fast      -80.5                   not run                 -156.8 (clk_mem)
+==============  ======================  ======================  ======================
+
+The mean insertion after the tree is 749.5 ps on clk_mem, 750.0 ps on clk_ctl
+(734.9 to 769.2 ps) and 749.8 ps on clk_far, all over the 714 ps limit for the
+divided clocks, as in R029.
+
+2 Remaining setup paths
+=======================
+
+The worst clk_mem paths end at the tracker SRAMs' read address, which the
+SRAMs take at the edge that ends the clk_ctl cycle. After the tree, the worst
+one started at the ctl reset register and ran through partition 0's
+reset-gated line_rsp_valid (a 367 ps arc in its timing view), the host port's
+response pick and the completion select into the next address:
+
+::
+
+   u_clock_reset.ctl_rst_n_reg/CLK                                       748.01
+   u_channel0/line_rsp_valid (dce_channel)                              1218.94
+   u_tracker.g_way[0].g_word[0].u_mask.u_ram/addr_in[1] (fakeram_256x128) 2463.64
+   -161.10   slack (VIOLATED)
+
+After the repair the worst one starts at a pending-table state register and
+runs through the table's fill-port grant, a chain of about eight OR and
+AND-OR gates, into the fill operation's select of the next address and its
+fanout of over a hundred loads (-155.4 ps). The next read address thus
+depends on the same cycle's completion and fill arrivals, and both come late.
+Registering them one cycle earlier, so that the next address selects among
+registers only, is the next change. The fill read grant is structurally
+qualified by its request, so the fill term could use the fill register
+directly; the merge completion would need one more register stage.
+
+clk_ctl's worst path (-82.6 ps) starts at the far generation register in the
+clock and reset unit, a clk_mem register that changes in mid cycle, and ends
+in the pending table's state.
+
+3 Reset-gated partition outputs
+===============================
+
+Each partition forces its line_rsp_valid and line_req_ready low with ctl_rst_n,
+as it does its controller outputs with mem_rst_n. The release cannot change
+either output, because both registers are held low by the synchronous reset,
+and the assertion is asynchronous. 1f4f7fb bounds those paths at 1.8 ns, as
+the constraints already did for mem_rst_n, and the assertion
+a_gated_outputs_low checks the release in every bench run. Timed on R035's
+repaired database, clk_ctl TNS went from -2.56 to -1.96 ns and the worst
+paths did not change; the repair had already made the reset paths meet.
+R030's sign-off had its worst clk_ctl path (-489.6 ps) on this reset path.
+R035 itself runs with the constraints of 8ae149c.
+
+4 Hold
+======
+
+Hold is not repaired at the top (hold_buffer_percent 0). At the fast corner
+alone, with the constraints of 1f4f7fb, the repaired tree misses by 156.8 ps on clk_mem (TNS -51.3 ns), 82.4 ps
+on clk_ctl (TNS -77.7 ns), 46.3 ps on clk_far and 118.0 ps on clk_ring.
