@@ -18,8 +18,10 @@ net over the slew limit. The top was routed to GDS in R030 on the RTL from
 before the tracker change below, and its sign-off ran in groups: most checks
 pass, and setup, hold and slew miss. The tracker's lookup has since been split
 at the mid-cycle clk_mem edge (R032): the top now places within 5% of each
-period at the slow corner, and its run from that RTL (R035) was in its clock
-tree step at this commit. The specification is `doc/spec.rst`, the ports and
+period at the slow corner. Its run from that RTL (R035) misses setup by
+155 ps (clk_mem) and 83 ps (clk_ctl) after the tree and repair, against 243
+and 460 ps before the change (R029), and was in global routing at this
+commit. The specification is `doc/spec.rst`, the ports and
 registers are in `doc/interface.rst`, and the review record is in
 `doc/design_review.rst`. The run log is `runs/runs.rst`.
 
@@ -40,7 +42,7 @@ the bench run on the commit given.
 | dce_channel power, IR drop | IR drop at most 1.0% | 5.07 mW; IR drop passes | R033 |
 | dce_channel routing | no violation, no overflow | routing and DRC pass in sign-off | R033 |
 | fatimar_dce setup, placed | within about 5% of each period | clk_mem -38.1 ps (4.2%, TNS -0.15 ns), clk_ctl +25.6 ps, clk_far +430.1 ps; ideal clocks without the SRAM clock lead; before the tracker split (R029): clk_ctl -145.3 ps (8.0%), clk_mem -97.0 ps (10.7%) | R032c (8ae149c), R029 |
-| fatimar_dce after the tree | no negative slack | not yet measured for the split tracker (R035 in its tree step); R029 on the old lookup: clk_ctl -459.9 ps | R035, R029 |
+| fatimar_dce after the tree | no negative slack | after the repair, one corner per session: setup clk_mem -155.4 ps, clk_ctl -82.6 ps, clk_far +330.5 ps; hold -156.8 ps fast (no hold repair at the top); R029 on the old lookup: clk_ctl -459.9 ps, clk_mem -243.0 ps, clk_result -172.5 ps | R035 (8ae149c), R029 |
 | fatimar_dce setup and hold, routed | no negative slack | old lookup, sign-off func SS: setup clk_ctl -489.6 ps, clk_mem -387.2 ps, clk_result -378.6 ps, clk_far -93.4 ps, recovery -118.5 ps; hold clk_ctl -180.1 ps, func FF hold -195.4 ps (no hold repair at the top) | R030 |
 | fatimar_dce slew and capacitance | Liberty's limits | old lookup: 2,415 pins over the slew limit at SS (worst 1.436 ns, repeaters in the band above the partitions), 129 over capacitance | R030 |
 | fatimar_dce sign-off | SIGNOFF PASS | old lookup, run in groups: lock, design, bench, coverage, mutants, gatesim, size, structure, equiv, crossings, grid, lvs, placement, macros, routing, power, ir, drc (300 of 1,500 windows), parasitics and corners pass; rtl fails (netlist older than the RTL); slack and electrical open; levels fails (partition OPEN); no whole run recorded | R030 |
@@ -96,9 +98,13 @@ Closed:
 Open:
 
 - The top has not been routed from the split tracker's RTL. R035 (8ae149c's
-  RTL, placed at clk_mem -38.1 ps) was in its clock tree step at this commit;
-  the next steps are its repair, global and detailed routing, and a whole
-  sign-off run with `--record`.
+  RTL) was in global routing at this commit. After its tree and repair the
+  worst clk_mem paths end at the tracker SRAMs' next read address, which
+  depends on the same cycle's completion and fill arrivals from the response
+  pick and the pending table's fill-port grant (R035 record, section 2);
+  selecting the next address among registers only is the next RTL change.
+  clk_ctl's worst path runs from the far generation register into the
+  pending table (-82.6 ps).
 - Top hold is not repaired: on R030, hold missed by up to 195 ps at the fast
   corner, over 4,000 endpoints, many of them the host and far data inputs
   against a zero hold budget, and the partitions' controller outputs miss
@@ -111,9 +117,10 @@ Open:
   is set for R035.
 - Clock insertion: the partitions' flops sit at 702 to 816 ps against the
   595 ps target, and the divided clocks at the partitions exceed 714 ps.
-- clk_ctl's worst path at the top runs from the ctl reset register through
-  partition 0's reset-gated line_rsp_valid and the response chain into
-  partition 3's line_rsp_ready.
+- Paths from the ctl reset through the partitions' reset-gated valid and
+  ready are bounded at 1.8 ns since 1f4f7fb, as mem_rst_n's already were;
+  R030's worst clk_ctl path was one of them. R035 ran with the constraints
+  from before that change.
 - dce_channel: setup -10.7 ps on 3 endpoints and one slew net (R033), both in
   `signoff/pending`; the routed-level repair rebuilds every wire, which moved
   slack by tens of picoseconds in each of R013, R016 and R017.
