@@ -57,8 +57,8 @@ the bench run on the commit given.
 | SLVT share | at most 28% of cells | top 11.6% and partitions 7.0% (layout script on the routed top); top 13.9% after synthesis (8ae149c) | R030 |
 | Insertion at partition flops | 595 ps from the top's clk_mem pin | 702 to 816 ps routed (layout script); flat timing: clk_mem 715 to 800 ps | R030 |
 | Top registers, mean insertion | divided clocks at most 714 ps and within 100 ps of clk_mem | clk_mem 792.6, clk_ctl 768.7, clk_far 764.7 ps after the repair (R029); flat timing: partitions' clk_ctl 717 to 788 ps, crossing skew up to 175 ps | R029, R030 |
-| Mutants | signoff mutant check | top 30 of 30 and 20 of 20 control (61785d8); partition 30 of 30 and 20 of 20 (R033) | 61785d8, R033 |
-| Coverage | 90% lines and branches | passes at both levels | 61785d8, R033 |
+| Mutants | signoff mutant check | top 30 of 30 and 20 of 20 control; partition 30 of 30 and 20 of 20 | 195a315 (CI) |
+| Coverage | 90% lines and branches | passes at both levels | 195a315 (CI) |
 | Reset simulation | no control output unknown after reset | top 20 of 20, partition 8 of 8 | 73c1cdd |
 | Flat timing of both levels | every mode and corner | runs in all four sessions on R030 (old lookup): func slow setup clk_ctl -599.5 ps (sign-off on the views: -489.6 ps), hold -283.2 ps; func fast hold -229.5 ps; shift hold clk_mem -601.3 ps | R030 |
 | Top scan shift | every chain, pin to pin | all 25 chains shift pin to pin, through the partitions, on the routed final database | R030 |
