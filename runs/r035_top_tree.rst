@@ -7,8 +7,10 @@ R035: the split tracker through the top's clock tree
 
 R035 runs the flow of 8ae149c at eight threads from R032c's placement (the
 same RTL and flow, placed at four threads in a scratch clone). Its tree step
-took 41 minutes and its repair 16 minutes, and global routing had started
-when this record was written. Timed in sessions with one corner loaded each,
+took 41 minutes, its repair 16 minutes and its global routing 75 minutes
+(67 of them in the resistance-aware router, 19 congestion iterations, no
+overflow, 2.08 m of wire on 68,360 nets). Detailed routing had started when
+this record was written. Timed in sessions with one corner loaded each,
 on placement parasitics, the repaired tree database gives the following
 (WNS in ps / TNS in ns).
 
@@ -71,7 +73,18 @@ paths did not change; the repair had already made the reset paths meet.
 R030's sign-off had its worst clk_ctl path (-489.6 ps) on this reset path.
 R035 itself runs with the constraints of 8ae149c.
 
-4 Hold
+4 Global route
+==============
+
+The flow's report after global routing, which loads both corners and so
+mixes the divided clocks' latencies, gives setup clk_ctl -201.7 ps (TNS
+-26.0 ns), clk_mem -190.2 ps (TNS -70.4 ns) and clk_far +144.7 ps on the
+global routes' parasitics, with 61,053 cells (9,076.5 um2). Its electrical
+report lists 976 slew and 69 capacitance violations, the worst 1.63 ns at a
+gate input; the repair after global routing stays skipped at the top. Mean
+insertion: clk_mem 732.8 ps, clk_ctl 732.2 ps, clk_far 727.3 ps.
+
+5 Hold
 ======
 
 Hold is not repaired at the top (hold_buffer_percent 0). At the fast corner

@@ -49,7 +49,7 @@ R031  fatimar_dce   scratch      global route    clk_mem -258 (guides)        -1
 R032  fatimar_dce   8ae149c      placement       clk_mem -38, clk_ctl +26     -0.15     not run   not run     n/a    8,351
 R033  dce_channel   4e5da16      routed, GDS     clk_mem -11, clk_ctl +10     -0.02     +6.7      0           0      5,111
 R034  fatimar_dce   61785d8      placement       clk_mem -58, clk_ctl +16     -9.60     not run   not run     n/a    8,352
-R035  fatimar_dce   8ae149c      clock tree      clk_mem -155, clk_ctl -83    -64.2     -156.8    running     n/a    9,003
+R035  fatimar_dce   8ae149c      global route    clk_mem -155, clk_ctl -83    -64.2     -156.8    0           n/a    9,003
 ====  ============  ===========  ==============  ===========================  ========  ========  ==========  =====  =========
 
 Area is standard-cell area at the stage reached, without fill, macros or the

@@ -20,8 +20,8 @@ pass, and setup, hold and slew miss. The tracker's lookup has since been split
 at the mid-cycle clk_mem edge (R032): the top now places within 5% of each
 period at the slow corner. Its run from that RTL (R035) misses setup by
 155 ps (clk_mem) and 83 ps (clk_ctl) after the tree and repair, against 243
-and 460 ps before the change (R029), and was in global routing at this
-commit. The specification is `doc/spec.rst`, the ports and
+and 460 ps before the change (R029), routed globally with no overflow, and was
+in detailed routing at this commit. The specification is `doc/spec.rst`, the ports and
 registers are in `doc/interface.rst`, and the review record is in
 `doc/design_review.rst`. The run log is `runs/runs.rst`.
 
@@ -97,8 +97,10 @@ Closed:
 
 Open:
 
-- The top has not been routed from the split tracker's RTL. R035 (8ae149c's
-  RTL) was in global routing at this commit. After its tree and repair the
+- The top has not been routed in detail from the split tracker's RTL. R035
+  (8ae149c's RTL) routed globally with no overflow (the flow's report, both
+  corners loaded: setup clk_ctl -201.7 ps, clk_mem -190.2 ps; 976 slew
+  violations) and was in detailed routing at this commit. After its tree and repair the
   worst clk_mem paths end at the tracker SRAMs' next read address, which
   depends on the same cycle's completion and fill arrivals from the response
   pick and the pending table's fill-port grant (R035 record, section 2);
