@@ -65,11 +65,11 @@ read_parasitics $partitions
 # ----------------------------------------------------------------------------
 # The port budgets count from the mean clock arrival at the top's registers.
 # The sign-off times the top with the partitions and SRAMs as macros, whose
-# pins the helper's at_mean_arrival leaves out. Linked flat, that procedure
+# pins the sign-off's at_mean_arrival procedure leaves out. Linked flat, that procedure
 # would also average in the partitions' registers and the SRAMs' clock pins,
 # and pick a reference register inside a partition. So once the constraints
-# source the helper, at_mean_arrival is replaced by flat_mean_arrival, which
-# takes the same mean over the top's own registers, with the helper's own
+# source the sign-off's procedures, at_mean_arrival is replaced by flat_mean_arrival, which
+# takes the same mean over the top's own registers, with the sign-off's own
 # edge and latency procedures, and returns the register nearest to it.
 proc flat_mean_arrival {clock} {
     global flat_latencies partitions figures
@@ -125,7 +125,7 @@ proc flat_mean_arrival {clock} {
     return [list -clock $name -reference_pin $pin]
 }
 
-# Stand-in, installed behind the helper
+# Stand-in, installed after the sign-off's procedures are sourced
 trace add execution source leave {apply {{command code result operation} {
     if {$code == 0 && [file normalize [lindex $command end]] eq "/opt/signoff/sdc.tcl"} {
         rename ::at_mean_arrival {}
