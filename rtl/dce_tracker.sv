@@ -110,26 +110,37 @@ module dce_tracker
   assign sweep_busy = sweep_active;
 
   // ==========================================================================
-  // Merge completion register
+  // Merge completion registers
   // ==========================================================================
-  // A merge completion takes the next lookup cycle without condition, so one
-  // register always has room.
+  // A merge completion waits one cycle in the stage register and then takes
+  // the lookup cycle without condition, so each register always has room.
+  // The stage lets the memories' read address come from a register, since
+  // the push and its pending-table address arrive late in the cycle.
+  logic                  done_stage_valid;
+  logic [ENTRY_BITS-1:0] done_stage_entry;
+  logic [33:0]           done_stage_address;
   logic                  done_valid;
   logic [ENTRY_BITS-1:0] done_entry;
   logic [33:0]           done_address;
 
   always_ff @(posedge clk_ctl) begin
     if (!rst_n) begin
-      done_valid <= 1'b0;
+      done_stage_valid <= 1'b0;
+      done_valid       <= 1'b0;
     end else begin
-      done_valid <= merge_done_push;
+      done_stage_valid <= merge_done_push;
+      done_valid       <= done_stage_valid;
     end
   end
 
   always_ff @(posedge clk_ctl) begin
     if (merge_done_push) begin
-      done_entry   <= merge_done_entry;
-      done_address <= port_address;
+      done_stage_entry   <= merge_done_entry;
+      done_stage_address <= port_address;
+    end
+    if (done_stage_valid) begin
+      done_entry   <= done_stage_entry;
+      done_address <= done_stage_address;
     end
   end
 
@@ -211,27 +222,27 @@ module dce_tracker
   // The operation's address is registered from the terms that load the
   // completion, fill and host registers, so that the compare starts from a
   // register and the memories read its set at the edge that starts the
-  // cycle.
+  // cycle. A fill read is granted only to a loaded fill register, so the
+  // fill term takes the register's address.
   logic        done_valid_next;
   logic        fill_ready_next;
-  logic [33:0] done_address_next;
-  logic [33:0] fill_address_next;
   logic [33:0] next_address;
 
-  assign done_valid_next   = rst_n && merge_done_push;
-  assign fill_ready_next   = rst_n && fill_read_grant && (fill_load || (fill_valid && !fill_take));
-  assign done_address_next = merge_done_push ? port_address : done_address;
-  assign fill_address_next = fill_load ? port_address : fill_address;
+  assign done_valid_next = rst_n && done_stage_valid;
+  assign fill_ready_next = rst_n && fill_read_grant;
 
   always_comb begin
     if (done_valid_next) begin
-      next_address = done_address_next;
+      next_address = done_stage_address;
     end else if (fill_ready_next) begin
-      next_address = fill_address_next;
+      next_address = fill_address;
     end else begin
       next_address = host_next_address;
     end
   end
+
+  a_fill_grant_loaded : assert property (@(posedge clk_ctl) disable iff (!rst_n)
+    fill_read_grant |-> fill_valid && !fill_take && !fill_load);
 
   always_ff @(posedge clk_ctl) begin
     op_address <= next_address;
