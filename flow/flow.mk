@@ -103,6 +103,15 @@ $(PARTITION_GDS):
 	$(MAKE) -f flow/flow.mk LEVEL=$(PARTITION) final
 endif
 
+# The top repairs hold after the tree in one session a corner.
+ifeq ($(LEVEL),$(PARTITION))
+HOLD_SCRIPT  :=
+HOLD_CORNERS :=
+else
+HOLD_SCRIPT  := flow/hold_repair.tcl
+HOLD_CORNERS := fast slow
+endif
+
 $(eval $(call stage_inputs,synth,$(RTL_FILES) flow/synth.tcl flow/config/$(LEVEL).tcl $(SLOW_LIBS)))
 $(eval $(call stage_inputs,floorplan,$(BUILD_DIR)/1_synth.v $(PARTITION_VIEWS) flow/floorplan.tcl flow/floorplan_$(LEVEL).tcl \
                                      flow/pdn.tcl flow/scan.tcl flow/load.tcl flow/config/$(LEVEL).tcl $(SDC)))
@@ -111,7 +120,7 @@ $(eval $(call stage_inputs,place,$(BUILD_DIR)/2_floorplan.odb flow/place.tcl flo
 $(eval $(call stage_inputs,tree,$(BUILD_DIR)/3_place.odb $(FAST_LIBS) flow/cts.tcl flow/cts_top.tcl flow/load.tcl \
                                 flow/report.tcl flow/config/$(LEVEL).tcl $(ROUTE_CONFIG) $(SDC)))
 $(eval $(call stage_inputs,cts,$(BUILD_DIR)/4_1_tree.odb flow/cts_repair.tcl flow/load.tcl flow/report.tcl \
-                               flow/config/$(LEVEL).tcl $(ROUTE_CONFIG) $(SDC)))
+                               flow/config/$(LEVEL).tcl $(ROUTE_CONFIG) $(SDC) $(HOLD_SCRIPT)))
 $(eval $(call stage_inputs,grt,$(BUILD_DIR)/4_cts.odb flow/global_route.tcl flow/load.tcl flow/report.tcl $(ROUTE_CONFIG) \
                                $(wildcard flow/config/$(LEVEL)_grt.tcl) $(SDC)))
 $(eval $(call stage_inputs,route,$(BUILD_DIR)/5_1_grt.odb flow/detail_route.tcl flow/load.tcl $(ROUTE_CONFIG)))
@@ -140,6 +149,10 @@ $(BUILD_DIR)/4_1_tree.odb: $(STAMP_DIR)/tree.sha
 
 $(BUILD_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sha
 	CORNERS="slow fast" $(OPENROAD_RUN) -log $(LOG_DIR)/4_cts.log flow/cts_repair.tcl > $(LOG_DIR)/4_cts.out
+	for corner in $(HOLD_CORNERS); do \
+	  CORNERS=$$corner $(OPENROAD_RUN) -log $(LOG_DIR)/4_cts_hold_$$corner.log $(HOLD_SCRIPT) \
+	    > $(LOG_DIR)/4_cts_hold_$$corner.out || { rm -f $@; exit 1; }; \
+	done
 
 $(BUILD_DIR)/5_1_grt.odb: $(STAMP_DIR)/grt.sha
 	CORNERS="slow fast" $(OPENROAD_RUN) -log $(LOG_DIR)/5_1_grt.log flow/global_route.tcl > $(LOG_DIR)/5_1_grt.out

@@ -1,0 +1,44 @@
+# ============================================================================
+# hold_repair.tcl : hold repair with one corner loaded
+# ============================================================================
+
+suppress_message STA 1212
+source flow/load.tcl
+source flow/report.tcl
+
+read_db $build_dir/4_cts.odb
+source $platform_dir/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_wire_rc -clock -layer M5
+
+set ::sdc_mode flow
+set ::clock_tree_built 1
+read_sdc constraints/$level.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set file [open $build_dir/reports/4_cts_hold_$corners.txt w]
+puts $file "before"
+report_group_slack $file min
+report_group_slack $file
+report_size $file
+
+# With both corners in one session, the divided clocks get the slow
+# latency up to their divider at the fast corner too, and their hold misses
+# are overstated; each corner is therefore repaired in a session of its own.
+repair_timing -hold -hold_margin $hold_session_margin_ps -max_buffer_percent $hold_session_buffer_percent
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+puts $file "after"
+report_group_slack $file min
+report_group_slack $file
+report_size $file
+close $file
+
+write_db $build_dir/4_cts.odb
