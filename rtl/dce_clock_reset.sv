@@ -184,6 +184,10 @@ module dce_clock_reset
   // two, and the sign-off comparison of the routed top with the RTL found no
   // partner for it (R029). phase_count counts every edge out of reset, so
   // the two sequences are the same.
+  // mem_phase_ctl is phase_count[0] itself. As a register of its own it had
+  // phase_count[0]'s next state and reset, synthesis merged the two, and the
+  // comparison with the RTL failed on every register that reads the count
+  // (R035).
   logic [1:0] phase_count;
 
   always_ff @(posedge clk_mem) begin
@@ -192,15 +196,15 @@ module dce_clock_reset
       mem_phase       <= 1'b1;
       phase_ctl_early <= 1'b1;
       phase_far_early <= 1'b1;
-      mem_phase_ctl   <= 1'b0;
     end else begin
       phase_count     <= phase_count + 2'd1;
       mem_phase       <= phase_count[0];
       phase_ctl_early <= ~phase_ctl_early;
       phase_far_early <= phase_count == 2'd3;
-      mem_phase_ctl   <= ~phase_count[0];
     end
   end
+
+  assign mem_phase_ctl = phase_count[0];
 
   // ==========================================================================
   // Far id generation
