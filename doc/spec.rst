@@ -248,9 +248,9 @@ clk_mem cycles). The testbench checks it for a write miss, a write hit, a read h
 measured at most 9 clk_mem cycles from the host handshake to the command seen at the controller.
 
 The read at the edge that starts a cycle must already be that cycle's operation, which the select of section 3.2
-makes only during the cycle. The operation's address is therefore formed in the cycle before from the terms that
-load the source registers: the input of the merge completion register, the input of the fill operation register with
-its fill-buffer read grant, and the host port's lookup_next_valid and lookup_next_address. The host port gives the
+makes only during the cycle. The operation's address is therefore formed in the cycle before from registers and the
+host port's next request: the merge completion stage register, the fill operation register with its fill-buffer
+read grant, and the host port's lookup_next_valid and lookup_next_address. The host port gives the
 retained request if the current lookup stalls, and otherwise the next value of the host request register, so the
 host take enters only at the last select. The tracker registers that address as the operation address at the edge
 that starts the cycle, and the SRAMs read its set at the same edge. The compare and the request to the router thus
@@ -289,8 +289,9 @@ Three sources compete for the lookup, in the following order.
 ==========================  =========================================================================================
 Source                      Condition
 ==========================  =========================================================================================
-merge completion            taken without condition from its one-entry register, which always empties in the next
-                            cycle, and needs no queue entry
+merge completion            registered in a one-entry stage register, then in the one-entry completion register,
+                            and taken without condition from there, so both always empty in the next cycle; it
+                            needs no queue entry
 fill operation              a fetched line to be merged or filled, whose fill-buffer line was read in the previous
                             cycle, taken when the queue entry is free or leaves in this cycle, or when the fetch
                             returned an error
