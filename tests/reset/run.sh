@@ -20,6 +20,7 @@ command -v iverilog > /dev/null || { echo "FAIL reset iverilog not found"; exit 
 # ----------------------------------------------------------------------------
 # Icarus reads neither the RTL's concurrent assertions nor the kit models'
 # specify blocks, so the copies under build/ leave both out. No logic changes.
+# An assertion may span several lines, up to the one that ends in a semicolon.
 models=(
   "$kit/fakeram_256x128.v"
   "$kit/fakeram7_256x32.sv"
@@ -34,7 +35,11 @@ prepare() {
   mkdir -p "$dir/rtl"
   local file
   for file in rtl/*.sv; do
-    sed '/assert property/d' "$file" > "$dir/$file" || return 1
+    awk '/assert property/ { skip = 1 } !skip { print } skip && /;[ \t]*$/ { skip = 0 }' "$file" > "$dir/$file" || return 1
+    if grep -q 'assert property' "$dir/$file"; then
+      echo "FAIL reset assertion left in $dir/$file"
+      return 1
+    fi
   done
   for file in "${models[@]}"; do
     [ -f "$file" ] || { echo "FAIL reset missing model $file"; return 1; }
