@@ -6,7 +6,7 @@ suppress_message STA 1212
 source flow/load.tcl
 source flow/report.tcl
 
-read_db $build_dir/5_3_eco.odb
+read_db $build_dir/5_4_patch.odb
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -59,7 +59,7 @@ $(LOG_DIR) $(BUILD_DIR)/reports:
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan place tree cts grt route eco final abstract pictures check clean_level
+.PHONY: synth floorplan place tree cts grt route eco patch final abstract pictures check clean_level
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -69,6 +69,7 @@ cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_2_route.odb
 eco: $(BUILD_DIR)/5_3_eco.odb
+patch: $(BUILD_DIR)/5_4_patch.odb
 final: $(BUILD_DIR)/6_final.gds
 abstract: $(BUILD_DIR)/$(LEVEL).lef $(foreach corner,slow typical fast,$(BUILD_DIR)/$(LEVEL)_$(corner).lib) $(BUILD_DIR)/$(LEVEL)_latency.txt
 
@@ -125,7 +126,8 @@ $(eval $(call stage_inputs,grt,$(BUILD_DIR)/4_cts.odb flow/global_route.tcl flow
                                $(wildcard flow/config/$(LEVEL)_grt.tcl) $(SDC)))
 $(eval $(call stage_inputs,route,$(BUILD_DIR)/5_1_grt.odb flow/detail_route.tcl flow/load.tcl $(ROUTE_CONFIG)))
 $(eval $(call stage_inputs,eco,$(BUILD_DIR)/5_2_route.odb flow/eco.tcl flow/load.tcl flow/report.tcl $(ROUTE_CONFIG) $(SDC)))
-$(eval $(call stage_inputs,final,$(BUILD_DIR)/5_3_eco.odb flow/final.tcl flow/load.tcl flow/report.tcl $(SDC)))
+$(eval $(call stage_inputs,patch,$(BUILD_DIR)/5_3_eco.odb flow/extract.tcl flow/patch.tcl flow/load.tcl flow/report.tcl $(ROUTE_CONFIG) $(SDC)))
+$(eval $(call stage_inputs,final,$(BUILD_DIR)/5_4_patch.odb flow/final.tcl flow/load.tcl flow/report.tcl $(SDC)))
 $(eval $(call stage_inputs,gds,$(BUILD_DIR)/6_final.odb flow/gds.py $(PARTITION_GDS)))
 
 # ----------------------------------------------------------------------------
@@ -162,6 +164,10 @@ $(BUILD_DIR)/5_2_route.odb: $(STAMP_DIR)/route.sha
 
 $(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.sha
 	CORNERS="slow fast" $(OPENROAD_RUN) -log $(LOG_DIR)/5_3_eco.log flow/eco.tcl > $(LOG_DIR)/5_3_eco.out
+
+$(BUILD_DIR)/5_4_patch.odb: $(STAMP_DIR)/patch.sha
+	STAGE=5_3_eco $(OPENROAD_RUN) -log $(LOG_DIR)/5_3_extract.log flow/extract.tcl > $(LOG_DIR)/5_3_extract.out
+	CORNERS="slow fast" $(OPENROAD_RUN) -log $(LOG_DIR)/5_4_patch.log flow/patch.tcl > $(LOG_DIR)/5_4_patch.out
 
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final.sha
 	CORNERS="slow fast" $(OPENROAD_RUN) -log $(LOG_DIR)/6_final.log flow/final.tcl > $(LOG_DIR)/6_final.out

@@ -1,0 +1,270 @@
+# ============================================================================
+# patch.tcl : slew and input-path touch-up on the routed level
+# ============================================================================
+
+suppress_message STA 1212
+source flow/load.tcl
+source flow/report.tcl
+
+read_db $build_dir/5_3_eco.odb
+
+# A level without routed-level repair passes its database on.
+if {[info exists routed_repair] && !$routed_repair} {
+    write_db $build_dir/5_4_patch.odb
+    exit
+}
+
+set ::sdc_mode flow
+set ::clock_tree_built 1
+read_sdc constraints/$level.sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+# From a session of their own (extract.tcl), since extraction here would
+# leave the routing unusable for the detailed router.
+read_spef $build_dir/5_3_eco.spef
+set file [open $build_dir/reports/5_4_patch_before.txt w]
+report_group_slack $file
+report_group_slack $file min
+puts $file "slew violations [sta::max_slew_violation_count]"
+close $file
+
+set block [ord::get_db_block]
+set changed_nets {}
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Locations
+# ----------------------------------------------------------------------------
+proc pin_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+proc driver_location {net} {
+    if {[llength [$net getBTerms]]} {
+        lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found x y
+        return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+    return [pin_location [$net getFirstOutput]]
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# ----------------------------------------------------------------------------
+# Wide nets over the slew limit
+# ----------------------------------------------------------------------------
+# repair_design judges a net by its driver and by a Steiner estimate with the
+# platform's mean wire resistance. A wide net routed mostly on M2 and M3 has
+# about twice that resistance, so its far loads can break the limit while the
+# driver, already the largest buffer, looks fine. Such a net is split here by
+# location on the extracted slews, one buffer for each group of loads.
+set split_fanout 24
+set split_buffer BUFx6f_ASAP7_75t_SL
+
+# Halves a list of {instance x y pin} along its longer side until no group
+# holds more than size loads.
+proc group_loads {loads size} {
+    if {[llength $loads] <= $size} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [group_loads [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                   [group_loads [lrange $sorted $half end] $size]]
+}
+
+set report $build_dir/reports/5_4_patch_slew.txt
+report_check_types -max_slew -violators -max_count 100000 -digits 1 > $report
+set wide_nets {}
+set channel [open $report]
+foreach line [split [read $channel] \n] {
+    if {![regexp {^\s*(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> instance_name pin_name]} {
+        continue
+    }
+    set instance [$block findInst $instance_name]
+    if {$instance eq "NULL"} {
+        continue
+    }
+    set net [[$instance findITerm $pin_name] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > $split_fanout + 1 && $net ni $wide_nets} {
+        lappend wide_nets $net
+    }
+}
+close $channel
+
+# ----------------------------------------------------------------------------
+# Input paths over-built for hold
+# ----------------------------------------------------------------------------
+# Hold buffers behind an input port were added at the tree, on estimated
+# wires. Where such a path misses setup and its hold slack exceeds one
+# buffer's fast-corner delay plus the hold margin, one buffer is taken out:
+# the one whose two wires make the longest detour.
+set patch_setup_margin_ps 15
+
+# Single-load hold buffers that drive the pin, from the port side on.
+proc hold_chain {pin} {
+    set chain {}
+    set iterm [sta::sta_to_db_pin $pin]
+    while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set instance [$driver getInst]
+        if {![string match hold* [$instance getName]] || [llength [[$driver getNet] getITerms]] != 2} {
+            break
+        }
+        set chain [linsert $chain 0 $instance]
+        set iterm [$instance findITerm A]
+    }
+    return $chain
+}
+
+proc arrival_min {pin_name} {
+    set pin [get_pins $pin_name]
+    return [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+}
+
+set hold_removals {}
+foreach pin [sta::endpoints] {
+    if {[get_property $pin direction] ne "input"} {
+        continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup >= $patch_setup_margin_ps} {
+        continue
+    }
+    set chain [hold_chain $pin]
+    if {![llength $chain] || ![llength [[[[lindex $chain 0] findITerm A] getNet] getBTerms]]} {
+        continue
+    }
+    set hold [get_property $pin slack_min]
+
+    set best ""
+    set best_detour -1
+    foreach instance $chain {
+        set here [pin_location [$instance findITerm A]]
+        set from [driver_location [[$instance findITerm A] getNet]]
+        set to [pin_location [lindex [lmap iterm [[[$instance findITerm Y] getNet] getITerms] \
+                                         {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]]
+        set detour [expr {[distance $from $here] + [distance $here $to] - [distance $from $to]}]
+        if {$detour > $best_detour} {
+            set best $instance
+            set best_detour $detour
+        }
+    }
+    set name [$best getName]
+    set delay [expr {[arrival_min $name/Y] - [arrival_min $name/A]}]
+    set line [format "%s: setup %.1f ps, hold %.1f ps, %s %.1f ps and %.1f um of detour" \
+        [get_full_name $pin] $setup $hold $name $delay $best_detour]
+    if {$hold - $delay < $hold_margin_ps} {
+        puts "kept $line"
+    } else {
+        puts "removed $line"
+        lappend hold_removals $best
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Changes
+# ----------------------------------------------------------------------------
+set split_buffers {}
+foreach net $wide_nets {
+    set net_name [$net getName]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [list [$iterm getInst] {*}[pin_location $iterm] [[$iterm getMTerm] getName]]
+        }
+    }
+    set index 0
+    foreach group [group_loads $loads $split_fanout] {
+        set pins [lmap load $group {get_pins "[[lindex $load 0] getName]/[lindex $load 3]"}]
+        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+        insert_buffer -buffer_cell $split_buffer -net $net_name -load_pins $pins -location [list $x $y] \
+            -buffer_name split_${net_name}_$index -net_name split_${net_name}_${index}_net
+        set load [lindex $group 0]
+        set driver [[[[lindex $load 0] findITerm [lindex $load 3]] getNet] getFirstOutput]
+        lappend split_buffers [$driver getInst]
+        incr index
+    }
+    lappend changed_nets $net
+    puts "split $net_name: [llength $loads] loads in $index groups"
+}
+
+# The buffer's load moves to its input net, which keeps the port.
+foreach buffer $hold_removals {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    lappend changed_nets $input
+}
+puts "patch: [llength $split_buffers] split buffers, [llength $hold_removals] hold buffers removed"
+
+# ----------------------------------------------------------------------------
+# Placement and routing of the changes
+# ----------------------------------------------------------------------------
+# Only the new buffers may move.
+set locked {}
+foreach instance [$block getInsts] {
+    if {[$instance getPlacementStatus] eq "PLACED" && $instance ni $split_buffers} {
+        $instance setPlacementStatus LOCKED
+        lappend locked $instance
+    }
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+foreach instance $locked {
+    $instance setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+foreach buffer $split_buffers {
+    lappend changed_nets [[$buffer findITerm Y] getNet]
+}
+foreach net $changed_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+detailed_route -droute_end_iter $route_end_iteration -output_drc $build_dir/reports/5_4_patch_drc.rpt -verbose 1
+
+write_db $build_dir/5_4_patch.odb
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_4_patch.spef
+read_spef $build_dir/5_4_patch.spef
+set file [open $build_dir/reports/5_4_patch.txt w]
+report_group_slack $file
+report_group_slack $file min
+puts $file "slew violations [sta::max_slew_violation_count]"
+close $file
