@@ -140,7 +140,7 @@ proc tree_buffers {net_name} {
 }
 
 proc attach_macro_clock_pins {macro_clock_pins} {
-    global sram_clock_lead_ps sram_tap_early_ps block_pin_driver root_delay_buffer root_stage_ps
+    global sram_clock_lead_ps sram_tap_early_ps block_pin_driver block_pin_step_um root_delay_buffer root_stage_ps
     foreach entry $macro_clock_pins {
         lassign $entry iterm net_name
         set inst [$iterm getInst]
@@ -191,8 +191,36 @@ proc attach_macro_clock_pins {macro_clock_pins} {
         set pin [get_pins [$inst getName]/clk]
         lassign [$best getLocation] bx by
         set base [string map {\\ {} . _ [ _ ] _} [$inst getName]]_clk
-        insert_buffer -buffer_cell $block_pin_driver -load_pins $pin -buffer_name ${base}_driver \
-            -location [list [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by]]
+
+        # The branch from a distant tap gets a repeater every step, from the
+        # pin back to the driver. Unbuffered, 170 to 250 um of wire gave
+        # the mask SRAMs of the second word 240 to 360 ps of clock slew at
+        # the typical corner and put them up to 200 ps behind their target
+        # (R035).
+        set bx [ord::dbu_to_microns $bx]
+        set by [ord::dbu_to_microns $by]
+        set px [ord::dbu_to_microns $x0]
+        set py [ord::dbu_to_microns $y0]
+        set length [expr {abs($bx - $px) + abs($by - $py)}]
+        set repeaters [expr {int(ceil($length / $block_pin_step_um)) - 1}]
+        set load $pin
+        for {set k 0} {$k < $repeaters} {incr k} {
+            set d [expr {$k * $block_pin_step_um}]
+            set run [expr {abs($bx - $px)}]
+            if {$d <= $run} {
+                set x [expr {$px + ($bx > $px ? $d : -$d)}]
+                set y $py
+            } else {
+                set x $bx
+                set y [expr {$py + ($by > $py ? 1 : -1) * min($d - $run, abs($by - $py))}]
+            }
+            insert_buffer -buffer_cell $block_pin_driver -load_pins $load -buffer_name ${base}_repeater_$k \
+                -location [list $x $y]
+            set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+            set load [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+        }
+        insert_buffer -buffer_cell $block_pin_driver -load_pins $load -buffer_name ${base}_driver \
+            -location [list $bx $by]
         estimate_parasitics -placement
         set stages 0
         while {[set short [expr {$target - [pin_arrival $pin]}]] > $root_stage_ps / 2 && $stages < 40} {
@@ -205,8 +233,8 @@ proc attach_macro_clock_pins {macro_clock_pins} {
             estimate_parasitics -placement
         }
         lappend ::tree_buffer_skip ${base}_*
-        puts [format "cts: %s clock from %s (%.0f um away) with %d stages, %.1f ps against a target of %.1f ps" \
-            [$inst getName] [$best getName] $best_distance $stages [pin_arrival $pin] $target]
+        puts [format "cts: %s clock from %s (%.0f um away, %d repeaters) with %d stages, %.1f ps against a target of %.1f ps" \
+            [$inst getName] [$best getName] $best_distance $repeaters $stages [pin_arrival $pin] $target]
     }
 }
 
@@ -424,6 +452,7 @@ proc buffer_generated_clock_sources {cell} {
 # they were levelled). Each round is therefore legalized before the next one
 # measures.
 proc level_clock_leaves {clocks skip_cells buffer stage_ps percentile rounds} {
+    global leaf_drive_buffer leaf_drive_loads
     set skip [dict create]
     foreach pattern $skip_cells {
         foreach cell [get_cells -quiet $pattern] {
@@ -509,9 +538,14 @@ proc level_clock_leaves {clocks skip_cells buffer stage_ps percentile rounds} {
                 }
                 # Only this clock's registers on the net are delayed, since the
                 # same net may also drive clock gates and their branches.
+                # The stage next to the registers drives the whole leaf, so it
+                # gets a stronger cell: with the delay cell, leaves of 13 to 20
+                # registers had 60 to 90 ps of clock slew at the typical corner
+                # (R035).
                 set loads [dict get $leaf_pins $name]
                 for {set stage 0} {$stage < $stages} {incr stage} {
-                    insert_buffer -buffer_cell $buffer -net $net -load_pins $loads {*}$location \
+                    set cell [expr {$stage == 0 && [llength $loads] > $leaf_drive_loads ? $leaf_drive_buffer : $buffer}]
+                    insert_buffer -buffer_cell $cell -net $net -load_pins $loads {*}$location \
                         -buffer_name ${clock}_leaf_delay
                     set inserted [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
                     set loads [get_pins -of_objects [get_cells -of_objects $inserted] -filter "direction == input"]

@@ -104,11 +104,14 @@ $(PARTITION_GDS):
 	$(MAKE) -f flow/flow.mk LEVEL=$(PARTITION) final
 endif
 
-# The top repairs hold after the tree in one session a corner.
+# The top builds its partition and SRAM clock branches with a script of its
+# own, and repairs hold after the tree in one session a corner.
 ifeq ($(LEVEL),$(PARTITION))
+TREE_SCRIPT  :=
 HOLD_SCRIPT  :=
 HOLD_CORNERS :=
 else
+TREE_SCRIPT  := flow/cts_top.tcl
 HOLD_SCRIPT  := flow/hold_repair.tcl
 HOLD_CORNERS := fast slow
 endif
@@ -118,7 +121,7 @@ $(eval $(call stage_inputs,floorplan,$(BUILD_DIR)/1_synth.v $(PARTITION_VIEWS) f
                                      flow/pdn.tcl flow/scan.tcl flow/load.tcl flow/config/$(LEVEL).tcl $(SDC)))
 $(eval $(call stage_inputs,place,$(BUILD_DIR)/2_floorplan.odb flow/place.tcl flow/scan.tcl flow/load.tcl flow/report.tcl \
                                  flow/config/$(LEVEL).tcl $(SDC)))
-$(eval $(call stage_inputs,tree,$(BUILD_DIR)/3_place.odb $(FAST_LIBS) flow/cts.tcl flow/cts_top.tcl flow/load.tcl \
+$(eval $(call stage_inputs,tree,$(BUILD_DIR)/3_place.odb $(FAST_LIBS) flow/cts.tcl $(TREE_SCRIPT) flow/load.tcl \
                                 flow/report.tcl flow/config/$(LEVEL).tcl $(ROUTE_CONFIG) $(SDC)))
 $(eval $(call stage_inputs,cts,$(BUILD_DIR)/4_1_tree.odb flow/cts_repair.tcl flow/load.tcl flow/report.tcl \
                                flow/config/$(LEVEL).tcl $(ROUTE_CONFIG) $(SDC) $(HOLD_SCRIPT)))

@@ -55,6 +55,8 @@ set leaf_stage_ps         17
 set leaf_level_percentile 75
 set leaf_level_rounds     6
 set leaf_trim_rounds      2
+set leaf_drive_buffer     BUFx8_ASAP7_75t_L
+set leaf_drive_loads      6
 
 # The divided clocks leave a divider register and the test mux, so clk_mem
 # is delayed at its root until the three trees are level.
