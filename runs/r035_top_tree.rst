@@ -90,3 +90,48 @@ insertion: clk_mem 732.8 ps, clk_ctl 732.2 ps, clk_far 727.3 ps.
 Hold is not repaired at the top (hold_buffer_percent 0). At the fast corner
 alone, with the constraints of 1f4f7fb, the repaired tree misses by 156.8 ps on clk_mem (TNS -51.3 ns), 82.4 ps
 on clk_ctl (TNS -77.7 ns), 46.3 ps on clk_far and 118.0 ps on clk_ring.
+
+6 Detailed route and sign-off
+=============================
+
+Detailed routing took 77 minutes at eight threads (peak 16.8 GB) and ended
+with no violation and no antenna violation; the final stage and GDS followed.
+The whole sign-off run (``signoff run signoff/fatimar_dce.toml --record -j 6``
+on f375106, whose top RTL differs from 8ae149c's by one assertion) recorded
+the figures in ``runs/signoff.csv``. Slack, electrical and the RTL comparison
+are open; levels is open because the top holds R033's partition layout.
+
+::
+
+   fail setup/func/SS: -0.22059 ns, u_pending_table.state[156]_reg/QN to u_tracker.g_way[1].g_word[0].u_mask.u_ram/addr_in[1]; 1711 of 28765 endpoints miss
+   fail output_setup/func/SS: -0.052728 ns, u_host_port.phase_ctl_reg/QN to phase_ctl
+   fail hold/func/FF: -0.082624 ns, u_ring_node.status_snapshot[2]_reg/QN to u_ring_node.request_toggle_reg/SI; 2992 of 28763 endpoints miss
+   fail slew/func/SS: 1627 pins over; worst place24073/A 1.595 ns (at most 0.32)
+   fail registers: 4 of 11645 registers' next states differ from the RTL: u_clock_reset.mem_phase_ctl, u_clock_reset.mem_phase, u_clock_reset.phase_far_early, u_clock_reset.phase_count
+
+The worst clk_ctl path (-205.3 ps) runs from a clk_far register of the fetch
+engine through about ten gates and a select of 136 loads into the tracker's
+request address. In shift mode the clk_mem and clk_ctl trees shift on one
+clock with different insertion, which gives hold misses between them (-367 ps
+at SS), and the far synchronizer's reset removal misses by 297 ps.
+
+The RTL comparison failed because synthesis merged mem_phase_ctl into
+phase_count[0]: both had the same next state (the count's low bit inverted)
+and the same reset, and the comparison found no partner for the count bit.
+287b160 makes mem_phase_ctl the count bit itself, and the comparison passes on
+R036's placed netlist (all items but the pending row).
+
+An own timing session at the typical corner on the routed database (not part
+of the sign-off) found 485 of 11,671 register and SRAM clock pins over 60 ps of
+slew: leaf delay stages (BUFx4f) driving leaves of up to 20 registers (60 to
+91 ps), and the four mask SRAMs of the second word, which take their clock from
+a tree buffer 173 to 251 um away through one BUFx16f and no repeater (239 to
+358 ps). The tree log gave those SRAMs 738 to 867 ps of arrival against a
+target of 667 ps. c67e37d puts a repeater every 80 um on such branches and
+gives the stage next to a leaf of over six registers a BUFx8.
+
+Flat timing (``tests/flat`` on R035 with R033's partition, about 25 minutes)
+ran in all four sessions: func SS setup clk_ctl -342.2 ps (router to the
+partitions' line input) and clk_mem -220.6 ps, hold -89.5 ps (SS) and -82.7 ps
+(FF); shift hold -388.0 ps (SS) and -244.7 ps (FF) inside the partitions, whose
+clk_ctl and clk_mem pins take the shift clock through different top trees.

@@ -8,24 +8,22 @@ from far memory and merge it, and evictions write masked or merged lines back.
 The block is built on ASAP7 at 1.1 GHz in two levels: four hardened `dce_channel`
 partitions, one per DDR5-8800 subchannel, and the top `fatimar_dce` with 14 SRAMs.
 
-![dce_channel after routing (run R016; R033 rebuilt it with the current flow)](runs/img/dce_channel_route.png)
+![dce_channel after routing and the patch stage (run R037)](runs/img/dce_channel_route.png)
 
-The design is **not signed off**. Both levels have RTL, testbench, constraints
-and a scripted flow to GDS, and both have been through a complete pass to GDS.
-The partition was rebuilt with the current flow (R033); its sign-off run is
-OPEN with 24 checks passing, 10.7 ps of setup missed on 3 endpoints and one
-net over the slew limit. The top was routed to GDS in R030 on the RTL from
-before the tracker change below, and its sign-off ran in groups: most checks
-pass, and setup, hold and slew miss. The tracker's lookup has since been split
-at the mid-cycle clk_mem edge (R032): the top now places within 5% of each
-period at the slow corner. Its run from that RTL (R035) misses setup by
-155 ps (clk_mem) and 83 ps (clk_ctl) after the tree and repair, against 243
-and 460 ps before the change (R029), routed globally with no overflow, and was
-in detailed routing at this commit. The specification is `doc/spec.rst`, the ports and
-registers are in `doc/interface.rst`, and the review record is in
-`doc/design_review.rst`. The run log is `runs/runs.rst`.
+The design is **not signed off**. The partition is: its sign-off run on R037
+(the routed partition of R033 after the new patch stage) ends in SIGNOFF PASS
+with 26 checks passing. The top has been through a complete pass to GDS on
+the split tracker's RTL (R035) and its whole sign-off run, recorded in
+`runs/signoff.csv`: most checks pass, and setup (-220.6 ps), hold (-89.7 ps),
+slew (1,627 pins at SS) and the RTL comparison of four phase registers miss.
+The RTL has since changed where those reports pointed (the tracker's next read
+address, the phase registers), and is frozen at this commit; the top's next
+run on it (R036), with per-corner hold repair after the tree and buffered SRAM
+clock branches, was in progress at this commit. The specification is
+`doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the
+review record is in `doc/design_review.rst`. The run log is `runs/runs.rst`.
 
-![fatimar_dce after detailed routing (run R030, RTL before the tracker split)](runs/img/fatimar_dce_route.png)
+![fatimar_dce after detailed routing (run R035)](runs/img/fatimar_dce_route.png)
 
 ## Targets and results
 
@@ -35,101 +33,94 @@ the bench run on the commit given.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| dce_channel setup, routed | no negative slack | -10.7 ps on 3 of 14,865 endpoints (sign-off) | R033 (4e5da16) |
-| dce_channel hold, routed | no negative slack | +6.7 ps (sign-off) | R033 |
-| dce_channel slew | Liberty's limits | 79 pins on one net of 88 loads, worst 0.519 ns against 0.32 ns | R033 |
-| dce_channel sign-off | SIGNOFF PASS | OPEN: 24 checks pass; slack and electrical open | R033 |
-| dce_channel power, IR drop | IR drop at most 1.0% | 5.07 mW; IR drop passes | R033 |
-| dce_channel routing | no violation, no overflow | routing and DRC pass in sign-off | R033 |
-| fatimar_dce setup, placed | within about 5% of each period | clk_mem -38.1 ps (4.2%, TNS -0.15 ns), clk_ctl +25.6 ps, clk_far +430.1 ps; ideal clocks without the SRAM clock lead; before the tracker split (R029): clk_ctl -145.3 ps (8.0%), clk_mem -97.0 ps (10.7%) | R032c (8ae149c), R029 |
-| fatimar_dce after the tree | no negative slack | after the repair, one corner per session: setup clk_mem -155.4 ps, clk_ctl -82.6 ps, clk_far +330.5 ps; hold -156.8 ps fast (no hold repair at the top); R029 on the old lookup: clk_ctl -459.9 ps, clk_mem -243.0 ps, clk_result -172.5 ps | R035 (8ae149c), R029 |
-| fatimar_dce setup and hold, routed | no negative slack | old lookup, sign-off func SS: setup clk_ctl -489.6 ps, clk_mem -387.2 ps, clk_result -378.6 ps, clk_far -93.4 ps, recovery -118.5 ps; hold clk_ctl -180.1 ps, func FF hold -195.4 ps (no hold repair at the top) | R030 |
-| fatimar_dce slew and capacitance | Liberty's limits | old lookup: 2,415 pins over the slew limit at SS (worst 1.436 ns, repeaters in the band above the partitions), 129 over capacitance | R030 |
-| fatimar_dce sign-off | SIGNOFF PASS | old lookup, run in groups: lock, design, bench, coverage, mutants, gatesim, size, structure, equiv, crossings, grid, lvs, placement, macros, routing, power, ir, drc (300 of 1,500 windows), parasitics and corners pass; rtl fails (netlist older than the RTL); slack and electrical open; levels fails (partition OPEN); no whole run recorded | R030 |
-| fatimar_dce power, IR drop | IR drop at most 3% | 112.4 mW (SRAMs and partitions 83.7 mW), 1.44% | R030 |
-| fatimar_dce routing | no overflow, no violation | global route 0 overflow, detailed route 0 violations (1.92 m, 887,520 vias), GDS | R030 (5870cfb) |
-| Host throughput | >= 990 lines per 1,000 clk_ctl cycles | 998 | bench workload (8ae149c) |
-| One-channel throughput | >= 990 lines per 1,000 clk_ctl cycles | 999 | bench workload (8ae149c) |
-| Partition size | about 26,000 cells | 27,396 synthesized with scan, 32,256 routed | R033 |
-| Top size | about 16,000 cells (limit 32,000) | 49,801 synthesized, 55,876 placed | R032c (8ae149c) |
-| Partition utilization and outline | 52%, 2:1 | 52% sized, 59.4% routed; die 133.65 x 68.04 um | R033 |
-| Top channels | at most 12 um | 11.66 to 11.93 um (layout script on the routed top) | R030 |
-| SLVT share | at most 28% of cells | top 11.6% and partitions 7.0% (layout script on the routed top); top 13.9% after synthesis (8ae149c) | R030 |
-| Insertion at partition flops | 595 ps from the top's clk_mem pin | 702 to 816 ps routed (layout script); flat timing: clk_mem 715 to 800 ps | R030 |
-| Top registers, mean insertion | divided clocks at most 714 ps and within 100 ps of clk_mem | clk_mem 792.6, clk_ctl 768.7, clk_far 764.7 ps after the repair (R029); flat timing: partitions' clk_ctl 717 to 788 ps, crossing skew up to 175 ps | R029, R030 |
-| Mutants | signoff mutant check | top 30 of 30 and 20 of 20 control; partition 30 of 30 and 20 of 20 | 195a315 (CI) |
-| Coverage | 90% lines and branches | passes at both levels | 195a315 (CI) |
-| Reset simulation | no control output unknown after reset | top 20 of 20, partition 8 of 8 | 73c1cdd |
-| Flat timing of both levels | every mode and corner | runs in all four sessions on R030 (old lookup): func slow setup clk_ctl -599.5 ps (sign-off on the views: -489.6 ps), hold -283.2 ps; func fast hold -229.5 ps; shift hold clk_mem -601.3 ps | R030 |
+| dce_channel sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | R037 (a66dcb5) |
+| dce_channel setup, routed | no negative slack | +2.6 ps (sign-off, SS); R033 before the patch: -10.7 ps on 3 endpoints | R037 |
+| dce_channel hold, routed | no negative slack | +6.7 ps (sign-off, FF) | R037 |
+| dce_channel slew | Liberty's limits | no pin over at any corner (worst 0.287 ns at SS against 0.32 ns); R033: 79 pins on one net | R037 |
+| dce_channel power, IR drop | IR drop at most 1.0% | 5.07 mW; IR drop passes | R037 |
+| dce_channel routing | no violation, no overflow | routing and DRC pass in sign-off | R037 |
+| fatimar_dce sign-off | SIGNOFF PASS | whole run recorded: 21 checks pass (among them bench, coverage, mutants, gatesim, equiv, crossings, lvs, drc, power, ir, routing, placement, macros, clocks' sibling groups below); slack, electrical and rtl open, levels open (R033 partition layout) | R035 (8ae149c) |
+| fatimar_dce setup, routed | no negative slack | sign-off func SS -220.6 ps, 1,711 of 28,765 endpoints (pending-table fill grant into the tracker SRAMs' next read address); output setup -52.7 ps on phase_ctl; shift SS -71.1 ps (reset path) | R035 |
+| fatimar_dce hold, routed | no negative slack | func SS -89.7 ps, TT -84.2 ps, FF -82.6 ps (2,992 endpoints; host and far inputs, partition responses, scan links, SRAM write data); shift SS -367 ps; no hold repair at the top | R035 |
+| fatimar_dce slew and capacitance | Liberty's limits | 1,627 pins over the slew limit at SS (worst 1.595 ns), 123 over capacitance; 470 and 422 slew pins at TT and FF | R035 |
+| fatimar_dce setup, placed | within about 5% of each period | clk_mem -35.4 ps (3.9%, TNS -0.20 ns), clk_ctl -35.1 ps (1 endpoint), clk_far +453.9 ps | R036 (d84de60's RTL) |
+| fatimar_dce power, IR drop | IR drop at most 3% | see the sign-off figures in `runs/signoff.csv` | R035 |
+| fatimar_dce routing | no overflow, no violation | global route 0 overflow, detailed route 0 violations, GDS | R035 |
+| Host throughput | >= 990 lines per 1,000 clk_ctl cycles | 998 | bench workload (d84de60) |
+| One-channel throughput | >= 990 lines per 1,000 clk_ctl cycles | 999 | bench workload (d84de60) |
+| Partition size | about 26,000 cells | 27,396 synthesized with scan, 32,239 routed | R037 |
+| Top size | about 16,000 cells (limit 32,000) | 49,708 synthesized, 55,915 placed | R036 |
+| Partition utilization and outline | 52%, 2:1 | 52% sized, 59.4% routed (layout script fails: hold buffers); die 133.65 x 68.04 um | R037 |
+| Top channels | at most 12 um | 11.66 to 11.93 um (layout script) | R030 |
+| SLVT share | at most 28% of cells | top 11.6% and partitions 7.0% (layout script); top 13.9% after synthesis | R030, R032c |
+| Insertion at partition flops | 595 ps from the top's clk_mem pin | 685 to 716 ps (layout script), 677 to 716 ps (flat timing) | R035 |
+| Top registers, mean insertion | divided clocks at most 714 ps and within 100 ps of clk_mem | flat timing reference: clk_mem 709.6, clk_ctl 708.5, clk_far 689.7 ps; the partitions' clk_ctl flops 674 to 730 ps; crossing skew inside the partitions at most 38 ps | R035 |
+| Clock-pin slew | at most 60 ps at TT | 485 of 11,671 register and SRAM clock pins over (worst 358 ps at a mask SRAM fed from a tap 251 um away) | R035 (own timing session) |
+| Mutants | signoff mutant check | top 30 of 30 and 20 of 20 control; partition 30 of 30 and 20 of 20 | R035 sign-off (8ae149c), d84de60's RTL (top) |
+| Coverage | 90% lines and branches | passes at both levels | R035, R037 sign-off |
+| Reset simulation | no control output unknown after reset | top 20 of 20, partition 8 of 8 | d84de60 |
+| Flat timing of both levels | every mode and corner | runs in all four sessions on R035 with R033: func SS setup clk_ctl -342.2 ps, clk_mem -220.6 ps; hold SS -89.5 ps, FF -82.7 ps; shift hold -388.0 ps (SS) inside the partitions | R035 |
 | Top scan shift | every chain, pin to pin | all 25 chains shift pin to pin, through the partitions, on the routed final database | R030 |
 
 ## What is closed and what is open
 
 Closed:
 
-- RTL of both levels, lint-clean. The tracker's lookup is split at the
-  mid-cycle clk_mem edge (61785d8, 8ae149c): the SRAMs read at the edge that
-  starts the clk_ctl cycle, mid-cycle registers take what the lookup needs
-  from the read before the SRAMs write in mid cycle, the operation address
-  and the write-back bypass are registered a cycle ahead, and the result
-  latches and their clock are gone. The bench, the assertion run and the
-  pipeline model pass unchanged in their figures.
+- RTL of both levels, lint-clean, frozen at this commit (section below).
 - The self-checking testbench: twelve runs pass at both levels, mutants are
   caught 30 of 30 and 20 of 20 at both levels, and coverage passes. The
   concurrent assertions are evaluated in every bench run; `make assertions`
   runs them on its own and its selftest shows that a wrong read address
   fires them.
 - The phase simulation and the Murphi message and pipeline models.
-- Constraints for func and shift at both levels. The tracker's one exception
-  (clk_ctl and clk_far paths into the SRAMs' read side and the write-back
-  register have the whole clk_ctl cycle) rests on a_phase_follows_ctl; early
-  sign-off passes exceptions, constrained and sdc.
+- Constraints for func and shift at both levels; sign-off passes exceptions,
+  constrained and sdc at both levels.
 - The flow: synthesis, floorplan, power grid, scan stitching by clock net,
   placement, clock trees, repair after the tree, global and detailed routing,
-  a repair stage on the routed database, fill, GDS, netlist, SPEF and one
-  Liberty view per corner (`make handoff`), each view now written without the
-  constraints' driving cell (4e5da16), which had added 23 ps (fast) to 59 ps
-  (slow) to every arc. Stages rebuild when the content of their inputs changes.
-- Both levels routed to GDS with no routing violation (R033, R030).
+  a repair stage on the routed database, a patch stage that splits wide nets
+  over the slew limit and takes surplus hold buffers out of failing input
+  paths, fill, GDS, netlist, SPEF and one Liberty view per corner
+  (`make handoff`). Stages rebuild when the content of their inputs changes.
+- The partition signs off (R037).
+- Both levels routed to GDS with no routing violation (R037, R035), and the
+  top's whole sign-off run recorded (R035).
 - Flat timing of both levels runs in every mode and corner (`tests/flat`).
 - The project's own checks: `tests/reset`, `tests/scan`, `tests/layout`,
   `tests/flat` and `tests/assert`; each fails on its bad case.
 
 Open:
 
-- The top has not been routed in detail from the split tracker's RTL. R035
-  (8ae149c's RTL) routed globally with no overflow (the flow's report, both
-  corners loaded: setup clk_ctl -201.7 ps, clk_mem -190.2 ps; 976 slew
-  violations) and was in detailed routing at this commit. After its tree and repair the
-  worst clk_mem paths end at the tracker SRAMs' next read address, which
-  depends on the same cycle's completion and fill arrivals from the response
-  pick and the pending table's fill-port grant (R035 record, section 2);
-  selecting the next address among registers only is the next RTL change.
-  clk_ctl's worst path runs from the far generation register into the
-  pending table (-82.6 ps).
-- Top hold is not repaired: on R030, hold missed by up to 195 ps at the fast
-  corner, over 4,000 endpoints, many of them the host and far data inputs
-  against a zero hold budget, and the partitions' controller outputs miss
-  output hold by up to 72 ps (FF). A routed-level hold and slew repair for the
-  top is being written and is not in the flow yet.
-- Top slew: the band repeaters on M2 and M3 (R030, 2,415 pins); the
-  repair after global routing is skipped at the top, because each repeater
-  rerouted its nets incrementally and the step had not ended after 50 minutes.
-  Resistance-aware layer assignment halved the misses in a trial (R031) and
-  is set for R035.
-- Clock insertion: the partitions' flops sit at 702 to 816 ps against the
-  595 ps target, and the divided clocks at the partitions exceed 714 ps.
-- Paths from the ctl reset through the partitions' reset-gated valid and
-  ready are bounded at 1.8 ns since 1f4f7fb, as mem_rst_n's already were;
-  R030's worst clk_ctl path was one of them. R035 ran with the constraints
-  from before that change.
-- dce_channel: setup -10.7 ps on 3 endpoints and one slew net (R033), both in
-  `signoff/pending`; the routed-level repair rebuilds every wire, which moved
-  slack by tens of picoseconds in each of R013, R016 and R017.
-- RTL freeze is not declared: the split tracker has not been through a
-  routed run. The outlines: dce_channel die 133.65 x 68.04 um, core 131.49 x
-  65.88 um; fatimar_dce die 594.00 x 247.86 um, core 589.68 x 243.54 um.
-- The top is 49,801 cells in synthesis against its 16,000 estimate.
+- Top setup (R035, -220.6 ps): the tracker SRAMs' next read address depended
+  on the same cycle's merge completion and fill-port grant. cf4ab43 selects it
+  among registers only (merge completions wait one cycle in a stage register;
+  the fill term uses the fill register, since a fill read is granted only to
+  a loaded one). Placed, the worst paths are no longer there (R036); the
+  top has not been routed from this RTL yet.
+- Top hold (R035, no hold repair at the top): about 3,000 endpoints at FF.
+  The flow now repairs hold after the tree in one session a corner (36bd8ad),
+  since with both corners loaded the divided clocks take the slow latency at
+  the fast corner too. Not yet through a routed run.
+- Top slew (R035, 1,627 pins at SS): repeaters on M2 and M3 in the band above
+  the partitions; the repair after global routing is skipped at the top. A
+  routed-level repair stage for the top is being written and is not in the
+  flow.
+- Top clock tree: 485 clock pins over 60 ps of slew at TT (leaf delay stages
+  driving whole leaves, and SRAM clock branches of up to 251 um without a
+  repeater, which also put four mask SRAMs up to 200 ps behind their target).
+  c67e37d buffers those branches every 80 um and drives leaves of over six
+  registers with a BUFx8; not yet through a routed run. Insertion remains
+  over the targets (partition flops about 700 ps against 595 ps).
+- The RTL comparison (R035): synthesis merged mem_phase_ctl with
+  phase_count[0], and the comparison failed on the four phase registers;
+  287b160 makes mem_phase_ctl the count bit itself, and the check passes on
+  R036's placed netlist.
+- fatimar_dce:levels: the top holds R033's partition layout; it must be built
+  again on R037's views and GDS, which R036 does.
+- Shift mode at the top: hold misses between the clk_mem and clk_ctl trees,
+  which shift on one clock with different insertion (-367 ps), the reset
+  removal at the far synchronizer (-297 ps) and the partitions' controller
+  outputs (output hold -221 ps).
+- The top is 49,708 cells in synthesis against its 16,000 estimate.
 - After a merge or eviction whose DRAM read fails, the merged line or far
   write carries the failed read's bytes and the error is reported once; the
   interface document does not yet say what data a failed read leaves behind.
@@ -139,14 +130,27 @@ Open:
 - No directed test covers a lookup in the cycle right after an allocation to
   the same location or eviction group; random, order and eviction runs and the
   mutants cover it only in passing.
-- The layout script fails partition utilization: about 59% routed against
-  52% within 2 points, after about 5,700 hold buffers, most of them for the
-  zero hold budget of the input ports.
+- The layout script fails partition utilization: 59.4% routed against 52%
+  within 2 points, after about 5,700 hold buffers, most of them for the zero
+  hold budget of the input ports.
 - Flat timing reads each partition SPEF with -path, which leaves out the wire
   inside the partition behind each input port, so those loads read light.
 - The kit's fakeram models OR a written word into the stored one; the
   sign-off bench and `tests/assert` use corrected copies, while `tests/reset`
   and `tests/scan` still use the kit's models.
+
+## RTL freeze
+
+The RTL is frozen at this commit: the files under `rtl/` as of 287b160. The
+last changes came from the R035 reports (the next read address, cf4ab43) and
+the sign-off's RTL comparison (the phase register, 287b160). Later RTL changes
+need a reason from a report, a review or a failing test. The outlines for the
+limits' die area goal:
+
+| Level | Die (um) | Die area (um2) | Core (um) | Core area (um2) |
+|---|---|---|---|---|
+| dce_channel | 133.65 x 68.04 | 9,093.5 | 131.49 x 65.88 | 8,662.6 |
+| fatimar_dce | 594.00 x 247.86 | 147,228.8 | 589.68 x 243.54 | 143,610.7 |
 
 ## Tools
 
