@@ -109,10 +109,12 @@ endif
 ifeq ($(LEVEL),$(PARTITION))
 TREE_SCRIPT  :=
 HOLD_SCRIPT  :=
+HOLD_CONFIG  :=
 HOLD_CORNERS :=
 else
 TREE_SCRIPT  := flow/cts_top.tcl
 HOLD_SCRIPT  := flow/hold_repair.tcl
+HOLD_CONFIG  := flow/config/$(LEVEL)_hold.tcl
 HOLD_CORNERS := fast slow
 endif
 
@@ -124,7 +126,7 @@ $(eval $(call stage_inputs,place,$(BUILD_DIR)/2_floorplan.odb flow/place.tcl flo
 $(eval $(call stage_inputs,tree,$(BUILD_DIR)/3_place.odb $(FAST_LIBS) flow/cts.tcl $(TREE_SCRIPT) flow/load.tcl \
                                 flow/report.tcl flow/config/$(LEVEL).tcl $(ROUTE_CONFIG) $(SDC)))
 $(eval $(call stage_inputs,cts,$(BUILD_DIR)/4_1_tree.odb flow/cts_repair.tcl flow/load.tcl flow/report.tcl \
-                               flow/config/$(LEVEL).tcl $(ROUTE_CONFIG) $(SDC) $(HOLD_SCRIPT)))
+                               flow/config/$(LEVEL).tcl $(ROUTE_CONFIG) $(SDC) $(HOLD_SCRIPT) $(HOLD_CONFIG)))
 $(eval $(call stage_inputs,grt,$(BUILD_DIR)/4_cts.odb flow/global_route.tcl flow/load.tcl flow/report.tcl $(ROUTE_CONFIG) \
                                $(wildcard flow/config/$(LEVEL)_grt.tcl) $(SDC)))
 $(eval $(call stage_inputs,route,$(BUILD_DIR)/5_1_grt.odb flow/detail_route.tcl flow/load.tcl $(ROUTE_CONFIG)))

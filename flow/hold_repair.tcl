@@ -5,6 +5,7 @@
 suppress_message STA 1212
 source flow/load.tcl
 source flow/report.tcl
+source flow/config/${level}_hold.tcl
 
 read_db $build_dir/4_cts.odb
 source $platform_dir/setRC.tcl

@@ -108,3 +108,10 @@ e55dfd6  1000                      963
 The flow scripts were first committed at 01dae87. Runs R001 to R003 used the
 RTL of the commit named and earlier states of those scripts, so they cannot be
 repeated exactly from the repository; R004 to R006 can.
+
+RTL freeze is declared with the README of 00791ba: the files under ``rtl/`` as
+of 287b160, whose last changes came from R035's reports (the tracker's next
+read address) and from its sign-off's RTL comparison (the phase register).
+Runs from R036 on use that RTL. The outlines are dce_channel die 133.65 x
+68.04 um (core 131.49 x 65.88 um) and fatimar_dce die 594.00 x 247.86 um
+(core 589.68 x 243.54 um).

@@ -34,15 +34,6 @@ set setup_repair_tns_percent 0
 set hold_buffer_percent 0
 set hold_repair_stages  {grt}
 
-# Timed one corner at a time, R035's routed top missed hold on 2,992
-# endpoints at the fast corner (-82.6 ps, TNS -56.0 ns) and by up to -89.7 ps
-# at the slow one, mostly at the host and far input ports, the partitions'
-# response outputs into the router, scan links and the tracker SRAMs' write
-# data. Hold is repaired after the tree in one session a corner (fast, then
-# slow), with a margin for the routed parasitics.
-set hold_session_margin_ps      15
-set hold_session_buffer_percent 10
-
 # Leaves of these clocks that are earlier than the given percentile of the
 # clock's leaves by more than half a stage get delay stages at their driver.
 # A leaf can only be delayed, so the leaves above the target stay where the

@@ -51,16 +51,16 @@ the bench run on the commit given.
 | Partition size | about 26,000 cells | 27,396 synthesized with scan, 32,239 routed | R037 |
 | Top size | about 16,000 cells (limit 32,000) | 49,708 synthesized, 55,915 placed | R036 |
 | Partition utilization and outline | 52%, 2:1 | 52% sized, 59.4% routed (layout script fails: hold buffers); die 133.65 x 68.04 um | R037 |
-| Top channels | at most 12 um | 11.66 to 11.93 um (layout script) | R030 |
-| SLVT share | at most 28% of cells | top 11.6% and partitions 7.0% (layout script); top 13.9% after synthesis | R030, R032c |
-| Insertion at partition flops | 595 ps from the top's clk_mem pin | 685 to 716 ps (layout script), 677 to 716 ps (flat timing) | R035 |
+| Top channels | at most 12 um | 11.66 to 11.93 um (layout script) | R035 |
+| SLVT share | at most 28% of cells | top 8.0% and partitions 4.9% of routed cells (layout script) | R035 with R033 |
+| Insertion at partition flops | 595 ps from the top's clk_mem pin | 677 to 716 ps (layout script and flat timing); clk_ctl flops 676 to 732 ps against at most 714 ps | R035 |
 | Top registers, mean insertion | divided clocks at most 714 ps and within 100 ps of clk_mem | flat timing reference: clk_mem 709.6, clk_ctl 708.5, clk_far 689.7 ps; the partitions' clk_ctl flops 674 to 730 ps; crossing skew inside the partitions at most 38 ps | R035 |
 | Clock-pin slew | at most 60 ps at TT | 485 of 11,671 register and SRAM clock pins over (worst 358 ps at a mask SRAM fed from a tap 251 um away) | R035 (own timing session) |
 | Mutants | signoff mutant check | top 30 of 30 and 20 of 20 control; partition 30 of 30 and 20 of 20 | R035 sign-off (8ae149c), d84de60's RTL (top) |
 | Coverage | 90% lines and branches | passes at both levels | R035, R037 sign-off |
 | Reset simulation | no control output unknown after reset | top 20 of 20, partition 8 of 8 | d84de60 |
 | Flat timing of both levels | every mode and corner | runs in all four sessions on R035 with R033: func SS setup clk_ctl -342.2 ps, clk_mem -220.6 ps; hold SS -89.5 ps, FF -82.7 ps; shift hold -388.0 ps (SS) inside the partitions | R035 |
-| Top scan shift | every chain, pin to pin | all 25 chains shift pin to pin, through the partitions, on the routed final database | R030 |
+| Top scan shift | every chain, pin to pin | all 25 chains shift pin to pin, through the partitions, on the routed final database (93 minutes) | R035 with R033 |
 
 ## What is closed and what is open
 
@@ -102,8 +102,13 @@ Open:
   the fast corner too. Not yet through a routed run.
 - Top slew (R035, 1,627 pins at SS): repeaters on M2 and M3 in the band above
   the partitions; the repair after global routing is skipped at the top. A
-  routed-level repair stage for the top is being written and is not in the
-  flow.
+  routed-level repair tried on a copy of R035 (not in the flow) brought the
+  slew misses to 13 and fast-corner hold to -12.9 ps on estimated parasitics,
+  with 1,457 repeaters and 5,612 delay cells, but its detailed route did not
+  converge: the router's first passes keep every routed net fixed, and the
+  first pass took 69 minutes at four threads with 107,695 violations. The
+  next step is the same slew repair on the global routes, before detailed
+  routing.
 - Top clock tree: 485 clock pins over 60 ps of slew at TT (leaf delay stages
   driving whole leaves, and SRAM clock branches of up to 251 um without a
   repeater, which also put four mask SRAMs up to 200 ps behind their target).
