@@ -135,3 +135,48 @@ ran in all four sessions: func SS setup clk_ctl -342.2 ps (router to the
 partitions' line input) and clk_mem -220.6 ps, hold -89.5 ps (SS) and -82.7 ps
 (FF); shift hold -388.0 ps (SS) and -244.7 ps (FF) inside the partitions, whose
 clk_ctl and clk_mem pins take the shift clock through different top trees.
+
+7 R036: the registered next address through the tree
+======================================================
+
+R036 builds the top from synthesis with the RTL of 287b160 (merge completion
+stage register, fill term from the fill register, mem_phase_ctl as the count
+bit) on R037's partition views, with c67e37d's clock branches. It placed at
+four threads and built its tree at eight. Timed in sessions with one corner
+each, on placement parasitics, before any repair (WNS in ps / TNS in ns):
+
+==============  ======================  ======================
+Group           R035 after the tree     R036 after the tree
+==============  ======================  ======================
+setup clk_mem   -161.1 / -65.33         -125.5 / -91.00
+setup clk_ctl   -89.8 / -3.36           -182.8 / -3.23
+setup clk_far   +325.2                  +309.3
+hold, slow      -127.4 (clk_ring)       -124.1 (clk_ring)
+hold, fast      not run                 -115.7 (clk_ring), clk_ctl -60.4 / -56.41
+==============  ======================  ======================
+
+Placed with ideal clocks, R036 had clk_mem -35.4 ps and clk_ctl -35.1 ps on
+one endpoint, the worst paths being the partitions' controller outputs and the
+far generation into a partition. The pending-table fill grant no longer
+reaches the SRAMs. The worst clk_mem path after the tree now starts at the
+host port's retained_valid register, selects the host request's location,
+compares it with every pending-table entry, and through the match, the stall
+and the host take selects the host port's next address into the SRAMs
+(-125.5 ps). Comparing the head and the retained request separately and
+selecting the match by retained_valid would take the select and its buffer
+tree (about 280 ps) off the front of that path. The worst clk_ctl path
+(-182.8 ps, few endpoints) runs from the fetch engine's response_valid
+register through the response pick into partition 3's line_rsp_ready, with
+over 400 ps of it in the first three gates' wires.
+
+The SRAM clock branches now reach their targets within 53 ps (687 to 723 ps
+against 671 ps for the mask SRAMs of the second word, which were at 738 to
+867 ps in R035), with one or two repeaters on branches of 106 to 228 um.
+
+Hold repair after the tree, with the fast corner alone and a 15 ps margin,
+found 10,960 endpoints (-115.8 ps, TNS -51.5 ns) and stopped at its limit of
+10% of the cells with 7,649 buffers (RSZ-0060). 44239d0 takes the margin to
+5 ps, since the constraints' 10 ps hold uncertainty is already in the check,
+and the limit to 20%. Moving those settings into a file of their own changed
+the tree stage's inputs, so R036 was building its tree again at the time of
+this record.

@@ -75,3 +75,12 @@ router then found 3,313 broken nets and crashed.
   the top must be built again from its floorplan on them.
 - At the top, which has no routed-level repair, the stage passes the database
   on after one extraction.
+
+4 Rebuild
+=========
+
+c67e37d lists the top's tree script as an input of the top's tree stage only,
+which changed the partition's tree stamp. The partition's tree stage was run
+again at four threads with the flow of 44239d0 on a copy of R037's build: the
+new tree database was bit-identical to R037's, so no later stage ran and
+R037's sign-off stands for that flow.

@@ -44,6 +44,7 @@ the bench run on the commit given.
 | fatimar_dce hold, routed | no negative slack | func SS -89.7 ps, TT -84.2 ps, FF -82.6 ps (2,992 endpoints; host and far inputs, partition responses, scan links, SRAM write data); shift SS -367 ps; no hold repair at the top | R035 |
 | fatimar_dce slew and capacitance | Liberty's limits | 1,627 pins over the slew limit at SS (worst 1.595 ns), 123 over capacitance; 470 and 422 slew pins at TT and FF | R035 |
 | fatimar_dce setup, placed | within about 5% of each period | clk_mem -35.4 ps (3.9%, TNS -0.20 ns), clk_ctl -35.1 ps (1 endpoint), clk_far +453.9 ps | R036 (d84de60's RTL) |
+| fatimar_dce after the tree | no negative slack | one corner per session, before repair: setup clk_mem -125.5 ps (host stall into the next read address), clk_ctl -182.8 ps (response pick into partition 3); hold -115.7 ps (FF) | R036 (44239d0) |
 | fatimar_dce power, IR drop | IR drop at most 3% | see the sign-off figures in `runs/signoff.csv` | R035 |
 | fatimar_dce routing | no overflow, no violation | global route 0 overflow, detailed route 0 violations, GDS | R035 |
 | Host throughput | >= 990 lines per 1,000 clk_ctl cycles | 998 | bench workload (d84de60) |
