@@ -81,6 +81,7 @@ router then found 3,313 broken nets and crashed.
 
 c67e37d lists the top's tree script as an input of the top's tree stage only,
 which changed the partition's tree stamp. The partition's tree stage was run
-again at four threads with the flow of 44239d0 on a copy of R037's build: the
+again at four threads with the flow of d84de60 on a copy of R037's build: the
 new tree database was bit-identical to R037's, so no later stage ran and
-R037's sign-off stands for that flow.
+R037's sign-off stands for that flow. Later commits up to d8afd53 change no
+input of the partition's stages.
