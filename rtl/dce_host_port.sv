@@ -220,8 +220,21 @@ module dce_host_port
   assign lookup_next_address = retained_valid_next ? retained_address_next : head_address_next;
 
   // Oldest request first
+  // The address under lookup is a register of its own, loaded with the next
+  // request's address, so that the tracker's and the pending table's
+  // matches on it start from a register rather than behind the
+  // retained_valid select and its fanout (R036).
+  logic [33:0] current_address;
+
+  always_ff @(posedge clk_ctl) begin
+    current_address <= lookup_next_address;
+  end
+
   assign lookup_valid   = retained_valid || head_valid;
-  assign lookup_address = retained_valid ? retained_address : head_address;
+  assign lookup_address = current_address;
+
+  a_current_address : assert property (@(posedge clk_ctl) disable iff (!rst_n)
+    lookup_valid |-> current_address == (retained_valid ? retained_address : head_address));
   assign lookup_data    = retained_valid ? retained_data : head_data;
   assign lookup_be      = retained_valid ? retained_be : head_be;
   assign lookup_id      = retained_valid ? retained_id : head_id;
