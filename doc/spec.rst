@@ -916,7 +916,10 @@ have no time left after the stall decision. The register therefore moves on host
 host request for the lookup, which depends on registers only. The port keeps the request that it handed over in its
 retained register, and the take decides only whether retained_valid stays set and whether the next read takes the
 retained set or the head's. The take thus ends at one register and one select, and the request is looked up again
-from the retained register when it stalled.
+from the retained register when it stalled. The address under lookup is a register of its own in the host port,
+loaded with lookup_next_address, so that the pending-table and eviction-group matches, which decide the stall,
+start from a register rather than behind the retained_valid select. The assertion a_current_address checks in
+every testbench run that it equals the retained or head address that it stands for.
 
 9.4 Clock trees
 ---------------

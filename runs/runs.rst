@@ -110,9 +110,10 @@ The flow scripts were first committed at 01dae87. Runs R001 to R003 used the
 RTL of the commit named and earlier states of those scripts, so they cannot be
 repeated exactly from the repository; R004 to R006 can.
 
-RTL freeze is declared with the README of 00791ba: the files under ``rtl/`` as
-of 287b160, whose last changes came from R035's reports (the tracker's next
-read address) and from its sign-off's RTL comparison (the phase register).
-Runs from R036 on use that RTL. The outlines are dce_channel die 133.65 x
+RTL freeze is declared with the README: the files under ``rtl/`` as of
+eec810a, whose last changes came from R035's reports (the tracker's next read
+address), its sign-off's RTL comparison (the phase register) and R036's timing
+after the tree (the address under lookup as a register). R036 ran on the RTL
+of 287b160. The outlines are dce_channel die 133.65 x
 68.04 um (core 131.49 x 65.88 um) and fatimar_dce die 594.00 x 247.86 um
 (core 589.68 x 243.54 um).

@@ -13,13 +13,15 @@ partitions, one per DDR5-8800 subchannel, and the top `fatimar_dce` with 14 SRAM
 The design is **not signed off**. The partition is: its sign-off run on R037
 (the routed partition of R033 after the new patch stage) ends in SIGNOFF PASS
 with 26 checks passing. The top has been through a complete pass to GDS on
-the split tracker's RTL (R035) and its whole sign-off run, recorded in
-`runs/signoff.csv`: most checks pass, and setup (-220.6 ps), hold (-89.7 ps),
-slew (1,627 pins at SS) and the RTL comparison of four phase registers miss.
+the split tracker's RTL (R035), and its whole sign-off run had passed 17
+checks at this commit, with setup (-220.6 ps), hold (-89.7 ps), slew (1,627
+pins at SS) and the RTL comparison of four phase registers missing; its
+timing audit and the record were still running.
 The RTL has since changed where those reports pointed (the tracker's next read
-address, the phase registers), and is frozen at this commit; the top's next
-run on it (R036), with per-corner hold repair after the tree and buffered SRAM
-clock branches, was in progress at this commit. The specification is
+address, the phase registers, the address under lookup), and is frozen at this
+commit. The top's next run (R036, on the RTL before the last of those
+changes), with per-corner hold repair after the tree and buffered SRAM clock
+branches, was in progress at this commit. The specification is
 `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the
 review record is in `doc/design_review.rst`. The run log is `runs/runs.rst`.
 
@@ -39,13 +41,13 @@ the bench run on the commit given.
 | dce_channel slew | Liberty's limits | no pin over at any corner (worst 0.287 ns at SS against 0.32 ns); R033: 79 pins on one net | R037 |
 | dce_channel power, IR drop | IR drop at most 1.0% | 5.07 mW; IR drop passes | R037 |
 | dce_channel routing | no violation, no overflow | routing and DRC pass in sign-off | R037 |
-| fatimar_dce sign-off | SIGNOFF PASS | whole run recorded: 21 checks pass (among them bench, coverage, mutants, gatesim, equiv, crossings, lvs, drc, power, ir, routing, placement, macros, clocks' sibling groups below); slack, electrical and rtl open, levels open (R033 partition layout) | R035 (8ae149c) |
+| fatimar_dce sign-off | SIGNOFF PASS | whole run on f375106, still running at this commit: 17 checks pass (lock, design, size, structure, equiv, bench, coverage, mutants, gatesim, crossings, placement, grid, lvs, drc, power, parasitics, corners); slack, electrical and rtl open; macros, routing, ir, clocks, sdc, constrained, exceptions and the record still running | R035 (8ae149c) |
 | fatimar_dce setup, routed | no negative slack | sign-off func SS -220.6 ps, 1,711 of 28,765 endpoints (pending-table fill grant into the tracker SRAMs' next read address); output setup -52.7 ps on phase_ctl; shift SS -71.1 ps (reset path) | R035 |
 | fatimar_dce hold, routed | no negative slack | func SS -89.7 ps, TT -84.2 ps, FF -82.6 ps (2,992 endpoints; host and far inputs, partition responses, scan links, SRAM write data); shift SS -367 ps; no hold repair at the top | R035 |
 | fatimar_dce slew and capacitance | Liberty's limits | 1,627 pins over the slew limit at SS (worst 1.595 ns), 123 over capacitance; 470 and 422 slew pins at TT and FF | R035 |
 | fatimar_dce setup, placed | within about 5% of each period | clk_mem -35.4 ps (3.9%, TNS -0.20 ns), clk_ctl -35.1 ps (1 endpoint), clk_far +453.9 ps | R036 (d84de60's RTL) |
 | fatimar_dce after the tree | no negative slack | one corner per session, before repair: setup clk_mem -125.5 ps (host stall into the next read address), clk_ctl -182.8 ps (response pick into partition 3); hold -115.7 ps (FF) | R036 (44239d0) |
-| fatimar_dce power, IR drop | IR drop at most 3% | see the sign-off figures in `runs/signoff.csv` | R035 |
+| fatimar_dce power, IR drop | IR drop at most 3% | the power check passes (each partition at its own run's 5.07 mW); the figure and IR drop come with the whole run's record; R030: 112.4 mW, 1.44% | R035, R030 |
 | fatimar_dce routing | no overflow, no violation | global route 0 overflow, detailed route 0 violations, GDS | R035 |
 | Host throughput | >= 990 lines per 1,000 clk_ctl cycles | 998 | bench workload (d84de60) |
 | One-channel throughput | >= 990 lines per 1,000 clk_ctl cycles | 999 | bench workload (d84de60) |
@@ -83,8 +85,7 @@ Closed:
   paths, fill, GDS, netlist, SPEF and one Liberty view per corner
   (`make handoff`). Stages rebuild when the content of their inputs changes.
 - The partition signs off (R037).
-- Both levels routed to GDS with no routing violation (R037, R035), and the
-  top's whole sign-off run recorded (R035).
+- Both levels routed to GDS with no routing violation (R037, R035).
 - Flat timing of both levels runs in every mode and corner (`tests/flat`).
 - The project's own checks: `tests/reset`, `tests/scan`, `tests/layout`,
   `tests/flat` and `tests/assert`; each fails on its bad case.
@@ -95,8 +96,13 @@ Open:
   on the same cycle's merge completion and fill-port grant. cf4ab43 selects it
   among registers only (merge completions wait one cycle in a stage register;
   the fill term uses the fill register, since a fill read is granted only to
-  a loaded one). Placed, the worst paths are no longer there (R036); the
-  top has not been routed from this RTL yet.
+  a loaded one). After R036's tree the worst clk_mem path (-125.5 ps) ran from
+  the retained_valid select through the pending-table location match and the
+  host stall into the next address; eec810a makes the address under lookup a
+  register of its own, which takes that select and its fanout off the path.
+  The worst clk_ctl path (-182.8 ps) runs from the fetch engine's response
+  valid through the response pick into partition 3, mostly in wire. The top
+  has not been routed from this RTL yet.
 - Top hold (R035, no hold repair at the top): about 3,000 endpoints at FF.
   The flow now repairs hold after the tree in one session a corner (36bd8ad),
   since with both corners loaded the divided clocks take the slow latency at
@@ -147,10 +153,11 @@ Open:
 
 ## RTL freeze
 
-The RTL is frozen at this commit: the files under `rtl/` as of 287b160. The
-last changes came from the R035 reports (the next read address, cf4ab43) and
-the sign-off's RTL comparison (the phase register, 287b160). Later RTL changes
-need a reason from a report, a review or a failing test. The outlines for the
+The RTL is frozen at this commit: the files under `rtl/` as of eec810a. The
+last changes came from the R035 reports (the next read address, cf4ab43), the
+sign-off's RTL comparison (the phase register, 287b160) and R036's timing
+after the tree (the address under lookup as a register, eec810a). Later RTL
+changes need a reason from a report, a review or a failing test. The outlines for the
 limits' die area goal:
 
 | Level | Die (um) | Die area (um2) | Core (um) | Core area (um2) |
