@@ -180,3 +180,15 @@ found 10,960 endpoints (-115.8 ps, TNS -51.5 ns) and stopped at its limit of
 and the limit to 20%. Moving those settings into a file of their own changed
 the tree stage's inputs, so R036 was building its tree again at the time of
 this record.
+
+8 R038: the frozen RTL
+======================
+
+R038 builds the top from synthesis with the frozen RTL (eec810a: the address
+under lookup is a register of its own) on R037's partition views, with the
+flow of 74daa25, at eight threads. It replaces R036, which was stopped while
+it built its tree again. Synthesis gave 49,700 cells, and placement 55,066
+cells (8,279.1 um2). Placed with ideal clocks at the slow corner, clk_mem
+misses by 37.8 ps (TNS -0.28 ns) on the partitions' controller outputs, and
+clk_ctl by 0.1 ps on one endpoint (far_fill_entry into partition 3);
+clk_far has +431.8 ps.

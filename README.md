@@ -19,9 +19,10 @@ pins at SS) and the RTL comparison of four phase registers missing; its
 timing audit and the record were still running.
 The RTL has since changed where those reports pointed (the tracker's next read
 address, the phase registers, the address under lookup), and is frozen at this
-commit. The top's next run (R036, on the RTL before the last of those
-changes), with per-corner hold repair after the tree and buffered SRAM clock
-branches, was in progress at this commit. The specification is
+commit. The top's run on the frozen RTL and R037's partition (R038), with
+per-corner hold repair after the tree and buffered SRAM clock branches, had
+placed within 5% of each period and was building its clock tree at this
+commit. The specification is
 `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the
 review record is in `doc/design_review.rst`. The run log is `runs/runs.rst`.
 
@@ -45,14 +46,14 @@ the bench run on the commit given.
 | fatimar_dce setup, routed | no negative slack | sign-off func SS -220.6 ps, 1,711 of 28,765 endpoints (pending-table fill grant into the tracker SRAMs' next read address); output setup -52.7 ps on phase_ctl; shift SS -71.1 ps (reset path) | R035 |
 | fatimar_dce hold, routed | no negative slack | func SS -89.7 ps, TT -84.2 ps, FF -82.6 ps (2,992 endpoints; host and far inputs, partition responses, scan links, SRAM write data); shift SS -367 ps; no hold repair at the top | R035 |
 | fatimar_dce slew and capacitance | Liberty's limits | 1,627 pins over the slew limit at SS (worst 1.595 ns), 123 over capacitance; 470 and 422 slew pins at TT and FF | R035 |
-| fatimar_dce setup, placed | within about 5% of each period | clk_mem -35.4 ps (3.9%, TNS -0.20 ns), clk_ctl -35.1 ps (1 endpoint), clk_far +453.9 ps | R036 (d84de60's RTL) |
+| fatimar_dce setup, placed | within about 5% of each period | clk_mem -37.8 ps (4.2%, TNS -0.28 ns, the partitions' controller outputs), clk_ctl -0.1 ps (1 endpoint), clk_far +431.8 ps | R038 (eec810a's RTL) |
 | fatimar_dce after the tree | no negative slack | one corner per session, before repair: setup clk_mem -125.5 ps (host stall into the next read address), clk_ctl -182.8 ps (response pick into partition 3); hold -115.7 ps (FF) | R036 (44239d0) |
 | fatimar_dce power, IR drop | IR drop at most 3% | the power check passes (each partition at its own run's 5.07 mW); the figure and IR drop come with the whole run's record; R030: 112.4 mW, 1.44% | R035, R030 |
 | fatimar_dce routing | no overflow, no violation | global route 0 overflow, detailed route 0 violations, GDS | R035 |
 | Host throughput | >= 990 lines per 1,000 clk_ctl cycles | 998 | bench workload (d84de60) |
 | One-channel throughput | >= 990 lines per 1,000 clk_ctl cycles | 999 | bench workload (d84de60) |
 | Partition size | about 26,000 cells | 27,396 synthesized with scan, 32,239 routed | R037 |
-| Top size | about 16,000 cells (limit 32,000) | 49,708 synthesized, 55,915 placed | R036 |
+| Top size | about 16,000 cells (limit 32,000) | 49,700 synthesized, 55,066 placed | R038 |
 | Partition utilization and outline | 52%, 2:1 | 52% sized, 59.4% routed (layout script fails: hold buffers); die 133.65 x 68.04 um | R037 |
 | Top channels | at most 12 um | 11.66 to 11.93 um (layout script) | R035 |
 | SLVT share | at most 28% of cells | top 8.0% and partitions 4.9% of routed cells (layout script) | R035 with R033 |
@@ -132,7 +133,7 @@ Open:
   which shift on one clock with different insertion (-367 ps), the reset
   removal at the far synchronizer (-297 ps) and the partitions' controller
   outputs (output hold -221 ps).
-- The top is 49,708 cells in synthesis against its 16,000 estimate.
+- The top is 49,700 cells in synthesis against its 16,000 estimate.
 - After a merge or eviction whose DRAM read fails, the merged line or far
   write carries the failed read's bytes and the error is reported once; the
   interface document does not yet say what data a failed read leaves behind.
