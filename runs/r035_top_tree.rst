@@ -192,3 +192,27 @@ cells (8,279.1 um2). Placed with ideal clocks at the slow corner, clk_mem
 misses by 37.8 ps (TNS -0.28 ns) on the partitions' controller outputs, and
 clk_ctl by 0.1 ps on one endpoint (far_fill_entry into partition 3);
 clk_far has +431.8 ps.
+
+After the tree (built in 46 minutes at eight threads), timed in sessions with
+one corner each on placement parasitics, before any repair (WNS in ps / TNS in
+ns):
+
+==============  ======================  ======================
+Group           R036 after the tree     R038 after the tree
+==============  ======================  ======================
+setup clk_mem   -125.5 / -91.00         -142.0 / -72.49
+setup clk_ctl   -182.8 / -3.23          -154.9 / -0.65
+setup clk_far   +309.3                  +329.4
+hold, slow      -124.1 (clk_ring)       -102.4 (clk_ctl)
+hold, fast      -115.7 (clk_ring)       -68.3 (clk_ctl), TNS -56.95
+==============  ======================  ======================
+
+The retained_valid select is off the SRAM address paths. The worst clk_mem
+path is now the tracker's half-cycle path from the allocation's eviction
+entries into mid_victim_ready (-142.0 ps). The SRAM address paths miss by up to
+125.0 ps from the host_req_valid input: a request accepted in a cycle goes
+straight into the head's next address, so the input budget (0.82 ns of the
+1.818 ns clk_ctl period) and about 0.77 ns of logic and wire meet at the SRAMs.
+The worst clk_ctl path is still the response pick into partition 3
+(-154.9 ps, TNS -0.65 ns). R038's repair and hold sessions were running at the
+time of this record.

@@ -50,9 +50,9 @@ R032  fatimar_dce   8ae149c      placement       clk_mem -38, clk_ctl +26     -0
 R033  dce_channel   4e5da16      routed, GDS     clk_mem -11, clk_ctl +10     -0.02     +6.7      0           0      5,111
 R034  fatimar_dce   61785d8      placement       clk_mem -58, clk_ctl +16     -9.60     not run   not run     n/a    8,352
 R035  fatimar_dce   8ae149c      routed, GDS     clk_mem -221, clk_ctl -205   -96.3     -89.7     0           n/a    9,077
-R036  fatimar_dce   44239d0      clock tree      clk_ctl -183, clk_mem -126   -94.2     -115.7    not run     n/a    8,518
+R036  fatimar_dce   44239d0      clock tree      clk_ctl -183, clk_mem -126   -94.2     -124.1    not run     n/a    8,518
 R037  dce_channel   a66dcb5      patch, GDS      clk_mem +3, clk_ctl +10      0         +6.7      0           0      5,110
-R038  fatimar_dce   74daa25      placement       clk_mem -38, clk_ctl -0.1    -0.28     not run   not run     n/a    8,279
+R038  fatimar_dce   74daa25      clock tree      clk_ctl -155, clk_mem -142   -73.1     -102.4    not run     n/a    8,279
 ====  ============  ===========  ==============  ===========================  ========  ========  ==========  =====  =========
 
 Area is standard-cell area at the stage reached, without fill, macros or the
@@ -62,8 +62,8 @@ R002), ``r005_top_place.rst`` (R003, R005, R006), ``r007_channel_route.rst``
 ``r014_top_clock_entry.rst`` (R014 to R018), ``r019_top_result_latches.rst`` (R019 to R023),
 ``r024_top_sram_order.rst`` (R024 to R029), ``r030_top_route.rst`` (R030, R031),
 ``r032_top_tracker_split.rst`` (R032, R034), ``r035_top_tree.rst`` (R035, R036) and ``r037_channel_patch.rst``
-(R037); R038 is recorded in ``r035_top_tree.rst`` too. R036's area is its placement's, and its timing is after the tree before any repair,
-timed one corner per session. R004 repeated R002
+(R037); R038 is recorded in ``r035_top_tree.rst`` too. The area of R036 and R038 is their placement's, and their timing is after
+the tree before any repair, timed one corner per session. R004 repeated R002
 on the RTL of 14150f9. R010's clk_ctl figure is an artifact of the tracker
 latches' former two-cycle exception, which moved their launch a clk_mem period
 late and was removed before R011. R016 ran with routed-level repair margins

@@ -20,8 +20,9 @@ timing audit and the record were still running.
 The RTL has since changed where those reports pointed (the tracker's next read
 address, the phase registers, the address under lookup), and is frozen at this
 commit. The top's run on the frozen RTL and R037's partition (R038), with
-per-corner hold repair after the tree and buffered SRAM clock branches, had
-placed within 5% of each period and was building its clock tree at this
+per-corner hold repair after the tree and buffered SRAM clock branches, placed
+within 5% of each period, missed setup by 142.0 ps (clk_mem) and 154.9 ps
+(clk_ctl) after its tree, and was in its repair after the tree at this
 commit. The specification is
 `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the
 review record is in `doc/design_review.rst`. The run log is `runs/runs.rst`.
@@ -47,7 +48,7 @@ the bench run on the commit given.
 | fatimar_dce hold, routed | no negative slack | func SS -89.7 ps, TT -84.2 ps, FF -82.6 ps (2,992 endpoints; host and far inputs, partition responses, scan links, SRAM write data); shift SS -367 ps; no hold repair at the top | R035 |
 | fatimar_dce slew and capacitance | Liberty's limits | 1,627 pins over the slew limit at SS (worst 1.595 ns), 123 over capacitance; 470 and 422 slew pins at TT and FF | R035 |
 | fatimar_dce setup, placed | within about 5% of each period | clk_mem -37.8 ps (4.2%, TNS -0.28 ns, the partitions' controller outputs), clk_ctl -0.1 ps (1 endpoint), clk_far +431.8 ps | R038 (eec810a's RTL) |
-| fatimar_dce after the tree | no negative slack | one corner per session, before repair: setup clk_mem -125.5 ps (host stall into the next read address), clk_ctl -182.8 ps (response pick into partition 3); hold -115.7 ps (FF) | R036 (44239d0) |
+| fatimar_dce after the tree | no negative slack | one corner per session, before repair: setup clk_mem -142.0 ps (TNS -72.5 ns; eviction entries into mid_victim_ready, and the host_req_valid input into the SRAMs' next address at -125.0 ps), clk_ctl -154.9 ps (TNS -0.65 ns, response pick into partition 3); hold -68.3 ps (FF); R036 on the RTL before eec810a: clk_mem -125.5 ps (TNS -91.0 ns), clk_ctl -182.8 ps | R038 (74daa25), R036 |
 | fatimar_dce power, IR drop | IR drop at most 3% | the power check passes (each partition at its own run's 5.07 mW); the figure and IR drop come with the whole run's record; R030: 112.4 mW, 1.44% | R035, R030 |
 | fatimar_dce routing | no overflow, no violation | global route 0 overflow, detailed route 0 violations, GDS | R035 |
 | Host throughput | >= 990 lines per 1,000 clk_ctl cycles | 998 | bench workload (eec810a) |
@@ -101,9 +102,13 @@ Open:
   the retained_valid select through the pending-table location match and the
   host stall into the next address; eec810a makes the address under lookup a
   register of its own, which takes that select and its fanout off the path.
-  The worst clk_ctl path (-182.8 ps) runs from the fetch engine's response
-  valid through the response pick into partition 3, mostly in wire. The top
-  has not been routed from this RTL yet.
+  After R038's tree (the frozen RTL) clk_mem misses by 142.0 ps on the
+  tracker's half-cycle path into mid_victim_ready, and the SRAM address paths
+  by 125.0 ps from the host_req_valid input, whose 0.82 ns input budget and
+  the logic into the head's next address meet at the SRAMs. The worst clk_ctl
+  path (-154.9 ps) runs from the fetch engine's response valid through the
+  response pick into partition 3, mostly in wire. The top has not been routed
+  from this RTL yet.
 - Top hold (R035, no hold repair at the top): about 3,000 endpoints at FF.
   The flow now repairs hold after the tree in one session a corner (36bd8ad),
   since with both corners loaded the divided clocks take the slow latency at
