@@ -105,7 +105,8 @@ $(PARTITION_GDS):
 endif
 
 # The top builds its partition and SRAM clock branches with a script of its
-# own, and repairs hold after the tree in one session a corner.
+# own, and repairs hold after the tree in one session a corner, the slow one
+# first, where slew, capacitance and setup are repaired too.
 ifeq ($(LEVEL),$(PARTITION))
 TREE_SCRIPT  :=
 HOLD_SCRIPT  :=
@@ -115,7 +116,7 @@ else
 TREE_SCRIPT  := flow/cts_top.tcl
 HOLD_SCRIPT  := flow/hold_repair.tcl
 HOLD_CONFIG  := flow/config/$(LEVEL)_hold.tcl
-HOLD_CORNERS := fast slow
+HOLD_CORNERS := slow fast
 endif
 
 $(eval $(call stage_inputs,synth,$(RTL_FILES) flow/synth.tcl flow/config/$(LEVEL).tcl $(SLOW_LIBS)))

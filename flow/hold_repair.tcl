@@ -25,6 +25,34 @@ report_group_slack $file min
 report_group_slack $file
 report_size $file
 
+# ----------------------------------------------------------------------------
+# Slew, capacitance and setup, in the sessions that the configuration names
+# ----------------------------------------------------------------------------
+# Electrical repair against a wire model of the level's own (resistance in
+# kohm/um, capacitance in fF/um) and with margins, where routed nets came out
+# over the limits that the platform's average wire had met.
+if {[info exists session_design_corners] && $corners in $session_design_corners} {
+    set_wire_rc -signal -resistance [lindex $session_design_wire_rc 0] \
+        -capacitance [lindex $session_design_wire_rc 1]
+    estimate_parasitics -placement
+    puts $file "electrical repair: [join $session_design_wire_rc { kohm/um, }] fF/um, slew margin\
+        $session_design_slew_margin%, capacitance margin $session_design_cap_margin%"
+    repair_design -slew_margin $session_design_slew_margin -cap_margin $session_design_cap_margin
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    report_size $file
+}
+# Setup repair on the worst share of the violating endpoints. The sequence
+# leaves out unbuffering, which would take hold buffers out again.
+if {[info exists session_setup_corners] && $corners in $session_setup_corners} {
+    repair_timing -setup -sequence "sizeup,swap,buffer" -skip_last_gasp \
+        -repair_tns $session_setup_tns_percent
+    puts $file "after setup repair"
+    report_group_slack $file
+    report_size $file
+}
+
 # With both corners in one session, the divided clocks get the slow
 # latency up to their divider at the fast corner too, and their hold misses
 # are overstated; each corner is therefore repaired in a session of its own.

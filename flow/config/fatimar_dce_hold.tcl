@@ -13,3 +13,30 @@
 # 5 ps, with room for a fifth of the cells.
 set hold_session_margin_ps      5
 set hold_session_buffer_percent 20
+
+# ----------------------------------------------------------------------------
+# Slew, capacitance and setup in the slow corner's session
+# ----------------------------------------------------------------------------
+# R035's routed top failed the slew limit on 1,627 pins at the slow corner
+# (worst 1.595 ns against 0.32) and capacitance on 123 (up to 138.7 fF
+# against 92.16, 107 of them at placement repeaters' outputs); 493 of the
+# slow pins were placement repeaters' inputs, whose nets ran on M2 and M3 in
+# the band above the partitions. Extraction for the partition's patch
+# (R037) gave M2 and M3 about 65 ohm/um, where the placement estimate takes
+# 32 ohm/um, and the worst nets carried 1.5 times the capacitance that the
+# repair on the estimate had allowed. The slow session repairs slew and
+# capacitance against wire of 65 ohm/um and 0.19 fF/um (the platform's M2
+# figure is 0.185) and with margins; the repair after global routing stays off
+# (see fatimar_dce_grt.tcl).
+set session_design_corners      {slow}
+set session_design_wire_rc      {0.065 0.19}
+set session_design_slew_margin  20
+set session_design_cap_margin   35
+# R038 after the tree missed setup by 142.0 ps on clk_mem (TNS -72.5 ns) and
+# 154.9 ps on clk_ctl (TNS -0.65 ns), timed at the slow corner alone; the
+# worst clk_ctl path is mostly wire (the response pick into partition 3's
+# line_rsp_ready). With structural misses of R015's size gone, setup is
+# repaired on the worst half of the violating endpoints in the slow session,
+# before hold.
+set session_setup_corners       {slow}
+set session_setup_tns_percent   50
