@@ -329,6 +329,52 @@ proc buffer_clock_port {port cell} {
 }
 
 # ----------------------------------------------------------------------------
+# Test clock taps
+# ----------------------------------------------------------------------------
+# In func mode a divided clock leaves its divider register, which the entry
+# net clocks ahead of clk_mem's root stages. In the test modes the mux passes
+# clk_mem instead, and the tree builder made that input a sink of the clk_mem
+# tree, behind the root stages and the tree: in R035 the divided trees came
+# some 340 ps after clk_mem's leaves in shift mode (hold -367 ps inside the
+# tracker, removal -297 ps at the far synchronizer). Each mux's test input is
+# moved to the root stage chain, as many stages from the entry as stand for
+# the divider's clock-to-output and the inverter after it (R035, slow corner:
+# 85.8 and 12.4 ps, against 15 to 18 ps a stage).
+proc tap_test_clock_inputs {entry_net} {
+    global test_clock_inputs test_clock_tap_stages root_delay_buffer clock_entry_port
+    set block [ord::get_db_block]
+    set net [$block findNet [get_full_name $entry_net]]
+    set taken 0
+    while {$taken < $test_clock_tap_stages} {
+        set stages {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [[$inst getMaster] getName] eq $root_delay_buffer
+                && [string match ${clock_entry_port}_delay_* [$inst getName]]} {
+                lappend stages $inst
+            }
+        }
+        if {[llength $stages] == 0} {
+            break
+        }
+        if {[llength $stages] > 1} {
+            error "cts: [$net getName] drives [llength $stages] root stages"
+        }
+        set net [[[lindex $stages 0] findITerm Y] getNet]
+        incr taken
+    }
+    foreach name $test_clock_inputs {
+        set pin [get_pins $name]
+        set iterm [$block findITerm [get_full_name $pin]]
+        set old [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+        set left [llength [lmap other [$old getITerms] {expr {[$other isInputSignal] ? 1 : [continue]}}]]
+        puts "cts: $name taken from [$old getName] ($left loads left) to [$net getName], $taken root stages from the entry"
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Partition clock pins off the tree
 # ----------------------------------------------------------------------------
 # The partitions' clock pins are not sinks of the tree: their registers lie
@@ -357,7 +403,11 @@ proc detach_block_clock_pins {} {
 }
 
 proc route_block_clock_pins {detached sources entry_port} {
-    global block_pin_driver block_pin_source block_pin_step_um
+    global block_pin_driver block_pin_source block_pin_step_um test_clock_inputs
+    # The root stages stand by now, so the test muxes take their taps first.
+    if {[info exists test_clock_inputs]} {
+        tap_test_clock_inputs [dict get $sources $entry_port]
+    }
     lassign [clock_entry_point $entry_port] ex ey
     set block [ord::get_db_block]
     set firsts [dict create]

@@ -59,6 +59,11 @@ set root_stage_limit    40
 # The dividers take clk_mem ahead of its root delay.
 set clock_source_registers {u_clock_reset.u_divide_ctl.divided_clock_reg u_clock_reset.u_divide_far.divided_clock_reg}
 
+# The test muxes' clk_mem inputs tap the root stages (tap_test_clock_inputs
+# in cts_top.tcl): six stages of 15 to 18 ps stand for the divider's 98 ps.
+set test_clock_inputs     {u_clock_reset.u_mux_ctl.u_mux/B1 u_clock_reset.u_mux_far.u_mux/B1}
+set test_clock_tap_stages 6
+
 # Drivers of the test muxes that make the divided clocks
 set clock_source_inverter INVx8_ASAP7_75t_L
 set clock_source_buffer   BUFx8_ASAP7_75t_L
