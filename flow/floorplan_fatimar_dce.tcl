@@ -64,6 +64,17 @@ foreach inst $partitions {
     incr index
 }
 
+# The band's lowest rows, across the core, take no cells (band_keepout_um).
+if {[info exists band_keepout_um] && $band_keepout_um > 0} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set keepout_y0 [ord::microns_to_dbu [expr {$partition_y + $partition_height}]]
+    set keepout_y1 [ord::microns_to_dbu [expr {$partition_y + $partition_height + $band_keepout_um}]]
+    odb::dbBlockage_create $block [$core xMin] $keepout_y0 [$core xMax] $keepout_y1
+    puts [format "floorplan: no cells from %.2f to %.2f um above the partitions" \
+        [ord::dbu_to_microns $keepout_y0] [ord::dbu_to_microns $keepout_y1]]
+}
+
 # ----------------------------------------------------------------------------
 # SRAMs
 # ----------------------------------------------------------------------------
