@@ -106,17 +106,20 @@ endif
 
 # The top builds its partition and SRAM clock branches with a script of its
 # own, and repairs hold after the tree in one session a corner, the slow one
-# first, where slew, capacitance and setup are repaired too.
+# first, where slew, capacitance and setup are repaired too. After global
+# routing it repairs slew and capacitance on the guides' parasitics.
 ifeq ($(LEVEL),$(PARTITION))
 TREE_SCRIPT  :=
 HOLD_SCRIPT  :=
 HOLD_CONFIG  :=
 HOLD_CORNERS :=
+GRT_REPAIR_SCRIPT :=
 else
 TREE_SCRIPT  := flow/cts_top.tcl
 HOLD_SCRIPT  := flow/hold_repair.tcl
 HOLD_CONFIG  := flow/config/$(LEVEL)_hold.tcl
 HOLD_CORNERS := slow fast
+GRT_REPAIR_SCRIPT := flow/grt_repair.tcl
 endif
 
 $(eval $(call stage_inputs,synth,$(RTL_FILES) flow/synth.tcl flow/config/$(LEVEL).tcl $(SLOW_LIBS)))
@@ -129,7 +132,7 @@ $(eval $(call stage_inputs,tree,$(BUILD_DIR)/3_place.odb $(FAST_LIBS) flow/cts.t
 $(eval $(call stage_inputs,cts,$(BUILD_DIR)/4_1_tree.odb flow/cts_repair.tcl flow/load.tcl flow/report.tcl \
                                flow/config/$(LEVEL).tcl $(ROUTE_CONFIG) $(SDC) $(HOLD_SCRIPT) $(HOLD_CONFIG)))
 $(eval $(call stage_inputs,grt,$(BUILD_DIR)/4_cts.odb flow/global_route.tcl flow/load.tcl flow/report.tcl $(ROUTE_CONFIG) \
-                               $(wildcard flow/config/$(LEVEL)_grt.tcl) $(SDC)))
+                               $(wildcard flow/config/$(LEVEL)_grt.tcl) $(SDC) $(GRT_REPAIR_SCRIPT)))
 $(eval $(call stage_inputs,route,$(BUILD_DIR)/5_1_grt.odb flow/detail_route.tcl flow/load.tcl $(ROUTE_CONFIG)))
 $(eval $(call stage_inputs,eco,$(BUILD_DIR)/5_2_route.odb flow/eco.tcl flow/load.tcl flow/report.tcl $(ROUTE_CONFIG) $(SDC)))
 $(eval $(call stage_inputs,patch,$(BUILD_DIR)/5_3_eco.odb flow/extract.tcl flow/patch.tcl flow/load.tcl flow/report.tcl $(ROUTE_CONFIG) $(SDC)))
@@ -164,6 +167,8 @@ $(BUILD_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sha
 
 $(BUILD_DIR)/5_1_grt.odb: $(STAMP_DIR)/grt.sha
 	CORNERS="slow fast" $(OPENROAD_RUN) -log $(LOG_DIR)/5_1_grt.log flow/global_route.tcl > $(LOG_DIR)/5_1_grt.out
+	$(if $(GRT_REPAIR_SCRIPT),CORNERS=slow $(OPENROAD_RUN) -log $(LOG_DIR)/5_1_grt_repair.log $(GRT_REPAIR_SCRIPT) \
+	  > $(LOG_DIR)/5_1_grt_repair.out || { rm -f $@; exit 1; })
 
 $(BUILD_DIR)/5_2_route.odb: $(STAMP_DIR)/route.sha
 	$(OPENROAD_RUN) -log $(LOG_DIR)/5_2_route.log flow/detail_route.tcl > $(LOG_DIR)/5_2_route.out

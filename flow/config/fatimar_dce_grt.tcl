@@ -7,9 +7,18 @@
 # incrementally, and every sample of the session stood in the global router
 # (check2DEdgesUsage, maze routing, congestion history). The repairs after
 # placement and after the tree leave 13 slew violations on placement
-# parasitics (R029), so the top routes without this step; what is left is
-# read at sign-off.
+# parasitics (R029), so the top's global route stage runs without this
+# step. R039's global routes then left 660 slew violations at the slow
+# corner (up to 2.28 ns, placement repeaters on detours above the
+# partitions). The same repair in a session of its own (grt_repair.tcl),
+# with the router in incremental mode before the first repeater goes in,
+# took three minutes on R039's global routes: 977 buffers in 515 nets and
+# 113 cells resized, and 6 violations left (a clock net and the scan_mode
+# net); setup at the slow corner went from -296.5 to -137.8 ps on clk_mem
+# and from -225.0 to -91.3 ps on clk_ctl.
 set grt_repair_design 0
+set grt_session_slew_margin 10
+set grt_session_cap_margin  10
 
 # Layer assignment that weighs each layer's resistance. R029's global routes
 # put chains of BUFx3 repeaters in the band above the partitions on M2 and M3
