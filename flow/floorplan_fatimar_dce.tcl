@@ -64,14 +64,22 @@ foreach inst $partitions {
     incr index
 }
 
-# The band's lowest rows, across the core, take no cells (band_keepout_um).
+# The band's lowest rows, across the core, take no cells (band_keepout_um):
+# they are removed before the taps go in. A placement blockage there left the
+# rows' taps and end caps inside it, which the placement check rejects.
 if {[info exists band_keepout_um] && $band_keepout_um > 0} {
     set block [ord::get_db_block]
-    set core [$block getCoreArea]
     set keepout_y0 [ord::microns_to_dbu [expr {$partition_y + $partition_height}]]
     set keepout_y1 [ord::microns_to_dbu [expr {$partition_y + $partition_height + $band_keepout_um}]]
-    odb::dbBlockage_create $block [$core xMin] $keepout_y0 [$core xMax] $keepout_y1
-    puts [format "floorplan: no cells from %.2f to %.2f um above the partitions" \
+    set removed 0
+    foreach row [$block getRows] {
+        set row_y [lindex [$row getOrigin] 1]
+        if {$row_y >= $keepout_y0 && $row_y < $keepout_y1} {
+            odb::dbRow_destroy $row
+            incr removed
+        }
+    }
+    puts [format "floorplan: %d rows from %.2f to %.2f um removed above the partitions" $removed \
         [ord::dbu_to_microns $keepout_y0] [ord::dbu_to_microns $keepout_y1]]
 }
 

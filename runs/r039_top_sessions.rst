@@ -42,3 +42,50 @@ session mended every endpoint (worst +1.0 ps on clk_far) with about 2,500
 buffers, and the fast session every endpoint (from -42.0 ps, TNS -22.66 ns, to
 +4.4 ps) with about 5,300 more. The database then held 69,016 cells
 (9,944.8 um2 of standard cells).
+
+2 Global route (R039)
+=====================
+
+Global routing took about 65 minutes at eight threads and ended with no
+overflow after 16 extra iterations. Timed on the guides' parasitics in one
+session a corner (``estimate_parasitics -global_routing``), with the flow
+constraints:
+
+===================  ====================  ====================
+Group                slow                  fast
+===================  ====================  ====================
+setup clk_mem        -296.5 / -91.41       +101.6
+setup clk_ctl        -225.0 / -1.77        +172.4
+setup path delay     -420.3 / -15.72       +434.3
+hold                 -2.7 (clk_ctl)        -29.9 (clk_ctl), TNS -0.58
+hold clk_ring        -538.3                -568.3
+slew violations      660                   218
+===================  ====================  ====================
+
+Setup lost about 220 ps between the placement estimate and the global routes.
+The worst paths run through placement repeaters (BUFx2 to BUFx5) whose nets
+the global router had taken on long detours: a two-pin net between
+repeaters 88 um apart along the partitions' top edge had 661 um of guides on
+M2 to M7, and its load saw 2.28 ns of slew. Of the 926 nets whose guides ran
+longer than 1.5 times their half-perimeter plus 105 um, 464 had their centre
+within 10 um above the partitions (y 80 to 90 um), where the placement had
+strung bus drivers and repeaters along the partitions' top edge (the
+broadcast request buses to the four partitions among them, such as
+line_req_be, with 443 um of half-perimeter and about 1,100 um of guides). The
+clk_ring hold figure was not read further.
+
+3 Repair on the global routes (trial on R039)
+==============================================
+
+A scratch session on R039's global routes (slow corner) put the router in
+incremental mode first and then ran ``repair_design -slew_margin 10
+-cap_margin 10``: it found 590 slew and 17 capacitance violations, inserted
+977 buffers in 515 nets and resized 113 cells in three minutes, and the
+incremental route of the changed nets took ten seconds. Six violations were
+left: a clock-tree repeater's input (1.77 ns), the two test muxes' select
+inputs and the scan_mode port buffer (up to 433 ps). Setup at the slow corner
+went from -296.5 to -137.8 ps on clk_mem (TNS -74.89 ns), from -225.0 to
+-91.3 ps on clk_ctl and from -420.3 to -109.6 ps on the path delay group.
+R029's repair at this stage had run for over 50 minutes without a report,
+with the repair before the incremental mode began. 82624f5 makes this session
+a step of the top's global route stage (``flow/grt_repair.tcl``).
