@@ -97,9 +97,16 @@ on clk_ctl (TNS -77.7 ns), 46.3 ps on clk_far and 118.0 ps on clk_ring.
 Detailed routing took 77 minutes at eight threads (peak 16.8 GB) and ended
 with no violation and no antenna violation; the final stage and GDS followed.
 The whole sign-off run (``signoff run signoff/fatimar_dce.toml --record -j 6``
-on f375106, whose top RTL differs from 8ae149c's by one assertion) recorded
-the figures in ``runs/signoff.csv``. Slack, electrical and the RTL comparison
-are open; levels is open because the top holds R033's partition layout.
+on f375106, whose top RTL differs from 8ae149c's by one assertion) stopped
+when its session ended, in the func SS timing audit, about five hours in. It
+wrote no report and recorded no figures in ``runs/signoff.csv``. By then 21
+checks had reported: 18 passed (lock, size, design, structure, equiv, bench,
+coverage, gatesim, mutants, placement, lvs, crossings, grid, power, drc,
+parasitics, corners, ir; IR drop 1.45% on VDD at 132 mW in the ir check's
+log), and slack, electrical and the RTL comparison were open. The six checks
+that had not reported (macros, routing, clocks, sdc, constrained, exceptions)
+ran afterwards on the same build and clone with ``--only`` and ``-j 3``
+(section 9). Levels is open because the top holds R033's partition layout.
 
 ::
 

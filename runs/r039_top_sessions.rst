@@ -89,3 +89,31 @@ went from -296.5 to -137.8 ps on clk_mem (TNS -74.89 ns), from -225.0 to
 R029's repair at this stage had run for over 50 minutes without a report,
 with the repair before the incremental mode began. 82624f5 makes this session
 a step of the top's global route stage (``flow/grt_repair.tcl``).
+
+4 Test clock taps (R040)
+========================
+
+In test mode each divided clock's mux passes clk_mem. The tree builder had
+made the mux's clk_mem input a sink of the clk_mem tree, behind the 16 root
+stages and three levels of the tree, while in func mode the divider register
+takes clk_mem from the entry net ahead of the root stages. In R035's shift
+mode the clk_ctl and clk_far trees therefore came some 340 ps after clk_mem's
+leaves (sign-off: hold -367 ps, removal -297 ps at SS). 3b364e0 moves each
+mux's clk_mem input to the root stage chain, six stages from the entry, which
+stand for the divider's clock-to-output (85.8 ps) and the inverter after it
+(12.4 ps).
+
+Tried first on R038's tree database in a session of its own, shift mode,
+slow corner, placement parasitics (``tap_test_clock_inputs`` applied in the
+session): hold went from -303.2 ps (TNS -267.5 ns) to -24.3 ps (TNS -0.22 ns,
+a scan input), and removal at the far synchronizer from -287.0 to +37.0 ps.
+Func mode does not pass through the muxes' test inputs.
+
+R040 then built the tree again from R038's placement with the flow of
+3b364e0 (eight threads; the tree log moves both inputs, six stages from the
+entry) and ran the same repair sessions as R039: slow session setup clk_mem
+-134.1 to -76.3 ps (TNS -41.10 ns), clk_ctl -147.4 to -32.7 ps; hold mended
+at both corners (68,986 cells). Its global route stage ran with the flow of
+3b364e0; the repair on the global routes (82624f5's step) was run on that
+stage's database by the committed script with the rule's command, and the
+stage stamp renewed, before detailed routing.

@@ -53,6 +53,9 @@ R035  fatimar_dce   8ae149c      routed, GDS     clk_mem -221, clk_ctl -205   -9
 R036  fatimar_dce   44239d0      clock tree      clk_ctl -183, clk_mem -126   -94.2     -124.1    not run     n/a    8,518
 R037  dce_channel   a66dcb5      patch, GDS      clk_mem +3, clk_ctl +10      0         +6.7      0           0      5,110
 R038  fatimar_dce   74daa25      clock tree      clk_ctl -155, clk_mem -142   -73.1     -102.4    not run     n/a    8,279
+R039  fatimar_dce   5db643c      global route    clk_mem -297, clk_ctl -225   -93.2     -538.3    0           n/a    9,957
+R040  fatimar_dce   3b364e0      global route    clk_mem -198, clk_ctl -59    -76.5     -118.2    0           n/a    10,212
+R041  fatimar_dce   3915f19      placement       clk_mem -23, clk_ctl +10     -0.28     not run   not run     n/a    8,528
 ====  ============  ===========  ==============  ===========================  ========  ========  ==========  =====  =========
 
 Area is standard-cell area at the stage reached, without fill, macros or the
@@ -62,7 +65,15 @@ R002), ``r005_top_place.rst`` (R003, R005, R006), ``r007_channel_route.rst``
 ``r014_top_clock_entry.rst`` (R014 to R018), ``r019_top_result_latches.rst`` (R019 to R023),
 ``r024_top_sram_order.rst`` (R024 to R029), ``r030_top_route.rst`` (R030, R031),
 ``r032_top_tracker_split.rst`` (R032, R034), ``r035_top_tree.rst`` (R035, R036) and ``r037_channel_patch.rst``
-(R037); R038 is recorded in ``r035_top_tree.rst`` too. The area of R036 and R038 is their placement's, and their timing is after
+(R037); R038 is recorded in ``r035_top_tree.rst`` too, and R039 to R041 in
+``r039_top_sessions.rst``. R039 continues from R038's tree database and R040
+from R038's placement; their timing is on their global routes' parasitics with
+the slow corner alone, R040's after the repair on the global routes (82624f5's
+step, run on the stage's database). R041 is a placement at four threads in a
+scratch clone. R039's and R040's hold figures are their worst at the slow
+corner, both on clk_ring; R039's comes from a ring clock branch that the
+global router took on a detour above the partitions (652 ps in one
+repeater), and R040's path was not read. The area of R036 and R038 is their placement's, and their timing is after
 the tree before any repair, timed one corner per session. R004 repeated R002
 on the RTL of 14150f9. R010's clk_ctl figure is an artifact of the tracker
 latches' former two-cycle exception, which moved their launch a clk_mem period

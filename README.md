@@ -13,17 +13,24 @@ partitions, one per DDR5-8800 subchannel, and the top `fatimar_dce` with 14 SRAM
 The design is **not signed off**. The partition is: its sign-off run on R037
 (the routed partition of R033 after the new patch stage) ends in SIGNOFF PASS
 with 26 checks passing. The top has been through a complete pass to GDS on
-the split tracker's RTL (R035), and its whole sign-off run had passed 17
-checks at this commit, with setup (-220.6 ps), hold (-89.7 ps), slew (1,627
-pins at SS) and the RTL comparison of four phase registers missing; its
-timing audit and the record were still running.
+the split tracker's RTL (R035). Its whole sign-off run stopped when its
+session ended, during its last timing audit, after 21 of its checks had
+reported (18 pass; slack, electrical and the RTL comparison open); the six
+that had not reported were running on the same build with `--only` at this commit.
 The RTL has since changed where those reports pointed (the tracker's next read
-address, the phase registers, the address under lookup), and is frozen at this
-commit. The top's run on the frozen RTL and R037's partition (R038), with
-per-corner hold repair after the tree and buffered SRAM clock branches, placed
-within 5% of each period, missed setup by 142.0 ps (clk_mem) and 154.9 ps
-(clk_ctl) after its tree, and was in its repair after the tree at this
-commit. The specification is
+address, the phase registers, the address under lookup) and is frozen. On the
+frozen RTL and R037's partition, the top's repair after the tree now runs one
+session a corner, with slew, capacitance and setup repair in the slow one
+(R039), its test clock muxes take clk_mem from the root stages (R040: shift
+hold from -303.2 to -24.3 ps in a trial on the tree), and its global route
+stage repairs slew on the guides' parasitics (781 violations to 9 on R040).
+After that repair R040 misses setup by 197.8 ps (clk_mem) and 59.3 ps
+(clk_ctl) on the global routes, at the slow corner; it was in detailed
+routing at this commit. The global routes showed where the rest is lost: the
+placement strings bus drivers and repeaters along the partitions' top edge,
+and their wires take detours of up to 520 um there. The floorplan now keeps
+the band's lowest 10.8 um free of cells (3915f19), so far tried through
+placement only (R041). The specification is
 `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the
 review record is in `doc/design_review.rst`. The run log is `runs/runs.rst`.
 
@@ -43,18 +50,20 @@ the bench run on the commit given.
 | dce_channel slew | Liberty's limits | no pin over at any corner (worst 0.287 ns at SS against 0.32 ns); R033: 79 pins on one net | R037 |
 | dce_channel power, IR drop | IR drop at most 1.0% | 5.07 mW; IR drop passes | R037 |
 | dce_channel routing | no violation, no overflow | routing and DRC pass in sign-off | R037 |
-| fatimar_dce sign-off | SIGNOFF PASS | whole run on f375106, still running at this commit: 17 checks pass (lock, design, size, structure, equiv, bench, coverage, mutants, gatesim, crossings, placement, grid, lvs, drc, power, parasitics, corners); slack, electrical and rtl open; macros, routing, ir, clocks, sdc, constrained, exceptions and the record still running | R035 (8ae149c) |
+| fatimar_dce sign-off | SIGNOFF PASS | not signed off. Whole run on f375106, stopped with its session in the last timing audit: 18 checks pass (lock, size, design, structure, equiv, bench, coverage, gatesim, mutants, placement, lvs, crossings, grid, power, drc, parasitics, corners, ir); slack, electrical and rtl open; no report and no record. The other six checks with `--only` on the same build: running at this commit | R035 (8ae149c) |
 | fatimar_dce setup, routed | no negative slack | sign-off func SS -220.6 ps, 1,711 of 28,765 endpoints (pending-table fill grant into the tracker SRAMs' next read address); output setup -52.7 ps on phase_ctl; shift SS -71.1 ps (reset path) | R035 |
 | fatimar_dce hold, routed | no negative slack | func SS -89.7 ps, TT -84.2 ps, FF -82.6 ps (2,992 endpoints; host and far inputs, partition responses, scan links, SRAM write data); shift SS -367 ps; no hold repair at the top | R035 |
 | fatimar_dce slew and capacitance | Liberty's limits | 1,627 pins over the slew limit at SS (worst 1.595 ns), 123 over capacitance; 470 and 422 slew pins at TT and FF | R035 |
 | fatimar_dce setup, placed | within about 5% of each period | clk_mem -37.8 ps (4.2%, TNS -0.28 ns, the partitions' controller outputs), clk_ctl -0.1 ps (1 endpoint), clk_far +431.8 ps | R038 (eec810a's RTL) |
+| fatimar_dce global route | no negative slack | R040 on its guides' parasitics, slow corner, after the repair on the global routes (781 slew and capacitance violations to 9): setup clk_mem -197.8 ps (TNS -76.30 ns), clk_ctl -59.3 ps, path delay group -305.0 ps; hold -59.1 ps (clk_ctl), -118.2 ps (clk_ring). R039 without that repair: clk_mem -296.5 ps, 660 slew violations | R040 (3b364e0 with 82624f5's repair step), R039 (5db643c) |
+| fatimar_dce after the repair sessions | no negative slack | one corner per session, placement parasitics: setup clk_mem -76.3 ps (TNS -41.10 ns), clk_ctl -32.7 ps; hold mended at both corners (68,986 cells) | R040 (R039: -78.7 and -29.4 ps) |
 | fatimar_dce after the tree | no negative slack | one corner per session, before repair: setup clk_mem -142.0 ps (TNS -72.5 ns; eviction entries into mid_victim_ready, and the host_req_valid input into the SRAMs' next address at -125.0 ps), clk_ctl -154.9 ps (TNS -0.65 ns, response pick into partition 3); hold -68.3 ps (FF); R036 on the RTL before eec810a: clk_mem -125.5 ps (TNS -91.0 ns), clk_ctl -182.8 ps | R038 (74daa25), R036 |
 | fatimar_dce power, IR drop | IR drop at most 3% | the power check passes (each partition at its own run's 5.07 mW); the figure and IR drop come with the whole run's record; R030: 112.4 mW, 1.44% | R035, R030 |
 | fatimar_dce routing | no overflow, no violation | global route 0 overflow, detailed route 0 violations, GDS | R035 |
 | Host throughput | >= 990 lines per 1,000 clk_ctl cycles | 998 | bench workload (eec810a) |
 | One-channel throughput | >= 990 lines per 1,000 clk_ctl cycles | 999 | bench workload (eec810a) |
 | Partition size | about 26,000 cells | 27,396 synthesized with scan, 32,239 routed | R037 |
-| Top size | about 16,000 cells (limit 32,000) | 49,700 synthesized, 55,066 placed | R038 |
+| Top size | about 16,000 cells (limit 32,000) | 49,700 synthesized, 55,066 placed, 70,125 after the repair on the global routes | R038, R040 |
 | Partition utilization and outline | 52%, 2:1 | 52% sized, 59.4% routed (layout script fails: hold buffers); die 133.65 x 68.04 um | R037 |
 | Top channels | at most 12 um | 11.66 to 11.93 um (layout script) | R035 |
 | SLVT share | at most 28% of cells | top 8.0% and partitions 4.9% of routed cells (layout script) | R035 with R033 |
@@ -107,12 +116,20 @@ Open:
   by 125.0 ps from the host_req_valid input, whose 0.82 ns input budget and
   the logic into the head's next address meet at the SRAMs. The worst clk_ctl
   path (-154.9 ps) runs from the fetch engine's response valid through the
-  response pick into partition 3, mostly in wire. The top has not been routed
-  from this RTL yet.
+  response pick into partition 3, mostly in wire. The slow-corner session of
+  R039 and R040 repairs setup on half the violating endpoints (R040: clk_mem
+  -134.1 to -76.3 ps, clk_ctl -147.4 to -32.7 ps on placement parasitics).
+  On the global routes about 120 ps more is lost (R040: clk_mem -197.8 ps
+  after the repair on the guides), through repeaters whose nets the router
+  took on detours of up to 520 um in the rows just above the partitions.
+  3915f19 keeps the band's lowest 10.8 um free of cells; its placement (R041)
+  meets within 3% of each period, and it has not been routed yet.
 - Top hold (R035, no hold repair at the top): about 3,000 endpoints at FF.
-  The flow now repairs hold after the tree in one session a corner (36bd8ad),
-  since with both corners loaded the divided clocks take the slow latency at
-  the fast corner too. Not yet through a routed run.
+  The flow now repairs hold after the tree in one session a corner (36bd8ad,
+  5db643c: the slow one first), and R040 met hold at both corners on
+  placement parasitics. On its global routes the slow corner shows -59.1 ps
+  on clk_ctl and -118.2 ps on clk_ring (not read further); no routed figure
+  yet.
 - Top slew (R035, 1,627 pins at SS): repeaters on M2 and M3 in the band above
   the partitions; the repair after global routing is skipped at the top. A
   routed-level repair tried on a copy of R035 (not in the flow) brought the
@@ -120,8 +137,11 @@ Open:
   with 1,457 repeaters and 5,612 delay cells, but its detailed route did not
   converge: the router's first passes keep every routed net fixed, and the
   first pass took 69 minutes at four threads with 107,695 violations. The
-  next step is the same slew repair on the global routes, before detailed
-  routing.
+  slow session now repairs slew against wire of 65 ohm/um with margins
+  (5db643c), and the global route stage repairs it on the guides' parasitics
+  with the router in incremental mode (82624f5): on R040's global routes 781
+  slew and capacitance violations fell to 9 in about five minutes. Not yet
+  through detailed routing.
 - Top clock tree: 485 clock pins over 60 ps of slew at TT (leaf delay stages
   driving whole leaves, and SRAM clock branches of up to 251 um without a
   repeater, which also put four mask SRAMs up to 200 ps behind their target).
@@ -132,13 +152,20 @@ Open:
   phase_count[0], and the comparison failed on the four phase registers;
   287b160 makes mem_phase_ctl the count bit itself, and the check passes on
   R036's placed netlist.
-- fatimar_dce:levels: the top holds R033's partition layout; it must be built
-  again on R037's views and GDS, which R036 does.
-- Shift mode at the top: hold misses between the clk_mem and clk_ctl trees,
-  which shift on one clock with different insertion (-367 ps), the reset
-  removal at the far synchronizer (-297 ps) and the partitions' controller
-  outputs (output hold -221 ps).
-- The top is 49,700 cells in synthesis against its 16,000 estimate.
+- fatimar_dce:levels: the top's routed run (R035) holds R033's partition
+  layout; R038 to R041 are built on R037's views, and none of them is routed
+  yet.
+- Shift mode at the top (R035): hold misses between the clk_mem and clk_ctl
+  trees (-367 ps), the reset removal at the far synchronizer (-297 ps) and the
+  partitions' controller outputs (output hold -221 ps). The test muxes took
+  clk_mem from behind its root stages and tree. 3b364e0 takes it from the
+  root stage chain six stages from the entry; on R038's tree, in shift mode at
+  the slow corner, hold went from -303.2 to -24.3 ps and removal from -287.0
+  to +37.0 ps (placement parasitics). R040 carries it; no routed or sign-off
+  figure yet.
+- The top is 49,700 cells in synthesis against its 16,000 estimate, and
+  70,125 after the repair on the global routes (R040), of them about 7,700
+  buffers from the two hold sessions.
 - After a merge or eviction whose DRAM read fails, the merged line or far
   write carries the failed read's bytes and the error is reported once; the
   interface document does not yet say what data a failed read leaves behind.
