@@ -261,10 +261,7 @@ proc clock_entry_point {port} {
             set y [expr {max($y, [[$inst getBBox] yMax])}]
         }
     }
-    # Above the rows that the floorplan keeps free of cells, if any.
-    global band_keepout_um
-    set keepout [expr {[info exists band_keepout_um] ? $band_keepout_um : 0.0}]
-    return [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + $keepout + 2.0}]]
+    return [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 2.0}]]
 }
 
 proc gather_clock_sources {port patterns} {

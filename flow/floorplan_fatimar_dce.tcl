@@ -207,26 +207,3 @@ foreach bterm [$block getBTerms] {
 if {[llength $unplaced]} {
     error "floorplan: ports without a pin slot: $unplaced"
 }
-
-# ----------------------------------------------------------------------------
-# Band keep-out
-# ----------------------------------------------------------------------------
-# The band's lowest rows, across the core, take no cells (band_keepout_um):
-# they are removed before the taps go in. A placement blockage there left the
-# rows' taps and end caps inside it, which the placement check rejects. The
-# macros are placed first, since place_macro snaps them to the rows.
-if {[info exists band_keepout_um] && $band_keepout_um > 0} {
-    set block [ord::get_db_block]
-    set keepout_y0 [ord::microns_to_dbu [expr {$partition_y + $partition_height}]]
-    set keepout_y1 [ord::microns_to_dbu [expr {$partition_y + $partition_height + $band_keepout_um}]]
-    set removed 0
-    foreach row [$block getRows] {
-        set row_y [lindex [$row getOrigin] 1]
-        if {$row_y >= $keepout_y0 && $row_y < $keepout_y1} {
-            odb::dbRow_destroy $row
-            incr removed
-        }
-    }
-    puts [format "floorplan: %d rows from %.2f to %.2f um removed above the partitions" $removed \
-        [ord::dbu_to_microns $keepout_y0] [ord::dbu_to_microns $keepout_y1]]
-}

@@ -117,3 +117,32 @@ at both corners (68,986 cells). Its global route stage ran with the flow of
 3b364e0; the repair on the global routes (82624f5's step) was run on that
 stage's database by the committed script with the rule's command, and the
 stage stamp renewed, before detailed routing.
+
+5 Band keep-out (R041, backed out)
+==================================
+
+Since half of R039's long detours lay within 10 um above the partitions,
+628a576 to 3915f19 removed the rows of the band's lowest 10.8 um (after the
+macros are placed; a placement blockage there had left taps and end caps in
+the blocked rows, which the placement check rejected) and raised the clock
+entry above them. R041 placed the top so, at four threads in a scratch clone:
+55,766 cells, clk_mem -23.4 ps (TNS -0.28 ns), clk_ctl +9.6 ps, against
+R038's -37.8 and -0.1 ps. The cells then lined the keep-out's upper edge
+instead of the partitions' top edge, and filled the mouths of the channels
+between the partitions.
+
+A global route probe of both placements (``global_route
+-congestion_iterations 20 -allow_congestion -resistance_aware`` on the
+placed database, two threads; both ended without overflow) counted the nets
+whose guides ran longer than 1.5 times their half-perimeter plus 105 um:
+
+=================  =========  ==========  ==========  ==================
+Placement          nets       y 70-80 um  y 80-90 um  guides in all (um)
+=================  =========  ==========  ==========  ==================
+R038               419        5           136         2,182,408
+R041 (keep-out)    619        69          184         2,265,957
+=================  =========  ==========  ==========  ==================
+
+The keep-out made the detours worse at the channel mouths and along its
+edge, so the flow goes back to 3b364e0's floorplan, cell rows and clock
+entry. The congestion along the partitions' top edge remains open.

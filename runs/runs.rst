@@ -70,7 +70,7 @@ R002), ``r005_top_place.rst`` (R003, R005, R006), ``r007_channel_route.rst``
 from R038's placement; their timing is on their global routes' parasitics with
 the slow corner alone, R040's after the repair on the global routes (82624f5's
 step, run on the stage's database). R041 is a placement at four threads in a
-scratch clone. R039's and R040's hold figures are their worst at the slow
+scratch clone, with a band keep-out that was backed out afterwards. R039's and R040's hold figures are their worst at the slow
 corner, both on clk_ring; R039's comes from a ring clock branch that the
 global router took on a detour above the partitions (652 ps in one
 repeater), and R040's path was not read. The area of R036 and R038 is their placement's, and their timing is after

@@ -30,14 +30,6 @@ set slvt_share_max      0.28
 # (R029).
 set channel_um          12.0
 set band_um             70.0
-# No cell stands in the band's lowest rows, where its buses reach the
-# partitions' pins. In R039's global routes, 464 of the 926 nets whose guides
-# ran longer than 1.5 times their half-perimeter plus 105 um had their centre
-# within 10 um above the partitions: placement had strung bus drivers and
-# repeaters along the partitions' top edge, their horizontal wires crowded the
-# same rows, and detours of up to 520 um gave slews of up to 2.28 ns at the
-# slow corner.
-set band_keepout_um     10.8
 set core_margin_um      2.16
 set sram_channel_um     20.0
 set sram_gap_um         4.32

@@ -28,9 +28,9 @@ After that repair R040 misses setup by 197.8 ps (clk_mem) and 59.3 ps
 (clk_ctl) on the global routes, at the slow corner; it was in detailed
 routing at this commit. The global routes showed where the rest is lost: the
 placement strings bus drivers and repeaters along the partitions' top edge,
-and their wires take detours of up to 520 um there. The floorplan now keeps
-the band's lowest 10.8 um free of cells (3915f19), so far tried through
-placement only (R041). The specification is
+and their wires take detours of up to 520 um there. Keeping the band's
+lowest 10.8 um free of cells (R041) made the detours worse in a global route
+probe of the placement, and was backed out. The specification is
 `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the
 review record is in `doc/design_review.rst`. The run log is `runs/runs.rst`.
 
@@ -122,8 +122,9 @@ Open:
   On the global routes about 120 ps more is lost (R040: clk_mem -197.8 ps
   after the repair on the guides), through repeaters whose nets the router
   took on detours of up to 520 um in the rows just above the partitions.
-  3915f19 keeps the band's lowest 10.8 um free of cells; its placement (R041)
-  meets within 3% of each period, and it has not been routed yet.
+  A keep-out of 10.8 um above the partitions (R041) placed within 3% of each
+  period, but a global route probe of it found 619 nets on long detours
+  against 419 for R038's placement, and it was backed out.
 - Top hold (R035, no hold repair at the top): about 3,000 endpoints at FF.
   The flow now repairs hold after the tree in one session a corner (36bd8ad,
   5db643c: the slow one first), and R040 met hold at both corners on
