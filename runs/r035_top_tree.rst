@@ -223,3 +223,44 @@ straight into the head's next address, so the input budget (0.82 ns of the
 The worst clk_ctl path is still the response pick into partition 3
 (-154.9 ps, TNS -0.65 ns). R038's repair and hold sessions were running at the
 time of this record.
+
+9 R035's remaining sign-off checks
+==================================
+
+The checks that R035's whole run had not reported when it stopped ran
+afterwards on the same build and clone (f375106), each group with its own
+``--out``:
+
+``signoff run signoff/fatimar_dce.toml --only macros,routing,clocks,sdc,constrained,exceptions -j 3``
+(about five hours, most of it in the two slow-corner timing audits):
+
+::
+
+   PASS  exceptions   3 of 3 items passed
+   FAIL  clocks       20 of 22 items passed
+           fail slew/func/TT: 134.73 ps (at most 60), u_ring_node.data_expected_reg/CLK; 474 of 11645 pins over
+           fail slew/shift/TT: 134.73 ps (at most 60), u_ring_node.data_expected_reg/CLK; 474 of 11645 pins over
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          23 of 23 items passed
+   PASS  macros       19 of 19 items passed
+   PASS  routing      6 of 6 items passed
+   figures: wire_length_um=1.8942e+06 timed_endpoints=62540 exceptions=16 excepted_endpoints=16242
+
+The clock-pin slew failed rather than stood open because f375106 had no
+pending row for it; 74daa25 added one. The exceptions check notes that the
+multicycle paths into the tracker SRAMs and write-back registers need the
+project's proof or assertion; a_phase_follows_ctl in the assertion run of the
+bench is that assertion.
+
+``signoff run signoff/fatimar_dce.toml --only levels,goals,faults -j 3``: levels
+open (the pending row of f375106: the partition's run then on record was
+R033's, OPEN); faults not applicable (no fault is listed); goals could not be
+judged without the bench's figures in the same run, and ran again with the
+bench (``--only bench,goals``): both goals pass, 998 host and 999 channel lines
+per kcycle.
+
+So, on R035's build, 24 checks pass (lock, size, design, structure, equiv,
+bench, coverage, gatesim, mutants, placement, lvs, crossings, grid, power,
+drc, parasitics, corners, ir, exceptions, constrained, sdc, macros,
+routing, goals), four are open or failed on listed items (slack, electrical, rtl,
+clocks), levels is open, and no whole run has written the record.

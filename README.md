@@ -15,8 +15,11 @@ The design is **not signed off**. The partition is: its sign-off run on R037
 with 26 checks passing. The top has been through a complete pass to GDS on
 the split tracker's RTL (R035). Its whole sign-off run stopped when its
 session ended, during its last timing audit, after 21 of its checks had
-reported (18 pass; slack, electrical and the RTL comparison open); the six
-that had not reported were running on the same build with `--only` at this commit.
+reported (18 pass; slack, electrical and the RTL comparison open). The
+checks that had not reported ran afterwards on the same build with `--only`:
+exceptions, constrained, sdc, macros and routing pass, and the clock-pin
+slew fails on 474 pins at TT (a pending row since). No whole top run has
+written the record.
 The RTL has since changed where those reports pointed (the tracker's next read
 address, the phase registers, the address under lookup) and is frozen. On the
 frozen RTL and R037's partition, the top's repair after the tree now runs one
@@ -50,7 +53,7 @@ the bench run on the commit given.
 | dce_channel slew | Liberty's limits | no pin over at any corner (worst 0.287 ns at SS against 0.32 ns); R033: 79 pins on one net | R037 |
 | dce_channel power, IR drop | IR drop at most 1.0% | 5.07 mW; IR drop passes | R037 |
 | dce_channel routing | no violation, no overflow | routing and DRC pass in sign-off | R037 |
-| fatimar_dce sign-off | SIGNOFF PASS | not signed off. Whole run on f375106, stopped with its session in the last timing audit: 18 checks pass (lock, size, design, structure, equiv, bench, coverage, gatesim, mutants, placement, lvs, crossings, grid, power, drc, parasitics, corners, ir); slack, electrical and rtl open; no report and no record. The other six checks with `--only` on the same build: running at this commit | R035 (8ae149c) |
+| fatimar_dce sign-off | SIGNOFF PASS | not signed off. Whole run on f375106, stopped with its session in the last timing audit: 18 checks pass (lock, size, design, structure, equiv, bench, coverage, gatesim, mutants, placement, lvs, crossings, grid, power, drc, parasitics, corners, ir); slack, electrical and rtl open; no report and no record. The checks that had not reported, with `--only` on the same build: exceptions, constrained, sdc, macros and routing pass; clocks fails on the clock-pin slew at TT (474 of 11,645 pins, worst 134.7 ps); levels open; goals pass with the bench (998 and 999 lines per kcycle). 24 checks pass in all |  R035 (8ae149c) |
 | fatimar_dce setup, routed | no negative slack | sign-off func SS -220.6 ps, 1,711 of 28,765 endpoints (pending-table fill grant into the tracker SRAMs' next read address); output setup -52.7 ps on phase_ctl; shift SS -71.1 ps (reset path) | R035 |
 | fatimar_dce hold, routed | no negative slack | func SS -89.7 ps, TT -84.2 ps, FF -82.6 ps (2,992 endpoints; host and far inputs, partition responses, scan links, SRAM write data); shift SS -367 ps; no hold repair at the top | R035 |
 | fatimar_dce slew and capacitance | Liberty's limits | 1,627 pins over the slew limit at SS (worst 1.595 ns), 123 over capacitance; 470 and 422 slew pins at TT and FF | R035 |
@@ -69,7 +72,7 @@ the bench run on the commit given.
 | SLVT share | at most 28% of cells | top 8.0% and partitions 4.9% of routed cells (layout script) | R035 with R033 |
 | Insertion at partition flops | 595 ps from the top's clk_mem pin | 677 to 716 ps (layout script and flat timing); clk_ctl flops 676 to 732 ps against at most 714 ps | R035 |
 | Top registers, mean insertion | divided clocks at most 714 ps and within 100 ps of clk_mem | flat timing reference: clk_mem 709.6, clk_ctl 708.5, clk_far 689.7 ps; the partitions' clk_ctl flops 674 to 730 ps; crossing skew inside the partitions at most 38 ps | R035 |
-| Clock-pin slew | at most 60 ps at TT | 485 of 11,671 register and SRAM clock pins over (worst 358 ps at a mask SRAM fed from a tap 251 um away) | R035 (own timing session) |
+| Clock-pin slew | at most 60 ps at TT | sign-off: 474 of 11,645 clock pins over (worst 134.7 ps); own session: 485 of 11,671 register and SRAM clock pins (worst 358 ps at a mask SRAM fed from a tap 251 um away) | R035 (sign-off with `--only`; own timing session) |
 | Mutants | signoff mutant check | top 30 of 30 and 20 of 20 control; partition 30 of 30 and 20 of 20 | R035 sign-off (f375106); the top again on eec810a |
 | Coverage | 90% lines and branches | passes at both levels | R035, R037 sign-off |
 | Reset simulation | no control output unknown after reset | top 20 of 20, partition 8 of 8 | eec810a |
