@@ -146,3 +146,20 @@ R041 (keep-out)    619        69          184         2,265,957
 The keep-out made the detours worse at the channel mouths and along its
 edge, so the flow goes back to 3b364e0's floorplan, cell rows and clock
 entry. The congestion along the partitions' top edge remains open.
+
+6 R040's worst paths on the global routes
+=========================================
+
+From a session with the slow corner alone on R040's repaired global routes:
+
+- clk_mem -197.8 ps: the tracker's half-cycle path from bypass_reg (clk_ctl,
+  clock at 755.6 ps) through a select of 62 loads and the mask logic into
+  mid_target_mask (clk_mem behind the mid-cycle clock gate, clock at 651 ps
+  one period later). The gate's branch arrives about 105 ps before the
+  clk_ctl leaves that launch.
+- clk_ctl -59.3 ps: the second half of the same cycle, from
+  mid_victim_ready into bypass_mask. With both halves missing (-257 ps
+  together), moving the gate's branch alone cannot close them.
+- path delay group -305.0 ps: from ctl_rst_n_reg through partition 0's
+  reset input and its view's arc to line_rsp_valid (344 ps) into the fetch
+  engine's fill_response_id, under the 1.8 ns bound of the reset paths.
