@@ -162,4 +162,6 @@ From a session with the slow corner alone on R040's repaired global routes:
   together), moving the gate's branch alone cannot close them.
 - path delay group -305.0 ps: from ctl_rst_n_reg through partition 0's
   reset input and its view's arc to line_rsp_valid (344 ps) into the fetch
-  engine's fill_response_id, under the 1.8 ns bound of the reset paths.
+  engine's fill_response_id, under the 1.8 ns bound that the constraints
+  put on paths from a partition's ctl_rst_n through its reset-gated
+  outputs.
