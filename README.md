@@ -24,8 +24,9 @@ The RTL has since changed where those reports pointed (the tracker's next read
 address, the phase registers, the address under lookup) and is frozen. On the
 frozen RTL and R037's partition, the top's repair after the tree now runs one
 session a corner, with slew, capacitance and setup repair in the slow one
-(R039), its test clock muxes take clk_mem from the root stages (R040: shift
-hold from -303.2 to -24.3 ps in a trial on the tree), and its global route
+(R039), its test clock muxes take clk_mem from the root stages (3b364e0,
+built into R040; shift hold from -303.2 to -24.3 ps in a trial on R038's
+tree), and its global route
 stage repairs slew on the guides' parasitics (781 violations to 9 on R040).
 After that repair R040 misses setup by 197.8 ps (clk_mem) and 59.3 ps
 (clk_ctl) on the global routes, at the slow corner; it was in detailed
