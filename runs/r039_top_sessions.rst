@@ -117,8 +117,9 @@ at both corners (68,986 cells). Its global route stage ran with the flow of
 3b364e0; the repair on the global routes (82624f5's step) was run on that
 stage's database by the committed script with the rule's command, and the
 stage stamp renewed, before detailed routing. Detailed routing started at
-eight threads; its first three iterations left 54,165, 16,187 and 13,893
-violations, and it was still running at the time of this record.
+eight threads; its first six iterations left 54,165, 16,187, 13,893, 2,210,
+756 and 435 violations, and it was still running at the time of this
+record.
 
 5 Band keep-out (R041, backed out)
 ==================================

@@ -30,7 +30,7 @@ tree), and its global route
 stage repairs slew on the guides' parasitics (781 violations to 9 on R040).
 After that repair R040 misses setup by 197.8 ps (clk_mem) and 59.3 ps
 (clk_ctl) on the global routes, at the slow corner; it was in detailed
-routing at this commit (13,893 violations after three iterations). The global routes showed where the rest is lost: the
+routing at this commit (435 violations after six iterations). The global routes showed where the rest is lost: the
 placement strings bus drivers and repeaters along the partitions' top edge,
 and their wires take detours of up to 520 um there. Keeping the band's
 lowest 10.8 um free of cells (R041) made the detours worse in a global route
