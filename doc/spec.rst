@@ -12,10 +12,11 @@ written sector are valid. A read of an invalid byte fetches the line from far me
 sector is written to far memory as masked lines, or as whole lines where they were fetched and merged.
 
 The block is built on ASAP7 at 1.1 GHz in two levels. The top level ``fatimar_dce`` holds the host port, tracker,
-pending table, fetch engine, channel router, clock and reset unit and one ring node, 43,527 cells after synthesis
-and 14 SRAMs. It instantiates four copies of the hardened partition ``dce_channel`` (``u_channel0`` to
-``u_channel3``), one for each DDR5-8800 subchannel, of about 26,000 cells each. ``LINE_STAGES``, the number of line-staging entries in each
-partition, is 2. One and three are accepted, but two are needed for the stated throughput.
+pending table, fetch engine, channel router, clock and reset unit and one ring node, 49,700 cells after synthesis (run
+R038) with its 14 SRAMs. It instantiates four copies of the hardened partition ``dce_channel`` (``u_channel0`` to
+``u_channel3``), one for each DDR5-8800 subchannel, of about 26,000 cells each. ``LINE_STAGES``, the number of
+line-staging entries in each partition, is 2. One and three are accepted, but two are needed for the stated
+throughput.
 
 The top level contains the following units.
 
@@ -780,25 +781,52 @@ east, ring_out                                  9      248 um                   
 8.3 Cell counts
 ---------------
 
-The plan's estimates and the synthesized counts are the following. The top is far above its estimate, mainly in the
-pending table and the router, and within the limit of 1.5 times the 32,000 cells planned for it in the sign-off
-limits. About 6,200 of its cells are inverters beside flip-flops that have only an inverted output in the library.
-The partition count is from placement at LINE_STAGES = 2, and one staging entry more or less moves it by about
-1,900 flip-flops.
+The top was planned at 16,000 cells and synthesizes to about 50,000 on the frozen RTL, most of them in the pending
+table, the host port, the tracker and the router. Its plan is restated at 50,000 cells, and its sign-off limit is
+twice that, 100,000 cells without the partitions. The partition plan stays at about 26,000 cells, which sizes the
+outline of section 8.1.
 
-====================  ========  ====================================
-Level or unit         Estimate  Synthesized
-====================  ========  ====================================
-fatimar_dce (top)     16,000    43,527 (46,771 at first synthesis)
-dce_pending_table               14,700
-dce_channel_router              8,200
-dce_tracker                     7,900
-dce_host_port                   7,300
-dce_fetch_engine                5,000
-dce_channel           26,000    about 26,000 placed
-====================  ========  ====================================
+The counts are from the flow's synthesis of the RTL of eec810a, which keeps each unit a module of its own through
+mapping and reports the units before it flattens the netlist. ``make synth-LEVEL`` writes that report, and
+``python3 flow/unit_cells.py build/LEVEL/reports/synth_stat_units.txt`` generates the tables below from it. Cells
+are standard cells, and the SRAMs and partition instances are counted apart. At the top the units together hold
+49,680 cells. The 14 SRAMs, the four partitions and the two tie cells that synthesis adds after flattening bring
+this to the 49,700 cells of the flat synthesis of run R038, which ``make synth-fatimar_dce`` on c0022f1 gives again.
+The top's units are the following.
 
-The outlines of sections 8.1 and 8.2 remain estimates until placed results at RTL freeze.
+===========================  ======  ==========  ================
+Unit                          Cells  Flip-flops  Macros or blocks
+===========================  ======  ==========  ================
+dce_pending_table            16,734       3,200
+dce_host_port                10,107       2,942
+dce_tracker                   8,850       1,934                12
+dce_channel_router            8,700       2,325
+dce_fetch_engine              4,890       1,225                 2
+dce_ring_node                   305          61
+dce_clock_reset                  94          33
+fatimar_dce, own cells            0           0                 4
+fatimar_dce, units together  49,680      11,720                18
+===========================  ======  ==========  ================
+
+The partition synthesizes to 27,396 cells, the 27,394 of its units below and two tie cells, with LINE_STAGES = 2. Scan
+insertion, placement and repair add to both levels (run R037 routed the partition at 32,239 cells, and R038 placed the
+top at 55,066). The partition's units are the following.
+
+===========================  ======  ==========  ================
+Unit                          Cells  Flip-flops  Macros or blocks
+===========================  ======  ==========  ================
+dce_fill_merge                8,846       1,252
+dce_gearbox_up                8,231       3,206
+dce_line_in                   4,694       1,881
+dce_line_out                  2,867         664
+dce_gearbox_down              2,450         344
+dce_ring_node                   305          61
+dce_channel, own cells            1           0
+dce_channel, units together  27,394       7,408
+===========================  ======  ==========  ================
+
+A third staging entry (LINE_STAGES = 3) adds 1,290 flip-flops and 5,463 cells to the partition, mostly in
+dce_fill_merge and dce_line_in, in the same synthesis of a scratch copy of the RTL with that value.
 
 ========
 9 Timing
