@@ -35,102 +35,428 @@ on the south edge below partition N in the same bit order as the partition's own
 2 Clocks
 ========
 
-The block takes two clocks and makes the divided ones itself. The chip must provide the following.
+2.1 Clock pins
+--------------
 
-+----------+--------------------------------------+-------------------------+----------------------------------------+
-| Clock    | Function mode                        | Shift mode              | Notes                                  |
-+==========+======================================+=========================+========================================+
-| clk_mem  | 1.1 GHz (909 ps) from the memory PLL | 100 MHz from the tester | controllers, host and far memory       |
-|          |                                      |                         | clocked from the same source           |
-+----------+--------------------------------------+-------------------------+----------------------------------------+
-| clk_ring | 100 MHz, asynchronous                | 100 MHz                 |                                        |
-+----------+--------------------------------------+-------------------------+----------------------------------------+
+The block takes two clocks at its pins and makes the divided ones itself. Both pins are on the south edge, in the
+channel between partitions 1 and 2, and each must be driven by a clock buffer of at least BUFx8 strength, which the
+constraints assume (BUFx8_ASAP7_75t_L). The pins are the following (Fatimar-DCE specification, section 6).
 
-The controllers, the host and far memory must launch and capture at the clk_mem insertion of the block's port
-registers, 595 ps after the clk_mem pin, because all port budgets assume it. The host and far memory find the clk_ctl
-and clk_far edges with phase_ctl and phase_far. The port timing is given in the Fatimar-DCE interface specification,
-section 2, and the clock tree targets in the Fatimar-DCE specification, section 9.4.
+==========  ==================  ======================  ==========================  =======================
+Pin         Function mode       Shift mode              Uncertainty setup / hold    Source
+==========  ==================  ======================  ==========================  =======================
+clk_mem     1.1 GHz (909 ps)    100 MHz from a tester   30 / 10 ps                  memory PLL
+clk_ring    100 MHz (10 ns)     100 MHz                 300 / 10 ps                 any, asynchronous
+==========  ==================  ======================  ==========================  =======================
 
-In shift mode scan_mode and scan_en are held high, clk_ctl and clk_far are replaced by clk_mem, and the 25 scan
-chains shift at 100 MHz.
+The subchannel controllers, the host and far memory must be clocked from the same source as clk_mem, because every
+port budget of section 3 counts from an edge of clk_mem or of a clock divided from it.
+
+2.2 Arrival at the partition flops and port registers
+-----------------------------------------------------
+
+Insertion is counted from the top's clk_mem pin at the slow corner. The controllers, the host and far memory are
+assumed to launch and capture at the insertion of the block's port registers, so that figure is the reference for the
+chip's own clock tree. The targets come from the Fatimar-DCE specification, sections 9.1 and 9.4, and the measured
+figures are from the last routed top (run R035, with run R033's partition inside) unless another run is named. Only
+the skew at the partitions' crossing flops meets its target at this commit.
+
++------------------------------------+--------------------------------+----------------------------------------------+
+| Point                              | Target                         | Measured                                     |
++====================================+================================+==============================================+
+| clk_mem at the partition flops     | 595 ps                         | 677 to 716 ps (R035, layout script and flat  |
+|                                    |                                | timing)                                      |
++------------------------------------+--------------------------------+----------------------------------------------+
+| clk_ctl at the partition flops     | at most 714 ps, and within     | 676 to 732 ps (R035, layout script), 674 to  |
+|                                    | 100 ps of clk_mem              | 730 ps (R035, flat timing)                   |
++------------------------------------+--------------------------------+----------------------------------------------+
+| every port register, clk_mem or    | 595 ps, within 580 to 610 ps   | not measured register by register. Mean over |
+| divided clock                      |                                | the top's registers: clk_mem 709.6 ps,       |
+|                                    |                                | clk_ctl 708.5 ps, clk_far 689.7 ps (R035,    |
+|                                    |                                | flat timing)                                 |
++------------------------------------+--------------------------------+----------------------------------------------+
+| skew between clk_mem and clk_ctl   | at most 100 ps                 | at most 38 ps (R035)                         |
+| at the partitions' crossing flops  |                                |                                              |
++------------------------------------+--------------------------------+----------------------------------------------+
+| clock pin slew at the registers    | at most 60 ps at TT            | 474 of 11,645 pins over, worst 134.7 ps      |
+| and SRAMs                          |                                | (R035, sign-off clocks check)                |
++------------------------------------+--------------------------------+----------------------------------------------+
+
+Inside the partition the clocks arrive at its registers the following time after its own clock pins (partition's
+timing views of run R037). The top builds a branch of its own to each partition clock pin and pads it with delay
+buffers, so that the registers behind it see clk_mem and clk_ctl together.
+
+==========  =========  ========  ========  ========
+Clock       Registers  Minimum   Mean      Maximum
+==========  =========  ========  ========  ========
+clk_mem     2,826      289.9 ps  302.0 ps  319.2 ps
+clk_ctl     4,540      236.7 ps  253.4 ps  279.0 ps
+clk_ring    42         59.2 ps   60.3 ps   61.1 ps
+==========  =========  ========  ========  ========
+
+2.3 Divided clocks and phase outputs
+------------------------------------
+
+clk_ctl and clk_far are made inside the block from clk_mem and leave it only as the phase outputs. Both dividers leave
+the mem reset on the same clk_mem edge, so the first rising edges of clk_ctl and clk_far coincide and every rising
+clk_far edge is a rising clk_ctl edge. In shift mode (scan_mode high) a test multiplexer replaces each divided clock
+by clk_mem. The host and far memory find the divided edges with the phase outputs, which are registered on clk_mem and
+timed like the controller outputs (Fatimar-DCE interface specification, sections 2.2 and 2.3).
+
++-----------+-------------------------+------------------------------------------------------------------------------+
+| Signal    | Frequency               | Description                                                                  |
++===========+=========================+==============================================================================+
+| clk_ctl   | 550 MHz (1,818 ps),     | host port, tracker, pending table, fill buffer, partition line side          |
+|           | clk_mem divided by 2    |                                                                              |
++-----------+-------------------------+------------------------------------------------------------------------------+
+| clk_far   | 275 MHz (3,636 ps),     | far port                                                                     |
+|           | clk_mem divided by 4    |                                                                              |
++-----------+-------------------------+------------------------------------------------------------------------------+
+| phase_ctl | output on clk_mem       | high in the first clk_mem cycle of every clk_ctl cycle, valid at the latest  |
+|           |                         | 319 ps after the clk_mem edge                                                |
++-----------+-------------------------+------------------------------------------------------------------------------+
+| phase_far | output on clk_mem       | high in the first clk_mem cycle of every clk_far cycle, valid at the latest  |
+|           |                         | 319 ps after the clk_mem edge                                                |
++-----------+-------------------------+------------------------------------------------------------------------------+
+
+Both phase outputs are high from the second clk_mem edge after rst_mem_n is asserted until the sixth clk_mem edge
+after its release, and they mark no clock edge before the fifth, the first rising edge of the divided clocks. The last
+routed top missed the phase_ctl output budget by 52.7 ps at the slow corner (R035 sign-off).
+
+=============
+3 Port timing
+=============
+
+Every port delay counts from the mean arrival of its clock at the top's own registers, which the constraints measure
+after the clock tree at each corner. For clk_mem and the divided clocks that arrival is built to the 595 ps of section
+2.2, so a budget below is met by a device that launches and captures at that insertion. Every minimum delay is 0,
+which gives every input a hold budget of zero. The constraints drive every input with a BUFx2_ASAP7_75t_R and load
+every output with 4 fF. The budgets by interface and mode are the following (constraints ``fatimar_dce_func.sdc`` and
+``fatimar_dce_shift.sdc``, Fatimar-DCE specification, section 9.1).
+
++------------------+------------------------------+------------------+------------------+--------------+--------------+
+| Interface        | Ports                        | Reference, func  | Reference, shift | Input delay  | Output delay |
++==================+==============================+==================+==================+==============+==============+
+| controller links | mcN_dn_*, mcN_up_*           | clk_mem          | clk_mem          | 590 ps       | 590 ps       |
++------------------+------------------------------+------------------+------------------+--------------+--------------+
+| phase outputs    | phase_ctl, phase_far         | clk_mem          | clk_mem          |              | 590 ps       |
++------------------+------------------------------+------------------+------------------+--------------+--------------+
+| host port        | host_*                       | clk_ctl          | clk_mem          | 820 ps       | 820 ps       |
++------------------+------------------------------+------------------+------------------+--------------+--------------+
+| far port         | far_*                        | clk_far          | clk_mem          | 1.8 ns       | 1.8 ns       |
++------------------+------------------------------+------------------+------------------+--------------+--------------+
+| register ring    | ring_in_*, ring_out_*        | clk_ring         | clk_ring         | 4.0 ns       | 4.0 ns       |
++------------------+------------------------------+------------------+------------------+--------------+--------------+
+| scan chains on   | scan_in, scan_out except     | clk_mem          | clk_mem          | 100 ps       | 100 ps       |
+| clk_mem          | bits 4, 9, 14, 19 and 24     |                  |                  | (func),      | (func),      |
+|                  |                              |                  |                  | 4.0 ns       | 4.0 ns       |
+|                  |                              |                  |                  | (shift)      | (shift)      |
++------------------+------------------------------+------------------+------------------+--------------+--------------+
+| scan chains on   | scan_in and scan_out bits 4, | clk_ring         | clk_ring         | as above     | as above     |
+| clk_ring         | 9, 14, 19 and 24             |                  |                  |              |              |
++------------------+------------------------------+------------------+------------------+--------------+--------------+
+| resets           | rst_mem_n, rst_ctl_n,        | clk_mem          | clk_mem          | 0, bounded   |              |
+|                  | rst_far_n                    |                  |                  | at 1.8 ns    |              |
++------------------+------------------------------+------------------+------------------+--------------+--------------+
+| resets           | rst_ring_n                   | clk_ring         | clk_ring         | 0, bounded   |              |
+|                  |                              |                  |                  | at 1.8 ns    |              |
++------------------+------------------------------+------------------+------------------+--------------+--------------+
+| test controls    | scan_mode, scan_en           | clk_mem          | clk_mem          | 0, constant  |              |
+|                  |                              |                  |                  | in each mode |              |
++------------------+------------------------------+------------------+------------------+--------------+--------------+
+
+Seen from outside, the controller inputs must be valid 590 ps after the clk_mem edge at the reference and the
+controller outputs are valid 319 ps after it, the host inputs 820 ps after a rising clk_ctl edge with the host outputs
+valid after 998 ps, and the far inputs 1.8 ns after a rising clk_far edge with the far outputs valid after 1.836 ns
+(Fatimar-DCE interface specification, section 2). In shift mode the functional ports keep their budgets and count from
+clk_mem, and in func mode the scan ports keep a budget of 100 ps, so that every port stays constrained.
+
+The reset pins are asynchronous. They reach only reset synchronizers and the clear of the divided domains, so their
+paths are bounded at 1.8 ns and have no hold or removal check. scan_mode and scan_en are held constant in each mode
+and are not timed.
 
 ========
-3 Resets
+4 Resets
 ========
 
-Each clock domain has its own active-low reset pin, asserted asynchronously and released inside the block at the
-fourth edge of its own clock after the pin rises. After rst_mem_n the divided clocks start at the fifth clk_mem edge,
-and the ctl and far resets are released at the 11th and 17th. Any reset can be asserted alone, in any cycle. The
-minimum asserted times are the following, and the testbench applies exactly these lengths.
+4.1 Reset pins
+--------------
 
-==========  =================  =====  =============================================================
-Reset       Minimum            In ns  Also resets
-==========  =================  =====  =============================================================
-rst_mem_n   16 clk_mem cycles  14.5   ctl and far domains, the dividers, the subchannel controllers
-rst_ctl_n   8 clk_ctl cycles   14.5
-rst_far_n   8 clk_far cycles   29.1
-rst_ring_n  4 clk_ring cycles  40.0
-==========  =================  =====  =============================================================
+Each clock domain has its own active-low reset pin. A pin asserts its domain's reset asynchronously, and the domain
+releases it at the fourth edge of its own clock after the pin rises. rst_mem_n also stops the dividers and asserts the
+ctl and far resets. The minimum asserted times are the following (Fatimar-DCE specification, section 7.3), and the
+testbench's reset_min run applies exactly these lengths.
 
-At power-up every reset is asserted with clk_mem and clk_ring running for at least its minimum time. The subchannel
-controllers must be reset by the same rst_mem_n, because the link credits restart at both ends. After rst_mem_n or
-rst_ctl_n is released, the block clears its tracker for 256 clk_ctl cycles and keeps host_req_ready low until it is
-done. phase_ctl and phase_far are held high during the mem reset and mark no clock edges until the divided clocks
-start.
+==========  ============  =================  ======  ===================================================
+Pin         Domain        Minimum asserted   In ns   Also resets
+==========  ============  =================  ======  ===================================================
+rst_mem_n   clk_mem       16 clk_mem cycles  14.5    ctl and far domains, dividers, subchannel controllers
+rst_ctl_n   clk_ctl       8 clk_ctl cycles   14.5
+rst_far_n   clk_far       8 clk_far cycles   29.1
+rst_ring_n  clk_ring      4 clk_ring cycles  40.0
+==========  ============  =================  ======  ===================================================
 
-The system must keep three timing rules for the resets.
+4.2 Order
+---------
+
+At power-up every reset is asserted, with clk_mem and clk_ring running, for at least its minimum time. The subchannel
+controllers must be reset by the same rst_mem_n, because the link credits restart at both ends. After rst_mem_n rises,
+the block comes out of reset at the following clk_mem edges (Fatimar-DCE specification, section 7.1).
+
+=====  ===================================================================
+Edge   Event
+=====  ===================================================================
+4      mem reset released
+5      first rising edge of clk_ctl and clk_far, phase outputs in phase
+11     ctl reset released (fourth clk_ctl edge)
+17     far reset released (fourth clk_far edge)
+=====  ===================================================================
+
+After every release of rst_mem_n or rst_ctl_n the block clears its tracker in 256 clk_ctl cycles and keeps
+host_req_ready low until it is done. Any reset can then be asserted alone, in any cycle. Every ready and valid output
+is low while its domain's reset is asserted, even with the clock stopped (Fatimar-DCE interface specification, section
+9). A reset of the clk_mem or clk_ctl domain loses the host data written since the lines were last evicted, and what
+each reset does to the transfers in flight is given in the Fatimar-DCE specification, section 7.2.
+
+The system must keep three timing rules.
 
 * rst_mem_n is asserted only while far memory has no read outstanding from the block, or far memory is reset with it.
 * Far memory answers every read before the block's third assertion of rst_ctl_n or rst_far_n after the request.
 * Every controller answers every read before the partition's second assertion of rst_ctl_n after the read. An answer
   within 256 clk_ctl cycles always meets this.
 
-A reset of the clk_mem or clk_ctl domain loses the host data written since the lines were last evicted. What each
-reset does to the transfers in flight is given in the Fatimar-DCE specification, section 7.
+The four-state reset simulation (``tests/reset``) leaves no control output unknown after reset, at the top (20 of 20)
+and in the partition (8 of 8), and the testbench's reset runs pass, both on eec810a.
 
-==============================
-4 DRAM metadata initialisation
-==============================
+4.3 DRAM metadata at power-up
+-----------------------------
 
-The block never writes DRAM on its own. After power-up, and before the first host request, the system must write
-the 8 B metadata word of every DRAM line behind the four controllers to zero (valid clear). A line whose metadata
-word was left random could be taken for a clean line and returned to the host. DRAM data need not be initialised.
+The block never initializes DRAM. After power-up, and before host_req_ready first rises, the system must write the 8 B
+metadata word of every DRAM line behind the four controllers to zero (valid clear). A line whose metadata word was
+left random with valid set could be taken for a clean line and returned to the host. DRAM data need not be
+initialized. The system can hold rst_ctl_n asserted until the metadata is cleared, which keeps host_req_ready low, and
+the tracker sweep of section 4.2 follows its release.
 
 ====================
 5 Power and supplies
 ====================
 
-The partition brings its supplies out on M6, and the top joins them with M7 straps over the partitions. The static IR
-drop is at most 3% per rail in total, 1.0% inside a partition and 2.0% at the top. These limits cover the drop from the top's
-supply pins inward.
+5.1 Supply pins and straps
+--------------------------
 
-The fakeram views have no power model, so each of the 14 SRAMs is counted at 3 mW (42 mW in all) for power and IR
-drop. The activity for the power figures comes from the testbench's workload run.
+The block has one supply pair, VDD and VSS. The partition brings both out as M6 straps, and the top joins them with M7
+straps over the partitions, which are also the top's supply pins. M8 and M9 are free for the chip's grid, and each
+rail is fed over its M7 pins. The grid is built by ``flow/pdn.tcl`` as follows.
+
+===========  =======================  ==========  ==========  =================================================
+Level        Layer                    Width (um)  Pitch (um)  Use
+===========  =======================  ==========  ==========  =================================================
+both         M1, M2                   0.018       0.54        rails along the cell rows
+both         M5                       0.120       5.4         straps, also over the SRAMs' M4 supply bars
+both         M6                       0.288       5.4         straps, the partition's supply pins
+fatimar_dce  M7                       0.544       10.8        straps and supply pins, joined to each partition's
+                                                              M6 pins with V6 arrays at 0.34 um cut pitch
+===========  =======================  ==========  ==========  =================================================
+
+5.2 IR drop
+-----------
+
+The static IR drop is at most 3% per rail in total, counted from the top's M7 supply pins inward. Because the drops of
+the two levels add, each level has a share of its own (Fatimar-DCE specification, section 10), and each sign-off
+configuration checks its level against it. Bumps placed directly on M7 would charge the chip's spreading to the top's
+share.
+
+===========  =========  ===============  ===========================================================================
+Level        Share      At 0.63 V        Measured
+===========  =========  ===============  ===========================================================================
+dce_channel  1.0%       6.3 mV           passes (R037 sign-off); the figure is not in the record
+fatimar_dce  2.0%       12.6 mV          1.45% on VDD at 132 mW (R035 sign-off, ir check's log); R030: 1.44% at
+                                         112.4 mW
+===========  =========  ===============  ===========================================================================
+
+5.3 Power
+---------
+
+The power figures take their activity from the steady window of the testbench's workload run on all four channels.
+They are the following.
+
+===========  ============  ===================================================================
+Level        Power         Run
+===========  ============  ===================================================================
+dce_channel  5.07 mW       R037 sign-off
+fatimar_dce  132 mW        R035 sign-off (ir check's log), with the 14 SRAMs at 3 mW each
+===========  ============  ===================================================================
+
+The top's figure is from R035, whose partitions are R033's layout. It has not been measured on the frozen RTL.
+
+=======
+6 SRAMs
+=======
+
+The top holds 14 fakeram macros of the ASAP7 platform, each behind a wrapper, and the partitions hold none. They have
+a single port and no bit-write mask. Their Liberty views are typical only, so their arcs carry a 10% derate, and they
+have no power model, so each is counted at 3 mW in the power and IR drop figures (42 mW in all). Both figures are
+therefore estimates. The macros are the following.
+
+=========  ===============  ============  =======  ==================  ==========================================
+Instances  Macro            Size (um)     Clock    Unit                Contents
+=========  ===============  ============  =======  ==================  ==========================================
+8          fakeram_256x128  16.72 x 84.0  clk_mem  dce_tracker         byte-valid masks, two macros per way
+4          fakeram7_256x32  8.36 x 42.0   clk_mem  dce_tracker         tag words, one macro per way
+2          fakeram7_64x256  33.25 x 46.8  clk_ctl  dce_fetch_engine    fill buffer, 64 lines of 512 bits
+=========  ===============  ============  =======  ==================  ==========================================
+
+The tracker SRAMs stand in one row north of the band above the partitions, and the fill buffer in the north-west
+corner. The tracker SRAMs' clock pins are built to lead the tracker's registers by 50 to 100 ps (Fatimar-DCE
+specification, section 9.3). The last measurement of that lead on a routed top was 22.9 to 323.8 ps (R030). On R036's
+tree the SRAM clock branches reached their own targets within 53 ps.
+
+======
+7 Scan
+======
+
+The top has 25 scan chains, five in each partition and five of its own (Fatimar-DCE specification, section 6). In
+shift mode scan_mode and scan_en are held high, clk_ctl and clk_far are replaced by clk_mem, and the chains shift at
+100 MHz on clk_mem and clk_ring. Each chain holds the flops of one clock net, so no chain mixes clk_ring registers
+with clk_mem-derived ones. The chains are the following, with their lengths from the scan stitching reports of runs
+R040 (top) and R037 (partition).
+
+===========================  ===========  ==============================  ======================
+scan_in and scan_out bits    Level        Clock in func mode              Length (flops)
+===========================  ===========  ==============================  ======================
+5N and 5N + 1                partition N  clk_ctl                         2,270 each
+5N + 2 and 5N + 3            partition N  clk_mem                         1,413 each
+5N + 4                       partition N  clk_ring                        42
+20                           top          clk_mem                         1,086
+21 and 22                    top          clk_ctl                         4,710 each
+23                           top          clk_far                         1,152
+24                           top          clk_ring                        42
+===========================  ===========  ==============================  ======================
+
+The longest chains take 4,710 shift cycles, 47.1 us at 100 MHz. A shift simulation of the routed final database passes
+all 25 chains pin to pin through the partitions (R035 with R033's partition). Shift-mode timing is open (section 10).
 
 ===========
-6 Estimates
+8 Pin order
 ===========
 
-The following figures rest on models or assumptions rather than measured silicon data, and are marked as estimates
-wherever they are reported.
+The floorplan step places every pin of both levels, and the edges are given in the Fatimar-DCE interface
+specification, section 1. The controller link pins of channel N lie on the south edge below partition N, in the same
+bit order as the partition's own south pins, and clocks, resets and scan pins lie in the channel between partitions 1
+and 2. Both levels put their pins on M5 on the north and south edges and on M4 on the west and east edges, and the
+partition moves every second pin of an edge to M3 where the pins would stand closer than 0.096 um. ``make handoff``
+writes the pin positions of each level into its LEF abstract (``build/LEVEL/LEVEL.lef``) and its DEF
+(``build/LEVEL/6_final.def``). It writes no pin order file of its own at this commit.
 
-+---------------------------------------------------------+----------------------------------------------------------+
-| Figure                                                  | Basis                                                    |
-+=========================================================+==========================================================+
-| SRAM timing and every path through an SRAM, including   | typical-only fakeram Liberty with a 10% derate           |
-| the tracker loop                                        |                                                          |
-+---------------------------------------------------------+----------------------------------------------------------+
-| SRAM power and the IR drop that depends on it           | 3 mW per SRAM                                            |
-+---------------------------------------------------------+----------------------------------------------------------+
-| cell counts and partition outline                       | The partition is sized for 26,000 cells, close to the    |
-|                                                         | placed count. The top has 43,527 cells after synthesis   |
-|                                                         | against an estimate of 16,000. Outlines are fixed at RTL |
-|                                                         | freeze.                                                  |
-+---------------------------------------------------------+----------------------------------------------------------+
-| top outline, 594 x 248 um                               | floorplan estimate until placed results at RTL freeze    |
-+---------------------------------------------------------+----------------------------------------------------------+
-| throughput figures                                      | the testbench's controller model (24 to 32 clk_mem       |
-|                                                         | cycles of read latency, credits returned after 4 cycles) |
-+---------------------------------------------------------+----------------------------------------------------------+
+======================
+9 Rebuilding the views
+======================
 
-The measured results and any target still missed are listed in the repository's README and run records.
+Every view is rebuilt from a clean checkout by ``make handoff``, which builds the partition first and then the top on
+the partition's views. A stage runs again only when the content of one of its inputs has changed. The views and the
+targets that make them are the following.
+
+=======================================  ======================  ==================================================
+View                                     Target                  Files under build/LEVEL/
+=======================================  ======================  ==================================================
+synthesized netlist                      ``make synth-LEVEL``    ``1_synth.v``
+placed database                          ``make place-LEVEL``    ``3_place.odb``
+GDS, final netlist, SPEF, DEF            ``make final-LEVEL``    ``6_final.gds``, ``6_final.v``, ``6_final_power.v``,
+                                                                 ``6_final.spef``, ``6_final.def``
+LEF abstract, Liberty by corner,         ``make views-LEVEL``    ``LEVEL.lef``, ``LEVEL_slow.lib``,
+latency                                                          ``LEVEL_typical.lib``, ``LEVEL_fast.lib``,
+                                                                 ``LEVEL_latency.txt``
+both levels, all of the above            ``make handoff``
+=======================================  ======================  ==================================================
+
+The constraints of each mode are ``constraints/LEVEL_func.sdc`` and ``constraints/LEVEL_shift.sdc``. The cell counts
+by unit are generated from the synthesis report as given in the Fatimar-DCE specification, section 8.3.
+
+======================
+10 Open at this commit
+======================
+
+The top is not signed off, and no routed top has been built on the frozen RTL (eec810a) yet. The following items are
+open, with the latest figure of each.
+
++--------------------------------+----------------------------------------------------------------+------------------+
+| Item                           | Figure                                                         | Run              |
++================================+================================================================+==================+
+| top setup                      | slow corner on the global routes: clk_mem -197.8 ps (TNS       | R040; R035       |
+|                                | -76.30 ns), clk_ctl -59.3 ps, path delay group -305.0 ps. Last |                  |
+|                                | routed: -220.6 ps on 1,711 endpoints                           |                  |
++--------------------------------+----------------------------------------------------------------+------------------+
+| top hold                       | mended at both corners on placement parasitics; on the global  | R040; R035       |
+|                                | routes -59.1 ps (clk_ctl) and -118.2 ps (clk_ring) at the slow |                  |
+|                                | corner. Last routed: -89.7 ps (SS), -82.6 ps (FF) with no hold |                  |
+|                                | repair                                                         |                  |
++--------------------------------+----------------------------------------------------------------+------------------+
+| top slew and capacitance       | 781 violations to 9 on the global routes, not yet through      | R040; R035       |
+|                                | detailed routing. Last routed: 1,627 pins over at SS, 123 over |                  |
+|                                | capacitance                                                    |                  |
++--------------------------------+----------------------------------------------------------------+------------------+
+| clock pin slew                 | 474 of 11,645 pins over 60 ps at TT, worst 134.7 ps            | R035             |
++--------------------------------+----------------------------------------------------------------+------------------+
+| clock insertion                | partition flops 677 to 716 ps against 595 ps, port registers   | R035             |
+|                                | not measured against their window (section 2.2)                |                  |
++--------------------------------+----------------------------------------------------------------+------------------+
+| phase_ctl output               | output setup -52.7 ps                                          | R035             |
++--------------------------------+----------------------------------------------------------------+------------------+
+| shift mode                     | routed: hold -367 ps, far synchronizer removal -297 ps,        | R035; trial on   |
+|                                | controller output hold -221 ps. With the test clock taps that  | R038's tree      |
+|                                | R040 carries (placement parasitics): hold -24.3 ps, removal    |                  |
+|                                | +37.0 ps                                                       |                  |
++--------------------------------+----------------------------------------------------------------+------------------+
+| detailed routing               | 435 violations after six iterations, still running             | R040             |
++--------------------------------+----------------------------------------------------------------+------------------+
+| partition layout in the top    | the routed top holds R033's partition, and the top runs on     | R035, R038 to    |
+|                                | R037's views are not routed                                    | R041             |
++--------------------------------+----------------------------------------------------------------+------------------+
+| top cell count                 | 49,700 synthesized against a plan of 50,000 and a limit of     | R038, R040       |
+|                                | 100,000, 70,125 after the repair on the global routes          |                  |
++--------------------------------+----------------------------------------------------------------+------------------+
+| partition utilization          | 59.4% routed against 52% within 2 points, after about 5,700    | R037             |
+|                                | hold buffers                                                   |                  |
++--------------------------------+----------------------------------------------------------------+------------------+
+| top power and IR drop          | not measured on the frozen RTL; the partition's IR drop passes | R035, R037       |
+|                                | without a recorded figure                                      |                  |
++--------------------------------+----------------------------------------------------------------+------------------+
+| RTL comparison                 | failed on four phase registers when routed; passes on R036's   | R035, R036       |
+|                                | placed netlist after the phase register change                 |                  |
++--------------------------------+----------------------------------------------------------------+------------------+
+| sign-off record                | no whole sign-off run of the top has written its record        | R035             |
++--------------------------------+----------------------------------------------------------------+------------------+
+| pin order file                 | not written by ``make handoff`` (section 8)                    |                  |
++--------------------------------+----------------------------------------------------------------+------------------+
+
+The following functional items are open as well. After a merge or eviction whose DRAM read fails, the merged line or
+far write carries the failed read's bytes and the error is reported once, and the interface specification does not yet
+say what data a failed read leaves behind. An accepted far write is reported to the tracker by its entry without its
+generation, so a stale write accepted after rst_ctl_n could release a reused entry's eviction stall early. This was
+found by reading and is not yet tested. No directed test covers a lookup in the cycle right after an allocation to the
+same location or eviction group. Flat timing reads each partition's SPEF without the wire behind each input port, so
+those loads read light. The reset and scan simulations use the kit's fakeram models, which OR a written word into the
+stored one, while the sign-off bench and the assertion run use corrected copies.
+
+============
+11 Estimates
+============
+
+The following figures rest on models or assumptions rather than measured silicon, and are marked as estimates wherever
+they are reported.
+
++------------------------------------------+-------------------------------------------------------------------------+
+| Figure                                   | Basis                                                                   |
++==========================================+=========================================================================+
+| SRAM timing and every path through an    | typical-only fakeram Liberty with a 10% derate                          |
+| SRAM, including the tracker loop         |                                                                         |
++------------------------------------------+-------------------------------------------------------------------------+
+| SRAM power and the IR drop that depends  | 3 mW per SRAM                                                           |
+| on it                                    |                                                                         |
++------------------------------------------+-------------------------------------------------------------------------+
+| throughput, 998 host and 999 channel     | the testbench's controller model (24 to 32 clk_mem cycles of read       |
+| lines per 1,000 clk_ctl cycles (bench    | latency, credits returned after 4 cycles)                               |
+| workload on eec810a)                     |                                                                         |
++------------------------------------------+-------------------------------------------------------------------------+
+
+The outlines were fixed at RTL freeze: the top's die is 594.00 x 247.86 um and the partition's 133.65 x 68.04 um.
