@@ -412,8 +412,9 @@ open, with the latest figure of each.
 | partition layout in the top    | the routed top holds R033's partition, and the top runs on     | R035, R038 to    |
 |                                | R037's views are not routed                                    | R041             |
 +--------------------------------+----------------------------------------------------------------+------------------+
-| top cell count                 | 49,700 synthesized against a plan of 50,000 and a limit of     | R038, R040       |
-|                                | 100,000, 70,125 after the repair on the global routes          |                  |
+| top cell count                 | 49,700 synthesized, within the plan of 50,000 and the limit of | R038, R040       |
+|                                | 100,000, but 70,125 after the repair on the global routes, of  |                  |
+|                                | them about 7,700 hold buffers                                  |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
 | partition utilization          | 59.4% routed against 52% within 2 points, after about 5,700    | R037             |
 |                                | hold buffers                                                   |                  |
