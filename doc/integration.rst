@@ -58,8 +58,9 @@ port budget of section 3 counts from an edge of clk_mem or of a clock divided fr
 Insertion is counted from the top's clk_mem pin at the slow corner. The controllers, the host and far memory are
 assumed to launch and capture at the insertion of the block's port registers, so that figure is the reference for the
 chip's own clock tree. The targets come from the Fatimar-DCE specification, sections 9.1 and 9.4, and the measured
-figures are from the last routed top (run R035, with run R033's partition inside) unless another run is named. Only
-the skew at the partitions' crossing flops meets its target at this commit.
+figures are from the last routed top (run R035, with run R033's partition inside) unless another run is named, and
+runs are those of the Fatimar-DCE run log. Only the skew at the partitions' crossing flops meets its target at this
+commit.
 
 +------------------------------------+--------------------------------+----------------------------------------------+
 | Point                              | Target                         | Measured                                     |
