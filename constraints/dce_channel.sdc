@@ -113,12 +113,13 @@ if {$::sdc_mode eq "shift"} {
 # clk_mem ports
 # ----------------------------------------------------------------------------
 # The top's controller pins sit 12 um below these and add a port buffer, so
-# the partition's budget is the top's 590 ps plus 20 ps.
+# the partition's budget is the top's 590 ps plus 20 ps. The same buffer
+# (BUFx4f, 10.6 ps at the fast corner, less 5% OCV) sets the minimum.
 set outside [at_mean_arrival clk_mem]
 set mc_inputs  [get_ports {mc_dn_credit mc_up_valid mc_up_beat*}]
 set mc_outputs [get_ports {mc_dn_valid mc_dn_beat* mc_dn_mask* mc_up_credit}]
 set_input_delay  {*}$outside -max 610 $mc_inputs
-set_input_delay  {*}$outside -min 0   $mc_inputs
+set_input_delay  {*}$outside -min 10  $mc_inputs
 set_output_delay {*}$outside -max 610 $mc_outputs
 set_output_delay {*}$outside -min 0   $mc_outputs
 
@@ -141,11 +142,14 @@ set_false_path -hold -from [get_ports mem_rst_n] -to [get_ports {mc_dn_valid mc_
 # up to 280 um from the far partition's pins. 800 ps covers their clock to
 # output, that wire and 100 ps of skew between levels, and leaves 963 ps
 # inside for the line request and response registers behind the pins.
+# The minimum is the router register's clock to output at the fast corner
+# (28 ps, less 5% OCV) less 15 ps by which the top's leaves may precede
+# the partition's mean arrival.
 set outside [at_mean_arrival clk_ctl]
 set line_inputs  [get_ports {line_req_valid line_req_op* line_req_addr* line_req_data* line_req_be* line_req_id* line_req_entry* line_rsp_ready}]
 set line_outputs [get_ports {line_req_ready line_rsp_valid line_rsp_kind* line_rsp_data* line_rsp_be* line_rsp_id* line_rsp_entry* line_rsp_error}]
 set_input_delay  {*}$outside -max 800 $line_inputs
-set_input_delay  {*}$outside -min 0   $line_inputs
+set_input_delay  {*}$outside -min 10  $line_inputs
 set_output_delay {*}$outside -max 800 $line_outputs
 set_output_delay {*}$outside -min 0   $line_outputs
 

@@ -36,8 +36,16 @@ if {$setup_repair_tns_percent > 0} {
 if {![info exists hold_repair_stages]} {
     set hold_repair_stages {cts grt eco}
 }
+# Hold delay comes from the kit's delay cells where the level names them.
+# They are barred everywhere else, since they drive weakly.
 if {$hold_buffer_percent > 0 && "cts" in $hold_repair_stages} {
+    if {[info exists hold_delay_cells]} {
+        unset_dont_use $hold_delay_cells
+    }
     repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations -max_buffer_percent $hold_buffer_percent
+    if {[info exists hold_delay_cells]} {
+        set_dont_use $hold_delay_cells
+    }
 }
 
 detailed_placement

@@ -70,7 +70,13 @@ if {![info exists hold_repair_stages]} {
     set hold_repair_stages {cts grt eco}
 }
 if {$hold_buffer_percent > 0 && "eco" in $hold_repair_stages} {
+    if {[info exists hold_delay_cells]} {
+        unset_dont_use $hold_delay_cells
+    }
     repair_timing -hold -hold_margin 0 -allow_setup_violations -max_buffer_percent 5
+    if {[info exists hold_delay_cells]} {
+        set_dont_use $hold_delay_cells
+    }
 }
 set_placement_padding -global -left 1 -right 1
 detailed_placement

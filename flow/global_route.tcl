@@ -69,7 +69,13 @@ if {![info exists hold_repair_stages]} {
     set hold_repair_stages {cts grt eco}
 }
 if {$hold_buffer_percent > 0 && "grt" in $hold_repair_stages} {
+    if {[info exists hold_delay_cells]} {
+        unset_dont_use $hold_delay_cells
+    }
     repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations -max_buffer_percent $hold_buffer_percent
+    if {[info exists hold_delay_cells]} {
+        set_dont_use $hold_delay_cells
+    }
 }
 global_route -start_incremental
 detailed_placement

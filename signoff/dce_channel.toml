@@ -34,14 +34,14 @@ sdc  = ["constraints/dce_channel_shift.sdc"]
 # register; reset and phase leave the clock and reset unit at the top's centre.
 [[timing.port]]
 name = "mc*"
-input_ns = [0.0, 0.61]
+input_ns = [0.01, 0.61]
 output_ns = [0.0, 0.61]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "line_*"
-input_ns = [0.0, 0.8]
+input_ns = [0.01, 0.8]
 output_ns = [0.0, 0.8]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4

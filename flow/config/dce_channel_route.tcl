@@ -17,6 +17,9 @@ set hold_margin_ps      10
 # and scan links join registers on different gated branches, so hold repair
 # needs more buffers than the default fifth of the cell count.
 set hold_buffer_percent 45
+# A delay cell gives about 2.6 times a BUFx2's delay for 1.4 times its area
+# (HB4xp67, 34 ps at the fast corner), so hold takes fewer cells.
+set hold_delay_cells    {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
 
 # clk_mem and clk_ctl registers cross every cycle, so their trees are made
 # level at the root; a root stage adds about 20 ps.
