@@ -65,6 +65,10 @@ set_timing_derate -late  1.05 -net_delay
 # Drivers and loads
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The top drives each clock pin from a strong branch repeater, not a data
+# driver. A weak one here added about 40 ps to clk_ctl's insertion, which
+# the tree then matched on clk_mem with root delay.
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk_mem clk_ctl clk_ring}]
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

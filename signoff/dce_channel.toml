@@ -94,6 +94,12 @@ output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+# The clock pins are driven by the top's clock branches.
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx8_ASAP7_75t_L"
+load_ff = 4
+
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
