@@ -11,12 +11,16 @@
 # driving the wire to the mux (550 ps of slew in a first build). Each
 # inverter or buffer that drives a test mux becomes the strong LVT one.
 proc strengthen_clock_sources {} {
-    global clock_source_inverter clock_source_buffer
+    global clock_source_inverter clock_source_buffer clock_source_mux
     foreach clock [all_clocks] {
         if {![get_property $clock is_generated]} {
             continue
         }
         set mux [get_cells -of_objects [lindex [get_property $clock sources] 0]]
+        if {[info exists clock_source_mux] && [get_property $mux ref_name] ne $clock_source_mux} {
+            puts "cts: [get_full_name $mux] [get_property $mux ref_name] became $clock_source_mux for [get_name $clock]"
+            replace_cell $mux $clock_source_mux
+        }
         foreach pin [get_pins -of_objects $mux -filter "direction == input"] {
             set net [get_nets -of_objects $pin]
             foreach driver [get_pins -of_objects $net -filter "direction == output"] {

@@ -5,8 +5,10 @@
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-set cts_root_buffer     BUFx16f_ASAP7_75t_L
-set cts_buffers         {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# SLVT buffers: with LVT ones the top's registers came out at a mean of
+# 740 ps from the clk_mem pin (R040), with these at 630 ps (R043).
+set cts_root_buffer     BUFx16f_ASAP7_75t_SL
+set cts_buffers         {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_cluster_size    20
 set cts_cluster_diameter 40
 # The tree builder's latency balancing finds no timing paths to the
@@ -46,7 +48,7 @@ set leaf_stage_ps         17
 set leaf_level_percentile 75
 set leaf_level_rounds     6
 set leaf_trim_rounds      2
-set leaf_drive_buffer     BUFx8_ASAP7_75t_L
+set leaf_drive_buffer     BUFx8_ASAP7_75t_SL
 set leaf_drive_loads      6
 
 # The divided clocks leave a divider register and the test mux, so clk_mem
@@ -65,17 +67,14 @@ set test_clock_inputs     {u_clock_reset.u_mux_ctl.u_mux/B1 u_clock_reset.u_mux_
 set test_clock_tap_stages 6
 
 # Drivers of the test muxes that make the divided clocks
-set clock_source_inverter INVx8_ASAP7_75t_L
-set clock_source_buffer   BUFx8_ASAP7_75t_L
+set clock_source_inverter INVx8_ASAP7_75t_SL
+set clock_source_buffer   BUFx8_ASAP7_75t_SL
+set clock_source_mux      AO22x2_ASAP7_75t_SL
 
-# Partition registers see clk_mem and clk_ctl level with the top's own
-# leaves; the partition's own share comes from its report. The plan's 595 ps
-# is out of the top tree's reach: in R023 the top's leaves came out at 703 to
-# 745 ps, and partitions 0 and 3, whose clk_ctl pins lie 216 um from the
-# clock entry, at 700 ps. Partitions 1 and 2 were put at 607 to 617 ps,
-# 100 ps ahead of the router registers that take their response chain, and
-# hold at the fast corner missed by 83 ps on over 2,000 of those endpoints.
-set block_clock_targets {clk_mem clk_mem 712 clk_ctl clk_ctl 712}
+# Partition registers see clk_mem and clk_ctl at the controllers' 595 ps,
+# level with each other; the partition's own share comes from its report.
+# A pin that cannot be reached that early moves its partner with it.
+set block_clock_targets {clk_mem clk_mem 595 clk_ctl clk_ctl 595}
 
 # SRAM clock pins lead the clk_ctl registers of their unit.
 set sram_clock_lead_ps  75
@@ -101,9 +100,9 @@ set port_buffer_cell    BUFx4f_ASAP7_75t_L
 # a strong buffer; each divided clock leaves its mux through another.
 set clock_entry_port    clk_mem
 set clock_entry_cells   {u_clock_reset.u_divide_* u_clock_reset.u_mux_*}
-set clock_entry_buffer  BUFx16f_ASAP7_75t_L
+set clock_entry_buffer  BUFx16f_ASAP7_75t_SL
 # Each partition clock pin gets a branch of its own from its clock's source,
 # with a repeater every step.
-set block_pin_source    BUFx16f_ASAP7_75t_L
-set block_pin_driver    BUFx16f_ASAP7_75t_L
+set block_pin_source    BUFx16f_ASAP7_75t_SL
+set block_pin_driver    BUFx16f_ASAP7_75t_SL
 set block_pin_step_um   80
