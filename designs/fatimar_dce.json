@@ -74,7 +74,9 @@
       "tb/fatimar_dce_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/far_write_after_ctl_reset.case"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [

@@ -150,6 +150,8 @@ module dce_far_model
       held_valid = 1'b0;
       if (far_req_valid && !in_reset) begin
         if (ready_out) begin
+          if (record_far)
+            far_events.push_back('{write: far_req_write, line: far_req_addr, id: far_req_id, cycle: mem_cycle});
           if (traced(far_req_addr))
             $display("TRACE %0.3f far %s id %h line %h be %h data %h", $realtime, far_req_write ? "write" : "read",
                      far_req_id, far_req_addr, far_req_be, far_req_data);
@@ -199,6 +201,9 @@ module dce_far_model
           held_write = far_req_write;
         end
       end
+
+      far_write_offered = held_valid && held_write;
+      far_offered_id    = held_id;
 
       // Response handshake; far memory keeps its reads through the block's resets
       if (offer_valid && far_rsp_ready && !in_reset) begin

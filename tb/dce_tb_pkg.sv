@@ -109,6 +109,21 @@ package dce_tb_pkg;
   bit          record_down = 1'b0;
   down_event_t down_events[$];
 
+  // Far requests taken by far memory, for the directed cases
+  typedef struct packed {
+    logic            write;
+    logic [33:0]     line;
+    logic [7:0]      id;
+    longint unsigned cycle;
+  } far_event_t;
+
+  bit         record_far = 1'b0;
+  far_event_t far_events[$];
+
+  // A far write offered and not yet taken, as far memory last sampled it
+  bit         far_write_offered = 1'b0;
+  logic [7:0] far_offered_id    = 8'd0;
+
   // Far reads that a far reset abandoned: line and acceptance cycle
   typedef struct packed {
     logic [33:0]     line;

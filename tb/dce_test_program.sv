@@ -127,6 +127,49 @@ module dce_test_program
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Directed case settings
+  // ---------------------------------------------------------------------------
+  // A case file in tests/cases/ holds one name and value a line, the value in
+  // decimal or as 0x hex. A line whose first word starts with # is a comment.
+  logic [63:0] setting[string];
+
+  task automatic read_case(string name);
+    string       path;
+    int          file;
+    string       line;
+    string       key;
+    string       text;
+    logic [63:0] value;
+    setting.delete();
+    path = {"tests/cases/", name, ".case"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("case file %s not found", path));
+      return;
+    end
+    while ($fgets(line, file) > 0) begin
+      if ($sscanf(line, "%s %s", key, text) != 2 || key.substr(0, 0) == "#")
+        continue;
+      if (text.len() > 2 && text.substr(0, 1) == "0x")
+        void'($sscanf(text.substr(2, text.len() - 1), "%h", value));
+      else
+        void'($sscanf(text, "%d", value));
+      setting[key] = value;
+    end
+    $fclose(file);
+    if (setting.num() == 0)
+      fail($sformatf("case file %s holds no setting", path));
+  endtask
+
+  function automatic logic [63:0] case_value(string key);
+    if (!setting.exists(key)) begin
+      fail($sformatf("case setting %s missing", key));
+      return '0;
+    end
+    return setting[key];
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Node status through the ring
   // ---------------------------------------------------------------------------
   task automatic read_status(int unsigned node, output logic [15:0] status);
@@ -1266,11 +1309,110 @@ module dce_test_program
     far_in_order = 1'b0;
   endtask
 
+  // An eviction's far write held in the far request register through
+  // rst_ctl_n is still offered, and far memory takes it only after a new
+  // eviction has taken the same entry. That late acceptance belongs to the
+  // old generation and must not count for the new eviction, so a write to
+  // the newly evicted line stalls until far memory takes that line's own
+  // write, and a read of the line then returns the evicted bytes.
+  task automatic case_far_write_after_ctl_reset();
+    logic [33:0]     old_line;
+    logic [33:0]     new_line;
+    logic [7:0]      stale_id;
+    int unsigned     channel;
+    int unsigned     access_tag;
+    longint unsigned start;
+    longint unsigned new_write_cycle;
+    bit              new_write_seen;
+    real             length_ns[4];
+
+    read_case("far_write_after_ctl_reset");
+    channel  = case_value("channel");
+    old_line = make_line(case_value("victim_tag"), case_value("old_slot"), case_value("old_set"), channel);
+    new_line = make_line(case_value("victim_tag"), case_value("new_slot"), case_value("new_set"), channel);
+
+    // Old eviction, its far write left waiting for far_req_ready
+    void'(request(old_line, 1'b1, case_value("old_enables")));
+    wait_idle();
+    far_ready_percent = 0;
+    record_far        = 1'b1;
+    far_events.delete();
+    void'(request(make_line(case_value("evictor_tag"), case_value("old_slot"), case_value("old_set"),
+                            case_value("evictor_channel")), 1'b1, '1));
+    wait_idle();
+    start = mem_cycle;
+    while (!far_write_offered && mem_cycle - start < 4000)
+      @(posedge clk_mem);
+    if (!far_write_offered)
+      fail("far write after rst_ctl_n: the old eviction's far write was never offered");
+    stale_id = far_offered_id;
+
+    // ctl reset while far memory holds far_req_ready low
+    length_ns = '{0.0, 2.0 * period_ns * case_value("reset_ctl_cycles"), 0.0, 0.0};
+    apply_resets(4'b0010, length_ns);
+    wait_ready();
+    if (!far_write_offered || far_offered_id !== stale_id)
+      fail($sformatf("far write after rst_ctl_n: far write id %h no longer offered after the reset", stale_id));
+
+    // New eviction of a line of the same quarter, its DRAM read held
+    void'(request(new_line, 1'b1, case_value("new_enables")));
+    wait_idle();
+    controller_hold[channel] = 1'b1;
+    void'(request(make_line(case_value("evictor_tag"), case_value("new_slot"), case_value("new_set"),
+                            case_value("evictor_channel")), 1'b1, '1));
+    wait_reads_held(channel, 1);
+    wait_idle();
+
+    // Far memory takes the old write
+    far_ready_percent = 100;
+    start = mem_cycle;
+    while (far_events.size() == 0 && mem_cycle - start < 400)
+      @(posedge clk_mem);
+    if (far_events.size() != 1 || far_events[0].id !== stale_id || far_events[0].line !== old_line)
+      fail($sformatf("far write after rst_ctl_n: far memory took %0d requests, expected only the old write id %h",
+                     far_events.size(), stale_id));
+
+    // A write to the new evicted line waits for that line's own far write
+    access_tag = request(new_line, 1'b1, case_value("access_enables"));
+    wait_mem(case_value("stall_cycles"));
+    if (tag_done.exists(access_tag))
+      fail($sformatf("far write after rst_ctl_n: a write to evicted line %h completed before far memory took the line's write",
+                     new_line));
+    controller_hold[channel] = 1'b0;
+    wait_tag(access_tag);
+
+    // The evicted bytes and the later write come back together
+    void'(read_expect(new_line, 1'b0));
+    wait_idle();
+
+    new_write_seen  = 1'b0;
+    new_write_cycle = 0;
+    foreach (far_events[i])
+      if (!new_write_seen && far_events[i].write && far_events[i].line == new_line) begin
+        new_write_seen  = 1'b1;
+        new_write_cycle = far_events[i].cycle;
+        if (far_events[i].id[5:0] != stale_id[5:0])
+          fail($sformatf("far write after rst_ctl_n: the new eviction took entry %0d, not the old write's entry %0d",
+                         far_events[i].id[5:0], stale_id[5:0]));
+        if (far_events[i].id[7:6] == stale_id[7:6])
+          fail($sformatf("far write after rst_ctl_n: the new eviction's write has the old generation %0d",
+                         stale_id[7:6]));
+      end
+    if (!new_write_seen)
+      fail($sformatf("far write after rst_ctl_n: evicted line %h never reached far memory", new_line));
+    else if (tag_done[access_tag] < new_write_cycle)
+      fail($sformatf("far write after rst_ctl_n: the write to evicted line %h completed before its far write",
+                     new_line));
+    record_far = 1'b0;
+    far_events.delete();
+  endtask
+
   task automatic test_stale();
     for (int unsigned channel = 0; channel < 4; channel++)
       case_read_slots(channel);
     case_held_across_ctl_reset();
     case_late_far_response();
+    case_far_write_after_ctl_reset();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1288,18 +1430,19 @@ module dce_test_program
 
     power_up();
     case (test_name)
-      "workload":    test_workload();
-      "random":      test_random();
-      "evict":       test_evict();
-      "order":       test_order();
-      "reset_mem":   test_reset_alone(RESET_MEM);
-      "reset_ctl":   test_reset_alone(RESET_CTL);
-      "reset_far":   test_reset_alone(RESET_FAR);
-      "reset_ring":  test_reset_ring();
-      "reset_min":   test_reset_minimum();
-      "errors":      test_errors();
-      "stale":       test_stale();
-      default:       fail($sformatf("unknown test %s", test_name));
+      "workload":        test_workload();
+      "random":          test_random();
+      "evict":           test_evict();
+      "order":           test_order();
+      "reset_mem":       test_reset_alone(RESET_MEM);
+      "reset_ctl":       test_reset_alone(RESET_CTL);
+      "reset_far":       test_reset_alone(RESET_FAR);
+      "reset_ring":      test_reset_ring();
+      "reset_min":       test_reset_minimum();
+      "errors":          test_errors();
+      "stale":           test_stale();
+      "far_write_reset": case_far_write_after_ctl_reset();
+      default:           fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end

@@ -174,9 +174,13 @@ Open:
 - After a merge or eviction whose DRAM read fails, the merged line or far
   write carries the failed read's bytes and the error is reported once; the
   interface document does not yet say what data a failed read leaves behind.
-- Weakness found by reading, not yet tested: an accepted far write is reported
-  to the tracker by entry number without its generation, so a stale write
-  accepted after rst_ctl_n could release a reused entry's eviction stall early.
+- An accepted far write is reported to the tracker by entry number without its
+  generation, so a write offered before rst_ctl_n and taken by far memory
+  after a new eviction reused its entry releases that eviction's line early.
+  The stale run's far write case (`tests/cases/far_write_after_ctl_reset.case`)
+  fails on it: the write to the evicted line completes before the line's far
+  write, and that far write then goes out with the next victim's sector. It is
+  listed in `signoff/pending`.
 - No directed test covers a lookup in the cycle right after an allocation to
   the same location or eviction group; random, order and eviction runs and the
   mutants cover it only in passing.
