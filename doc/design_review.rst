@@ -10,7 +10,8 @@ The architecture plan was reviewed against the requirements before design work b
 through it and recomputing its budgets. Findings DR-01 to DR-16 are those of the Fatimar-DCE design review of the
 architecture plan: DR-01 to DR-06 from its section Ordinary operation, DR-07 to DR-11 from its section Limits, errors
 and mode changes, and DR-12 to DR-16 from its section Budgets. Findings SR-1 to SR-5 come from a second review of the
-architecture as changed by the first, and RT-1 from simulation of the RTL. Every fix is part of the Fatimar-DCE
+architecture as changed by the first, RT-1 from simulation of the RTL and RT-2 from
+reading it. Every fix is part of the Fatimar-DCE
 specification.
 
 A cover names the testbench runs (``test=NAME``) whose cases drive the failing case, the phase simulation, the
@@ -225,7 +226,7 @@ The findings of the second review are the following.
 |      |                                |          |                                | case.                          |
 +------+--------------------------------+----------+--------------------------------+--------------------------------+
 
-The finding from simulation of the RTL is the following.
+The findings from simulation and reading of the RTL are the following.
 
 +------+--------------------------------+----------+--------------------------------+--------------------------------+
 | Id   | Failing case                   | Severity | Fix                            | Cover                          |
@@ -248,4 +249,17 @@ The finding from simulation of the RTL is the following.
 |      |                                |          |                                | synthesized and final          |
 |      |                                |          |                                | netlists, passed on R035's     |
 |      |                                |          |                                | build (f375106).               |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| RT-2 | An eviction's far write waits  | high     | The fetch engine keeps the     | test=stale (a far write taken  |
+|      | in the far request register    |          | generation of the accepted     | after rst_ctl_n by a reused    |
+|      | through rst_ctl_n, and far     |          | request and counts a far write | entry), which failed on the    |
+|      | memory takes it only after a   |          | as done only at the current    | RTL before the fix             |
+|      | new eviction has reused its    |          | generation (specification,     |                                |
+|      | entry. Reported by entry       |          | section 5).                    |                                |
+|      | alone, the acceptance releases |          |                                |                                |
+|      | the new eviction's line, so a  |          |                                |                                |
+|      | write to that line completes   |          |                                |                                |
+|      | before the line's far write,   |          |                                |                                |
+|      | which then goes out with the   |          |                                |                                |
+|      | next victim's sector.          |          |                                |                                |
 +------+--------------------------------+----------+--------------------------------+--------------------------------+

@@ -418,6 +418,11 @@ from the current one, or whose entry waits for no far read, and drops it. Far me
 answer every read before the block's third reset of clk_ctl or clk_far after the request, and must have no read
 outstanding when rst_mem_n is asserted unless it is reset with it.
 
+A far write that is offered when rst_ctl_n asserts stays offered, because only the far reset clears the far request
+register. If far memory takes it after the reset, the write updates far memory, but its id carries the old generation,
+so the block does not take it for the write of a new eviction that reuses the entry. Far memory must take such a
+write before the block's third reset of clk_ctl after it was offered.
+
 The far read for a host read that hits a partly valid line is started by the pending table, which takes the
 lookup's allocation at the second clk_ctl edge after the lookup. That far read can therefore leave one clk_ctl cycle
 later than the lookup alone would allow. Far memory sees no other effect of this cycle.

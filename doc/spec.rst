@@ -496,6 +496,12 @@ far memory answers every read before the block's third such reset after the requ
 generation to 0, the system must also assert rst_mem_n only when far memory has no read outstanding from the block,
 or reset far memory with it.
 
+Far writes carry the generation too. The far reset alone clears the far request register, so a write offered when
+rst_ctl_n asserts is still offered after it, and far memory may take it once a new eviction holds the same entry. An
+acceptance counts as done only when its id carries the current generation, so that write updates far memory but
+retires no entry and releases no eviction line. Far memory must take such a write before the block's third reset of
+clk_ctl after it was offered.
+
 A far read that returns an error completes the host read with error set. No merge or fill follows, and the entry
 retires. For a merge, a lookup without a request then clears the line's merge-pending bit.
 
@@ -634,7 +640,9 @@ port lowers a valid before the transfer. The effect of each reset on the transfe
 |            |                                                   | are dropped. A far request already in the far     |
 |            |                                                   | request register, which the far reset alone       |
 |            |                                                   | clears, is still offered, and an eviction write   |
-|            |                                                   | accepted after the reset updates far memory.      |
+|            |                                                   | accepted after the reset updates far memory, but  |
+|            |                                                   | its acceptance has the old generation and retires |
+|            |                                                   | no entry of the new traffic.                      |
 +------------+---------------------------------------------------+---------------------------------------------------+
 | rst_far_n  | far request and response registers                | The fetch engine sees the reset as a change of    |
 |            |                                                   | the far generation. A fetch whose far read had    |
@@ -683,9 +691,9 @@ clk_far cycle, and rst_mem_n must also meet the controllers' own reset requireme
 7.4 Generations
 ---------------
 
-Two generation counters keep responses of abandoned requests from being taken for new ones. The far generation is
-described in section 5. The controller id carries one generation bit per partition, kept in clk_mem, cleared by
-rst_mem_n and flipped at every assertion of rst_ctl_n. A slot can be reused with the same generation only after a
+Two generation counters keep the responses of abandoned requests, and the acceptance of an abandoned far write, from
+being taken for new ones. The far generation is described in section 5. The controller id carries one generation bit
+per partition, kept in clk_mem, cleared by rst_mem_n and flipped at every assertion of rst_ctl_n. A slot can be reused with the same generation only after a
 second ctl reset and the sweep that follows it. A controller must therefore answer every read before the
 partition's second ctl reset after the read was issued. An answer within 256 clk_ctl cycles (512 clk_mem cycles)
 always meets this, because the sweep alone lasts that long.

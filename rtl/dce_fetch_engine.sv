@@ -175,6 +175,7 @@ module dce_fetch_engine
   logic                  request_accepted;
   logic                  accepted_write;
   logic [ENTRY_BITS-1:0] accepted_entry;
+  logic [1:0]            accepted_generation;
   logic                  far_write_read;
 
   assign candidate_taken = candidate_valid && request_taken;
@@ -222,7 +223,8 @@ module dce_fetch_engine
   assign far_read_taken       = !far_edge_next && candidate_taken && !candidate_write;
   assign far_write_taken      = !far_edge_next && candidate_taken && candidate_write;
   assign far_taken_entry      = candidate_entry;
-  assign far_write_done       = !far_edge_next && request_accepted && accepted_write;
+  assign far_write_done       = !far_edge_next && request_accepted && accepted_write &&
+                                accepted_generation == generation;
   assign far_write_done_entry = accepted_entry;
 
   // ==========================================================================
@@ -252,9 +254,13 @@ module dce_fetch_engine
     end
   end
 
+  // A write offered before rst_ctl_n is still offered after it, and far
+  // memory may take it once its entry belongs to a new eviction. Its id keeps
+  // the old generation, so far_write_done leaves that acceptance out.
   always_ff @(posedge clk_far) begin
-    accepted_write <= far_req_write;
-    accepted_entry <= far_req_id[ENTRY_BITS-1:0];
+    accepted_write      <= far_req_write;
+    accepted_entry      <= far_req_id[ENTRY_BITS-1:0];
+    accepted_generation <= far_req_id[FAR_ID_BITS-1:ENTRY_BITS];
   end
 
   // The gate stays open during the far reset so that far_req_write clears.

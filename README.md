@@ -84,7 +84,8 @@ the bench run on the commit given.
 
 Closed:
 
-- RTL of both levels, lint-clean, frozen at this commit (section below).
+- RTL of both levels, lint-clean, frozen at eec810a with one later fix from a
+  failing test (section below).
 - The self-checking testbench: twelve runs pass at both levels, mutants are
   caught 30 of 30 and 20 of 20 at both levels, and coverage passes. The
   concurrent assertions are evaluated in every bench run; `make assertions`
@@ -100,6 +101,13 @@ Closed:
   paths, fill, GDS, netlist, SPEF and one Liberty view per corner
   (`make handoff`). Stages rebuild when the content of their inputs changes.
 - The partition signs off (R037).
+- A far write offered before rst_ctl_n and taken by far memory after a new
+  eviction reused its entry no longer releases that eviction's line: the
+  fetch engine counts an acceptance only at the current far generation. The
+  stale run's far write case (`tests/cases/far_write_after_ctl_reset.case`)
+  failed on the RTL frozen at eec810a, where the write to the evicted line
+  completed before the line's far write and that far write went out with the
+  next victim's sector, and passes since.
 - Both levels routed to GDS with no routing violation (R037, R035).
 - Flat timing of both levels runs in every mode and corner (`tests/flat`).
 - The project's own checks: `tests/reset`, `tests/scan`, `tests/layout`,
@@ -174,13 +182,6 @@ Open:
 - After a merge or eviction whose DRAM read fails, the merged line or far
   write carries the failed read's bytes and the error is reported once; the
   interface document does not yet say what data a failed read leaves behind.
-- An accepted far write is reported to the tracker by entry number without its
-  generation, so a write offered before rst_ctl_n and taken by far memory
-  after a new eviction reused its entry releases that eviction's line early.
-  The stale run's far write case (`tests/cases/far_write_after_ctl_reset.case`)
-  fails on it: the write to the evicted line completes before the line's far
-  write, and that far write then goes out with the next victim's sector. It is
-  listed in `signoff/pending`.
 - No directed test covers a lookup in the cycle right after an allocation to
   the same location or eviction group; random, order and eviction runs and the
   mutants cover it only in passing.
@@ -195,12 +196,14 @@ Open:
 
 ## RTL freeze
 
-The RTL is frozen at this commit: the files under `rtl/` as of eec810a. The
-last changes came from the R035 reports (the next read address, cf4ab43), the
-sign-off's RTL comparison (the phase register, 287b160) and R036's timing
-after the tree (the address under lookup as a register, eec810a). Later RTL
-changes need a reason from a report, a review or a failing test. The outlines for the
-limits' die area goal:
+The RTL is frozen at eec810a. The last changes came from the R035 reports (the
+next read address, cf4ab43), the sign-off's RTL comparison (the phase
+register, 287b160) and R036's timing after the tree (the address under lookup
+as a register, eec810a). Later RTL changes need a reason from a report, a
+review or a failing test. Since the freeze, one change has come from a failing
+test: the fetch engine compares the generation of an accepted far write (the
+stale run's far write case). No layout in `runs/` holds it yet. The outlines
+for the limits' die area goal:
 
 | Level | Die (um) | Die area (um2) | Core (um) | Core area (um2) |
 |---|---|---|---|---|
