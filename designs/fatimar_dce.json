@@ -75,7 +75,9 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/far_write_after_ctl_reset.case"
+      "tests/cases/far_write_after_ctl_reset.case",
+      "tests/cases/lookup_after_eviction.case",
+      "tests/cases/lookup_after_location.case"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

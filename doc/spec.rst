@@ -358,6 +358,11 @@ because its enable is known early. Whether the entry is freed instead depends on
 registered as well and the entry goes free one cycle later. The entry then holds its location match one cycle
 longer, which delays a stalled request by a cycle but changes no order.
 
+A host request looked up in the cycle after an evicting lookup also finds the router's queue entry held, because
+that entry sends the eviction reads before its own request. The request therefore stalls in that cycle whatever the
+eviction-line match gives, and the forwarded eviction lines decide only the group choice and the group registers'
+load enable there.
+
 A line request reaches the router's queue entry one cycle before its pending entry is loaded. This is safe because
 nothing names the entry in between. The first event that does is the partition's response, which needs the router
 output register, the partition's line request register and a controller round trip, and a merge's far read starts

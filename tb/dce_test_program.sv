@@ -834,6 +834,228 @@ module dce_test_program
              write_latency[0], behind_write);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Lookups right after an allocation
+  // ---------------------------------------------------------------------------
+  // The pending table and the eviction groups load a lookup's allocation one
+  // cycle late, so the lookup in the next cycle sees it only through the
+  // tracker's forwarding. Each pair of requests below is accepted in
+  // consecutive clk_ctl cycles, so the second is looked up in the cycle right
+  // after the first allocated.
+  function automatic void check_next_cycle(string what, int unsigned first_tag, int unsigned second_tag);
+    if (!tag_accept.exists(first_tag) || !tag_accept.exists(second_tag))
+      fail($sformatf("%s: a request of the pair was never accepted", what));
+    else if (tag_accept[second_tag] - tag_accept[first_tag] != 2)
+      fail($sformatf("%s: the second request was accepted %0d clk_mem cycles after the first, not in the next clk_ctl cycle",
+                     what, tag_accept[second_tag] - tag_accept[first_tag]));
+  endfunction
+
+  function automatic int unsigned far_requests(logic [33:0] line, bit write);
+    int unsigned count;
+    count = 0;
+    foreach (far_events[i])
+      if (far_events[i].line == line && far_events[i].write == write)
+        count++;
+    return count;
+  endfunction
+
+  // A partial write right behind a read that merges the same line stalls
+  // until the merge completes, so the merged line reaches DRAM first and the
+  // write's bytes stay. A read right behind a read miss of the same line
+  // stalls until the fill retires the entry, so the line is fetched once and
+  // the second DRAM read finds the filled line.
+  task automatic case_lookup_after_location();
+    logic [33:0]     merge_line;
+    logic [33:0]     fetch_line;
+    int unsigned     read_tag;
+    int unsigned     write_tag;
+    int unsigned     first_tag;
+    int unsigned     second_tag;
+    longint unsigned merged_cycle;
+    longint unsigned write_cycle;
+    longint unsigned fill_cycle;
+    longint unsigned read_cycle[$];
+    bit              merged_seen;
+    bit              write_seen;
+    bit              fill_seen;
+
+    read_case("lookup_after_location");
+    merge_line = make_line(case_value("merge_tag"), case_value("merge_slot"), case_value("merge_set"),
+                           case_value("merge_channel"));
+    fetch_line = make_line(case_value("fetch_tag"), case_value("fetch_slot"), case_value("fetch_set"),
+                           case_value("fetch_channel"));
+    void'(request(merge_line, 1'b1, case_value("merge_written")));
+    wait_idle();
+
+    far_latency_min = case_value("far_latency");
+    far_latency_max = case_value("far_latency");
+    record_down     = 1'b1;
+    record_far      = 1'b1;
+    down_events.delete();
+    far_events.delete();
+
+    // Merge, then a write over part of the line
+    read_tag  = request(merge_line, 1'b0, '0);
+    write_tag = request(merge_line, 1'b1, case_value("merge_enables"));
+    wait_idle();
+    check_next_cycle("write after merge allocation", read_tag, write_tag);
+    merged_seen = 1'b0;
+    write_seen  = 1'b0;
+    foreach (down_events[i])
+      if (down_events[i].write && down_events[i].dram_line == dram_line_of(merge_line)) begin
+        if (down_events[i].full && !merged_seen) begin
+          merged_seen  = 1'b1;
+          merged_cycle = down_events[i].cycle;
+        end else if (!down_events[i].full && !write_seen) begin
+          write_seen  = 1'b1;
+          write_cycle = down_events[i].cycle;
+        end
+      end
+    if (!merged_seen || !write_seen)
+      fail("write after merge allocation: the merged line or the write never reached DRAM");
+    else if (write_cycle < merged_cycle)
+      fail("write after merge allocation: the write reached DRAM before the merged line");
+    if (far_requests(merge_line, 1'b0) != 1)
+      fail($sformatf("write after merge allocation: %0d far reads of the line, expected 1",
+                     far_requests(merge_line, 1'b0)));
+
+    // Read miss, then a read of the same line
+    down_events.delete();
+    far_events.delete();
+    first_tag  = request(fetch_line, 1'b0, '0);
+    second_tag = request(fetch_line, 1'b0, '0);
+    wait_idle();
+    check_next_cycle("read after read-miss allocation", first_tag, second_tag);
+    fill_seen = 1'b0;
+    foreach (down_events[i])
+      if (down_events[i].dram_line == dram_line_of(fetch_line)) begin
+        if (!down_events[i].write) begin
+          read_cycle.push_back(down_events[i].cycle);
+        end else if (down_events[i].valid_bit && !fill_seen) begin
+          fill_seen  = 1'b1;
+          fill_cycle = down_events[i].cycle;
+        end
+      end
+    if (far_requests(fetch_line, 1'b0) != 1)
+      fail($sformatf("read after read-miss allocation: %0d far reads of the line, expected 1",
+                     far_requests(fetch_line, 1'b0)));
+    if (!fill_seen)
+      fail("read after read-miss allocation: the fetched line was never filled into DRAM");
+    else if (read_cycle.size() != 2 || read_cycle[1] < fill_cycle)
+      fail($sformatf("read after read-miss allocation: %0d DRAM reads, the second before the fill",
+                     read_cycle.size()));
+
+    record_down     = 1'b0;
+    record_far      = 1'b0;
+    far_latency_min = 2;
+    far_latency_max = 6;
+    void'(request(merge_line, 1'b0, '0));
+    void'(request(fetch_line, 1'b0, '0));
+    wait_idle();
+  endtask
+
+  // A read of a line that the previous lookup evicted stalls until far
+  // memory takes that line's write, and then finds it in far memory. In the
+  // cycle right after the evicting lookup it also waits for the router's
+  // queue entry, which still holds the eviction reads. Three evicting writes
+  // in a row take the two eviction groups in turn, so the second must not
+  // load the group that the first has just taken, and the third stalls until
+  // a group's far writes are taken. Far memory holds far_req_ready low
+  // meanwhile, so the stalls last.
+  task automatic case_lookup_after_eviction();
+    logic [33:0]     victim;
+    logic [33:0]     victims[3];
+    int unsigned     evict_tag;
+    int unsigned     access_tag;
+    int unsigned     tags[3];
+    int unsigned     hold;
+    longint unsigned start;
+    longint unsigned far_cycle;
+    longint unsigned read_cycle[$];
+    bit              far_seen;
+
+    read_case("lookup_after_eviction");
+    hold   = case_value("hold_cycles");
+    victim = make_line(case_value("victim_tag"), case_value("access_slot"), case_value("access_set"),
+                       case_value("access_channel"));
+    void'(request(victim, 1'b1, case_value("written")));
+    for (int unsigned k = 0; k < 3; k++) begin
+      victims[k] = make_line(case_value("victim_tag"), case_value("group_slot"), case_value("group_set") + k,
+                             case_value("group_channel"));
+      void'(request(victims[k], 1'b1, case_value("written")));
+    end
+    wait_idle();
+
+    // Evicting write, then a read of the evicted line
+    far_ready_percent = 0;
+    record_down       = 1'b1;
+    record_far        = 1'b1;
+    down_events.delete();
+    far_events.delete();
+    evict_tag  = request(make_line(case_value("evictor_tag"), case_value("access_slot"), case_value("access_set"),
+                                   case_value("evictor_channel")), 1'b1, '1);
+    access_tag = request(victim, 1'b0, '0);
+    wait_tag(evict_tag);
+    wait_mem(hold);
+    check_next_cycle("read after eviction allocation", evict_tag, access_tag);
+    if (tag_done.exists(access_tag))
+      fail("read after eviction allocation: the read completed while the line's far write was held");
+    far_ready_percent = 100;
+    wait_tag(access_tag);
+    wait_idle();
+    far_seen = 1'b0;
+    foreach (far_events[i])
+      if (far_events[i].write && far_events[i].line == victim && !far_seen) begin
+        far_seen  = 1'b1;
+        far_cycle = far_events[i].cycle;
+      end
+    foreach (down_events[i])
+      if (!down_events[i].write && down_events[i].dram_line == dram_line_of(victim))
+        read_cycle.push_back(down_events[i].cycle);
+    if (!far_seen)
+      fail("read after eviction allocation: the evicted line never reached far memory");
+    else if (read_cycle.size() != 2 || read_cycle[1] < far_cycle)
+      fail($sformatf("read after eviction allocation: %0d DRAM reads of the line, the read's before far memory took the write",
+                     read_cycle.size()));
+
+    // Three evicting writes in consecutive cycles
+    far_ready_percent = 0;
+    far_events.delete();
+    for (int unsigned k = 0; k < 3; k++)
+      tags[k] = request(make_line(case_value("evictor_tag"), case_value("group_slot"), case_value("group_set") + k,
+                                  case_value("evictor_channel")), 1'b1, '1);
+    wait_tag(tags[0]);
+    wait_tag(tags[1]);
+    wait_mem(hold);
+    check_next_cycle("second eviction after an eviction allocation", tags[0], tags[1]);
+    check_next_cycle("third eviction after an eviction allocation", tags[1], tags[2]);
+    if (tag_done.exists(tags[2]))
+      fail("eviction after eviction allocations: the third evicting write completed while both groups were busy");
+    far_ready_percent = 100;
+    wait_idle();
+
+    // The last far write leaves after the evicting write has completed
+    start = mem_cycle;
+    while (far_requests(victims[2], 1'b1) == 0 && mem_cycle - start < 4000)
+      @(posedge clk_mem);
+    for (int unsigned k = 0; k < 3; k++)
+      if (far_requests(victims[k], 1'b1) != 1)
+        fail($sformatf("eviction after eviction allocations: victim line %h written %0d times to far memory",
+                       victims[k], far_requests(victims[k], 1'b1)));
+
+    record_down = 1'b0;
+    record_far  = 1'b0;
+    void'(request(victim, 1'b0, '0));
+    for (int unsigned k = 0; k < 3; k++)
+      void'(request(victims[k], 1'b0, '0));
+    wait_idle();
+  endtask
+
+  task automatic test_lookup_after_allocation();
+    case_lookup_after_location();
+    case_lookup_after_eviction();
+  endtask
+
   task automatic test_order();
     case_unloaded_latency();
     case_write_evict_read();
@@ -844,6 +1066,8 @@ module dce_test_program
     case_full_pending_table();
     case_shared_slot();
     case_response_priority();
+    case_lookup_after_location();
+    case_lookup_after_eviction();
 
     // Dense collisions on slots and sets
     traffic_space(4, 'hB0, 2, 'hD0, 2);
@@ -1430,19 +1654,20 @@ module dce_test_program
 
     power_up();
     case (test_name)
-      "workload":        test_workload();
-      "random":          test_random();
-      "evict":           test_evict();
-      "order":           test_order();
-      "reset_mem":       test_reset_alone(RESET_MEM);
-      "reset_ctl":       test_reset_alone(RESET_CTL);
-      "reset_far":       test_reset_alone(RESET_FAR);
-      "reset_ring":      test_reset_ring();
-      "reset_min":       test_reset_minimum();
-      "errors":          test_errors();
-      "stale":           test_stale();
-      "far_write_reset": case_far_write_after_ctl_reset();
-      default:           fail($sformatf("unknown test %s", test_name));
+      "workload":                test_workload();
+      "random":                  test_random();
+      "evict":                   test_evict();
+      "order":                   test_order();
+      "reset_mem":               test_reset_alone(RESET_MEM);
+      "reset_ctl":               test_reset_alone(RESET_CTL);
+      "reset_far":               test_reset_alone(RESET_FAR);
+      "reset_ring":              test_reset_ring();
+      "reset_min":               test_reset_minimum();
+      "errors":                  test_errors();
+      "stale":                   test_stale();
+      "far_write_reset":         case_far_write_after_ctl_reset();
+      "lookup_after_allocation": test_lookup_after_allocation();
+      default:                   fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end

@@ -108,6 +108,14 @@ Closed:
   failed on the RTL frozen at eec810a, where the write to the evicted line
   completed before the line's far write and that far write went out with the
   next victim's sector, and passes since.
+- Directed cases of the order run look a request up in the cycle right after
+  an allocation to the same location (`tests/cases/lookup_after_location.case`)
+  or eviction group (`tests/cases/lookup_after_eviction.case`), and check the
+  stall and its outcome at the ports. They fail on RTL copies without the
+  forwarded location match or without the forwarded group lines in the group
+  busy term. A copy without the forwarded lines in the eviction-line match
+  passes, because a request looked up right after an evicting lookup always
+  stalls on the router's queue entry as well.
 - Both levels routed to GDS with no routing violation (R037, R035).
 - Flat timing of both levels runs in every mode and corner (`tests/flat`).
 - The project's own checks: `tests/reset`, `tests/scan`, `tests/layout`,
@@ -182,9 +190,6 @@ Open:
 - After a merge or eviction whose DRAM read fails, the merged line or far
   write carries the failed read's bytes and the error is reported once; the
   interface document does not yet say what data a failed read leaves behind.
-- No directed test covers a lookup in the cycle right after an allocation to
-  the same location or eviction group; random, order and eviction runs and the
-  mutants cover it only in passing.
 - The layout script fails partition utilization: 59.4% routed against 52%
   within 2 points, after about 5,700 hold buffers, most of them for the zero
   hold budget of the input ports.
