@@ -56,7 +56,13 @@ if {[info exists session_setup_corners] && $corners in $session_setup_corners} {
 # With both corners in one session, the divided clocks get the slow
 # latency up to their divider at the fast corner too, and their hold misses
 # are overstated; each corner is therefore repaired in a session of its own.
+if {[info exists hold_delay_cells]} {
+    unset_dont_use $hold_delay_cells
+}
 repair_timing -hold -hold_margin $hold_session_margin_ps -max_buffer_percent $hold_session_buffer_percent
+if {[info exists hold_delay_cells]} {
+    set_dont_use $hold_delay_cells
+}
 
 detailed_placement
 optimize_mirroring

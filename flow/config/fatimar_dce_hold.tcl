@@ -13,6 +13,9 @@
 # 5 ps, with room for a fifth of the cells.
 set hold_session_margin_ps      5
 set hold_session_buffer_percent 20
+# The kit's delay cells, about twice a BUFx2's delay for its area, as in the
+# partition (R042: 5,635 hold buffers there became 2,778).
+set hold_delay_cells            {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------------
 # Slew, capacitance and setup in the slow corner's session
