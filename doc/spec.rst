@@ -990,11 +990,35 @@ Clock trees are built to the following targets at the slow corner. Insertion is 
 |                                      | clk_ctl and mid-cycle registers      |                                      |
 +--------------------------------------+--------------------------------------+--------------------------------------+
 
+The insertion is shared between the levels as follows. The partition's tree takes each clock from its pin to its
+registers, and the top delivers each partition clock pin that much ahead of 595 ps, so that the partition's clk_mem
+and clk_ctl registers both arrive at 595 ps. The partition's share is the mean over its registers in its own timing
+views, with the clock pins driven as the top drives them.
+
+=========================================  =========  =========  ==============================================
+Share, slow corner                         clk_mem    clk_ctl    Set by
+=========================================  =========  =========  ==============================================
+partition tree, pin to registers           261 ps     252 ps     the partition's tree (run R042)
+top, clk_mem pin to partition clock pin    334 ps     343 ps     branch repeaters, then delay buffers at the pin
+partition registers                        595 ps     595 ps     the sum of the two rows above
+top's own registers, mean                  646 ps     648 ps     the top's tree (run R043, clk_far 643 ps)
+=========================================  =========  =========  ==============================================
+
+The divided clocks leave their test muxes about 190 ps after the clk_mem pin (entry buffer, divider, inverter and
+mux) and reach the outer partitions' clk_ctl pins, 220 um away, at about 350 ps (run R043). An outer partition whose
+clk_ctl pin cannot arrive 343 ps after the clk_mem pin has its registers up to about 15 ps later than 595 ps, and its
+clk_mem pin is delayed with it, since the partition's crossing paths need both clocks level. The top's own registers
+arrive at a mean of about 645 ps: the deepest clk_ctl branches, behind the clock gates, set that figure, and the other
+leaves are levelled up to it. The top's registers are thus about 50 ps later than the partition registers that they
+cross with, within the 100 ps limit, and its host, far and phase port registers lie about 35 ps beyond the window of
+580 to 610 ps, which remains open. The tracker SRAMs lead their unit's clk_ctl registers by 75 ps.
+
 9.5 Clock tree construction
 ---------------------------
 
-Each clock gets a tree of its own, built with LVT buffers and sized for wires on M5, with clock routing on M4 and
-above. The gated branches below the clock gates make some trees deeper than others, so the flow then levels the
+Each clock gets a tree of its own, sized for wires on M5, with clock routing on M4 and above. The partition's trees
+use LVT buffers and the top's SLVT ones, which took the top's register means from about 740 ps (run R040) to about
+645 ps (run R043). The gated branches below the clock gates make some trees deeper than others, so the flow then levels the
 clocks that cross every cycle at their roots. In the partition the earlier of clk_mem and clk_ctl gets delay buffers
 at its port until the mean register insertions agree within 10 ps. At the top the same is done for clk_mem, clk_ctl
 and clk_far. The tree builder's own latency balancing is off at the top, because it finds no timing paths to the
@@ -1004,7 +1028,8 @@ clk_mem enters the top in the channel between partitions 1 and 2. The two divide
 muxes and the muxes are placed together where that channel meets the band above the partitions. A BUFx16f there
 drives the clk_mem root and the dividers, which thus take clk_mem ahead of the root delay, and each divided clock
 leaves its mux through another BUFx16f. The clock pins are expected to be driven by a clock buffer of at least BUFx8
-strength.
+strength, and the partition's constraints give its clock pins that driver, since the top's branch repeaters drive
+them.
 
 The partition clock pins are not sinks of the trees. Each gets a branch of its own from its clock's source (the
 clk_mem entry buffer or the test mux), a BUFx16f every 80 um along the band, and delay buffers in front of the pin
@@ -1019,10 +1044,15 @@ nearest tree buffer that arrives early enough, through a BUFx16f beside that buf
 its pin until it arrives 75 ps ahead of the mean of the clk_ctl registers of the SRAM's unit. This gives the tracker
 SRAMs their lead and every SRAM input that margin for hold.
 
-Every input port has a zero hold budget against the mean clock arrival, so the first register behind a port needs
-hold delay for its own distance from the mean, the OCV of the clock paths that the two do not share, and the hold
-margin of 10 ps. Scan chains keep the flops of one clock net together, so that most chain links join registers of
-one branch and need no hold delay.
+The controller and line inputs of the partition have a minimum budget of 10 ps against the mean clock arrival. On
+the controller side it is the top's port buffer (BUFx4f, 10.6 ps at the fast corner, less 5% of OCV), and on the line
+side the clock to output of the router's registers (28 ps, less OCV) less 15 ps by which the top's leaves may precede
+the partition's mean. The first register behind a port still needs hold delay for its own distance from the mean, the
+OCV of the clock paths that the two do not share, and the hold margin of 10 ps, about 55 ps at the slow corner behind
+the line and controller inputs (run R042). That delay comes from the kit's delay cells (HB1xp67 to HB3xp67), which
+give about twice a BUFx2's delay for its area. They are barred in every other step of the flow, since they drive
+weakly. Scan chains keep the flops of one clock net together, so that most chain links join registers of one branch
+and need no hold delay.
 
 ==============================
 10 Power, IR drop and cell mix
