@@ -79,11 +79,16 @@ proc balance_block_clock_pins {} {
             foreach {clock port wanted} $block_clock_targets {
                 set inner [partition_latency $master $clock]
                 set pin [get_pins [get_full_name $inst]/$port]
+                # The delay stands ahead of the branch's last repeater, so that
+                # the pin keeps the strong driver that the partition's views
+                # assume.
+                set last [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+                set feed [get_pins -of_objects $last -filter "direction == input"]
                 set stages 0
                 while {[set short [expr {$target - $inner - [pin_arrival $pin]}]] > $root_stage_ps / 2 && $stages < 40} {
                     set batch [expr {min(40 - $stages, max(1, int(0.67 * $short / $root_stage_ps)))}]
                     for {set step 0} {$step < $batch} {incr step} {
-                        insert_buffer -buffer_cell $root_delay_buffer -load_pins $pin \
+                        insert_buffer -buffer_cell $root_delay_buffer -load_pins $feed \
                             -buffer_name [get_full_name $inst]_${port}_delay_$stages
                         incr stages
                     }
