@@ -965,7 +965,8 @@ every testbench run that it equals the retained or head address that it stands f
 9.4 Clock trees
 ---------------
 
-Clock trees are built to the following targets at the slow corner. Insertion is measured from the top's clk_mem pin.
+Clock trees are built to the following targets at the slow corner. Insertion is measured from the top's clk_mem pin,
+without derates.
 
 +--------------------------------------+--------------------------------------+--------------------------------------+
 | Target                               | Value                                | Reason                               |
@@ -982,18 +983,23 @@ Clock trees are built to the following targets at the slow corner. Insertion is 
 +--------------------------------------+--------------------------------------+--------------------------------------+
 | insertion at every port register     | 595 ps, within 580 to 610 ps         | port budgets of section 9.1          |
 +--------------------------------------+--------------------------------------+--------------------------------------+
-| divided clock insertion              | at most 714 ps and within 100 ps of  | 714 ps built exactly would leave 119 |
-|                                      | clk_mem at crossing flops, so 495 to | ps at crossings                      |
-|                                      | 695 ps                               |                                      |
+| divided clock insertion              | at most 714 ps and within 100 ps of  | the requirements' 714 ps, built      |
+|                                      | clk_mem at crossing flops, so 495 to | exactly, would leave 119 ps of skew  |
+|                                      | 695 ps                               | at crossings against their 100 ps    |
+|                                      |                                      | limit, so it is read as a bound      |
 +--------------------------------------+--------------------------------------+--------------------------------------+
 | tracker SRAM clock lead              | 50 to 100 ps ahead of the tracker's  | tracker loop of section 9.3          |
 |                                      | clk_ctl and mid-cycle registers      |                                      |
 +--------------------------------------+--------------------------------------+--------------------------------------+
 
+In timing, the constraints add 5% OCV to the clock paths that the two ends of a path do not share. The clocks part at
+the clk_mem entry buffer, about 55 ps after the pin (run R040), so at the slow corner OCV costs a crossing between
+registers at 595 and 650 ps about 55 to 60 ps beyond the skew. The budgets of sections 9.1 and 9.2 do not deduct it.
+
 The insertion is shared between the levels as follows. The partition's tree takes each clock from its pin to its
 registers, and the top delivers each partition clock pin that much ahead of 595 ps, so that the partition's clk_mem
 and clk_ctl registers both arrive at 595 ps. The partition's share is the mean over its registers in its own timing
-views, with the clock pins driven as the top drives them.
+views, which are written with an ideal drive at its clock pins (section 9.5).
 
 =========================================  =========  =========  ==============================================
 Share, slow corner                         clk_mem    clk_ctl    Set by
@@ -1004,14 +1010,35 @@ partition registers                        595 ps     595 ps     the sum of the 
 top's own registers, mean                  646 ps     648 ps     the top's tree (run R043, clk_far 643 ps)
 =========================================  =========  =========  ==============================================
 
-The divided clocks leave their test muxes about 190 ps after the clk_mem pin (entry buffer, divider, inverter and
-mux) and reach the outer partitions' clk_ctl pins, 220 um away, at about 350 ps (run R043). An outer partition whose
-clk_ctl pin cannot arrive 343 ps after the clk_mem pin has its registers up to about 15 ps later than 595 ps, and its
-clk_mem pin is delayed with it, since the partition's crossing paths need both clocks level. The top's own registers
-arrive at a mean of about 645 ps: the deepest clk_ctl branches, behind the clock gates, set that figure, and the other
-leaves are levelled up to it. The top's registers are thus about 50 ps later than the partition registers that they
-cross with, within the 100 ps limit, and its host, far and phase port registers lie about 35 ps beyond the window of
-580 to 610 ps, which remains open. The tracker SRAMs lead their unit's clk_ctl registers by 75 ps.
+A divided clock leaves its test mux about 186 ps after the clk_mem pin (run R040, with LVT cells from the divider to
+the mux). In R043 the divided-clock branches reach the partitions' clk_ctl pins 270 to 352 ps after the clk_mem pin,
+those of the outer partitions, 220 um away, last, and the clk_mem branches reach their pins 112 to 190 ps after it,
+before their delay stages. An outer partition's clk_ctl pin thus arrives up to 9 ps after the 343 ps that it needs, and its
+clk_mem pin is delayed with it, since the partition's crossing paths need both clocks level, so its registers are
+clocked up to 9 ps later than 595 ps. The controllers launch at 595 ps, so those 9 ps come off the partition's minimum
+controller input budget of 10 ps (section 9.5).
+
+The top's own registers arrive at a mean of about 645 ps: the deepest clk_ctl branches, behind the clock gates, set
+that figure, and the other leaves are levelled up to it. No skew target is set within the top, and its clk_ctl
+registers spread from 629 to 673 ps in R043. The top's registers are thus about 50 ps later than the partition
+registers that they cross with, within the 100 ps limit. Its host, far and phase port registers lie about 35 ps
+beyond the window of 580 to 610 ps, which remains open. Until it is met, the port budgets of section 9.1 are the
+following, counted from the means of R043 after uncertainty and before any spread about the mean, and the inputs
+have that much less hold margin than timing shows.
+
+====================  =============  ========================  ============  =================
+Ports                 Register mean  Output budget at mean     Section 9.1   Input hold margin
+====================  =============  ========================  ============  =================
+phase_ctl, phase_far  646 ps         289 - 51 = 238 ps         274 ps        no inputs
+host port             648 ps         943 - 53 = 890 ps         928 ps        53 ps less
+far port              643 ps         1,736 - 48 = 1,688 ps     1,721 ps      48 ps less
+====================  =============  ========================  ============  =================
+
+The constraints time these ports, and the controller ports as well, against the mean of the top's own registers, so
+the top's timing does not show this loss. The controller ports' budgets are held instead by the partition's own
+constraints, against its registers, and the layout script measures the top's port registers against the window. No
+fast- or typical-corner arrivals have been taken from the SLVT trees of R043. The tracker SRAMs lead their unit's
+clk_ctl registers by 75 ps.
 
 9.5 Clock tree construction
 ---------------------------
