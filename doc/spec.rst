@@ -1013,10 +1013,10 @@ top's own registers, mean                  646 ps     648 ps     the top's tree 
 A divided clock leaves its test mux about 186 ps after the clk_mem pin (run R040, with LVT cells from the divider to
 the mux). In R043 the divided-clock branches reach the partitions' clk_ctl pins 270 to 352 ps after the clk_mem pin,
 those of the outer partitions, 220 um away, last, and the clk_mem branches reach their pins 112 to 190 ps after it,
-before their delay stages. An outer partition's clk_ctl pin thus arrives up to 9 ps after the 343 ps that it needs, and its
-clk_mem pin is delayed with it, since the partition's crossing paths need both clocks level, so its registers are
-clocked up to 9 ps later than 595 ps. The controllers launch at 595 ps, so those 9 ps come off the partition's minimum
-controller input budget of 10 ps (section 9.5).
+before their delay stages. An outer partition's clk_ctl pin thus arrives up to 9 ps after the 343 ps that it needs,
+and its clk_mem pin is delayed with it, since the partition's crossing paths need both clocks level, so its registers
+are clocked up to 9 ps later than 595 ps. The controllers launch at 595 ps, so those 9 ps come off the partition's
+minimum controller input budget of 10 ps (section 9.5).
 
 The top's own registers arrive at a mean of about 645 ps: the deepest clk_ctl branches, behind the clock gates, set
 that figure, and the other leaves are levelled up to it. No skew target is set within the top, and its clk_ctl
@@ -1045,39 +1045,74 @@ clk_ctl registers by 75 ps.
 
 Each clock gets a tree of its own, sized for wires on M5, with clock routing on M4 and above. The partition's trees
 use LVT buffers and the top's SLVT ones, which took the top's register means from about 740 ps (run R040) to about
-645 ps (run R043). The gated branches below the clock gates make some trees deeper than others, so the flow then levels the
-clocks that cross every cycle at their roots. In the partition the earlier of clk_mem and clk_ctl gets delay buffers
-at its port until the mean register insertions agree within 10 ps. At the top the same is done for clk_mem, clk_ctl
-and clk_far. The tree builder's own latency balancing is off at the top, because it finds no timing paths to the
-divided clocks' sinks behind the test muxes.
+645 ps (run R043). The gated branches below the clock gates make some trees deeper than others, so the flow then
+levels the clocks that cross every cycle at their roots. In the partition the earlier of clk_mem and clk_ctl gets
+delay buffers at its port until the mean register insertions agree within 10 ps. At the top the same is done for
+clk_mem, clk_ctl and clk_far. The tree builder's own latency balancing is off at the top, because it finds no timing
+paths to the divided clocks' sinks behind the test muxes.
+
+The delay stages of both levels, at the roots and in front of the partition clock pins, are LVT BUFx4f. Between the
+clk_mem entry buffer and each divided clock's tree stand the divider register, in the cell that synthesis chose, and
+an SLVT inverter, mux and BUFx16f. The levelling aims at the slow corner, and the pairs that it matches are built
+from cells of different threshold voltage, whose delays do not scale alike to the fast corner. No fast- or
+typical-corner arrivals have been taken from the SLVT trees yet, and hold at the fast corner, in each level's timing
+and flat, shows how far they part.
 
 clk_mem enters the top in the channel between partitions 1 and 2. The two dividers, the inverters in front of the test
 muxes and the muxes are placed together where that channel meets the band above the partitions. A BUFx16f there
 drives the clk_mem root and the dividers, which thus take clk_mem ahead of the root delay, and each divided clock
-leaves its mux through another BUFx16f. The clock pins are expected to be driven by a clock buffer of at least BUFx8
-strength, and the partition's constraints give its clock pins that driver, since the top's branch repeaters drive
-them.
+leaves its mux through another BUFx16f. Only the muxes read the divider outputs. The dividers' reset comes from a
+register of the clock and reset unit on the clk_mem tree, so its recovery at the dividers has one clk_mem period
+less the tree's insertion beyond the entry buffer. It missed by 118.5 ps on the routed top of R030.
+
+In shift each test mux takes clk_mem from the root delay chain, six stages after the entry buffer (90 to 108 ps at
+the slow corner). They stand for the divider's clock to output and the inverter after it, 116 ps in R040, so the
+divided trees see the shift clock 8 to 26 ps earlier than their divided clocks in func, and the tracker SRAMs keep
+most of their lead. Every clock gate's test enable is scan_en, so the gated branches run in shift too. A capture
+cycle (scan_mode high, scan_en low) clocks every register through the same taps, but no mode of the constraints
+times it.
 
 The partition clock pins are not sinks of the trees. Each gets a branch of its own from its clock's source (the
 clk_mem entry buffer or the test mux), a BUFx16f every 80 um along the band, and delay buffers in front of the pin
 until the partition's registers, whose own mean insertion comes with the partition's timing views, see clk_mem and
 clk_ctl at the same time and at 595 ps. The partition's crossing paths keep less than 20 ps of hold and setup slack in
-some directions, so its two clock pins are always levelled together. A divided clock reaches its mux about 200 ps
-after the clk_mem pin, and a branch to an outer partition adds about 160 ps over 220 um, so the outer partitions'
-registers are clocked later than 595 ps in the present build.
+some directions, so its two clock pins are always levelled together. Each delay buffer goes in directly in front of
+the pin, so a BUFx4f drives every clk_mem pin and each clk_ctl pin that arrived over 10 ps before 343 ps in R043, and
+the last BUFx16f repeater drives the others. The partition's tree is built with a BUFx8 driving its clock pins, and
+its timing views, with the share that the top reads from them, are written with an ideal drive. The top's timing reads
+the views at the slew that the top delivers, and so does the layout script when it measures the partition's registers.
 
 The SRAM clock pins are taken off the clock nets before the tree is built. Each then takes its clock from the
 nearest tree buffer that arrives early enough, through a BUFx16f beside that buffer, with delay buffers in front of
 its pin until it arrives 75 ps ahead of the mean of the clk_ctl registers of the SRAM's unit. This gives the tracker
 SRAMs their lead and every SRAM input that margin for hold.
 
-The controller and line inputs of the partition have a minimum budget of 10 ps against the mean clock arrival. On
-the controller side it is the top's port buffer (BUFx4f, 10.6 ps at the fast corner, less 5% of OCV), and on the line
-side the clock to output of the router's registers (28 ps, less OCV) less 15 ps by which the top's leaves may precede
-the partition's mean. The first register behind a port still needs hold delay for its own distance from the mean, the
-OCV of the clock paths that the two do not share, and the hold margin of 10 ps, about 55 ps at the slow corner behind
-the line and controller inputs (run R042). That delay comes from the kit's delay cells (HB1xp67 to HB3xp67), which
-give about twice a BUFx2's delay for its area. They are barred in every other step of the flow, since they drive
+The constraints give the following minimum budgets, against the mean clock arrival of each level's own registers.
+
+==================================  =======  ===============================================================
+Ports                               Minimum  Derivation
+==================================  =======  ===============================================================
+top's inputs and outputs            0 ps     a port changes no earlier than the reference edge
+partition outputs                   0 ps     a pin changes no earlier than the partition's mean arrival
+partition controller inputs         10 ps    the top's port buffer (BUFx4f, 10.6 ps at the fast corner,
+                                             less 5% OCV)
+partition line inputs               10 ps    the router registers' clock to output (28 ps at the fast
+                                             corner, less 5% OCV) less 15 ps by which the top's leaves may
+                                             precede the partition's mean
+==================================  =======  ===============================================================
+
+The OCV in these figures is that of the launching cell, and the partition's timing adds that of its own clock paths.
+Neither minimum counts the OCV of the clock paths that the two levels do not share, and no target bounds the 15 ps:
+in R043 the top's leaves follow the partition's mean by about 50 ps. Both fall to the top's hold timing, with the
+partition's views and flat, and the top repairs what is short with its own delay cells. In the other direction the
+partitions' line outputs, about 2,400 bits, reach top registers clocked about 50 ps after theirs, so with about 55 ps
+of that OCV and the 10 ps margin each path from a partition register to a top register needs some 115 ps at the slow
+corner, beside the capturing register's hold time.
+
+The first register behind a partition input still needs hold delay for its own distance from the mean, the OCV of the
+clock paths that it and the mean register do not share, and the hold margin of 10 ps, about 55 ps at the slow corner
+behind the line and controller inputs (run R042). That delay comes from the kit's delay cells (HB1xp67 to HB3xp67),
+which give about twice a BUFx2's delay for its area. They are barred in every other step of the flow, since they drive
 weakly. Scan chains keep the flops of one clock net together, so that most chain links join registers of one branch
 and need no hold delay.
 
