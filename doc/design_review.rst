@@ -263,3 +263,282 @@ The findings from simulation and reading of the RTL are the following.
 |      | which then goes out with the   |          |                                |                                |
 |      | next victim's sector.          |          |                                |                                |
 +------+--------------------------------+----------+--------------------------------+--------------------------------+
+
+=====================================
+2 Review of the clock insertion split
+=====================================
+
+Sections 9.4 and 9.5 of the specification were rewritten to split clock insertion between the partitions and the
+top, and the changed clocking was reviewed as the plan was, by working concrete cases through it. The review was
+given the requirements and sections 6, 7.1, 9.1, 9.2, 9.4 and 9.5 of the specification, and not sections 7.2 to 7.4
+or 9.3, the constraints or the flow. Each finding was then checked against the whole repository. Its row says where
+it is answered elsewhere, what was corrected in sections 9.4 and 9.5, or what remains open and what would cover it.
+Severities are as found. The figures of runs R042 (the partition's views after routing) and R043 (a top tree with
+SLVT clock buffers on R040's placement) are those of section 9.4. Neither run has a record in the run log yet, and no
+fast- or typical-corner arrivals have been taken from R043.
+
+The findings of this review are the following.
+
++-------+-------------------------------+----------+--------------------------------+--------------------------------+
+| Id    | Failing case                  | Severity | Fix                            | Cover                          |
++=======+===============================+==========+================================+================================+
+| CK-1  | The top's host, far and phase | high     | Open: the port registers must  | Open: tests/layout             |
+|       | registers come out at the     |          | come to 595 ps, with the top's | (top.insertion.ports) on a     |
+|       | means of its trees in R043,   |          | trees about 50 ps shorter or   | routed top. The port registers |
+|       | 646 ps (clk_mem), 648 ps      |          | those registers on earlier     | of R043 have not been measured |
+|       | (clk_ctl, 629 to 673 ps) and  |          | branches. The miss was already | one by one.                    |
+|       | 643 ps (clk_far), not within  |          | stated in section 9.4 and      |                                |
+|       | 580 to 610 ps. Against        |          | stands under insertion in the  |                                |
+|       | devices at 595 ps the output  |          | pending list. Section 9.4 now  |                                |
+|       | budgets of section 9.1 become |          | gives the shorter budgets and  |                                |
+|       | 238, 890 and 1,688 ps instead |          | says that the constraints time |                                |
+|       | of 274, 928 and 1,721 ps, the |          | these ports against the top's  |                                |
+|       | host and far inputs lose      |          | own mean, so its timing does   |                                |
+|       | about 50 ps of hold margin,   |          | not show the loss. Section 9.5 |                                |
+|       | and section 9.1 gives no      |          | now lists the minimum budgets, |                                |
+|       | minimum budget.               |          | 0 ps at the top's ports.       |                                |
++-------+-------------------------------+----------+--------------------------------+--------------------------------+
+| CK-2  | The partitions' line outputs, | high     | Answered for the check, open   | Hold at both corners by        |
+|       | about 2,400 bits, launch at   |          | for the cost. The top's hold   | sign-off and tests/flat on a   |
+|       | 595 ps into top registers at  |          | timing, with the partition's   | routed top, not yet run on the |
+|       | about 648 ps, so hold needs   |          | views and flat, times these    | SLVT trees. R039 mended hold   |
+|       | about 50 ps of skew, about    |          | paths at both corners, and the | at both corners on placement   |
+|       | 60 ps of OCV and 10 ps of     |          | top repairs them after the     | parasitics with about 7,800    |
+|       | margin from register to       |          | tree with the kit's delay      | buffers, with LVT trees.       |
+|       | register. Sections 9.1 and    |          | cells, one session a corner.   |                                |
+|       | 9.2 give no hold budget, the  |          | OCV is counted once: on the    |                                |
+|       | partition's line minimum      |          | launching cell in the minimum, |                                |
+|       | assumes that the top's leaves |          | and on the clock paths by the  |                                |
+|       | precede its mean by at most   |          | timer. Section 9.5 now gives   |                                |
+|       | 15 ps with no target to hold  |          | the minimums in a table, the   |                                |
+|       | it, and OCV may be counted    |          | cross-level OCV that they      |                                |
+|       | twice.                        |          | leave out, the 115 ps that     |                                |
+|       |                               |          | each line output path needs,   |                                |
+|       |                               |          | and that the 15 ps is no       |                                |
+|       |                               |          | target. Bringing the top's     |                                |
+|       |                               |          | registers to 595 ps (CK-1)     |                                |
+|       |                               |          | takes off the 50 ps.           |                                |
++-------+-------------------------------+----------+--------------------------------+--------------------------------+
+| CK-3  | The levels are matched at the | high     | Open: level matched pairs with | Open: hold at the fast corner  |
+|       | slow corner with unlike       |          | cells of one threshold voltage | in both modes by sign-off and  |
+|       | cells: LVT root delay stages  |          | (for example SLVT delay stages | tests/flat. No fast- or        |
+|       | against the divider register  |          | at the top's roots and         | typical-corner arrivals exist  |
+|       | and an SLVT inverter and mux, |          | partition pins), and read the  | for R043, and tests/layout     |
+|       | and the partition's LVT tree  |          | crossing skew at the fast      | works at the slow corner only. |
+|       | behind LVT delay stages       |          | corner. The layout script      |                                |
+|       | against the top's SLVT tree.  |          | already judges crossing skew   |                                |
+|       | At the fast and typical       |          | register pair by register      |                                |
+|       | corners the skew at crossing  |          | pair, not by means. Section    |                                |
+|       | flops, between clk_mem and    |          | 9.5 now says which cells stand |                                |
+|       | the divided clocks and across |          | on each side. The tree stage   |                                |
+|       | the levels, is unknown, and   |          | loads both corners, in which a |                                |
+|       | the levelling uses means.     |          | generated clock's latency has  |                                |
+|       |                               |          | been seen to mix them (record  |                                |
+|       |                               |          | of R019 to R023), so the       |                                |
+|       |                               |          | levelling is also to be        |                                |
+|       |                               |          | confirmed with the slow corner |                                |
+|       |                               |          | alone.                         |                                |
++-------+-------------------------------+----------+--------------------------------+--------------------------------+
+| CK-4  | In shift the muxes pass       | high     | Answered by the flow: each     | The taps in a trial on R038's  |
+|       | clk_mem. Unless their shift   |          | mux's shift input taps the     | tree (record of R039 and R040, |
+|       | inputs are tapped to stand    |          | clk_mem root delay chain six   | section 4): shift hold from    |
+|       | for the divider and its       |          | stages (90 to 108 ps) after    | -303.2 to -24.3 ps and removal |
+|       | inverter, about 100 ps, the   |          | the entry buffer, for the      | at the far synchronizer from   |
+|       | divided trees run that much   |          | divider's clock to output and  | -287.0 to +37.0 ps, slow       |
+|       | off the clk_mem tree and the  |          | its inverter (116 ps in R040), | corner, placement parasitics.  |
+|       | tracker SRAMs' lead reverses. |          | so the divided trees are 8 to  | Shift at both corners by       |
+|       | The capture mode and the      |          | 26 ps early in shift. Every    | sign-off and tests/flat on a   |
+|       | clock gates' test enable are  |          | clock gate's test enable is    | routed top: open. Capture:     |
+|       | not named.                    |          | scan_en (specification,        | open, it needs a capture mode  |
+|       |                               |          | section 4, for the partition,  | in the constraints.            |
+|       |                               |          | and the RTL at the top).       |                                |
+|       |                               |          | Section 9.5 now states both.   |                                |
+|       |                               |          | Open: the capture cycle        |                                |
+|       |                               |          | (scan_mode high, scan_en low)  |                                |
+|       |                               |          | is timed in no mode of the     |                                |
+|       |                               |          | constraints.                   |                                |
++-------+-------------------------------+----------+--------------------------------+--------------------------------+
+| CK-5  | The budgets of sections 9.1   | medium   | Answered for timing: both      | Setup and hold at the          |
+|       | and 9.2 deduct skew and       |          | levels' constraints derate     | crossings by sign-off and      |
+|       | uncertainty but not the OCV   |          | cell and net delays by 5%,     | tests/flat, both with the      |
+|       | of the clock paths that the   |          | early and late, so sign-off    | derates.                       |
+|       | two ends do not share, about  |          | and flat timing count OCV.     |                                |
+|       | 55 to 63 ps at a crossing of  |          | Section 9.4 now says that the  |                                |
+|       | registers clocked 595 to      |          | skew targets leave it out and  |                                |
+|       | 650 ps after the pin.         |          | what it costs a crossing, 55   |                                |
+|       |                               |          | to 60 ps from the entry        |                                |
+|       |                               |          | buffer. The tables of sections |                                |
+|       |                               |          | 9.1 and 9.2 are not restated.  |                                |
++-------+-------------------------------+----------+--------------------------------+--------------------------------+
+| CK-6  | The dividers take clk_mem at  | medium   | Answered in part: only the     | Recovery at the dividers by    |
+|       | the entry buffer, about       |          | test muxes read the divider    | sign-off and tests/flat on a   |
+|       | 600 ps ahead of the clk_mem   |          | outputs, so no data path       | routed top, not read since     |
+|       | register that releases their  |          | starts there. The dividers'    | R030.                          |
+|       | reset, so that release, and   |          | reset is a register of its own |                                |
+|       | any data path from a divider  |          | in dce_clock_reset, since      |                                |
+|       | register to a leaf, gets one  |          | taking it through the mem      |                                |
+|       | clk_mem period less about     |          | reset's buffer tree missed     |                                |
+|       | 600 ps.                       |          | recovery by 312 ps (R018) and  |                                |
+|       |                               |          | 59 ps (R020). R026 then had    |                                |
+|       |                               |          | +54 ps after its tree, but the |                                |
+|       |                               |          | routed R030 missed by          |                                |
+|       |                               |          | 118.5 ps. Section 9.5 now      |                                |
+|       |                               |          | states the hazard. Open: read  |                                |
+|       |                               |          | the recovery on the SLVT       |                                |
+|       |                               |          | trees, and if it misses, clock |                                |
+|       |                               |          | that register from an early    |                                |
+|       |                               |          | branch beside the dividers.    |                                |
++-------+-------------------------------+----------+--------------------------------+--------------------------------+
+| CK-7  | The tracker SRAM clocks lead  | medium   | Answered in the specification, | tests/layout                   |
+|       | the mid-cycle registers by 50 |          | section 9.3: 196 ps with the   | (top.tracker_lead, 50 to       |
+|       | to 100 ps, so at the edge at  |          | early derate (218 ps typical), | 100 ps) and hold at both       |
+|       | which the SRAMs write, their  |          | less at most 100 ps of lead    | corners by sign-off, not yet   |
+|       | shortest clock to output must |          | and 10 ps, leaves at least     | on the SLVT trees. The lead    |
+|       | exceed the lead, the OCV and  |          | 86 ps less the registers' hold | was last measured on R030      |
+|       | 10 ps of hold margin.         |          | time, from which timing takes  | (22.9 to 323.8 ps, fail).      |
+|       |                               |          | the OCV of the unshared clock  |                                |
+|       |                               |          | paths. The SRAM views are      |                                |
+|       |                               |          | typical only, so the figure is |                                |
+|       |                               |          | an estimate.                   |                                |
++-------+-------------------------------+----------+--------------------------------+--------------------------------+
+| CK-8  | A reset pin that rises close  | medium   | None needed: the credits       | test=reset_mem, test=reset_min |
+|       | to an edge is released at the |          | restart at their reset values  | and the phase simulation.      |
+|       | fourth or the fifth edge, and |          | at both ends with no exchange  |                                |
+|       | the controllers synchronize   |          | (Fatimar-DCE interface         |                                |
+|       | rst_mem_n on their own, so    |          | specification, section 6.2),   |                                |
+|       | the two ends of a controller  |          | and no transfer starts before  |                                |
+|       | link may leave reset some     |          | host_req_ready rises after the |                                |
+|       | edges apart.                  |          | 256-cycle tracker sweep that   |                                |
+|       |                               |          | follows the ctl release        |                                |
+|       |                               |          | (specification, section 7.1).  |                                |
+|       |                               |          | The ctl and far releases and   |                                |
+|       |                               |          | the phase count follow the mem |                                |
+|       |                               |          | release, so an edge more       |                                |
+|       |                               |          | shifts them all together.      |                                |
++-------+-------------------------------+----------+--------------------------------+--------------------------------+
+| CK-9  | Section 9.4 put the muxes at  | medium   | Sections 9.4 and 9.5           | tests/layout per partition     |
+|       | 190 ps and the outer clk_ctl  |          | corrected: mux output at       | (insertion.clk_mem_ports, 580  |
+|       | pins at 350 ps, section 9.5   |          | 186 ps (R040, LVT cells),      | to 610 ps from the top's pin   |
+|       | at 200 ps plus 160 ps, and up |          | clk_ctl pins at 270 to 352 ps  | arrivals). Hold at the         |
+|       | to about 15 ps late matched   |          | (R043) against the 343 ps      | controller inputs against a    |
+|       | neither. Outer partitions     |          | needed, so the outer           | launch at 595 ps is checked    |
+|       | clocked late against          |          | partitions run up to 9 ps late | nowhere: open.                 |
+|       | controllers launching at      |          | and keep 1 ps of the 10 ps.    |                                |
+|       | 595 ps lose that lateness     |          | Open: bring the outer clk_ctl  |                                |
+|       | from the 10 ps controller     |          | branches to 343 ps, or budget  |                                |
+|       | minimum budget.               |          | the controller minimum for the |                                |
+|       |                               |          | latest partition.              |                                |
++-------+-------------------------------+----------+--------------------------------+--------------------------------+
+| CK-10 | The requirements give 714 ps  | medium   | Answered: DR-13 and the        | tests/layout                   |
+|       | of divided-clock insertion    |          | targets of section 9.4 read    | (insertion.clk_ctl at most     |
+|       | and 100 ps of skew to clk_mem |          | 714 ps as an upper bound,      | 714 ps, crossing skew at most  |
+|       | at 595 ps, which cannot both  |          | since built exactly it leaves  | 100 ps per register pair).     |
+|       | hold, and the reading of      |          | 119 ps at crossings, and the   |                                |
+|       | 714 ps as an upper bound is   |          | skew target then keeps the     |                                |
+|       | not recorded with its reason. |          | divided clocks at 495 to       |                                |
+|       |                               |          | 695 ps. The reason in section  |                                |
+|       |                               |          | 9.4's table now names the      |                                |
+|       |                               |          | requirement.                   |                                |
++-------+-------------------------------+----------+--------------------------------+--------------------------------+
+| CK-11 | The minimum reset lengths and | medium   | Answered in the specification, | test=reset_mem,                |
+|       | the effect of one domain's    |          | sections 7.2 (each reset       | test=reset_ctl,                |
+|       | reset alone are not given in  |          | alone) and 7.3 (16 clk_mem, 8  | test=reset_far,                |
+|       | the sections reviewed.        |          | clk_ctl, 8 clk_far and 4       | test=reset_ring,               |
+|       |                               |          | clk_ring cycles), which the    | test=reset_min.                |
+|       |                               |          | review was not given.          |                                |
++-------+-------------------------------+----------+--------------------------------+--------------------------------+
+| CK-12 | No split of the line pins'    | medium   | Answered in the partition's    | The partition's sign-off       |
+|       | setup budget between the      |          | constraints: 800 ps outside    | (R037, SIGNOFF PASS with these |
+|       | levels is given.              |          | (the router register's clock   | maxima). Across the levels,    |
+|       |                               |          | to output, up to 280 um of     | the top's sign-off and         |
+|       |                               |          | wire and 100 ps of skew        | tests/flat on a routed top.    |
+|       |                               |          | between levels), which leaves  |                                |
+|       |                               |          | 963 ps inside. The controller  |                                |
+|       |                               |          | pins get 610 ps outside (the   |                                |
+|       |                               |          | top's 590 ps and 20 ps for its |                                |
+|       |                               |          | port buffer). The              |                                |
+|       |                               |          | specification does not restate |                                |
+|       |                               |          | the split.                     |                                |
++-------+-------------------------------+----------+--------------------------------+--------------------------------+
+| CK-13 | Removal at the ctl and far    | low      | Removal: none, the check is    | Removal: sign-off at both      |
+|       | synchronizers' clears is      |          | pessimistic in func, since the | corners on a routed top, open. |
+|       | timed against the             |          | first divided edge comes one   | Gated outputs: the assertion   |
+|       | divided-clock edge of the     |          | clk_mem period later, and a    | run of the bench               |
+|       | clk_mem edge that launches    |          | miss there would get a written | (tests/assert).                |
+|       | the dividers' release, which  |          | exception with this reason.    |                                |
+|       | does not occur while the      |          | Gated outputs: answered in the |                                |
+|       | dividers are held. Also, the  |          | RTL, where                     |                                |
+|       | 1.8 ns bound through the      |          | a_valid_clear_at_release (down |                                |
+|       | mem-gated controller outputs  |          | gearbox) and                   |                                |
+|       | has no assertion, only        |          | a_credit_clear_at_release (up  |                                |
+|       | a_gated_outputs_low for the   |          | gearbox) check that the        |                                |
+|       | ctl reset.                    |          | registers behind mc_dn_valid   |                                |
+|       |                               |          | and mc_up_credit are clear     |                                |
+|       |                               |          | when mem_rst_n releases.       |                                |
+|       |                               |          | Section 9.2 names only         |                                |
+|       |                               |          | a_gated_outputs_low.           |                                |
++-------+-------------------------------+----------+--------------------------------+--------------------------------+
+| CK-14 | The clk_ring crossings are    | low      | None needed: the only word     | The crossings check of         |
+|       | bounded at 1.8 ns, and a      |          | that crosses is the status     | sign-off (passed on R035's     |
+|       | two-flop qualifier on clk_mem |          | snapshot from the functional   | build), and the bounded paths  |
+|       | settles in 1,818 ps, which    |          | side into clk_ring, read after | in sign-off slack.             |
+|       | leaves 18 ps.                 |          | the acknowledge has passed two |                                |
+|       |                               |          | clk_ring flops (10 ns each).   |                                |
+|       |                               |          | Toward clk_mem in the          |                                |
+|       |                               |          | partition, or clk_ctl at the   |                                |
+|       |                               |          | top, only the request toggle   |                                |
+|       |                               |          | crosses, into a two-flop       |                                |
+|       |                               |          | synchronizer, and no data is   |                                |
+|       |                               |          | qualified there (ring node     |                                |
+|       |                               |          | RTL, and Fatimar-DCE interface |                                |
+|       |                               |          | specification, section 7.2).   |                                |
+|       |                               |          | The bound covers the path into |                                |
+|       |                               |          | the first flop.                |                                |
++-------+-------------------------------+----------+--------------------------------+--------------------------------+
+| CK-15 | The dividers' next state and  | low      | Answered in the specification, | The phase simulation           |
+|       | the divided clocks' polarity  |          | sections 6 and 7.1: both       | (tests/phase), after every     |
+|       | are not given.                |          | dividers are held low by the   | reset.                         |
+|       |                               |          | mem reset and rise at the      |                                |
+|       |                               |          | first clk_mem edge after it    |                                |
+|       |                               |          | (edge 5 of the release), and   |                                |
+|       |                               |          | every rising clk_far edge is a |                                |
+|       |                               |          | rising clk_ctl edge.           |                                |
+|       |                               |          | dce_clock_div gives the next   |                                |
+|       |                               |          | state: the divide-by-two       |                                |
+|       |                               |          | toggles, and the               |                                |
+|       |                               |          | divide-by-four holds each      |                                |
+|       |                               |          | level for two clk_mem cycles   |                                |
+|       |                               |          | with a second register.        |                                |
+|       |                               |          | Section 6 still calls each     |                                |
+|       |                               |          | divider one register.          |                                |
++-------+-------------------------------+----------+--------------------------------+--------------------------------+
+| CK-16 | The partition's views assume  | low      | Sections 9.4 and 9.5           | tests/layout, which measures   |
+|       | a BUFx8 or stronger at each   |          | corrected: the delay stages go | each partition at the slew     |
+|       | clock pin, and the top's last |          | in directly in front of the    | that the top delivers. No      |
+|       | stage in front of a pin is    |          | pin, so an LVT BUFx4f drives   | figure from it is recorded for |
+|       | not stated.                   |          | every clk_mem pin and each     | R043.                          |
+|       |                               |          | clk_ctl pin that needed delay, |                                |
+|       |                               |          | and the last BUFx16f repeater  |                                |
+|       |                               |          | the others. The partition's    |                                |
+|       |                               |          | tree is built with a BUFx8 at  |                                |
+|       |                               |          | its pins, and its views and    |                                |
+|       |                               |          | share are written with an      |                                |
+|       |                               |          | ideal drive, which the top     |                                |
+|       |                               |          | reads at the slew it delivers. |                                |
+|       |                               |          | Open: measure the share at     |                                |
+|       |                               |          | that slew, or end each branch  |                                |
+|       |                               |          | with a BUFx8.                  |                                |
++-------+-------------------------------+----------+--------------------------------+--------------------------------+
+| CK-17 | No skew target is set within  | low      | None: the requirements set     | tests/layout (top.crossing,    |
+|       | the top, and only mean        |          | none. The top's leaves are     | top.insertion.ports,           |
+|       | arrivals are given.           |          | levelled to the 75th           | top.tracker_lead) and sign-off |
+|       |                               |          | percentile of each clock, and  | slack.                         |
+|       |                               |          | its targets are the crossing   |                                |
+|       |                               |          | skew, the port window and the  |                                |
+|       |                               |          | SRAM lead. Section 9.4 now     |                                |
+|       |                               |          | gives the spread of R043's     |                                |
+|       |                               |          | clk_ctl registers, 629 to      |                                |
+|       |                               |          | 673 ps. Within one clock,      |                                |
+|       |                               |          | setup and hold at both corners |                                |
+|       |                               |          | decide.                        |                                |
++-------+-------------------------------+----------+--------------------------------+--------------------------------+
