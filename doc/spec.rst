@@ -1023,8 +1023,8 @@ that figure, and the other leaves are levelled up to it. No skew target is set w
 registers spread from 629 to 673 ps in R043. The top's registers are thus about 50 ps later than the partition
 registers that they cross with, within the 100 ps limit. Its host, far and phase port registers lie about 35 ps
 beyond the window of 580 to 610 ps, which remains open. Until it is met, the port budgets of section 9.1 are the
-following, counted from the means of R043 after uncertainty and before any spread about the mean, and the inputs
-have that much less hold margin than timing shows.
+following, counted from the means of R043 after uncertainty and before any spread about the mean. The inputs have
+less hold margin than timing shows, by as much as their registers are late.
 
 ====================  =============  ========================  ============  =================
 Ports                 Register mean  Output budget at mean     Section 9.1   Input hold margin
