@@ -1073,12 +1073,12 @@ cycle (scan_mode high, scan_en low) clocks every register through the same taps,
 times it.
 
 The partition clock pins are not sinks of the trees. Each gets a branch of its own from its clock's source (the
-clk_mem entry buffer or the test mux), a BUFx16f every 80 um along the band, and delay buffers in front of the pin
+clk_mem entry buffer or the test mux), a BUFx16f every 80 um along the band, and delay buffers ahead of the branch's last repeater
 until the partition's registers, whose own mean insertion comes with the partition's timing views, see clk_mem and
 clk_ctl at the same time and at 595 ps. The partition's crossing paths keep less than 20 ps of hold and setup slack in
-some directions, so its two clock pins are always levelled together. Each delay buffer goes in directly in front of
-the pin, so a BUFx4f drives every clk_mem pin and each clk_ctl pin that arrived over 10 ps before 343 ps in R043, and
-the last BUFx16f repeater drives the others. The partition's tree is built with a BUFx8 driving its clock pins, and
+some directions, so its two clock pins are always levelled together. Up to R043 each delay buffer went in directly in
+front of the pin, so a BUFx4f drove every clk_mem pin and each clk_ctl pin that arrived over 10 ps before 343 ps.
+From d3ed6d4 on they stand ahead of the last BUFx16f repeater, which drives every pin. The partition's tree is built with a BUFx8 driving its clock pins, and
 its timing views, with the share that the top reads from them, are written with an ideal drive. The top's timing reads
 the views at the slew that the top delivers, and so does the layout script when it measures the partition's registers.
 

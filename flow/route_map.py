@@ -64,12 +64,15 @@ def main():
         i1 = np.searchsorted(edges_x, x1 - 1, side="right") - 1
         j0 = np.searchsorted(edges_y, y0, side="right") - 1
         j1 = np.searchsorted(edges_y, y1 - 1, side="right") - 1
+        length[net] += max(x1 - x0 - step_x, y1 - y0 - step_y, 0)
+        # A one-gcell guide is a via or a pin access, not a wire.
+        if i0 == i1 and j0 == j1:
+            continue
         table = demand[layer]
         table[j0, i0] += 1
         table[j0, i1 + 1] -= 1
         table[j1 + 1, i0] -= 1
         table[j1 + 1, i1 + 1] += 1
-        length[net] += max(x1 - x0 - step_x, y1 - y0 - step_y, 0)
     usage = np.zeros((rows, columns))
     for name, (direction, pitch) in layers.items():
         if name not in ADJUSTMENTS:
@@ -126,7 +129,7 @@ def main():
     with open(summary, "w") as handle:
         handle.write(f"nets {len(nets)} guides {len(guides)} gcells {columns} x {rows}\n")
         for limit in (0.8, 0.9, 1.0):
-            handle.write(f"gcells over {limit:.0%} of the adjusted tracks: {int((usage > limit).sum())}\n")
+            handle.write(f"gcells whose wire guides fill over {limit:.0%} of the adjusted tracks of a layer: {int((usage > limit).sum())}\n")
         handle.write(f"nets with detours over {DETOUR_UM:.0f} um and {DETOUR_RATIO}x their span: {len(detours)}\n")
         bands = {}
         for extra, name, x, y in detours:

@@ -6,7 +6,7 @@
 # Clock tree
 # ----------------------------------------------------------------------------
 # SLVT buffers: with LVT ones the top's registers came out at a mean of
-# 740 ps from the clk_mem pin (R040), with these at 630 ps (R043).
+# 760 ps from the clk_mem pin (R040), with these at 645 ps (R043).
 set cts_root_buffer     BUFx16f_ASAP7_75t_SL
 set cts_buffers         {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_cluster_size    20
