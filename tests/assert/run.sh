@@ -52,7 +52,8 @@ fi
 # Kit models
 # ----------------------------------------------------------------------------
 # The kit's fakeram models OR each written word into the stored one, which
-# the macros do not do, so the copies under build/ write the word plainly.
+# the macros do not do. kit_models.py writes the copies under build/ with a
+# plain write, as for tests/reset and tests/scan, and this checks the result.
 models=(
   "$kit/fakeram_256x128.v"
   "$kit/fakeram7_256x32.v"
@@ -71,7 +72,6 @@ prepare_models() {
 
   local macro changed
   for macro in fakeram_256x128 fakeram7_256x32; do
-    sed -i 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= (wd_in);/' "$dir/$macro.v"
     changed=$(diff "$kit/$macro.v" "$dir/$macro.v" | grep -c '^>.*mem\[addr_in\] <= (wd_in);')
     if [ "$changed" -ne 1 ]; then
       echo "FAIL assert the write of $macro.v was not found"

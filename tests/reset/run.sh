@@ -21,9 +21,11 @@ command -v iverilog > /dev/null || { echo "FAIL reset iverilog not found"; exit 
 # Icarus reads neither the RTL's concurrent assertions nor the kit models'
 # specify blocks, so the copies under build/ leave both out. No logic changes.
 # An assertion may span several lines, up to the one that ends in a semicolon.
+# The SRAM copies write a word plainly instead of ORing it into the stored
+# one, as the sign-off bench's and tests/assert's do (kit_models.py).
 models=(
   "$kit/fakeram_256x128.v"
-  "$kit/fakeram7_256x32.sv"
+  "$kit/fakeram7_256x32.v"
   "$kit/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
   "$kit/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v"
   "$kit/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"

@@ -13,6 +13,10 @@ and SLVT names are written as copies of the same function.
 --register-delay puts a delay on the output of every flop and latch and
 none elsewhere. A clock that passes more buffers than its neighbour's then
 still sees the old data, as in silicon, where zero delay would let it race.
+
+The kit's fakeram models OR each written word into the stored one, which the
+macros do not do, so their copies write the word plainly. A fakeram model
+without that write (a black box) is refused, since its outputs stay unknown.
 """
 
 import pathlib
@@ -24,6 +28,9 @@ VT_SUFFIXES = ("_ASAP7_75t_L", "_ASAP7_75t_SL")
 
 REGISTER = re.compile(r"module\s+(DFF|SDF|DHL|DLL)")
 OUTPUT = re.compile(r"^(\s*)buf \((QN?), ")
+
+ORED_WRITE = "mem[addr_in] <= (wd_in) | (mem[addr_in]);"
+PLAIN_WRITE = "mem[addr_in] <= (wd_in);"
 
 
 def convert(text, register_delay):
@@ -56,6 +63,14 @@ def convert(text, register_delay):
     return "\n".join(lines) + "\n"
 
 
+def plain_write(name, text):
+    if not name.startswith("fakeram"):
+        return text
+    if text.count(ORED_WRITE) != 1:
+        raise SystemExit(f"kit_models: the write of {name} was not found")
+    return text.replace(ORED_WRITE, PLAIN_WRITE)
+
+
 def without_primitives(text):
     return re.sub(r"^primitive\b.*?^endprimitive\b", "", text, flags=re.S | re.M)
 
@@ -72,7 +87,7 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     for name in arguments[1:]:
         path = pathlib.Path(name)
-        text = convert(path.read_text(), register_delay)
+        text = plain_write(path.name, convert(path.read_text(), register_delay))
         (out / path.name).write_text(text)
         if "_ASAP7_75t_R" not in text:
             continue

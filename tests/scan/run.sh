@@ -68,13 +68,15 @@ if [ "$level" = fatimar_dce ]; then
   write_netlist "$partition_odb" "$out/dce_channel.v" "$out/partition_netlist.log" \
     || fail "netlist of $partition_odb not written"
   netlists+=("$out/dce_channel.v" rtl/fakeram7_64x256.sv)
-  macros=("$kit/fakeram_256x128.v" "$kit/fakeram7_256x32.sv")
+  macros=("$kit/fakeram_256x128.v" "$kit/fakeram7_256x32.v")
   defines=(-DSCAN_TOP)
 fi
 
 # ----------------------------------------------------------------------------
 # Models and pattern
 # ----------------------------------------------------------------------------
+# The SRAM copies write a word plainly, as the sign-off bench's and
+# tests/assert's do (kit_models.py).
 python3 tests/scan/kit_models.py --register-delay 0.05 "$out/kit" "$kit"/stdcell/asap7sc7p5t_*.v "${macros[@]}" \
   || fail "kit models not converted"
 models=("$out"/kit/*)

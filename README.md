@@ -76,7 +76,7 @@ the bench run on the commit given.
 | Clock-pin slew | at most 60 ps at TT | sign-off: 474 of 11,645 clock pins over (worst 134.7 ps); own session: 485 of 11,671 register and SRAM clock pins (worst 358 ps at a mask SRAM fed from a tap 251 um away) | R035 (sign-off with `--only`; own timing session) |
 | Mutants | signoff mutant check | top 30 of 30 and 20 of 20 control; partition 30 of 30 and 20 of 20 | R035 sign-off (f375106); the top again on eec810a |
 | Coverage | 90% lines and branches | passes at both levels | R035, R037 sign-off |
-| Reset simulation | no control output unknown after reset | top 20 of 20, partition 8 of 8 | eec810a |
+| Reset simulation | no control output unknown after reset | top 20 of 20, partition 8 of 8 | eec810a; de84b60 with the corrected SRAM models |
 | Flat timing of both levels | every mode and corner | runs in all four sessions on R035 with R033: func SS setup clk_ctl -342.2 ps, clk_mem -220.6 ps; hold SS -89.5 ps, FF -82.7 ps; shift hold -388.0 ps (SS) inside the partitions | R035 |
 | Top scan shift | every chain, pin to pin | all 25 chains shift pin to pin, through the partitions, on the routed final database (93 minutes) | R035 with R033 |
 
@@ -118,6 +118,15 @@ Closed:
   stalls on the router's queue entry as well.
 - Both levels routed to GDS with no routing violation (R037, R035).
 - Flat timing of both levels runs in every mode and corner (`tests/flat`).
+- The kit's fakeram models OR a written word into the stored one. The copies
+  that `tests/scan/kit_models.py` writes for `tests/reset`, `tests/scan` and
+  `tests/assert` store the word plainly, as the sign-off bench's do, and the
+  reset and scan simulations now take the tag SRAM's behavioural model instead
+  of the kit's black box. `tests/reset` gave the same verdicts after the change
+  (top 20 of 20, partition 8 of 8; its selftest still fails 6 and 4 items and
+  passes), and the partition's scan test passed on R037's database. The
+  top's scan test, the only one with SRAMs in its netlist, has not been run
+  with the new models.
 - The project's own checks: `tests/reset`, `tests/scan`, `tests/layout`,
   `tests/flat` and `tests/assert`; each fails on its bad case.
 
@@ -195,9 +204,6 @@ Open:
   hold budget of the input ports.
 - Flat timing reads each partition SPEF with -path, which leaves out the wire
   inside the partition behind each input port, so those loads read light.
-- The kit's fakeram models OR a written word into the stored one; the
-  sign-off bench and `tests/assert` use corrected copies, while `tests/reset`
-  and `tests/scan` still use the kit's models.
 
 ## RTL freeze
 
