@@ -354,6 +354,12 @@ writes the merged line back. For an EVICT it gives EVICT_DATA with error set, an
 with the given byte enables. A READ_MISS whose DRAM read fails gives READ_FREE with error set when the metadata tag
 hits, and FETCH without error when it misses. FETCH, HOST_WRITE and FILL_DONE carry a zero line.
 
+The partition stores the data of both up beats of a failed read as they arrive, whatever the status, and uses them
+as it would a good read's. A MERGE builds its merged line from them: each byte whose DRAM-valid mask bit is set is the
+returned byte, and every other byte is the fill byte. That line is written to DRAM with all enables and metadata
+{tag, valid 0}, and MERGE_DONE carries it with error set. EVICT_DATA carries the returned line with error set, and the
+top writes it to far memory with the eviction mask as byte enables.
+
 ===========
 4 Host port
 ===========
@@ -394,6 +400,23 @@ completion never has it set.
 | far read error           | far memory returned far_rsp_error set for the fetch                                     |
 +--------------------------+-----------------------------------------------------------------------------------------+
 | fetch lost to rst_far_n  | the far read had reached the far request register when rst_far_n asserted               |
++--------------------------+-----------------------------------------------------------------------------------------+
+
+A failed DRAM read leaves its bytes behind in two cases, because the block takes the data returned with a nonzero
+status as it takes good data (section 3.4). The bytes are whatever the controller returned, so the host's bytes
+survive only where the controller returns the stored line with the error.
+
++--------------------------+-----------------------------------------------------------------------------------------+
+| Failed read              | Data left behind and error reported                                                     |
++==========================+=========================================================================================+
+| DRAM read of a merge     | The merged line holds the returned bytes where the line's bytes were valid before the   |
+|                          | merge and far memory's bytes elsewhere, and it is written to DRAM. The read that caused |
+|                          | the merge gets error set. The merge completion still sets the line's 64 mask bits, so   |
+|                          | later reads return the merged line from DRAM with error clear.                          |
++--------------------------+-----------------------------------------------------------------------------------------+
+| DRAM read of an eviction | The far write carries the returned bytes at the eviction's byte enables, and far memory |
+|                          | keeps them. No host response reports the error, because the top drops the error of      |
+|                          | EVICT_DATA.                                                                             |
 +--------------------------+-----------------------------------------------------------------------------------------+
 
 ==========

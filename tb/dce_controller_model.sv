@@ -9,7 +9,8 @@
 // down credit goes back 4 cycles after each beat. Both ends restart their
 // credits at every mem reset, while the stored lines survive it as DRAM does.
 // A failed read still returns the stored line and metadata, so that a merged
-// write-back or an eviction of it keeps the host's bytes.
+// write-back or an eviction of it keeps the host's bytes, unless a directed
+// case asks for the line inverted.
 
 module dce_controller_model
   import dce_tb_pkg::*;
@@ -177,6 +178,8 @@ module dce_controller_model
       end
       read.id    = beat[263:258];
       read.data  = dram_data.exists(dram_line) ? dram_data[dram_line] : '0;
+      if (failed && controller_fail_invert)
+        read.data = ~read.data;
       read.meta  = dram_meta.exists(dram_line) ? dram_meta[dram_line] : '0;
       read.due   = cycle + READ_LATENCY - 1 + extra;
       read.order = read_order++;

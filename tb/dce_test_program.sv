@@ -1380,6 +1380,61 @@ module dce_test_program
       fail($sformatf("%0d failed far reads were armed and never read", far_fail_reads.num()));
   endtask
 
+  // The block keeps the data returned with a failed DRAM read. A merge writes
+  // it back where the line was valid, with the fill bytes elsewhere, reports
+  // the error once and leaves the line whole, so the next read returns it
+  // without error. An eviction sends it to far memory and reports nothing.
+  // The controller model inverts these lines, so the returned bytes show.
+  task automatic case_failed_read_data();
+    logic [33:0]     merge_line;
+    logic [33:0]     evict_line;
+    logic [63:0]     merge_bytes;
+    logic [63:0]     evict_bytes;
+    longint unsigned errors_before;
+    longint unsigned start;
+
+    merge_bytes = 64'h0000_00FF_0000_0000;
+    evict_bytes = 64'h0000_0000_0000_FF00;
+    merge_line  = make_line(0, 'h140, 'h50, 1);
+    evict_line  = make_line(0, 'h141, 'h51, 3);
+    void'(request(merge_line, 1'b1, merge_bytes));
+    void'(request(evict_line, 1'b1, evict_bytes));
+    wait_idle();
+    controller_fail_invert = 1'b1;
+
+    // Merge: the error once, then the inverted bytes without error
+    controller_fail_reads[merge_line[29:0]] = 1;
+    void'(read_expect(merge_line, 1'b1));
+    wait_idle();
+    dce_ref_model::host_write(merge_line, ~dce_ref_model::host_value(merge_line), merge_bytes);
+    void'(read_expect(merge_line, 1'b0));
+    wait_idle();
+
+    // Eviction by a write of another sector to the same slots
+    record_far = 1'b1;
+    far_events.delete();
+    errors_before = read_error_count;
+    controller_fail_reads[evict_line[29:0]] = 1;
+    dce_ref_model::host_write(evict_line, ~dce_ref_model::host_value(evict_line), evict_bytes);
+    void'(request(make_line(1, 'h141, 'h51, 0), 1'b1, '1));
+    wait_idle();
+    start = mem_cycle;
+    while (far_requests(evict_line, 1'b1) == 0 && mem_cycle - start < 4000)
+      @(posedge clk_mem);
+    if (far_requests(evict_line, 1'b1) != 1)
+      fail($sformatf("failed eviction read: line %h written %0d times to far memory", evict_line,
+                     far_requests(evict_line, 1'b1)));
+    if (read_error_count != errors_before)
+      fail("failed eviction read: a host response reported the eviction's error");
+    void'(read_expect(evict_line, 1'b0));
+    wait_idle();
+
+    record_far             = 1'b0;
+    controller_fail_invert = 1'b0;
+    if (controller_fail_reads.num() != 0)
+      fail($sformatf("%0d failed reads of returned data were armed and never read", controller_fail_reads.num()));
+  endtask
+
   task automatic test_errors();
     longint unsigned errors_before;
 
@@ -1387,6 +1442,7 @@ module dce_test_program
     case_merge_errors();
     case_evict_error();
     case_far_errors();
+    case_failed_read_data();
 
     // Mixed traffic with rare failures
     traffic_space(3, 1, 4, 16, 4);

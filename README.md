@@ -118,6 +118,14 @@ Closed:
   stalls on the router's queue entry as well.
 - Both levels routed to GDS with no routing violation (R037, R035).
 - Flat timing of both levels runs in every mode and corner (`tests/flat`).
+- The interface specification (section 4.3) says what a failed DRAM read
+  leaves behind, as read from the RTL. A merge writes the returned bytes back
+  where the line was valid, with the fill bytes elsewhere, reports the error
+  once and still sets the line's mask bits, so later reads return that line
+  without error. An eviction sends the returned bytes to far memory and
+  reports the error nowhere, because the top drops EVICT_DATA's error. The
+  errors run checks both with a controller model that inverts the line of
+  those failed reads.
 - The kit's fakeram models OR a written word into the stored one. The copies
   that `tests/scan/kit_models.py` writes for `tests/reset`, `tests/scan` and
   `tests/assert` store the word plainly, as the sign-off bench's do, and the
@@ -196,9 +204,6 @@ Open:
 - The top is 49,700 cells in synthesis against its 16,000 estimate, and
   70,125 after the repair on the global routes (R040), of them about 7,700
   buffers from the two hold sessions.
-- After a merge or eviction whose DRAM read fails, the merged line or far
-  write carries the failed read's bytes and the error is reported once; the
-  interface document does not yet say what data a failed read leaves behind.
 - The layout script fails partition utilization: 59.4% routed against 52%
   within 2 points, after about 5,700 hold buffers, most of them for the zero
   hold budget of the input ports.
