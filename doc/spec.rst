@@ -698,10 +698,10 @@ clk_far cycle, and rst_mem_n must also meet the controllers' own reset requireme
 
 Two generation counters keep the responses of abandoned requests, and the acceptance of an abandoned far write, from
 being taken for new ones. The far generation is described in section 5. The controller id carries one generation bit
-per partition, kept in clk_mem, cleared by rst_mem_n and flipped at every assertion of rst_ctl_n. A slot can be reused with the same generation only after a
-second ctl reset and the sweep that follows it. A controller must therefore answer every read before the
-partition's second ctl reset after the read was issued. An answer within 256 clk_ctl cycles (512 clk_mem cycles)
-always meets this, because the sweep alone lasts that long.
+per partition, kept in clk_mem, cleared by rst_mem_n and flipped at every assertion of rst_ctl_n. A slot can be
+reused with the same generation only after a second ctl reset and the sweep that follows it. A controller must
+therefore answer every read before the partition's second ctl reset after the read was issued. An answer within 256
+clk_ctl cycles (512 clk_mem cycles) always meets this, because the sweep alone lasts that long.
 
 ===========
 8 Floorplan

@@ -65,7 +65,8 @@ package dce_tb_pkg;
   int unsigned     controller_error_percent = 0;
 
   // Next reads of a DRAM location (line address bits [29:0]) answered with a
-  // nonzero status, and with the stored line inverted if fail_invert is set
+  // nonzero status, with the stored line inverted while controller_fail_invert
+  // is set
   int unsigned controller_fail_reads[logic [29:0]];
   bit          controller_fail_invert = 1'b0;
 

@@ -64,8 +64,8 @@ the bench run on the commit given.
 | fatimar_dce after the tree | no negative slack | one corner per session, before repair: setup clk_mem -142.0 ps (TNS -72.5 ns; eviction entries into mid_victim_ready, and the host_req_valid input into the SRAMs' next address at -125.0 ps), clk_ctl -154.9 ps (TNS -0.65 ns, response pick into partition 3); hold -68.3 ps (FF); R036 on the RTL before eec810a: clk_mem -125.5 ps (TNS -91.0 ns), clk_ctl -182.8 ps | R038 (74daa25), R036 |
 | fatimar_dce power, IR drop | IR drop at most 3% | the power check passes (each partition at its own run's 5.07 mW); the figure and IR drop come with the whole run's record; R030: 112.4 mW, 1.44% | R035, R030 |
 | fatimar_dce routing | no overflow, no violation | global route 0 overflow, detailed route 0 violations, GDS | R035 |
-| Host throughput | >= 990 lines per 1,000 clk_ctl cycles | 998 | bench workload (eec810a) |
-| One-channel throughput | >= 990 lines per 1,000 clk_ctl cycles | 999 | bench workload (eec810a) |
+| Host throughput | >= 990 lines per 1,000 clk_ctl cycles | 998 | bench workload (eec810a, again on 7471467) |
+| One-channel throughput | >= 990 lines per 1,000 clk_ctl cycles | 999 | bench workload (eec810a, again on 7471467) |
 | Partition size | about 26,000 cells | 27,396 synthesized with scan, 32,239 routed | R037 |
 | Top size | about 16,000 cells (limit 32,000) | 49,700 synthesized, 55,066 placed, 70,125 after the repair on the global routes | R038, R040 |
 | Partition utilization and outline | 52%, 2:1 | 52% sized, 59.4% routed (layout script fails: hold buffers); die 133.65 x 68.04 um | R037 |
@@ -74,7 +74,7 @@ the bench run on the commit given.
 | Insertion at partition flops | 595 ps from the top's clk_mem pin | 677 to 716 ps (layout script and flat timing); clk_ctl flops 676 to 732 ps against at most 714 ps | R035 |
 | Top registers, mean insertion | divided clocks at most 714 ps and within 100 ps of clk_mem | flat timing reference: clk_mem 709.6, clk_ctl 708.5, clk_far 689.7 ps; the partitions' clk_ctl flops 674 to 730 ps; crossing skew inside the partitions at most 38 ps | R035 |
 | Clock-pin slew | at most 60 ps at TT | sign-off: 474 of 11,645 clock pins over (worst 134.7 ps); own session: 485 of 11,671 register and SRAM clock pins (worst 358 ps at a mask SRAM fed from a tap 251 um away) | R035 (sign-off with `--only`; own timing session) |
-| Mutants | signoff mutant check | top 30 of 30 and 20 of 20 control; partition 30 of 30 and 20 of 20 | R035 sign-off (f375106); the top again on eec810a |
+| Mutants | signoff mutant check | top 30 of 30 and 20 of 20 control; partition 30 of 30 and 20 of 20 | R035 sign-off (f375106); the top again on eec810a; both levels again on 7471467 |
 | Coverage | 90% lines and branches | passes at both levels | R035, R037 sign-off |
 | Reset simulation | no control output unknown after reset | top 20 of 20, partition 8 of 8 | eec810a; de84b60 with the corrected SRAM models |
 | Flat timing of both levels | every mode and corner | runs in all four sessions on R035 with R033: func SS setup clk_ctl -342.2 ps, clk_mem -220.6 ps; hold SS -89.5 ps, FF -82.7 ps; shift hold -388.0 ps (SS) inside the partitions | R035 |
