@@ -89,7 +89,7 @@ Closed:
 - The self-checking testbench: twelve runs pass at both levels, mutants are
   caught 30 of 30 and 20 of 20 at both levels, and coverage passes. The
   concurrent assertions are evaluated in every bench run; `make assertions`
-  runs them on its own (12 runs, 9 assertions, none fired on 7471467).
+  runs them on its own (12 runs, 9 assertions, none fired on de84b60).
 - The phase simulation and the Murphi message and pipeline models.
 - Constraints for func and shift at both levels; sign-off passes exceptions,
   constrained and sdc at both levels.
@@ -206,7 +206,7 @@ Open:
 - The layout script fails partition utilization: 59.4% routed against 52%
   within 2 points, after about 5,700 hold buffers, most of them for the zero
   hold budget of the input ports.
-- `tests/assert/run.sh --selftest` fails, on c0022f1 as on 7471467: in the
+- `tests/assert/run.sh --selftest` fails, on c0022f1 as on 1e85b6f: in the
   copy whose host port leaves the retained entry out of
   lookup_next_address, a_current_address fires first in all 12 runs, and
   the selftest passes only on a_read_is_operation or a_operation_address.
