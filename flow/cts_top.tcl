@@ -333,6 +333,9 @@ proc buffer_clock_port {port cell} {
         -buffer_name ${port}_entry -net_name ${port}_entry
     set buffer [get_cells -of_objects [get_pins -of_objects $net -filter "direction == input"]]
     set entry [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+    # The entry feeds the root delay, so an SRAM that tapped it took over 20
+    # delay stages of its own (R044).
+    lappend ::tree_buffer_skip ${port}_entry*
     puts "cts: $port enters through ${port}_entry ($cell) at ($x, $y) um"
     return $entry
 }

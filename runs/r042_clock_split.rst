@@ -1,0 +1,164 @@
+=====================================================================
+R042 to R044: partition hold, the insertion split and the band's routes
+=====================================================================
+
+1 Partition hold by delay cells and stated minimum budgets (R042)
+=================================================================
+
+R037's partition carried 5,635 hold buffers (about 18% of its cells) and was
+routed at 59.4% utilization against the specification's 52%. A timing session
+on R037's tree database showed where hold was missed before repair, at the slow
+and fast corners with the flow's constraints (10 ps minimum budget on the
+controller and line inputs, as committed in 46d589c):
+
+==============================  =========  ======================================
+Endpoints                       Count      Hold needed (mean)
+==============================  =========  ======================================
+D pins behind input ports       904        64.4 ps
+SI pins behind registers        991        2.6 ps
+SI pins behind input ports      3          66.9 ps
+==============================  =========  ======================================
+
+The input ports' first registers lie behind the gated branches or the root
+delay of the clk_mem tree, about 55 ps later than the register that the
+constraints take as the mean arrival (``at_mean_arrival``), and the two clock
+paths share only the clock pin, so 5% OCV adds to the difference. The repair
+chose BUFx2 buffers, about three for each such endpoint.
+
+46d589c frees the kit's delay cells HB1xp67 to HB3xp67 (RVT) for the hold step
+alone and gives the controller and line inputs a 10 ps minimum budget (the
+top's port buffer, and the router register's clock to output less the top's
+leaf spread). 219c2ab gives the partition's clock pins a BUFx8 driving cell,
+as the top's branch repeaters drive them: with the data ports' BUFx2, clk_ctl's
+insertion was 40 ps longer than the top delivers, and the tree matched it on
+clk_mem with four root stages. Trials of the hold step alone on R037's tree
+database (two minutes each, slow and fast corners loaded):
+
+==========================================  ============  ===========  =============
+Hold cells                                  Inserted      Utilization  Setup clk_mem
+==========================================  ============  ===========  =============
+BUFx2 and the like (R037's flow)            5,635         59.0%        +1.4 ps
+HB1xp67 to HB4xp67, RVT (HB4xp67 chosen)    2,119         56.8%        -24.6 ps
+HB1xp67 to HB4xp67, LVT                     4,775         58.3%        +1.4 ps
+HB1xp67 to HB3xp67, RVT (HB3xp67 chosen)    2,778         57.1%        +0.5 ps
+==========================================  ============  ===========  =============
+
+The repair takes one cell type, the one with the most delay for its area
+among the buffers that match the design's main threshold voltage, so the LVT
+list fell back to BUFx2. Two HB4xp67 in series cost the controller inputs
+238 ps at the slow corner and broke setup; HB3xp67 is the committed choice.
+
+R042 rebuilt the partition from its floorplan with these changes (eight
+threads, 75 minutes to the views: 12 minutes to global routing, 23 in detailed
+routing, 27 in the routing repair stage and 13 for the patch, final stage and
+views):
+
+==============================  ==============================  ==============================
+Figure                          R037                            R042
+==============================  ==============================  ==============================
+hold cells after the tree       5,635                           2,752
+cells, final                    32,239                          30,288
+utilization after the tree      59.0%                           57.1%
+utilization, final              59.4%                           58.4%
+insertion, views (clk_mem)      302.0 ps                        264.6 ps
+insertion, views (clk_ctl)      253.4 ps                        252.0 ps
+setup, final (flow's report)    clk_mem +3, clk_ctl +10 ps      clk_mem -9.6 ps (TNS -21 ps), clk_ctl +14.9 ps
+hold, final (flow's report)     +6.7 ps                         +4.6 ps
+detailed route                  0 violations                    0 violations
+==============================  ==============================  ==============================
+
+The final setup miss is a clk_ctl to clk_mem crossing inside the partition,
+from ``u_line_in.stage_read_reg`` (clk_ctl, 285 ps) through the line select
+into ``u_gearbox_down.mc_dn_beat`` registers (clk_mem, 231 ps, behind the
+down gate's shallower branch): 54 ps of adverse skew on a 700 ps path. The
+utilization is still 6.4 points over the specification: the routing repair
+stage added about 1,000 cells for 303 setup endpoints after detailed routing.
+
+2 Top clock trees in SLVT (R043)
+================================
+
+R043 is a trial of the tree stage alone on R040's placement (R037's views, the
+partition targets still at 712 ps), with every clock tree buffer, the entry
+and branch buffers, the leaf drivers and the divided clocks' inverters and test
+muxes in SLVT (six threads, 41 minutes). The register means at the end of the
+stage, slow corner, placement parasitics:
+
+=========  ========  ========
+Clock      R040      R043
+=========  ========  ========
+clk_mem    767.2 ps  645.6 ps
+clk_ctl    761.4 ps  648.0 ps
+clk_far    746.3 ps  642.9 ps
+=========  ========  ========
+
+The partitions' clk_ctl pins came to 270 to 352 ps before delay stages (R040:
+311 to 404 ps), and the clk_mem pins to 112 to 190 ps. The R040 clock path of
+a host port register showed where the 760 ps went: 186 ps to the test mux
+output, seven tree levels to the clock gate (about 275 ps, two of them wire
+repeaters between the mux and the tree's root), the gate, three levels of the
+gated subtree and a leaf delay stage. c8a1038 commits the SLVT trees and puts
+the partition targets back at 595 ps.
+
+3 The top on R042's views (R044)
+================================
+
+R044 runs the top from synthesis (the fetch engine's generation fix, ffb1647,
+49,707 cells) on views of R042's routed partition before its repair stage
+(5_2_route, extracted: clk_mem share 260.9 ps, clk_ctl 252.4 ps), with the
+flow of c8a1038 for placement and the tree, d3ed6d4 from the tree on (delay
+stages ahead of the last branch repeater), and 500514a's delay cells in the
+hold sessions. Placement: 54,798 cells, setup clk_mem -26.3 ps (TNS -0.18 ns),
+clk_ctl +10.0 ps.
+
+The tree put the partitions' registers at 587 to 608 ps:
+
+==========  ======================  ======================
+Partition   clk_mem registers       clk_ctl registers
+==========  ======================  ======================
+0           591.1 ps (8 stages)     599.3 ps (pin at 346.9)
+1           602.4 ps (13 stages)    595.8 ps (4 stages)
+2           587.4 ps (12 stages)    600.9 ps (4 stages)
+3           607.7 ps (9 stages)     601.2 ps (pin at 351.3)
+==========  ======================  ======================
+
+4 Routes in the band above the partitions (R040)
+================================================
+
+``flow/route_map.tcl`` dumps each signal net's pin span and global route
+guides, and ``flow/route_map.py`` draws the guide density of every gcell
+(wire guides against the tracks left by the layer adjustments; an estimate
+that reads higher than the router's own capacity model, which reported no
+overflow) and marks the nets whose guides run over 50 um and 1.5 times beyond
+their pins' span. On R040's global routes:
+
+.. image:: img/fatimar_dce_r040_route_map.png
+
+- 1,146 nets take such detours, 621 of them with their pins' centre within
+  10 um above the partitions' top edge. The longest are the line request
+  bus (``line_req_be``, five pins from x = 83 to 519 um) and repeater nets
+  of the same bus, routed up to 40 to 60 um into the band and along M2.
+- The band is dense from the west edge to x = 260 um and nearly empty east of
+  x = 300 um. Register positions by unit in R040's placement: the pending
+  table at x = 125 to 258 um (mean 214 um, y = 110 um), the host port at the
+  west edge, the router's 512 line_req_data registers at x = 63 um (above
+  partition 0) and its slot registers beside them, and its response stage 2
+  at x = 323 um. The request bus is broadcast to all four partitions, so its
+  drivers sit at the west end of a 450 um run, and the placer has no reason
+  to move them east, since the output net's span is the same anywhere between
+  the outer partitions' pins.
+- Partition routing reaches M6 and the top's horizontal layers are M2, M4 and
+  M6, so every horizontal top-level wire runs in the band or the channels.
+
+Not yet tried: a region for the pending table and the router's request
+registers east of x = 260 um, judged by the same map on a global route of the
+placement.
+
+5 What failed or was not checked
+================================
+
+- R042's final setup misses by 9.6 ps (flow's report); its sign-off run is in
+  section 6 when it has ended.
+- R044 uses R042's views from before the repair stage; the final views differ
+  by 3.7 ps (clk_mem share) and in the repair stage's sizing.
+- No fast or typical corner arrival of the new trees is measured yet
+  (clocking review CK-3).
