@@ -225,12 +225,43 @@ foreach buffer $hold_removals {
 puts "patch: [llength $split_buffers] split buffers, [llength $hold_removals] hold buffers removed"
 
 # ----------------------------------------------------------------------------
+# Setup on the extracted parasitics
+# ----------------------------------------------------------------------------
+# The routing repair stage's margin does not always survive its own reroute
+# (R042: clk_mem +3.5 ps before it, -9.6 ps after, on the line select into
+# the down gearbox). What is left is mended by upsizing alone, so that only
+# the resized cells move and only their nets are routed again.
+set patch_setup_margin_ps 15
+set resized {}
+if {$patch_setup_margin_ps > 0} {
+    set masters [dict create]
+    foreach instance [$block getInsts] {
+        dict set masters [$instance getName] [[$instance getMaster] getName]
+    }
+    repair_timing -setup -sequence "sizeup" -setup_margin $patch_setup_margin_ps -skip_last_gasp
+    foreach instance [$block getInsts] {
+        set name [$instance getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] ne [[$instance getMaster] getName]} {
+            lappend resized $instance
+            foreach iterm [$instance getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && $net ni $changed_nets} {
+                    lappend changed_nets $net
+                }
+            }
+        }
+    }
+    puts "patch: [llength $resized] cells resized for setup"
+}
+
+# ----------------------------------------------------------------------------
 # Placement and routing of the changes
 # ----------------------------------------------------------------------------
-# Only the new buffers may move.
+# Only the new buffers and the resized cells may move.
 set locked {}
+set movable [concat $split_buffers $resized]
 foreach instance [$block getInsts] {
-    if {[$instance getPlacementStatus] eq "PLACED" && $instance ni $split_buffers} {
+    if {[$instance getPlacementStatus] eq "PLACED" && $instance ni $movable} {
         $instance setPlacementStatus LOCKED
         lappend locked $instance
     }
