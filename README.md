@@ -10,31 +10,25 @@ partitions, one per DDR5-8800 subchannel, and the top `fatimar_dce` with 14 SRAM
 
 ![dce_channel after routing and the patch stage (run R037)](runs/img/dce_channel_route.png)
 
-The design is **not signed off**. The partition is: its sign-off run on R037
-(the routed partition of R033 after the new patch stage) ends in SIGNOFF PASS
-with 26 checks passing. The top has been through a complete pass to GDS on
-the split tracker's RTL (R035). Its whole sign-off run stopped when its
-session ended, during its last timing audit, after 21 of its checks had
-reported (18 pass; slack, electrical and the RTL comparison open). The
-checks that had not reported ran afterwards on the same build with `--only`:
-exceptions, constrained, sdc, macros and routing pass, and the clock-pin
-slew fails on 474 pins at TT (a pending row since). No whole top run has
-written the record.
-The RTL has since changed where those reports pointed (the tracker's next read
-address, the phase registers, the address under lookup) and is frozen. On the
-frozen RTL and R037's partition, the top's repair after the tree now runs one
-session a corner, with slew, capacitance and setup repair in the slow one
-(R039), its test clock muxes take clk_mem from the root stages (3b364e0,
-built into R040; shift hold from -303.2 to -24.3 ps in a trial on R038's
-tree), and its global route
-stage repairs slew on the guides' parasitics (781 violations to 9 on R040).
-After that repair R040 misses setup by 197.8 ps (clk_mem) and 59.3 ps
-(clk_ctl) on the global routes, at the slow corner; it was in detailed
-routing at this commit (435 violations after six iterations). The global routes showed where the rest is lost: the
-placement strings bus drivers and repeaters along the partitions' top edge,
-and their wires take detours of up to 520 um there. Keeping the band's
-lowest 10.8 um free of cells (R041) made the detours worse in a global route
-probe of the placement, and was backed out. The specification is
+The design is **not signed off**. The partition was rebuilt in this round
+with the kit's delay cells for hold, minimum input budgets stated from the
+drivers at the top, and its clock pins driven as the top drives them (R042),
+then closed by an upsizing step in its patch stage (R045); its sign-off is
+given in the table below. The top's clock trees are now SLVT and put the
+partitions' registers at the controllers' 595 ps: in R044 (the top on R042's
+routed views, from synthesis to global routing) the partitions' registers
+arrive at 587 to 608 ps and the top's own at means of 661 to 678 ps, against
+about 760 ps before (R040). The top's registers still lag the partitions'
+by 60 to 70 ps, which costs the paths from the top into the partitions; the
+top has not been routed on the new partitions yet. A review of the clock
+insertion split by concrete cases is in `doc/design_review.rst` (CK-1 to
+CK-17). Since the RTL freeze one RTL change has come from a failing test:
+the fetch engine compares the generation of an accepted far write (the stale
+run's far write case). The global routes of R040 show where the top loses
+its setup after placement: the band above the partitions is dense from the
+west edge to x = 260 um and nearly empty east of x = 300 um, and 1,146 nets,
+most of them on the line bus, take detours there (route map in
+`runs/r042_clock_split.rst`). The specification is
 `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the
 review record is in `doc/design_review.rst`. The run log is `runs/runs.rst`.
 
@@ -48,12 +42,12 @@ the bench run on the commit given.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| dce_channel sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | R037 (a66dcb5) |
-| dce_channel setup, routed | no negative slack | +2.6 ps (sign-off, SS); R033 before the patch: -10.7 ps on 3 endpoints | R037 |
-| dce_channel hold, routed | no negative slack | +6.7 ps (sign-off, FF) | R037 |
-| dce_channel slew | Liberty's limits | no pin over at any corner (worst 0.287 ns at SS against 0.32 ns); R033: 79 pins on one net | R037 |
-| dce_channel power, IR drop | IR drop at most 1.0% | 5.07 mW; IR drop passes | R037 |
-| dce_channel routing | no violation, no overflow | routing and DRC pass in sign-off | R037 |
+| dce_channel sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (record written); R042 before the patch stage's upsizing: FAIL on slack (-9.6 ps, 3 endpoints) | R045 (de6b220) |
+| dce_channel setup, routed | no negative slack | +16.2 ps (sign-off, func SS); R037: +2.6 ps | R045 |
+| dce_channel hold, routed | no negative slack | +5.3 ps (sign-off, FF) with 2,752 hold cells (HB3xp67) against R037's 5,635 buffers | R045 |
+| dce_channel slew | Liberty's limits | electrical check passes at every corner; clock-pin slew 56.0 ps (sign-off) | R045 |
+| dce_channel power, IR drop | IR drop at most 1.0% | 4.65 mW; IR drop 0.19% (1.36 mV) | R045 |
+| dce_channel routing | no violation, no overflow | routing and DRC pass in sign-off | R045 |
 | fatimar_dce sign-off | SIGNOFF PASS | not signed off. Whole run on f375106, stopped with its session in the last timing audit: 18 checks pass (lock, size, design, structure, equiv, bench, coverage, gatesim, mutants, placement, lvs, crossings, grid, power, drc, parasitics, corners, ir); slack, electrical and rtl open; no report and no record. The checks that had not reported, with `--only` on the same build: exceptions, constrained, sdc, macros and routing pass; clocks fails on the clock-pin slew at TT (474 of 11,645 pins, worst 134.7 ps); levels open; goals pass with the bench (998 and 999 lines per kcycle). 24 checks pass in all |  R035 (8ae149c) |
 | fatimar_dce setup, routed | no negative slack | sign-off func SS -220.6 ps, 1,711 of 28,765 endpoints (pending-table fill grant into the tracker SRAMs' next read address); output setup -52.7 ps on phase_ctl; shift SS -71.1 ps (reset path) | R035 |
 | fatimar_dce hold, routed | no negative slack | func SS -89.7 ps, TT -84.2 ps, FF -82.6 ps (2,992 endpoints; host and far inputs, partition responses, scan links, SRAM write data); shift SS -367 ps; no hold repair at the top | R035 |
@@ -66,13 +60,13 @@ the bench run on the commit given.
 | fatimar_dce routing | no overflow, no violation | global route 0 overflow, detailed route 0 violations, GDS | R035 |
 | Host throughput | >= 990 lines per 1,000 clk_ctl cycles | 998 | bench workload (eec810a, again on 7471467) |
 | One-channel throughput | >= 990 lines per 1,000 clk_ctl cycles | 999 | bench workload (eec810a, again on 7471467) |
-| Partition size | about 26,000 cells | 27,396 synthesized with scan, 32,239 routed | R037 |
+| Partition size | about 26,000 cells | 27,396 synthesized with scan, 30,288 routed (R037: 32,239) | R045 |
 | Top size | about 16,000 cells (limit 32,000) | 49,700 synthesized, 55,066 placed, 70,125 after the repair on the global routes | R038, R040 |
-| Partition utilization and outline | 52%, 2:1 | 52% sized, 59.4% routed (layout script fails: hold buffers); die 133.65 x 68.04 um | R037 |
+| Partition utilization and outline | 52%, 2:1 | 52% sized, 58.4% routed (R037: 59.4%; a pending row); die 133.65 x 68.04 um | R045 |
 | Top channels | at most 12 um | 11.66 to 11.93 um (layout script) | R035 |
 | SLVT share | at most 28% of cells | top 8.0% and partitions 4.9% of routed cells (layout script) | R035 with R033 |
-| Insertion at partition flops | 595 ps from the top's clk_mem pin | 677 to 716 ps (layout script and flat timing); clk_ctl flops 676 to 732 ps against at most 714 ps | R035 |
-| Top registers, mean insertion | divided clocks at most 714 ps and within 100 ps of clk_mem | flat timing reference: clk_mem 709.6, clk_ctl 708.5, clk_far 689.7 ps; the partitions' clk_ctl flops 674 to 730 ps; crossing skew inside the partitions at most 38 ps | R035 |
+| Insertion at partition flops | 595 ps from the top's clk_mem pin | after the tree, placement parasitics: clk_mem 587 to 608 ps, clk_ctl 596 to 601 ps by partition; routed R035: 677 to 716 ps | R044 (tree stage); R035 |
+| Top registers, mean insertion | divided clocks at most 714 ps and within 100 ps of clk_mem; port registers 580 to 610 ps | after the tree: clk_mem 677.7, clk_ctl 666.3, clk_far 661.2 ps (R043, the tree alone on R040's placement: 645.6, 648.0, 642.9 ps; R040: 767.2, 761.4, 746.3 ps); routed R035: 709.6, 708.5, 689.7 ps | R044, R043, R035 |
 | Clock-pin slew | at most 60 ps at TT | sign-off: 474 of 11,645 clock pins over (worst 134.7 ps); own session: 485 of 11,671 register and SRAM clock pins (worst 358 ps at a mask SRAM fed from a tap 251 um away) | R035 (sign-off with `--only`; own timing session) |
 | Mutants | signoff mutant check | top 30 of 30 and 20 of 20 control; partition 30 of 30 and 20 of 20 | R035 sign-off (f375106); the top again on eec810a; both levels again on 7471467 |
 | Coverage | 90% lines and branches | passes at both levels | R035, R037 sign-off |
@@ -99,7 +93,10 @@ Closed:
   over the slew limit and takes surplus hold buffers out of failing input
   paths, fill, GDS, netlist, SPEF and one Liberty view per corner
   (`make handoff`). Stages rebuild when the content of their inputs changes.
-- The partition signs off (R037).
+- The partition signs off (R045, de6b220): the kit's delay cells for hold,
+  10 ps minimum input budgets and a BUFx8 driving cell at its clock pins
+  (R042), then upsizing for setup in the patch stage on the extracted
+  parasitics.
 - A far write offered before rst_ctl_n and taken by far memory after a new
   eviction reused its entry no longer releases that eviction's line: the
   fetch engine counts an acceptance only at the current far generation. The
@@ -203,9 +200,19 @@ Open:
 - The top is 49,700 cells in synthesis against its 16,000 estimate, and
   70,125 after the repair on the global routes (R040), of them about 7,700
   buffers from the two hold sessions.
-- The layout script fails partition utilization: 59.4% routed against 52%
-  within 2 points, after about 5,700 hold buffers, most of them for the zero
-  hold budget of the input ports.
+- Partition utilization: 58.4% routed (R045) against 52% within 2 points
+  (a pending row). The delay cells halved the hold cells (5,635 to 2,752), but
+  the input ports' first registers still sit about 55 ps after the register
+  that the constraints take as the mean arrival, behind the gated branches and
+  the root delay, and every one of them needs hold delay. Clocking those
+  registers from earlier taps is the next step; it is not built.
+- The top's registers lag the partitions' by 60 to 70 ps after R044's tree
+  (top means 661 to 678 ps, partitions 587 to 608 ps), which costs the paths
+  from the top into the partitions (R044 after the tree: clk_ctl -200.4 ps,
+  from the fetch engine into partition 3). Two mask SRAMs of R044 tapped the
+  clk_mem entry buffer through over 20 delay stages and loaded it (fixed in
+  d8ee58d, not yet run); larger sink clusters (30 sinks, 60 um) made the
+  trees slower (trial on R044's placement, not committed).
 - `tests/assert/run.sh --selftest` fails, on c0022f1 as on 1e85b6f: in the
   copy whose host port leaves the retained entry out of
   lookup_next_address, a_current_address fires first in all 12 runs, and
