@@ -74,6 +74,46 @@ down gate's shallower branch): 54 ps of adverse skew on a 700 ps path. The
 utilization is still 6.4 points over the specification: the routing repair
 stage added about 1,000 cells for 303 setup endpoints after detailed routing.
 
+R042's sign-off (``signoff run signoff/dce_channel.toml -j 4``, 35 minutes) ended
+in SIGNOFF FAIL with 26 checks passing: slack failed on the same three
+endpoints, and record on the moved power and wire length figures::
+
+    FAIL  slack        29 of 30 items passed, 662 s
+            fail setup/func/SS: -0.009576 ns (at least 0), u_line_in.stage_read_reg/QN to
+            u_gearbox_down.mc_dn_beat[221]_reg/D; 3 of 14865 endpoints miss, by 0.02143 ns in all
+
+The routing repair stage had left clk_mem at +3.5 ps before its own reroute
+and at -9.6 ps after it. de6b220 adds a step to the patch stage: setup repair
+by upsizing alone on the extracted parasitics with a 15 ps margin, only the
+resized cells free to move in legalization, and only their nets routed again.
+
+1.1 The patch stage's upsizing (R045)
+-------------------------------------
+
+R045 reruns the extraction, patch and final stages and the views on R042's
+database (four threads, 18 minutes). The patch resized 8 cells and routed
+clean; the flow's report gave setup +15.2 ps (clk_mem) and +16.3 ps
+(clk_ctl). The sign-off with ``--record`` (32 minutes)::
+
+    PASS  slack        30 of 30 items passed, 855 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dce_channel: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+==========================  ===============  ===============
+Sign-off figure             R037             R045
+==========================  ===============  ===============
+setup slack (func SS)       +2.6 ps          +16.2 ps
+hold slack (FF)             +6.7 ps          +5.3 ps
+cell area                   5,110.4 um2      5,028.5 um2
+placed cells                32,239           30,288
+utilization                 59.4%            58.4%
+power                       5.07 mW          4.65 mW
+IR drop                     passes           0.19% (1.36 mV)
+clock-pin slew (TT)         passes           56.0 ps
+clock arrival, SS           302.0 ps         248.9 ps (clk_mem), 245.5 ps (clk_ctl)
+wire length                 262,780 um       234,706 um
+==========================  ===============  ===============
+
 2 Top clock trees in SLVT (R043)
 ================================
 
@@ -98,6 +138,12 @@ output, seven tree levels to the clock gate (about 275 ps, two of them wire
 repeaters between the mux and the tree's root), the gate, three levels of the
 gated subtree and a leaf delay stage. c8a1038 commits the SLVT trees and puts
 the partition targets back at 595 ps.
+
+A third trial on R044's placement with larger sink clusters (30 sinks within
+60 um, against 20 within 40 um) made the clk_ctl leaves bimodal, with the
+75th percentile unchanged at about 799 ps before the root balance, and the
+register means after it came to 668 to 677 ps against R044's 646 to 654 ps. It
+was stopped there and not committed.
 
 3 The top on R042's views (R044)
 ================================
