@@ -167,6 +167,32 @@ Partition   clk_mem registers       clk_ctl registers
 3           607.7 ps (9 stages)     601.2 ps (pin at 351.3)
 ==========  ======================  ======================
 
+The SRAM clock taps of R044 took the clk_mem entry buffer for four mask
+SRAMs, 177 to 255 um away, with 21 to 23 delay stages each, since the entry is
+the earliest buffer of the clk_mem tree. Their branches loaded the entry, and
+the top's register means moved from 646 to 654 ps before the taps to 661 to
+678 ps after them (clk_far, clk_ctl, clk_mem). d8ee58d leaves the entry out of
+the taps; R044 does not have it.
+
+After the tree the top's registers lie 60 to 70 ps after the partitions'.
+Timed with both corners loaded before the sessions, clk_ctl misses by
+200.4 ps from the fetch engine's fill entry register into partition 3 (450 um
+across the band, launched late against a capture that the partition targets
+now place early), and clk_mem by 151.8 ps (TNS -68.7 ns). The repair sessions,
+one corner each, placement parasitics (WNS ps / TNS ns):
+
+=======================  ==================  ==================  ==============
+Step                     setup clk_mem       setup clk_ctl       cells
+=======================  ==================  ==================  ==============
+slow, before             -151.8 / -64.62     -123.6 / -1.04      58,574
+after setup repair       -85.4 / -45.40      -9.1 / -0.03        60,155
+after slow hold repair   -88.6 / -48.88      -11.7 / -0.05       61,187
+after fast hold repair   (not timed slow)                        64,799
+=======================  ==================  ==================  ==============
+
+Hold was met at both corners: the slow session added 1,032 cells and the fast
+one 3,612, against about 7,700 buffers in R040's sessions.
+
 4 Routes in the band above the partitions (R040)
 ================================================
 

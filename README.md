@@ -52,10 +52,10 @@ the bench run on the commit given.
 | fatimar_dce setup, routed | no negative slack | sign-off func SS -220.6 ps, 1,711 of 28,765 endpoints (pending-table fill grant into the tracker SRAMs' next read address); output setup -52.7 ps on phase_ctl; shift SS -71.1 ps (reset path) | R035 |
 | fatimar_dce hold, routed | no negative slack | func SS -89.7 ps, TT -84.2 ps, FF -82.6 ps (2,992 endpoints; host and far inputs, partition responses, scan links, SRAM write data); shift SS -367 ps; no hold repair at the top | R035 |
 | fatimar_dce slew and capacitance | Liberty's limits | 1,627 pins over the slew limit at SS (worst 1.595 ns), 123 over capacitance; 470 and 422 slew pins at TT and FF | R035 |
-| fatimar_dce setup, placed | within about 5% of each period | clk_mem -37.8 ps (4.2%, TNS -0.28 ns, the partitions' controller outputs), clk_ctl -0.1 ps (1 endpoint), clk_far +431.8 ps | R038 (eec810a's RTL) |
+| fatimar_dce setup, placed | within about 5% of each period | clk_mem -26.3 ps (2.9%, TNS -0.18 ns), clk_ctl +10.0 ps, clk_far +433.2 ps (54,798 cells); R038: clk_mem -37.8 ps | R044 (ffb1647's RTL), R038 |
 | fatimar_dce global route | no negative slack | R040 on its guides' parasitics, slow corner, after the repair on the global routes (781 slew and capacitance violations to 9): setup clk_mem -197.8 ps (TNS -76.30 ns), clk_ctl -59.3 ps, path delay group -305.0 ps; hold -59.1 ps (clk_ctl), -118.2 ps (clk_ring). R039 without that repair: clk_mem -296.5 ps, 660 slew violations | R040 (3b364e0 with 82624f5's repair step), R039 (5db643c) |
-| fatimar_dce after the repair sessions | no negative slack | one corner per session, placement parasitics: setup clk_mem -76.3 ps (TNS -41.10 ns), clk_ctl -32.7 ps; hold mended at both corners (68,986 cells) | R040 (R039: -78.7 and -29.4 ps) |
-| fatimar_dce after the tree | no negative slack | one corner per session, before repair: setup clk_mem -142.0 ps (TNS -72.5 ns; eviction entries into mid_victim_ready, and the host_req_valid input into the SRAMs' next address at -125.0 ps), clk_ctl -154.9 ps (TNS -0.65 ns, response pick into partition 3); hold -68.3 ps (FF); R036 on the RTL before eec810a: clk_mem -125.5 ps (TNS -91.0 ns), clk_ctl -182.8 ps | R038 (74daa25), R036 |
+| fatimar_dce after the repair sessions | no negative slack | one corner per session, placement parasitics: setup clk_mem -88.6 ps (TNS -48.88 ns), clk_ctl -11.7 ps; hold mended at both corners with the delay cells (64,799 cells, about 4,600 of them for hold); R040: -76.3 and -32.7 ps, 68,986 cells | R044, R040 |
+| fatimar_dce after the tree | no negative slack | before the sessions, both corners loaded: setup clk_mem -151.8 ps (TNS -68.7 ns), clk_ctl -200.4 ps (the fetch engine's fill entry into partition 3, with the top's registers 60 to 70 ps after the partition's); R038 one corner a session: clk_mem -142.0 ps, clk_ctl -154.9 ps | R044, R038 |
 | fatimar_dce power, IR drop | IR drop at most 3% | the power check passes (each partition at its own run's 5.07 mW); the figure and IR drop come with the whole run's record; R030: 112.4 mW, 1.44% | R035, R030 |
 | fatimar_dce routing | no overflow, no violation | global route 0 overflow, detailed route 0 violations, GDS | R035 |
 | Host throughput | >= 990 lines per 1,000 clk_ctl cycles | 998 | bench workload (eec810a, again on 7471467) |
