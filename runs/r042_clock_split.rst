@@ -193,6 +193,22 @@ after fast hold repair   (not timed slow)                        64,799
 Hold was met at both corners: the slow session added 1,032 cells and the fast
 one 3,612, against about 7,700 buffers in R040's sessions.
 
+A slow-corner timing session on the stage's database (func constraints,
+placement parasitics) read the result after both sessions:
+
+- clk_mem -88.6 ps: the controller inputs into the partitions' mc_up_beat
+  pins, all four partitions. Their 590 ps budget counts from the top's mean
+  clk_mem arrival (at_mean_arrival over the top's own registers, about
+  678 ps), while the partition registers that capture them arrive at about
+  595 ps, so 83 ps of the budget is lost to the clock plan itself (review
+  finding CK-1). It closes only when the top's registers arrive with the
+  partitions'.
+- clk_ctl -92.9 ps at the pending table's state registers, where the slow
+  session had left -11.7 ps: the fast session's 3,612 hold cells are placed
+  with the fast corner alone loaded, which cannot see their cost at the slow
+  corner. A sizing pass at the slow corner after the fast session is not in
+  the flow yet.
+
 4 Routes in the band above the partitions (R040)
 ================================================
 
