@@ -106,19 +106,22 @@ endif
 
 # The top builds its partition and SRAM clock branches with a script of its
 # own, and repairs hold after the tree in one session a corner, the slow one
-# first, where slew, capacitance and setup are repaired too. After global
+# first, where slew, capacitance and setup are repaired too, then sizes for
+# setup once more at the slow corner. After global
 # routing it repairs slew and capacitance on the guides' parasitics.
 ifeq ($(LEVEL),$(PARTITION))
 TREE_SCRIPT  :=
 HOLD_SCRIPT  :=
 HOLD_CONFIG  :=
 HOLD_CORNERS :=
+RECOVER_SCRIPT :=
 GRT_REPAIR_SCRIPT :=
 else
 TREE_SCRIPT  := flow/cts_top.tcl
 HOLD_SCRIPT  := flow/hold_repair.tcl
 HOLD_CONFIG  := flow/config/$(LEVEL)_hold.tcl
 HOLD_CORNERS := slow fast
+RECOVER_SCRIPT := flow/setup_recover.tcl
 GRT_REPAIR_SCRIPT := flow/grt_repair.tcl
 endif
 
@@ -130,7 +133,7 @@ $(eval $(call stage_inputs,place,$(BUILD_DIR)/2_floorplan.odb flow/place.tcl flo
 $(eval $(call stage_inputs,tree,$(BUILD_DIR)/3_place.odb $(FAST_LIBS) flow/cts.tcl $(TREE_SCRIPT) flow/load.tcl \
                                 flow/report.tcl flow/config/$(LEVEL).tcl $(ROUTE_CONFIG) $(SDC)))
 $(eval $(call stage_inputs,cts,$(BUILD_DIR)/4_1_tree.odb flow/cts_repair.tcl flow/load.tcl flow/report.tcl \
-                               flow/config/$(LEVEL).tcl $(ROUTE_CONFIG) $(SDC) $(HOLD_SCRIPT) $(HOLD_CONFIG)))
+                               flow/config/$(LEVEL).tcl $(ROUTE_CONFIG) $(SDC) $(HOLD_SCRIPT) $(HOLD_CONFIG) $(RECOVER_SCRIPT)))
 $(eval $(call stage_inputs,grt,$(BUILD_DIR)/4_cts.odb flow/global_route.tcl flow/load.tcl flow/report.tcl $(ROUTE_CONFIG) \
                                $(wildcard flow/config/$(LEVEL)_grt.tcl) $(SDC) $(GRT_REPAIR_SCRIPT)))
 $(eval $(call stage_inputs,route,$(BUILD_DIR)/5_1_grt.odb flow/detail_route.tcl flow/load.tcl $(ROUTE_CONFIG)))
@@ -164,6 +167,8 @@ $(BUILD_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sha
 	  CORNERS=$$corner $(OPENROAD_RUN) -log $(LOG_DIR)/4_cts_hold_$$corner.log $(HOLD_SCRIPT) \
 	    > $(LOG_DIR)/4_cts_hold_$$corner.out || { rm -f $@; exit 1; }; \
 	done
+	$(if $(RECOVER_SCRIPT),CORNERS=slow $(OPENROAD_RUN) -log $(LOG_DIR)/4_cts_recover.log $(RECOVER_SCRIPT) \
+	  > $(LOG_DIR)/4_cts_recover.out || { rm -f $@; exit 1; })
 
 $(BUILD_DIR)/5_1_grt.odb: $(STAMP_DIR)/grt.sha
 	CORNERS="slow fast" $(OPENROAD_RUN) -log $(LOG_DIR)/5_1_grt.log flow/global_route.tcl > $(LOG_DIR)/5_1_grt.out

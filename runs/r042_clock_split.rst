@@ -206,8 +206,17 @@ placement parasitics) read the result after both sessions:
 - clk_ctl -92.9 ps at the pending table's state registers, where the slow
   session had left -11.7 ps: the fast session's 3,612 hold cells are placed
   with the fast corner alone loaded, which cannot see their cost at the slow
-  corner. A sizing pass at the slow corner after the fast session is not in
-  the flow yet.
+  corner. A sizing pass at the slow corner after the fast session
+  (``flow/setup_recover.tcl``: upsizing and pin swaps on every violating
+  endpoint, no buffer in or out) took clk_ctl from -92.9 to -31.0 ps (TNS
+  -6.05 to -0.05 ns) in 10 minutes on a copy of R044's database, and a
+  fast-corner session afterwards still read hold at +3.9 ps. It is now the
+  last step of the top's stage after the tree; R044 does not have it.
+- Mean register arrivals of R044's tree database, one corner a session: at
+  the slow corner clk_mem 677.7 ps and clk_ctl 666.3 ps, at the fast corner
+  417.7 and 419.8 ps, so the root delay's LVT stages against the divider and
+  the SLVT tree move the balance by about 14 ps between the corners
+  (review finding CK-3).
 
 4 Routes in the band above the partitions (R040)
 ================================================

@@ -43,3 +43,11 @@ set session_design_cap_margin   35
 # before hold.
 set session_setup_corners       {slow}
 set session_setup_tns_percent   50
+
+# ----------------------------------------------------------------------------
+# Slow-corner sizing after the last session
+# ----------------------------------------------------------------------------
+# R044's fast session took clk_ctl from -11.7 to -92.9 ps at the slow corner;
+# sizing on every violating endpoint brought it to -31.0 ps in 10 minutes
+# and left fast-corner hold at +3.9 ps.
+set recover_setup_tns_percent   100
