@@ -135,10 +135,18 @@ proc tree_buffers {net_name} {
             }
             # Delay stages are passed but never tapped: the load of an SRAM's
             # driver on a BUFx4f made its registers up to 36 ps late.
+            set tap [expr {![string match *_delay* [$inst getName]]}]
+            if {[info exists ::tree_tap_skip]} {
+                foreach pattern $::tree_tap_skip {
+                    if {[string match $pattern [$inst getName]]} {
+                        set tap 0
+                    }
+                }
+            }
             set output [$inst findITerm Y]
             set next [$output getNet]
             if {$next ne "NULL"} {
-                if {![string match *_delay* [$inst getName]]} {
+                if {$tap} {
                     lappend found $inst
                 }
                 lappend pending $next
@@ -334,8 +342,8 @@ proc buffer_clock_port {port cell} {
     set buffer [get_cells -of_objects [get_pins -of_objects $net -filter "direction == input"]]
     set entry [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
     # The entry feeds the root delay, so an SRAM that tapped it took over 20
-    # delay stages of its own (R044).
-    lappend ::tree_buffer_skip ${port}_entry*
+    # delay stages of its own (R044). The walk passes it without tapping it.
+    lappend ::tree_tap_skip ${port}_entry*
     puts "cts: $port enters through ${port}_entry ($cell) at ($x, $y) um"
     return $entry
 }
