@@ -1,0 +1,128 @@
+# ============================================================================
+# handoff.tcl : constraints of one mode and corner, in plain SDC
+# ============================================================================
+
+suppress_message STA 1212
+source flow/load.tcl
+
+read_db $build_dir/6_final.odb
+read_spef $build_dir/6_final.spef
+
+# ----------------------------------------------------------------------------
+# Project constraints
+# ----------------------------------------------------------------------------
+# One corner is loaded, as in sign-off, so that each port budget counts from
+# that corner's mean clock arrival.
+if {[llength $corners] != 1} {
+    error "handoff: load one corner, not '$corners'"
+}
+set corner $corners
+set mode   $::env(MODE)
+set ::clock_tree_built 1
+set ::sdc_mode $mode
+read_sdc constraints/$level.sdc
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Reference pins
+# ----------------------------------------------------------------------------
+# A port delay with -reference_pin counts from the clock's arrival at that
+# register, late for -max and early for -min, at either end of the path.
+# The same delay from the clock's ideal edge is the budget plus that arrival
+# for an input, and the budget less it for an output.
+proc reference_arrival {pin_name clock_name side} {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL"} {
+        error "handoff: reference pin $pin_name not found"
+    }
+    set clock [sta::find_clock $clock_name]
+    set edge_time [$clock time rise]
+    set arrivals {}
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name] && $name eq $clock_name} {
+            lappend arrivals [expr {[$path arrival] - $edge_time}]
+        }
+    }
+    $paths finish
+    if {![llength $arrivals]} {
+        error "handoff: no propagated $clock_name rise arrival at $pin_name"
+    }
+    return [sta::time_sta_ui [tcl::mathfunc::$side {*}$arrivals]]
+}
+
+# The arrivals are read from the timing graph, so it is brought up to date
+# first.
+report_worst_slack -max -digits 2
+set raw $build_dir/${level}_${mode}_$corner.raw.sdc
+write_sdc -no_timestamp -digits 4 $raw
+
+set pattern {^(set_input_delay|set_output_delay) (-?[0-9.]+) -clock \[get_clocks \{([^\}]+)\}\] ((?:-(?:rise|fall|min|max|add_delay) )+)-reference_pin \[get_pins \{([^\}]+)\}\] (\[get_ports \{[^\}]+\}\])$}
+set input  [open $raw r]
+set sdc    $build_dir/${level}_${mode}_$corner.sdc
+set output [open $sdc.part w]
+puts $output "# $level, $mode mode, $corner corner: written from 6_final.odb with its SPEF"
+puts $output "# Times in ps and capacitances in fF. Port delays count from each clock's"
+puts $output "# ideal edge at the clock port and hold that corner's clock arrival."
+puts $output "set_units -time ps -capacitance fF"
+set resolved 0
+while {[gets $input line] >= 0} {
+    if {[string first -reference_pin $line] < 0} {
+        puts $output $line
+        continue
+    }
+    if {![regexp $pattern $line -> command delay clock flags reference ports]} {
+        error "handoff: unexpected line from write_sdc: $line"
+    }
+    # A delay written once serves both sides, and gets one line for each.
+    set has_min [expr {[lsearch -exact $flags -min] >= 0}]
+    set has_max [expr {[lsearch -exact $flags -max] >= 0}]
+    if {$has_min && $has_max} {
+        error "handoff: -min and -max on one line: $line"
+    } elseif {$has_min} {
+        set sides min
+    } elseif {$has_max} {
+        set sides max
+    } else {
+        set sides {min max}
+        set flags "-min $flags"
+    }
+    foreach side $sides {
+        set arrival [reference_arrival $reference $clock $side]
+        set value [expr {$command eq "set_input_delay" ? $delay + $arrival : $delay - $arrival}]
+        set side_flags [regsub -- {-m(in|ax) } $flags "-$side "]
+        puts $output [format "%s %.4f -clock \[get_clocks {%s}\] %s%s" $command $value $clock $side_flags $ports]
+    }
+    incr resolved
+}
+close $input
+close $output
+file delete $raw
+puts "handoff: $resolved port delays resolved in [file tail $sdc]"
+
+# ----------------------------------------------------------------------------
+# Slack under the project constraints
+# ----------------------------------------------------------------------------
+# The read-back check of the written file prints the same figures.
+foreach {label from to} [list all {} {} inputs [all_inputs] {} outputs {} [all_outputs]] {
+    foreach side {max min} {
+        set options [list -path_delay $side -group_path_count 1]
+        if {$from ne ""} {
+            lappend options -from $from
+        }
+        if {$to ne ""} {
+            lappend options -to $to
+        }
+        set worst ""
+        foreach end [find_timing_paths {*}$options] {
+            set slack [get_property $end slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+        puts [format "slack %-7s %s %s" $label $side [expr {$worst eq "" ? "none" : [format %.2f $worst]}]]
+    }
+}
+
+file rename -force $sdc.part $sdc
