@@ -68,12 +68,17 @@ place-%:
 final-%:
 	$(MAKE) -f flow/flow.mk LEVEL=$* THREADS=$(THREADS) final
 
-views-%:
-	$(MAKE) -f flow/flow.mk LEVEL=$* THREADS=$(THREADS) final abstract
+# Hand-off views of both levels under build/LEVEL/, from each level's final
+# database. A level without one goes through the flow first. Otherwise its
+# database and GDS are taken as they are (make final-LEVEL brings them up to
+# date), and the views are rebuilt when their content changes.
+handoff: handoff-dce_channel handoff-fatimar_dce
 
-# Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF
-# and SDC under build/LEVEL/.
-handoff: views-dce_channel views-fatimar_dce
+handoff-fatimar_dce: handoff-dce_channel
+
+handoff-%:
+	[ -f build/$*/6_final.odb ] && [ -f build/$*/6_final.gds ] || $(MAKE) final-$*
+	$(MAKE) -f flow/flow.mk LEVEL=$* THREADS=$(THREADS) -o build/$*/6_final.odb -o build/$*/6_final.gds handoff
 
 early: place-dce_channel synth-fatimar_dce
 	$(SIGNOFF) run signoff/dce_channel.toml --early build/dce_channel/3_place.odb --out build/signoff/early_dce_channel
@@ -95,6 +100,7 @@ check-floorplan: place-dce_channel
 # earlier one fails, and the target fails if any did.
 signoff:
 	status=0; \
+	$(MAKE) final-dce_channel final-fatimar_dce || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(SIGNOFF) run signoff/dce_channel.toml || status=1; \
 	$(SIGNOFF) run signoff/fatimar_dce.toml || status=1; \
@@ -103,7 +109,8 @@ signoff:
 
 # The project's own checks on the final layouts, each also seen to fail on
 # its bad case. The top's scan simulation takes most of an hour, and flat
-# timing about 25 minutes.
+# timing about 25 minutes. The hand-off SDC check runs in make handoff, and
+# its selftest here.
 CHANNEL_FINAL := build/dce_channel/6_final.odb
 TOP_FINAL     := build/fatimar_dce/6_final.odb
 
@@ -119,6 +126,7 @@ own-checks:
 	tests/scan/run.sh $(TOP_FINAL) $(CHANNEL_FINAL) || status=1; \
 	tests/flat/run.sh || status=1; \
 	tests/flat/run.sh --selftest || status=1; \
+	tests/handoff/run.sh --selftest build/dce_channel || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -59,7 +59,7 @@ $(LOG_DIR) $(BUILD_DIR)/reports:
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan place tree cts grt route eco patch final abstract pictures check clean_level
+.PHONY: synth floorplan place tree cts grt route eco patch final abstract handoff pictures check clean_level
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -205,6 +205,61 @@ $(BUILD_DIR)/$(LEVEL)_latency.txt: $(BUILD_DIR)/$(LEVEL)_slow.lib
 
 $(BUILD_DIR)/$(LEVEL)_%.lib: $(STAMP_DIR)/abstract.sha $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)
 	CORNERS=$* ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEW=lib $(OPENROAD_RUN) -log $(LOG_DIR)/abstract_$*.log flow/abstract.tcl > $(LOG_DIR)/abstract_$*.out
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Read from the final database and the files written beside it. The
+# Makefile's handoff target names 6_final.odb and 6_final.gds with -o, so
+# that the views never rerun the stages before them. ASAP7 has one set of
+# extraction rules, so each corner's SPEF is the final extraction.
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_SPEFS   := $(foreach corner,$(HANDOFF_CORNERS),$(BUILD_DIR)/$(LEVEL)_$(corner).spef)
+HANDOFF_SDCS    := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(BUILD_DIR)/$(LEVEL)_$(mode)_$(corner).sdc))
+HANDOFF_CHECK   := $(BUILD_DIR)/reports/handoff_sdc.txt
+
+handoff: $(BUILD_DIR)/6_final.gds abstract $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(BUILD_DIR)/$(LEVEL)_pins.txt $(HANDOFF_CHECK)
+
+$(eval $(call stage_inputs,handoff,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/handoff.tcl flow/load.tcl \
+                                   flow/clock_gate_lib.awk $(SDC) /opt/signoff/sdc.tcl $(PARTITION_VIEWS)))
+$(eval $(call stage_inputs,pins,$(BUILD_DIR)/6_final.odb flow/pin_order.tcl))
+
+$(BUILD_DIR)/$(LEVEL)_%.spef: $(BUILD_DIR)/6_final.spef
+	ln -f $< $@
+
+# The constraints are read on the kit's Liberty with the clock gates' fall
+# arc made unconditional, so that shift mode times the gated clocks.
+GATE_LIB_DIR := $(BUILD_DIR)/lib_gate
+GATE_LIBS    := $(subst $(LIB_DIR),$(GATE_LIB_DIR),$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS))
+
+define gate_lib
+	@mkdir -p $(dir $@)
+	@case $(notdir $@) in \
+	  *_SEQ_*) awk -f flow/clock_gate_lib.awk $< > $@.part && mv $@.part $@ ;; \
+	  *)       ln -f $< $@ ;; \
+	esac
+endef
+
+$(GATE_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib flow/clock_gate_lib.awk
+	$(gate_lib)
+$(GATE_LIB_DIR)_typical/%.lib: $(LIB_DIR)_typical/%.lib flow/clock_gate_lib.awk
+	$(gate_lib)
+$(GATE_LIB_DIR)_fast/%.lib: $(LIB_DIR)_fast/%.lib flow/clock_gate_lib.awk
+	$(gate_lib)
+
+# One session for each mode and corner, as in sign-off.
+$(BUILD_DIR)/$(LEVEL)_%.sdc: $(STAMP_DIR)/handoff.sha $(GATE_LIBS) | $(LOG_DIR)
+	LIB_DIR=$(GATE_LIB_DIR) CORNERS=$(lastword $(subst _, ,$*)) MODE=$(firstword $(subst _, ,$*)) \
+	  $(OPENROAD_RUN) -log $(LOG_DIR)/handoff_$*.log flow/handoff.tcl > $(LOG_DIR)/handoff_$*.out
+
+$(BUILD_DIR)/$(LEVEL)_pins.txt: $(STAMP_DIR)/pins.sha
+	$(OPENROAD) -no_init -no_splash -exit -log $(LOG_DIR)/pin_order.log flow/pin_order.tcl > $(LOG_DIR)/pin_order.out
+
+# Every SDC read back on the netlist and SPEF in a fresh session.
+$(HANDOFF_CHECK): $(HANDOFF_SDCS) $(HANDOFF_SPEFS) $(BUILD_DIR)/6_final.v tests/handoff/run.sh tests/handoff/check.tcl flow/clock_gate_lib.awk \
+                  $(PARTITION_VIEWS) | $(BUILD_DIR)/reports
+	tests/handoff/run.sh $(BUILD_DIR) $(if $(PARTITION_VIEWS),build/$(PARTITION)) > $@.part; \
+	  status=$$?; cat $@.part; [ $$status -eq 0 ] && mv $@.part $@
 
 # Every mode's constraints on the placed level, then the floorplan and scan
 # targets. A constraint that matches nothing leaves a warning in the log.
