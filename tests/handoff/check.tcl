@@ -48,25 +48,20 @@ foreach category $categories {
 }
 
 # ----------------------------------------------------------------------------
-# Slack
+# Slack of each path group
 # ----------------------------------------------------------------------------
-foreach {label from to} [list all {} {} inputs [all_inputs] {} outputs {} [all_outputs]] {
+foreach group [lsort [sta::path_group_names]] {
     foreach side {max min} {
-        set options [list -path_delay $side -group_path_count 1]
-        if {$from ne ""} {
-            lappend options -from $from
-        }
-        if {$to ne ""} {
-            lappend options -to $to
-        }
         set worst ""
-        foreach end [find_timing_paths {*}$options] {
-            set slack [get_property $end slack]
-            if {$worst eq "" || $slack < $worst} {
+        foreach pin [sta::endpoints] {
+            set slack [sta::endpoint_slack $pin $group $side]
+            if {$slack < 1e20 && ($worst eq "" || $slack < $worst)} {
                 set worst $slack
             }
         }
-        puts [format "slack %-7s %s %s" $label $side [expr {$worst eq "" ? "none" : [format %.2f $worst]}]]
+        if {$worst ne ""} {
+            puts [format "slack %-12s %s %.2f" [string map {" " _} $group] $side $worst]
+        }
     }
 }
 puts "end check"
