@@ -64,22 +64,72 @@ set sdc    $build_dir/${level}_${mode}_$corner.sdc
 set output [open $sdc.part w]
 puts $output "# $level, $mode mode, $corner corner: written from 6_final.odb with its SPEF"
 puts $output "# Times in ps and capacitances in fF. Port delays count from each clock's"
-puts $output "# ideal edge at the clock port and hold that corner's clock arrival."
+puts $output "# ideal edge at the clock port and hold that corner's clock arrival. A bound"
+puts $output "# into an output port is less the same arrival as the port's output delay."
 puts $output "set_units -time ps -capacitance fF"
+
+# A bounded path into an output port is timed against the port's output
+# delay alone, without the reference arrival. So each set_max_delay or
+# set_min_delay whose -to names such ports is written once for each port,
+# with the arrival that left its output delay taken off the bound too.
+set bound_pattern {^set_(max|min)_delay (.*) -to (\[get_ports \{[^\}]+\}\]|\[list (?:\[get_ports \{[^\}]+\}\] ?)+\]) (-?[0-9.]+)$}
+set output_arrivals [dict create]
+set bounded  [dict create]
 set resolved 0
+set bounds   0
 while {[gets $input line] >= 0} {
-    if {[string first -reference_pin $line] < 0} {
-        puts $output $line
+    set command $line
+    while {[string index $command end] eq "\\" && [gets $input next] >= 0} {
+        append command \n $next
+    }
+    set flat [regsub -all {\\\n\s*} $command { }]
+
+    if {[regexp $bound_pattern $flat -> side prefix targets bound]} {
+        incr bounds
+        set ports {}
+        foreach {words port} [regexp -all -inline {get_ports \{([^\}]+)\}} $targets] {
+            lappend ports $port
+        }
+        set arrivals {}
+        foreach port $ports {
+            set arrival 0.0
+            if {[dict exists $output_arrivals $port $side]} {
+                set arrival [lsort -unique [dict get $output_arrivals $port $side]]
+                if {[llength $arrival] != 1} {
+                    error "handoff: $port has output delays from several reference arrivals: $arrival"
+                }
+            }
+            lappend arrivals $arrival
+        }
+        if {[lsort -unique $arrivals] eq "0.0"} {
+            puts $output $command
+            continue
+        }
+        foreach port $ports arrival $arrivals {
+            puts $output [format "set_%s_delay %s -to \[get_ports {%s}\] %.4f" $side $prefix $port [expr {$bound - $arrival}]]
+            dict set bounded $port $side 1
+        }
         continue
     }
-    if {![regexp $pattern $line -> command delay clock flags reference ports]} {
-        error "handoff: unexpected line from write_sdc: $line"
+    if {[regexp {^set_(max|min)_delay } $flat]} {
+        incr bounds
+    }
+
+    if {[string first -reference_pin $flat] < 0} {
+        puts $output $command
+        continue
+    }
+    if {![regexp $pattern $flat -> command_name delay clock flags reference ports]} {
+        error "handoff: unexpected line from write_sdc: $command"
+    }
+    if {$bounds} {
+        error "handoff: a port delay after the path bounds: $command"
     }
     # A delay written once serves both sides, and gets one line for each.
     set has_min [expr {[lsearch -exact $flags -min] >= 0}]
     set has_max [expr {[lsearch -exact $flags -max] >= 0}]
     if {$has_min && $has_max} {
-        error "handoff: -min and -max on one line: $line"
+        error "handoff: -min and -max on one line: $command"
     } elseif {$has_min} {
         set sides min
     } elseif {$has_max} {
@@ -88,18 +138,35 @@ while {[gets $input line] >= 0} {
         set sides {min max}
         set flags "-min $flags"
     }
+    regexp {get_ports \{([^\}]+)\}} $ports -> port
     foreach side $sides {
         set arrival [reference_arrival $reference $clock $side]
-        set value [expr {$command eq "set_input_delay" ? $delay + $arrival : $delay - $arrival}]
+        if {$command_name eq "set_input_delay"} {
+            set value [expr {$delay + $arrival}]
+        } else {
+            set value [expr {$delay - $arrival}]
+            dict lappend output_arrivals $port $side [format %.4f $arrival]
+        }
         set side_flags [regsub -- {-m(in|ax) } $flags "-$side "]
-        puts $output [format "%s %.4f -clock \[get_clocks {%s}\] %s%s" $command $value $clock $side_flags $ports]
+        puts $output [format "%s %.4f -clock \[get_clocks {%s}\] %s%s" $command_name $value $clock $side_flags $ports]
     }
     incr resolved
 }
 close $input
 close $output
 file delete $raw
-puts "handoff: $resolved port delays resolved in [file tail $sdc]"
+puts "handoff: $resolved port delays resolved in [file tail $sdc], [dict size $bounded] ports in bounds"
+
+# A port that ends a bounded path from an exception without it in -to would
+# lose its bound by the arrival.
+dict for {port sides} $output_arrivals {
+    foreach side {max min} {
+        set slack [sta::endpoint_slack [sta::find_pin $port] "path delay" $side]
+        if {$slack < 1e20 && ![dict exists $bounded $port $side]} {
+            error "handoff: $port ends a bounded path whose -to does not name it"
+        }
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Slack under the project constraints
