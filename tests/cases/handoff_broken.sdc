@@ -1,11 +1,12 @@
 # ============================================================================
-# handoff_broken.sdc : partition constraints with three faults
+# handoff_broken.sdc : partition constraints with four faults
 # ============================================================================
 
 # The faults, each of which the read-back check must report:
 #   mem_phase is misspelled, so its delay matches no port;
 #   the line response outputs have no output delay, so they are unconstrained;
-#   the file ends in the middle of a command, as a truncated copy would.
+#   the file ends in the middle of a command, as a truncated copy would;
+#   the budgets are round figures, not the project's, so the slack differs.
 set_units -time ps -capacitance fF
 
 create_clock -name clk_mem  -period 909   [get_ports {clk_mem}]

@@ -7,7 +7,8 @@
 #   tests/handoff/run.sh build/fatimar_dce build/dce_channel
 #   tests/handoff/run.sh --selftest build/dce_channel
 # Each mode and corner gets a fresh OpenSTA session that reads only hand-off
-# files and the kit's Liberty: the netlist, the corner's SPEF and the SDC.
+# files and the kit's Liberty (the netlist, the corner's SPEF and the SDC),
+# and its slack is held to the writing session's.
 
 set -u
 
@@ -70,12 +71,15 @@ liberty() {
 # ----------------------------------------------------------------------------
 # One session per SDC
 # ----------------------------------------------------------------------------
-# Every setup category must be empty, as in sign-off. A session that ends
-# before its last line, or a count that is missing, fails.
+# Every setup category must be empty, as in sign-off, and the worst setup
+# and hold slack of each path group must equal, within 0.01 ps, what the
+# writing session found under the project's constraints. A session that
+# ends before its last line, or a count that is missing, fails.
 check() {
-  local sdc=$1 corner=$2 name=$3 file libs
+  local sdc=$1 corner=$2 name=$3 project=$4 file libs
   local log=$out/$name.log
   libs=$(liberty "$corner") || { echo "FAIL handoff.sdc $name: no Liberty for $corner"; return 1; }
+  grep -q "^slack " "$project" 2> /dev/null || { echo "FAIL handoff.sdc $name: no slack figures in $project"; return 1; }
   for file in $libs "$level_dir/6_final.v" "$level_dir/${level}_$corner.spef" "$sdc"; do
     [ -s "$file" ] || { echo "FAIL handoff.sdc $name: $file not found"; return 1; }
   done
@@ -83,6 +87,8 @@ check() {
     sta -no_init -no_splash -threads "$threads" -exit tests/handoff/check.tcl > "$log" 2>&1
   local status=$?
   awk -v name="$name" -v status=$status '
+    FNR == NR { if ($1 == "slack") project[$2 " " $3] = $4; next }
+    /^slack +[^ ]+ +(max|min) +-?[0-9.]+$/ { readback[$2 " " $3] = $4; next }
     /^begin read_sdc$/ { reading = 1; begun = 1; next }
     /^end read_sdc$/   { reading = 0; read_end = 1; next }
     reading && /not found/ { unmatched++; print "  " $0; next }
@@ -105,18 +111,27 @@ check() {
         summary = summary " " category "=" counts[category]
         if (counts[category] != 0) faults = faults " " category "=" counts[category]
       }
+      for (key in project) {
+        split(key, words, " ")
+        if (!(key in readback)) { faults = faults " slack_" words[1] "_" words[2] "=missing"; continue }
+        difference = readback[key] - project[key]
+        if (difference > 0.01 || difference < -0.01)
+          faults = faults " slack_" words[1] "_" words[2] "=" readback[key] "/" project[key]
+      }
+      for (key in readback) if (!(key in project)) faults = faults " slack_" key "=extra"
       if (faults != "") { print "FAIL handoff.sdc " name faults; exit 1 }
-      print "PASS handoff.sdc " name " unmatched=0" summary
-    }' "$log"
+      print "PASS handoff.sdc " name " unmatched=0" summary " slack_groups=" length(project)
+    }' "$project" "$log"
 }
 
 if [ $selftest -eq 1 ]; then
   [ "$level" = dce_channel ] || fail "selftest: the broken case is written for dce_channel"
-  check tests/cases/handoff_broken.sdc slow broken | tee "$out/verdict.log"
+  check tests/cases/handoff_broken.sdc slow broken "$level_dir/logs/handoff_func_slow.out" | tee "$out/verdict.log"
   grep -q "^FAIL handoff.sdc broken .*unmatched=[1-9]" "$out/verdict.log" || fail "selftest: a misspelled port passed"
   grep -q "^FAIL handoff.sdc broken .*unconstrained_endpoints=[1-9]" "$out/verdict.log" || fail "selftest: outputs without a delay passed"
   grep -q "^FAIL handoff.sdc broken .*unparsed=1" "$out/verdict.log" || fail "selftest: a truncated line passed"
-  echo "PASS handoff.selftest a misspelled port, outputs without a delay and a truncated line fail"
+  grep -q "^FAIL handoff.sdc broken .*slack_clk_mem_max=-\?[0-9]" "$out/verdict.log" || fail "selftest: budgets other than the project's passed"
+  echo "PASS handoff.selftest a misspelled port, outputs without a delay, a truncated line and other budgets fail"
   exit 0
 fi
 
@@ -124,7 +139,8 @@ fi
 status=0
 for mode in func shift; do
   for corner in slow typical fast; do
-    check "$level_dir/${level}_${mode}_$corner.sdc" "$corner" "${level}_${mode}_$corner" || status=1
+    check "$level_dir/${level}_${mode}_$corner.sdc" "$corner" "${level}_${mode}_$corner" \
+      "$level_dir/logs/handoff_${mode}_$corner.out" || status=1
   done
 done
 [ $status -eq 0 ] || fail "$level"
