@@ -28,15 +28,12 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # A port delay with -reference_pin counts from the clock's arrival at that
 # register, late for -max and early for -min, at either end of the path.
-# The same delay from the clock's ideal edge is the budget plus that arrival
-# for an input, and the budget less it for an output.
-proc reference_arrival {pin_name clock_name side} {
-    set pin [sta::find_pin $pin_name]
-    if {$pin eq "NULL"} {
-        error "handoff: reference pin $pin_name not found"
-    }
-    set clock [sta::find_clock $clock_name]
-    set edge_time [$clock time rise]
+# Without it, a delay counts from the clock's edge and, for a generated
+# clock, from its insertion at its own pin: late for an input's -max and an
+# output's -min, early otherwise. The written delay is the budget plus the
+# difference at an input, and less it at an output.
+proc clock_arrival {pin clock_name side} {
+    set edge_time [[sta::find_clock $clock_name] time rise]
     set arrivals {}
     set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
     while {[$paths has_next]} {
@@ -47,9 +44,26 @@ proc reference_arrival {pin_name clock_name side} {
     }
     $paths finish
     if {![llength $arrivals]} {
-        error "handoff: no propagated $clock_name rise arrival at $pin_name"
+        error "handoff: no propagated $clock_name rise arrival at [get_full_name $pin]"
     }
     return [sta::time_sta_ui [tcl::mathfunc::$side {*}$arrivals]]
+}
+
+proc reference_shift {command reference_name clock_name side} {
+    set reference [sta::find_pin $reference_name]
+    if {$reference eq "NULL"} {
+        error "handoff: reference pin $reference_name not found"
+    }
+    set clock [get_clocks $clock_name]
+    set insertion_side $side
+    if {$command eq "set_output_delay"} {
+        set insertion_side [expr {$side eq "max" ? "min" : "max"}]
+    }
+    set insertion 0.0
+    if {[get_property $clock is_generated]} {
+        set insertion [clock_arrival [lindex [get_property $clock sources] 0] $clock_name $insertion_side]
+    }
+    return [expr {[clock_arrival $reference $clock_name $side] - $insertion}]
 }
 
 # The arrivals are read from the timing graph, so it is brought up to date
@@ -140,7 +154,7 @@ while {[gets $input line] >= 0} {
     }
     regexp {get_ports \{([^\}]+)\}} $ports -> port
     foreach side $sides {
-        set arrival [reference_arrival $reference $clock $side]
+        set arrival [reference_shift $command_name $reference $clock $side]
         if {$command_name eq "set_input_delay"} {
             set value [expr {$delay + $arrival}]
         } else {
