@@ -22,14 +22,44 @@ SDC, func and shift modes  yes          yes
 pin order                  yes          yes
 =========================  ===========  ===========
 
-``make handoff`` writes them under ``build/LEVEL/``: ``6_final.gds``, ``6_final.v``, ``6_final.spef``, ``LEVEL.lef`` and
-one Liberty view for each corner (``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``), each written in a
-session with that corner alone and from constraints without a driving cell. The SDC of each mode is
-``constraints/LEVEL_func.sdc`` and ``constraints/LEVEL_shift.sdc``.
+``make handoff`` writes them under ``build/LEVEL/`` from the level's final database (``6_final.odb``) and the files
+written beside it. A level without a final database goes through the flow first. Otherwise the database and GDS are
+taken as they are (``make final-LEVEL`` brings them up to date), and a view is written again when its sources change.
+The files are the following.
 
-The pin orders are written by the floorplan step of the flow, which places every pin by query from the data flow.
-The edges are given in the Fatimar-DCE interface specification, section 1. The controller link pins of channel N lie
-on the south edge below partition N in the same bit order as the partition's own south pins.
+=========================  ==================================================================
+View                       File
+=========================  ==================================================================
+GDS, with filler cells     ``6_final.gds``
+netlist                    ``6_final.v``, and ``6_final_power.v`` with supply pins
+SPEF                       ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+SDC                        ``LEVEL_MODE_CORNER.sdc`` for the modes func and shift at each corner
+LEF abstract               ``LEVEL.lef``
+Liberty timing model       ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+pin order                  ``LEVEL_pins.txt``
+=========================  ==================================================================
+
+The kit has no metal fill and one set of extraction rules, so the three SPEF files hold the same parasitics. Each
+SDC is plain SDC in ps and fF, written from the project's constraints in a session with that corner alone. A port
+delay counts from its clock's edge (for the top's clk_ctl and clk_far, from their insertion at the test clock mux) and
+includes that corner's clock arrival at the register nearest the mean, late for ``-max`` and early for ``-min``, so
+each file serves its own corner. A path bound into an output port (the reset-gated ``dn_valid`` and ``up_credit``
+outputs) is lowered by the same arrival as the port's output delay, because the bound is timed against the output
+delay alone. Every SDC is read back on the netlist and SPEF in a fresh OpenSTA session, which must find every name,
+no unconstrained endpoint and no other setup warning, and the same worst setup and hold slack in each path group as
+the project's constraints, within 0.01 ps.
+
+The Liberty views are written from the func mode's constraints without a driving cell, each in a session with that
+corner alone. scan_en is held at 0 there, so scan_en and scan_mode have no arcs and the shift paths are not in the
+views. In the partition's views scan_in and scan_out keep the setup, hold and delay of the chains' end registers
+against their func clocks. The top's views lack most of the host and far memory port timing. These ports are
+timed on clk_ctl and clk_far, which are generated inside the block, and write_timing_model gave arcs to only 9 of
+their 2,290 pins on R035 (host_req_valid and host_req_addr[9:2]).
+
+The pin order gives each pin's edge, layer, order along the edge and centre, as placed by
+``flow/floorplan_LEVEL.tcl``. The edges are given in the Fatimar-DCE interface specification, section 1. The
+controller link pins of channel N lie on the south edge below partition N in the same bit order as the partition's
+own south pins.
 
 ========
 2 Clocks

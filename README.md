@@ -97,8 +97,11 @@ Closed:
   placement, clock trees, repair after the tree, global and detailed routing,
   a repair stage on the routed database, a patch stage that splits wide nets
   over the slew limit and takes surplus hold buffers out of failing input
-  paths, fill, GDS, netlist, SPEF and one Liberty view per corner
-  (`make handoff`). Stages rebuild when the content of their inputs changes.
+  paths, fill, GDS, netlist and SPEF. Stages rebuild when the content of
+  their inputs changes.
+- The hand-off views of both levels (`make handoff`): netlists, SPEF and
+  Liberty for each corner, LEF, pin order, and plain SDC for each mode and
+  corner, read back in OpenSTA on the netlist and SPEF.
 - The partition signs off (R037).
 - Both levels routed to GDS with no routing violation (R037, R035).
 - Flat timing of both levels runs in every mode and corner (`tests/flat`).
@@ -226,7 +229,10 @@ settings in `tests/cases/`.
 
 Other targets: `make model` (Murphi models), `make synth-LEVEL`,
 `make place-LEVEL`, `make final-LEVEL` (LEVEL is `dce_channel` or
-`fatimar_dce`), `make handoff` (both levels to GDS with their views),
+`fatimar_dce`), `make handoff` (the hand-off views of both levels from
+their final databases, listed in the integration notes, section 1; a level
+without a final database goes through the flow first, and
+`make final-LEVEL` brings one up to date),
 `make own-checks` and `make signoff` (everything from a clean checkout, then
 the sign-off of both levels and the project's own checks). Results go to
 `build/`, which may be a link to a cache folder.
