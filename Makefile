@@ -69,15 +69,15 @@ final-%:
 	$(MAKE) -f flow/flow.mk LEVEL=$* THREADS=$(THREADS) final
 
 # Hand-off views of both levels under build/LEVEL/, from each level's final
-# database. A level without one goes through the flow first. Otherwise its
-# database and GDS are taken as they are (make final-LEVEL brings them up to
-# date), and the views are rebuilt when their content changes.
+# database, which make final-LEVEL brings up to date first (a stage reruns
+# only when the content of its inputs changed). The views are rebuilt when
+# their own inputs change.
 handoff: handoff-dce_channel handoff-fatimar_dce
 
 handoff-fatimar_dce: handoff-dce_channel
 
 handoff-%:
-	[ -f build/$*/6_final.odb ] && [ -f build/$*/6_final.gds ] || $(MAKE) final-$*
+	$(MAKE) final-$*
 	$(MAKE) -f flow/flow.mk LEVEL=$* THREADS=$(THREADS) -o build/$*/6_final.odb -o build/$*/6_final.gds handoff
 
 early: place-dce_channel synth-fatimar_dce
