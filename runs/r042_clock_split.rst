@@ -171,7 +171,7 @@ The SRAM clock taps of R044 took the clk_mem entry buffer for four mask
 SRAMs, 177 to 255 um away, with 21 to 23 delay stages each, since the entry is
 the earliest buffer of the clk_mem tree. Their branches loaded the entry, and
 the top's register means moved from 646 to 654 ps before the taps to 661 to
-678 ps after them (clk_far, clk_ctl, clk_mem). d8ee58d leaves the entry out of
+678 ps after them (clk_far, clk_ctl, clk_mem). 91f2df7 leaves the entry out of
 the taps; R044 does not have it.
 
 After the tree the top's registers lie 60 to 70 ps after the partitions'.
@@ -217,6 +217,42 @@ placement parasitics) read the result after both sessions:
   417.7 and 419.8 ps, so the root delay's LVT stages against the divider and
   the SLVT tree move the balance by about 14 ps between the corners
   (review finding CK-3).
+
+Global routing (65 minutes, 16 extra iterations) ended with no overflow. The
+stage's own report, with both corners loaded, and the repair on the global
+routes (82624f5's step, slow corner alone), WNS in ps / TNS in ns:
+
+====================  ==================  ==================  ==================
+Figure                R040                R044, before        R044, after repair
+====================  ==================  ==================  ==================
+setup clk_mem         -197.8 / -76.30     -139.2 / -101.34    -139.2 / -101.49
+setup clk_ctl         -59.3               -110.5 / -8.12      -110.3 / -7.88
+setup path delay      -305.0              -109.2 / -3.81      -78.6 / -0.21
+hold clk_ctl          -59.1               not timed           -29.5 / -0.10
+hold clk_ring         -118.2              not timed           -242.9 / -1.41
+slew and capacitance  781 to 9            412                 6
+cells                 70,125              65,945              66,582
+====================  ==================  ==================  ==================
+
+The clk_mem total is mostly the controller inputs of all four partitions, whose
+budget counts from the top's own mean arrival (section 3 above), and the
+clk_ctl figure carries the fast session's cost that ``setup_recover.tcl`` now
+repairs. R044 is not routed further: setup on the global routes is far from the
+30 ps at which detailed routing is worth its time.
+
+A trial of the tree stage alone on R044's placement with the flow of 91f2df7
+(the SRAM taps pass the entry) put the register means at 667.0 (clk_mem), 660.8
+(clk_ctl) and 655.4 ps (clk_far), 6 to 11 ps earlier than R044: the entry's
+load was not the main cause of the rise after the taps; the last levelling of
+the leaves to their 75th percentile is. (The commit before it, d8ee58d, stopped
+the walk at the entry and found no tree buffer for the mask SRAMs.)
+
+The route map of R044's global routes:
+
+.. image:: img/fatimar_dce_r044_route_map.png
+
+It shows the same band as R040's below: 1,064 detoured nets, 518 of them with
+their pins' centre within 10 um above the partitions' top edge.
 
 4 Routes in the band above the partitions (R040)
 ================================================

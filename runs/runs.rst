@@ -58,6 +58,7 @@ R040  fatimar_dce   3b364e0      global route    clk_mem -198, clk_ctl -59    -7
 R041  fatimar_dce   3915f19      placement       clk_mem -23, clk_ctl +10     -0.28     not run   not run     n/a    8,528
 R042  dce_channel   219c2ab      patch, views    clk_mem -10, clk_ctl +15     -0.02     +4.6      0           0      5,028
 R043  fatimar_dce   scratch      clock tree      see r042_clock_split         n/a       n/a       not run     n/a    n/a
+R044  fatimar_dce   500514a      global route    clk_mem -139, clk_ctl -110   -109.58   -242.9    0           n/a    9,890
 R045  dce_channel   de6b220      patch, views    clk_mem +16, clk_ctl +16     0         +5.3      0           0      5,028
 ====  ============  ===========  ==============  ===========================  ========  ========  ==========  =====  =========
 
@@ -70,7 +71,9 @@ R002), ``r005_top_place.rst`` (R003, R005, R006), ``r007_channel_route.rst``
 ``r032_top_tracker_split.rst`` (R032, R034), ``r035_top_tree.rst`` (R035, R036) and ``r037_channel_patch.rst``
 (R037); R038 is recorded in ``r035_top_tree.rst`` too, and R039 to R041 in
 ``r039_top_sessions.rst``, and R042 to R044 in ``r042_clock_split.rst``. R042's figures are the flow's own final
-report, R045's its sign-off's; R043 is the tree stage alone on R040's placement in a scratch clone. R039 continues from R038's tree database and R040
+report, R045's its sign-off's; R043 is the tree stage alone on R040's placement in a scratch clone. R044
+ran from synthesis on R042's routed views (placement and tree on c8a1038's and d3ed6d4's flow, sessions on
+500514a's); its timing is after the repair on the global routes, slow corner alone, and its hold figure is clk_ring's. R039 continues from R038's tree database and R040
 from R038's placement; their timing is on their global routes' parasitics with
 the slow corner alone, R040's after the repair on the global routes (82624f5's
 step, run on the stage's database). R041 is a placement at four threads in a

@@ -53,7 +53,7 @@ the bench run on the commit given.
 | fatimar_dce hold, routed | no negative slack | func SS -89.7 ps, TT -84.2 ps, FF -82.6 ps (2,992 endpoints; host and far inputs, partition responses, scan links, SRAM write data); shift SS -367 ps; no hold repair at the top | R035 |
 | fatimar_dce slew and capacitance | Liberty's limits | 1,627 pins over the slew limit at SS (worst 1.595 ns), 123 over capacitance; 470 and 422 slew pins at TT and FF | R035 |
 | fatimar_dce setup, placed | within about 5% of each period | clk_mem -26.3 ps (2.9%, TNS -0.18 ns), clk_ctl +10.0 ps, clk_far +433.2 ps (54,798 cells); R038: clk_mem -37.8 ps | R044 (ffb1647's RTL), R038 |
-| fatimar_dce global route | no negative slack | R040 on its guides' parasitics, slow corner, after the repair on the global routes (781 slew and capacitance violations to 9): setup clk_mem -197.8 ps (TNS -76.30 ns), clk_ctl -59.3 ps, path delay group -305.0 ps; hold -59.1 ps (clk_ctl), -118.2 ps (clk_ring). R039 without that repair: clk_mem -296.5 ps, 660 slew violations | R040 (3b364e0 with 82624f5's repair step), R039 (5db643c) |
+| fatimar_dce global route | no negative slack | R044 on its guides' parasitics, slow corner, after the repair on the global routes (412 slew and capacitance violations to 6): setup clk_mem -139.2 ps (TNS -101.49 ns, mostly the controller inputs, whose budget counts from the top's mean arrival 80 ps after the partitions' registers), clk_ctl -110.3 ps, path delay group -78.6 ps; hold -29.5 ps (clk_ctl), -242.9 ps (clk_ring); 0 overflow. R040: clk_mem -197.8 ps, clk_ctl -59.3 ps, path delay -305.0 ps | R044 (500514a), R040 |
 | fatimar_dce after the repair sessions | no negative slack | one corner per session, placement parasitics: setup clk_mem -88.6 ps (TNS -48.88 ns), clk_ctl -11.7 ps; hold mended at both corners with the delay cells (64,799 cells, about 4,600 of them for hold); R040: -76.3 and -32.7 ps, 68,986 cells | R044, R040 |
 | fatimar_dce after the tree | no negative slack | before the sessions, both corners loaded: setup clk_mem -151.8 ps (TNS -68.7 ns), clk_ctl -200.4 ps (the fetch engine's fill entry into partition 3, with the top's registers 60 to 70 ps after the partition's); R038 one corner a session: clk_mem -142.0 ps, clk_ctl -154.9 ps | R044, R038 |
 | fatimar_dce power, IR drop | IR drop at most 3% | the power check passes (each partition at its own run's 5.07 mW); the figure and IR drop come with the whole run's record; R030: 112.4 mW, 1.44% | R035, R030 |
@@ -61,7 +61,7 @@ the bench run on the commit given.
 | Host throughput | >= 990 lines per 1,000 clk_ctl cycles | 998 | bench workload (eec810a, again on 7471467) |
 | One-channel throughput | >= 990 lines per 1,000 clk_ctl cycles | 999 | bench workload (eec810a, again on 7471467) |
 | Partition size | about 26,000 cells | 27,396 synthesized with scan, 30,288 routed (R037: 32,239) | R045 |
-| Top size | about 16,000 cells (limit 32,000) | 49,700 synthesized, 55,066 placed, 70,125 after the repair on the global routes | R038, R040 |
+| Top size | 50,000 cells planned (limit 100,000) | 49,707 synthesized, 54,798 placed, 66,582 after the repair on the global routes | R044 |
 | Partition utilization and outline | 52%, 2:1 | 52% sized, 58.4% routed (R037: 59.4%; a pending row); die 133.65 x 68.04 um | R045 |
 | Top channels | at most 12 um | 11.66 to 11.93 um (layout script) | R035 |
 | SLVT share | at most 28% of cells | top 8.0% and partitions 4.9% of routed cells (layout script) | R035 with R033 |
@@ -212,10 +212,18 @@ Open:
 - The top's registers lag the partitions' by 60 to 70 ps after R044's tree
   (top means 661 to 678 ps, partitions 587 to 608 ps), which costs the paths
   from the top into the partitions (R044 after the tree: clk_ctl -200.4 ps,
-  from the fetch engine into partition 3). Two mask SRAMs of R044 tapped the
-  clk_mem entry buffer through over 20 delay stages and loaded it (fixed in
-  d8ee58d, not yet run); larger sink clusters (30 sinks, 60 um) made the
-  trees slower (trial on R044's placement, not committed).
+  from the fetch engine into partition 3) and every controller input, whose
+  590 ps budget counts from the top's own mean arrival (R044 on its global
+  routes: clk_mem -139.2 ps, TNS -101.5 ns; review finding CK-1). Four mask
+  SRAMs of R044 tapped the clk_mem entry buffer through over 20 delay stages
+  (fixed in 91f2df7: a tree-stage trial then put the top's means 6 to 11 ps
+  earlier); larger sink clusters (30 sinks, 60 um) made the trees slower
+  (trial, not committed). The last levelling of the top's leaves to their
+  75th percentile sets the rest.
+- The top's fast hold session placed 3,612 delay cells without the slow
+  corner in view and took clk_ctl from -11.7 to -92.9 ps at the pending table
+  (R044); the slow-corner sizing step added after it (b71d912) brought that
+  to -31.0 ps on a copy of R044's database. Not yet in a full run.
 - `tests/assert/run.sh --selftest` fails, on c0022f1 as on 1e85b6f: in the
   copy whose host port leaves the retained entry out of
   lookup_next_address, a_current_address fires first in all 12 runs, and
