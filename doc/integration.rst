@@ -376,8 +376,8 @@ specification, section 1. The controller link pins of channel N lie on the south
 bit order as the partition's own south pins, and clocks, resets and scan pins lie in the channel between partitions 1
 and 2. Both levels put their pins on M5 on the north and south edges and on M4 on the west and east edges, and the
 partition moves every second pin of an edge to M3 where the pins would stand closer than 0.096 um. ``make handoff``
-writes the pin positions of each level into its LEF abstract (``build/LEVEL/LEVEL.lef``) and its DEF
-(``build/LEVEL/6_final.def``). It writes no pin order file of its own at this commit.
+writes the pin order of each level (``build/LEVEL/LEVEL_pins.txt``, section 1) from the final database, besides the
+pin positions in its LEF abstract and DEF.
 
 ======================
 9 Rebuilding the views
@@ -428,8 +428,9 @@ open, with the latest figure of each.
 +--------------------------------+----------------------------------------------------------------+------------------+
 | clock pin slew                 | 474 of 11,645 pins over 60 ps at TT, worst 134.7 ps            | R035             |
 +--------------------------------+----------------------------------------------------------------+------------------+
-| clock insertion                | partition flops 677 to 716 ps against 595 ps, port registers   | R035             |
-|                                | not measured against their window (section 2.2)                |                  |
+| clock insertion                | partition flops 587 to 608 ps after the tree (R035 routed: 677 | R044, R035       |
+|                                | to 716 ps); the top's registers at means of 661 to 678 ps,     |                  |
+|                                | beyond the port window (section 2.2)                           |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
 | phase_ctl output               | output setup -52.7 ps                                          | R035             |
 +--------------------------------+----------------------------------------------------------------+------------------+
@@ -438,7 +439,8 @@ open, with the latest figure of each.
 |                                | R040 carries (placement parasitics): hold -24.3 ps, removal    |                  |
 |                                | +37.0 ps                                                       |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
-| detailed routing               | 435 violations after six iterations, still running             | R040             |
+| detailed routing               | the top on the frozen RTL is not routed: R044 stops at global  | R044             |
+|                                | routing with setup -139.2 ps (clk_mem) and -110.3 ps (clk_ctl) |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
 | partition layout in the top    | the routed top holds R033's partition, and the top runs on     | R035, R038 to    |
 |                                | R037's views are not routed                                    | R041             |
@@ -447,28 +449,22 @@ open, with the latest figure of each.
 |                                | 100,000, but 70,125 after the repair on the global routes, of  |                  |
 |                                | them about 7,700 hold buffers                                  |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
-| partition utilization          | 59.4% routed against 52% within 2 points, after about 5,700    | R037             |
-|                                | hold buffers                                                   |                  |
+| partition utilization          | 58.4% routed against 52% within 2 points, with 2,752 hold      | R045             |
+|                                | delay cells                                                    |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
-| top power and IR drop          | not measured on the frozen RTL; the partition's IR drop passes | R035, R037       |
-|                                | without a recorded figure                                      |                  |
+| top power and IR drop          | not measured on the frozen RTL; the partition's IR drop is     | R035, R045       |
+|                                | 0.19% (4.65 mW)                                                |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
 | RTL comparison                 | failed on four phase registers when routed; passes on R036's   | R035, R036       |
 |                                | placed netlist after the phase register change                 |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
 | sign-off record                | no whole sign-off run of the top has written its record        | R035             |
 +--------------------------------+----------------------------------------------------------------+------------------+
-| pin order file                 | not written by ``make handoff`` (section 8)                    |                  |
-+--------------------------------+----------------------------------------------------------------+------------------+
 
-The following functional items are open as well. After a merge or eviction whose DRAM read fails, the merged line or
-far write carries the failed read's bytes and the error is reported once, and the interface specification does not yet
-say what data a failed read leaves behind. An accepted far write is reported to the tracker by its entry without its
-generation, so a stale write accepted after rst_ctl_n could release a reused entry's eviction stall early. This was
-found by reading and is not yet tested. No directed test covers a lookup in the cycle right after an allocation to the
-same location or eviction group. Flat timing reads each partition's SPEF without the wire behind each input port, so
-those loads read light. The reset and scan simulations use the kit's fakeram models, which OR a written word into the
-stored one, while the sign-off bench and the assertion run use corrected copies.
+One functional item is open as well: flat timing reads each partition's SPEF without the wire behind each input
+port, so those loads read light. What a failed DRAM read leaves in a merged line or far write is given in the
+interface specification, section 4.3, and the stale far-write acceptance after rst_ctl_n is fixed in the fetch
+engine (its generation is compared).
 
 ============
 11 Estimates

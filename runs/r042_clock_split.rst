@@ -1,6 +1,6 @@
-=====================================================================
-R042 to R044: partition hold, the insertion split and the band's routes
-=====================================================================
+=======================================================================
+R042 to R045: partition hold, the insertion split and the band's routes
+=======================================================================
 
 1 Partition hold by delay cells and stated minimum budgets (R042)
 =================================================================

@@ -70,7 +70,7 @@ R002), ``r005_top_place.rst`` (R003, R005, R006), ``r007_channel_route.rst``
 ``r024_top_sram_order.rst`` (R024 to R029), ``r030_top_route.rst`` (R030, R031),
 ``r032_top_tracker_split.rst`` (R032, R034), ``r035_top_tree.rst`` (R035, R036) and ``r037_channel_patch.rst``
 (R037); R038 is recorded in ``r035_top_tree.rst`` too, and R039 to R041 in
-``r039_top_sessions.rst``, and R042 to R044 in ``r042_clock_split.rst``. R042's figures are the flow's own final
+``r039_top_sessions.rst``, and R042 to R045 in ``r042_clock_split.rst``. R042's figures are the flow's own final
 report, R045's its sign-off's; R043 is the tree stage alone on R040's placement in a scratch clone. R044
 ran from synthesis on R042's routed views (placement and tree on c8a1038's and d3ed6d4's flow, sessions on
 500514a's); its timing is after the repair on the global routes, slow corner alone, and its hold figure is clk_ring's. R039 continues from R038's tree database and R040
