@@ -11,7 +11,33 @@
 # driving the wire to the mux (550 ps of slew in a first build). Each
 # inverter or buffer that drives a test mux becomes the strong LVT one.
 proc strengthen_clock_sources {} {
-    global clock_source_inverter clock_source_buffer clock_source_mux
+    global clock_source_inverter clock_source_buffer clock_source_mux clock_source_registers clock_divider_cell
+    global clock_gate_cells
+    if {[info exists clock_divider_cell]} {
+        foreach pattern $clock_source_registers {
+            foreach cell [get_cells -quiet $pattern] {
+                set master [get_property $cell ref_name]
+                if {$master ne $clock_divider_cell} {
+                    replace_cell $cell $clock_divider_cell
+                    puts "cts: [get_full_name $cell] $master became $clock_divider_cell"
+                }
+            }
+        }
+    }
+
+    # Clock gates
+    # The RTL's ICGx1 (RVT) took 40 to 100 ps at the slow corner between the
+    # tree and its gated subtree (R044), on every gated register's path.
+    if {[info exists clock_gate_cells]} {
+        set swapped 0
+        foreach {from to} $clock_gate_cells {
+            foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $from" *] {
+                replace_cell $cell $to
+                incr swapped
+            }
+        }
+        puts "cts: $swapped clock gates resized"
+    }
     foreach clock [all_clocks] {
         if {![get_property $clock is_generated]} {
             continue

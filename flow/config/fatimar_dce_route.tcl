@@ -62,14 +62,22 @@ set root_stage_limit    40
 set clock_source_registers {u_clock_reset.u_divide_ctl.divided_clock_reg u_clock_reset.u_divide_far.divided_clock_reg}
 
 # The test muxes' clk_mem inputs tap the root stages (tap_test_clock_inputs
-# in cts_top.tcl): six stages of 15 to 18 ps stand for the divider's 98 ps.
+# in cts_top.tcl): five stages of 15 to 18 ps stand for the SLVT divider's
+# clock to output and its inverter, about 80 ps at the slow corner.
 set test_clock_inputs     {u_clock_reset.u_mux_ctl.u_mux/B1 u_clock_reset.u_mux_far.u_mux/B1}
-set test_clock_tap_stages 6
+set test_clock_tap_stages 5
 
-# Drivers of the test muxes that make the divided clocks
-set clock_source_inverter INVx8_ASAP7_75t_SL
+# Divided clock sources
+# The LVT divider took 103 ps from clock to output at the slow corner, with
+# an INVx8 as its load (R044), ahead of every divided register. The SLVT
+# one with a small inverter takes about 70 ps.
+set clock_divider_cell    DFFASRHQNx1_ASAP7_75t_SL
+set clock_source_inverter INVx3_ASAP7_75t_SL
 set clock_source_buffer   BUFx8_ASAP7_75t_SL
 set clock_source_mux      AO22x2_ASAP7_75t_SL
+
+# Clock gates of the top, resized before the tree
+set clock_gate_cells    {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_SL}
 
 # Partition registers see clk_mem and clk_ctl at the controllers' 595 ps,
 # level with each other; the partition's own share comes from its report.
