@@ -49,10 +49,10 @@ The findings of the first review are the following.
 | DR-04 | The registers between host    | high     | Slices beside the partitions   | test=order (unloaded latency   |
 |       | and controller port add up to |          | removed, one router queue      | of write miss, write hit, read |
 |       | 6.5 clk_ctl cycles, beyond    |          | entry with the output register | hit and read miss, which fails |
-|       | the 6 allowed.                |          | midway, gearbox reads the line | over 6 clk_ctl cycles). On the |
-|       |                               |          | register while staging is      | RTL of eec810a it prints at    |
-|       |                               |          | empty.                         | most 9 clk_mem cycles against  |
-|       |                               |          |                                | 12.                            |
+|       | the 6 allowed.                |          | (placed at the bus's west end, | over 6 clk_ctl cycles). On the |
+|       |                               |          | spec 8.2), gearbox reads the   | RTL of eec810a it prints at    |
+|       |                               |          | line register while staging is | most 9 clk_mem cycles against  |
+|       |                               |          | empty.                         | 12.                            |
 +-------+-------------------------------+----------+--------------------------------+--------------------------------+
 | DR-05 | A merge completion retires    | high     | The merge completion is sent   | test=order (down credits       |
 |       | its entry before the merged   |          | only after the merged write    | withheld during a merge, then  |

@@ -234,7 +234,7 @@ clk_ctl edge that ends cycle n - 1, and edge 1 is the one at which the host port
 | cycle 2 | The SRAMs write the write-back register at the mid-cycle clk_mem edge. A lookup of the same set in this   |
 |         | cycle has read the SRAMs before that write and takes the result through the bypass of section 3.2.        |
 +---------+-----------------------------------------------------------------------------------------------------------+
-| edge 3  | The router output register, midway along the request bus, is loaded. The pending table loads the          |
+| edge 3  | The router output register, at the west end of the request bus, is loaded. The pending table loads the    |
 |         | allocation, and the eviction group sets its busy lines.                                                   |
 +---------+-----------------------------------------------------------------------------------------------------------+
 | edge 4  | The partition's line request register is loaded. The gearbox reads it directly while the staging entries  |
@@ -776,8 +776,14 @@ about 44 usable tracks per um, so a 70 um band gives about 3,080 tracks and the 
 local wiring. A band of 24 um left the buses 115% of its tracks, and the first global route of the top overflowed by
 131,841 on M2, M4 and M6. At 56 um, with the SRAM row ordered by mask word, a five-iteration global route still
 overflowed by 2,905 (run R026), in one column where the tracker's logic fills the band below the row at the
-placement density; at 70 um it overflowed by 307 (run R029). The SRAMs block only M1 to M4, so M6 over the SRAM row adds about 1,300 tracks. The
-router's output registers sit midway along the request bus.
+placement density; at 70 um it overflowed by 307 (run R029). The SRAMs block only M1 to M4, so M6 over the SRAM row adds about 1,300 tracks.
+
+The router's output registers stand at the west end of the request bus, beside its queue and the host port. Registers
+midway along the bus would carry the request twice through the west half of the band, once from the queue to the
+registers and once back to partitions 0 and 1, and that half already holds the host port, the pending table and the
+fetch engine (the route maps of runs R040 and R044 show it dense to x = 260 um and nearly empty east of 300 um). The
+bus does not need them for timing, since on run R046's placement every partition's request inputs have at least
+805 ps of setup slack on clk_ctl.
 
 The top's pins use the following share of their edges at one pin on every second track.
 
