@@ -186,6 +186,9 @@ if {[info exists leaf_level_clocks]} {
     level_clock_leaves $leaf_level_clocks $clock_source_registers $root_delay_buffer $leaf_stage_ps \
         $leaf_level_percentile $leaf_trim_rounds
 }
+if {[llength $macro_clock_pins] && [info exists clock_entry_port]} {
+    give_back_root_stages
+}
 write_db $build_dir/4_1_tree.odb
 
 set_propagated_clock [all_clocks]

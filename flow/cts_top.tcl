@@ -182,8 +182,43 @@ proc tree_buffers {net_name} {
     return $found
 }
 
+# SRAMs on clk_mem take their clock from a trunk buffer at the end of the
+# root stages, ahead of the register tree. Tapped into the tree's upper
+# levels, their drivers loaded it and put clk_mem's registers 27 ps later,
+# and the mask SRAMs of the second word, up to 293 um from their tap, came
+# 40 to 90 ps after their targets (R046).
+proc sram_trunk {target} {
+    global sram_trunk_cell sram_trunk_reserve_ps clock_entry_port
+    if {[info exists ::sram_trunk]} {
+        return $::sram_trunk
+    }
+    # The latest root stage that leaves the branches their reserve
+    set last {}
+    foreach stage [root_stage_chain $clock_entry_port] {
+        if {[pin_arrival [get_pins [$stage getName]/Y]] <= $target - $sram_trunk_reserve_ps || $last eq {}} {
+            set last $stage
+        }
+    }
+    if {$last eq {}} {
+        error "cts: no root stages on $clock_entry_port for the SRAM trunk"
+    }
+    set block [ord::get_db_block]
+    set input [[$last findITerm Y] getNet]
+    set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $sram_trunk_cell] sram_clock_trunk]
+    lassign [$last getLocation] x y
+    $trunk setLocation $x $y
+    $trunk setPlacementStatus PLACED
+    [$trunk findITerm A] connect $input
+    [$trunk findITerm Y] connect [odb::dbNet_create $block sram_clock_trunk]
+    estimate_parasitics -placement
+    puts [format "cts: SRAM trunk after %s, %.1f ps" [$last getName] [pin_arrival [get_pins sram_clock_trunk/Y]]]
+    set ::sram_trunk $trunk
+    return $trunk
+}
+
 proc attach_macro_clock_pins {macro_clock_pins} {
     global sram_clock_lead_ps sram_tap_early_ps block_pin_driver block_pin_step_um root_delay_buffer root_stage_ps
+    global sram_trunk_cell clock_entry_port
     foreach entry $macro_clock_pins {
         lassign $entry iterm net_name
         set inst [$iterm getInst]
@@ -198,6 +233,7 @@ proc attach_macro_clock_pins {macro_clock_pins} {
             error "cts: no clk_ctl registers in $unit for [$inst getName]"
         }
         set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $sram_clock_lead_ps}]
+        dict set ::sram_clock_targets [$inst getName] $target
 
         # The SRAM taps the nearest tree buffer that is early enough, through
         # a driver of its own beside that buffer, and delay stages in front of
@@ -207,7 +243,11 @@ proc attach_macro_clock_pins {macro_clock_pins} {
         set best_distance 1e30
         set earliest {}
         set earliest_arrival 1e30
-        foreach buffer [tree_buffers $net_name] {
+        set candidates [tree_buffers $net_name]
+        if {[info exists sram_trunk_cell] && $net_name eq $clock_entry_port} {
+            set candidates [list [sram_trunk $target]]
+        }
+        foreach buffer $candidates {
             set arrival [pin_arrival [get_pins [$buffer getName]/Y]]
             if {$arrival < $earliest_arrival} {
                 set earliest_arrival $arrival
@@ -239,7 +279,9 @@ proc attach_macro_clock_pins {macro_clock_pins} {
         # pin back to the driver. Unbuffered, 170 to 250 um of wire gave
         # the mask SRAMs of the second word 240 to 360 ps of clock slew at
         # the typical corner and put them up to 200 ps behind their target
-        # (R035).
+        # (R035). It runs down the SRAM's pin channel first and then along
+        # the band: along the SRAM row the repeaters landed on the macros,
+        # and were legalized far off (R046, 40 to 50 ps a step).
         set bx [ord::dbu_to_microns $bx]
         set by [ord::dbu_to_microns $by]
         set px [ord::dbu_to_microns $x0]
@@ -249,13 +291,13 @@ proc attach_macro_clock_pins {macro_clock_pins} {
         set load $pin
         for {set k 0} {$k < $repeaters} {incr k} {
             set d [expr {$k * $block_pin_step_um}]
-            set run [expr {abs($bx - $px)}]
-            if {$d <= $run} {
-                set x [expr {$px + ($bx > $px ? $d : -$d)}]
-                set y $py
+            set rise [expr {abs($by - $py)}]
+            if {$d <= $rise} {
+                set x $px
+                set y [expr {$py + ($by > $py ? $d : -$d)}]
             } else {
-                set x $bx
-                set y [expr {$py + ($by > $py ? 1 : -1) * min($d - $run, abs($by - $py))}]
+                set x [expr {$px + ($bx > $px ? 1 : -1) * min($d - $rise, abs($bx - $px))}]
+                set y $by
             }
             insert_buffer -buffer_cell $block_pin_driver -load_pins $load -buffer_name ${base}_repeater_$k \
                 -location [list $x $y]
@@ -370,6 +412,7 @@ proc buffer_clock_port {port cell} {
     # The entry feeds the root delay, so an SRAM that tapped it took over 20
     # delay stages of its own (R044). The walk passes it without tapping it.
     lappend ::tree_tap_skip ${port}_entry*
+    set ::clock_entry_net [get_full_name $entry]
     puts "cts: $port enters through ${port}_entry ($cell) at ($x, $y) um"
     return $entry
 }
@@ -658,4 +701,97 @@ proc level_clock_leaves {clocks skip_cells buffer stage_ps percentile rounds} {
         detailed_placement
         estimate_parasitics -placement
     }
+}
+
+# ----------------------------------------------------------------------------
+# Root stages given back
+# ----------------------------------------------------------------------------
+# The SRAM drivers load the tree buffers that they tap, so after the taps one
+# clock can lie a stage behind the others (R046: clk_mem registers at 630 ps,
+# clk_ctl and clk_far at 607 and 605). Its root stages nearest the tree are
+# taken out again, and its SRAM pins get delay stages back to their targets.
+proc root_stage_chain {clock} {
+    global root_delay_buffer
+    set block [ord::get_db_block]
+    set source [lindex [get_property [get_clocks $clock] sources] 0]
+    if {[llength [get_ports -quiet [get_full_name $source]]]} {
+        set net [$block findNet $::clock_entry_net]
+    } else {
+        set net [$block findNet [get_full_name [get_nets -of_objects $source]]]
+    }
+    set chain {}
+    while {$net ne "NULL"} {
+        set next {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [[$inst getMaster] getName] eq $root_delay_buffer
+                && [string match ${clock}_delay_* [$inst getName]]} {
+                set next $inst
+            }
+        }
+        if {$next eq {}} {
+            break
+        }
+        lappend chain $next
+        set net [[$next findITerm Y] getNet]
+    }
+    return $chain
+}
+
+proc remove_stage {inst} {
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+proc give_back_root_stages {} {
+    global balanced_clocks root_stage_ps root_delay_buffer
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set removed 0
+    while {$removed < 4} {
+        set means {}
+        foreach clock $balanced_clocks {
+            lappend means [list $clock [clock_mean_latency $clock]]
+        }
+        set means [lsort -real -index 1 $means]
+        lassign [lindex $means end] latest latest_mean
+        set spread [expr {$latest_mean - [lindex $means 0 1]}]
+        puts [format "cts: %s latest at %.1f ps, %.1f ps after the earliest" $latest $latest_mean $spread]
+        set chain [root_stage_chain $latest]
+        if {$spread < 0.75 * $root_stage_ps || [llength $chain] <= $::test_clock_tap_stages} {
+            break
+        }
+        remove_stage [lindex $chain end]
+        incr removed
+        estimate_parasitics -placement
+    }
+    if {!$removed} {
+        return
+    }
+    # SRAM pins back to their targets
+    dict for {cell_name target} $::sram_clock_targets {
+        set pin [get_pins $cell_name/clk]
+        set base [string map {\\ {} . _ [ _ ] _} $cell_name]_clk_back
+        lassign [[[[ord::get_db_block] findInst $cell_name] findITerm clk] getAvgXY] ok x y
+        set stages 0
+        while {$target - [pin_arrival $pin] > $root_stage_ps / 2 && $stages < 8} {
+            insert_buffer -buffer_cell $root_delay_buffer -load_pins $pin -buffer_name ${base}_$stages \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            incr stages
+            estimate_parasitics -placement
+        }
+        if {$stages} {
+            puts [format "cts: %s clock at %.1f ps after %d stages back (target %.1f ps)" $cell_name \
+                [pin_arrival $pin] $stages $target]
+        }
+    }
+    detailed_placement
 }

@@ -87,8 +87,15 @@ set block_clock_targets {clk_mem clk_mem 595 clk_ctl clk_ctl 595}
 # SRAM clock pins lead the clk_ctl registers of their unit.
 set sram_clock_lead_ps  75
 # An SRAM taps a tree buffer at least this much earlier than its target,
-# through a driver of its own.
+# through a driver of its own. Those on clk_mem tap a trunk after the root
+# stages instead.
 set sram_tap_early_ps   60
+set sram_trunk_cell     BUFx16f_ASAP7_75t_SL
+# The trunk taps the latest root stage at least this much before the SRAMs'
+# target, for the branch repeaters and a few delay stages. A BUFx16f step of
+# 80 um takes 40 to 45 ps, so the farthest mask SRAM, 325 um from the
+# trunk, needs about 220 ps (R046's placement).
+set sram_trunk_reserve_ps 250
 
 # ----------------------------------------------------------------------------
 # Routing
