@@ -116,6 +116,7 @@ HOLD_CONFIG  :=
 HOLD_CORNERS :=
 RECOVER_SCRIPT :=
 GRT_REPAIR_SCRIPT :=
+GRT_REPAIR_INPUTS :=
 else
 TREE_SCRIPT  := flow/cts_top.tcl
 HOLD_SCRIPT  := flow/hold_repair.tcl
@@ -123,6 +124,19 @@ HOLD_CONFIG  := flow/config/$(LEVEL)_hold.tcl
 HOLD_CORNERS := slow fast
 RECOVER_SCRIPT := flow/setup_recover.tcl
 GRT_REPAIR_SCRIPT := flow/grt_repair.tcl
+GRT_REPAIR_INPUTS := flow/grt_repair.tcl flow/clock_relevel.tcl
+endif
+
+# The routed top is repaired in rounds of one corner each, setup and slew at
+# the slow corner, hold at the fast one, then sizing at the slow corner again
+# for what the hold cells cost there. Each round reads the extracted
+# parasitics of the one before and routes only the nets that it changed.
+ifeq ($(LEVEL),$(PARTITION))
+ECO_ROUNDS :=
+ECO_INPUTS :=
+else
+ECO_ROUNDS := setup:slow hold:fast recover:slow
+ECO_INPUTS := flow/eco_corner.tcl flow/extract.tcl flow/config/$(LEVEL)_eco.tcl $(HOLD_CONFIG)
 endif
 
 $(eval $(call stage_inputs,synth,$(RTL_FILES) flow/synth.tcl flow/config/$(LEVEL).tcl $(SLOW_LIBS)))
@@ -135,9 +149,10 @@ $(eval $(call stage_inputs,tree,$(BUILD_DIR)/3_place.odb $(FAST_LIBS) flow/cts.t
 $(eval $(call stage_inputs,cts,$(BUILD_DIR)/4_1_tree.odb flow/cts_repair.tcl flow/load.tcl flow/report.tcl \
                                flow/config/$(LEVEL).tcl $(ROUTE_CONFIG) $(SDC) $(HOLD_SCRIPT) $(HOLD_CONFIG) $(RECOVER_SCRIPT)))
 $(eval $(call stage_inputs,grt,$(BUILD_DIR)/4_cts.odb flow/global_route.tcl flow/load.tcl flow/report.tcl $(ROUTE_CONFIG) \
-                               $(wildcard flow/config/$(LEVEL)_grt.tcl) $(SDC) $(GRT_REPAIR_SCRIPT)))
+                               $(wildcard flow/config/$(LEVEL)_grt.tcl) $(SDC) $(GRT_REPAIR_INPUTS)))
 $(eval $(call stage_inputs,route,$(BUILD_DIR)/5_1_grt.odb flow/detail_route.tcl flow/load.tcl $(ROUTE_CONFIG)))
-$(eval $(call stage_inputs,eco,$(BUILD_DIR)/5_2_route.odb flow/eco.tcl flow/load.tcl flow/report.tcl $(ROUTE_CONFIG) $(SDC)))
+$(eval $(call stage_inputs,eco,$(BUILD_DIR)/5_2_route.odb flow/eco.tcl flow/load.tcl flow/report.tcl $(ROUTE_CONFIG) $(SDC) \
+                               $(ECO_INPUTS)))
 $(eval $(call stage_inputs,patch,$(BUILD_DIR)/5_3_eco.odb flow/extract.tcl flow/patch.tcl flow/load.tcl flow/report.tcl $(ROUTE_CONFIG) $(SDC)))
 $(eval $(call stage_inputs,final,$(BUILD_DIR)/5_4_patch.odb flow/final.tcl flow/load.tcl flow/report.tcl $(SDC)))
 $(eval $(call stage_inputs,gds,$(BUILD_DIR)/6_final.odb flow/gds.py $(PARTITION_GDS)))
@@ -180,6 +195,16 @@ $(BUILD_DIR)/5_2_route.odb: $(STAMP_DIR)/route.sha
 
 $(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.sha
 	CORNERS="slow fast" $(OPENROAD_RUN) -log $(LOG_DIR)/5_3_eco.log flow/eco.tcl > $(LOG_DIR)/5_3_eco.out
+	$(if $(ECO_ROUNDS),input=5_3_eco; index=0; \
+	for round in $(ECO_ROUNDS); do \
+	  step=$${round%%:*}; corner=$${round##*:}; index=$$((index + 1)); output=5_3_eco_$${index}_$$step; \
+	  STAGE=$$input $(OPENROAD_RUN) -log $(LOG_DIR)/extract_$$input.log flow/extract.tcl \
+	    > $(LOG_DIR)/extract_$$input.out || { rm -f $@; exit 1; }; \
+	  ECO_STEP=$$step ECO_INPUT=$$input ECO_OUTPUT=$$output CORNERS=$$corner $(OPENROAD_RUN) \
+	    -log $(LOG_DIR)/$$output.log flow/eco_corner.tcl > $(LOG_DIR)/$$output.out || { rm -f $@; exit 1; }; \
+	  input=$$output; \
+	done; \
+	cp $(BUILD_DIR)/$$input.odb $@)
 
 $(BUILD_DIR)/5_4_patch.odb: $(STAMP_DIR)/patch.sha
 	STAGE=5_3_eco $(OPENROAD_RUN) -log $(LOG_DIR)/5_3_extract.log flow/extract.tcl > $(LOG_DIR)/5_3_extract.out

@@ -53,10 +53,26 @@ check_placement -verbose
 global_connect
 
 estimate_parasitics -global_routing
+
+# Clock leaves levelled again on the guides' parasitics
+if {[info exists grt_relevel_percentile]} {
+    source flow/clock_relevel.tcl
+    puts $file "clock latencies before the relevelling"
+    report_clock_latencies $file
+    global_route -start_incremental
+    relevel_clock_leaves $leaf_level_clocks $clock_source_registers $root_delay_buffer $leaf_drive_buffer \
+        $leaf_drive_loads $leaf_stage_ps $grt_relevel_percentile
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_relevel.rpt
+    check_placement -verbose
+    global_connect
+    estimate_parasitics -global_routing
+}
 puts $file "after"
 report_group_slack $file
 report_group_slack $file min
 report_size $file
+report_clock_latencies $file
 puts $file "slew and capacitance violations: [violators $build_dir/reports/5_1_grt_repair_drv.txt]"
 close $file
 

@@ -29,3 +29,9 @@ set grt_session_cap_margin  10
 # clk_result (TNS -262 to -105 ns over the three), for 48 minutes of global
 # routing at 4 threads against 37 at 8.
 set grt_extra_args {-resistance_aware}
+
+# Clock leaves measured again on the global routes. Detours in the band put
+# whole subtrees up to 190 ps late in R046 (hold -135.7 ps, setup -223.3 ps on
+# clk_mem). Levelled to their median there, taking out delay stages that the
+# tree had put in, hold came to -14.1 ps and clk_mem setup to -123.0 ps.
+set grt_relevel_percentile 50

@@ -1,0 +1,147 @@
+# ============================================================================
+# clock_relevel.tcl : leaf levels again on the global routes
+# ============================================================================
+
+# Global routing detours some clock nets through the band above the
+# partitions. In R046 the net from clkbuf_2_3_0_clk_ctl to ten leaf buffers
+# grew from its 133 um span to about 375 um of route (71 fF), its leaves came
+# 190 ps late, and a leaf that the tree had levelled with eight delay stages
+# launched the tracker's worst setup path. Each leaf is therefore measured on
+# the guides' parasitics: a late leaf gives back delay stages from its chain,
+# and an early one gets more, toward the given percentile of its clock.
+
+proc leaf_chain {net} {
+    # Delay stages that drive the leaf net, from the registers' side upward
+    set chain {}
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        if {![string match *_leaf_delay* [$inst getName]]} {
+            break
+        }
+        lappend chain $inst
+        set net [[$inst findITerm A] getNet]
+    }
+    return $chain
+}
+
+proc remove_chain_stage {inst} {
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+proc relevel_clock_leaves {clocks skip_cells buffer drive_buffer drive_loads stage_ps percentile} {
+    set block [ord::get_db_block]
+    set skip [dict create]
+    foreach pattern $skip_cells {
+        foreach cell [get_cells -quiet $pattern] {
+            dict set skip [get_full_name $cell] 1
+        }
+    }
+    set others [dict create]
+    foreach clock [all_clocks] {
+        if {[get_property $clock is_generated]} {
+            foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
+                dict set others [get_full_name $pin] [get_name $clock]
+            }
+        }
+    }
+    foreach clock $clocks {
+        set leaves [dict create]
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set name [get_full_name $pin]
+            if {![string match */CLK $name]
+                || [dict exists $skip [get_full_name [get_cells -of_objects $pin]]]
+                || ([dict exists $others $name] && [dict get $others $name] ne $clock)} {
+                continue
+            }
+            set arrival [get_property $pin arrival_max_rise]
+            if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+                continue
+            }
+            # Only leaves of the trees, driven by a tree buffer or a stage
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} {
+                continue
+            }
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {[llength $driver] != 1} {
+                continue
+            }
+            set driver_name [get_full_name [get_cells -of_objects $driver]]
+            if {[string match clkbuf_* $driver_name] || [string match *_leaf_delay* $driver_name]} {
+                dict lappend leaves [get_full_name $net] $arrival
+            }
+        }
+        set means [dict create]
+        dict for {name times} $leaves {
+            dict set means $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        }
+        set sorted [lsort -real [dict values $means]]
+        if {![llength $sorted]} {
+            continue
+        }
+        set last [expr {[llength $sorted] - 1}]
+        set target [lindex $sorted [expr {int($percentile / 100.0 * $last)}]]
+        puts [format "relevel: %s leaf means %.1f %.1f %.1f %.1f %.1f ps, target %.1f ps" $clock \
+            [lindex $sorted 0] [lindex $sorted [expr {$last / 4}]] [lindex $sorted [expr {$last / 2}]] \
+            [lindex $sorted [expr {3 * $last / 4}]] [lindex $sorted $last] $target]
+
+        set removed 0
+        set added 0
+        set short 0
+        dict for {name mean} $means {
+            set stages [expr {int(round(($mean - $target) / $stage_ps))}]
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                continue
+            }
+            if {$stages > 0} {
+                # The stage next to the registers drives the leaf and stays.
+                set chain [lrange [leaf_chain $net] 1 end]
+                set take [expr {min($stages, [llength $chain])}]
+                if {$take < $stages} {
+                    incr short
+                }
+                foreach inst [lrange $chain 0 [expr {$take - 1}]] {
+                    remove_chain_stage $inst
+                    incr removed
+                }
+            } elseif {$stages < 0} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} {
+                    continue
+                }
+                set drive_inst [$driver getInst]
+                set location [$drive_inst getLocation]
+                set loads {}
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                    }
+                }
+                for {set stage 0} {$stage < -$stages} {incr stage} {
+                    set cell [expr {$stage == 0 && [llength $loads] > $drive_loads ? $drive_buffer : $buffer}]
+                    insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name ${clock}_leaf_delay \
+                        -location [list [ord::dbu_to_microns [lindex $location 0]] \
+                                        [ord::dbu_to_microns [lindex $location 1]]]
+                    set inserted [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
+                    set loads [get_pins -of_objects [get_cells -of_objects $inserted] -filter "direction == input"]
+                    incr added
+                }
+            }
+        }
+        puts "relevel: $clock $removed stages removed, $added added, $short leaves late beyond their stages"
+    }
+}

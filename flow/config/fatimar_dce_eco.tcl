@@ -1,0 +1,12 @@
+# ============================================================================
+# fatimar_dce_eco.tcl : repair rounds on the routed top
+# ============================================================================
+
+# Setup and slew at the slow corner
+set eco_slew_margin_percent   10
+set eco_setup_margin_ps       5
+
+# Hold at the fast corner. The constraints' 10 ps hold uncertainty stands in
+# the check already.
+set eco_hold_margin_ps        2
+set eco_hold_buffer_percent   5

@@ -1,0 +1,161 @@
+# ============================================================================
+# eco_corner.tcl : one corner's repair round on a routed level
+# ============================================================================
+
+suppress_message STA 1212
+source flow/load.tcl
+source flow/report.tcl
+source flow/config/${level}_hold.tcl
+source flow/config/${level}_eco.tcl
+
+set step   $::env(ECO_STEP)
+set input  $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+if {[llength $corners] != 1} {
+    error "eco_corner: one corner a session, got $corners"
+}
+
+read_db $build_dir/$input.odb
+set ::sdc_mode flow
+set ::clock_tree_built 1
+read_sdc constraints/$level.sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# Extracted parasitics, written by extract.tcl in a session of its own
+read_spef $build_dir/$input.spef
+set file [open $build_dir/reports/${output}_before.txt w]
+report_group_slack $file
+report_group_slack $file min
+puts $file "slew violations [sta::max_slew_violation_count]"
+puts $file "capacitance violations [sta::max_capacitance_violation_count]"
+close $file
+
+# ----------------------------------------------------------------------------
+# State before the repair
+# ----------------------------------------------------------------------------
+set block [ord::get_db_block]
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    return [lsort $pins]
+}
+set before_pins [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set before_pins [$net getName] [net_pins $net]
+    }
+}
+set before_cells [dict create]
+foreach instance [$block getInsts] {
+    dict set before_cells [$instance getName] [list [[$instance getMaster] getName] [$instance getLocation]]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Setup and slew are repaired with the slow corner alone, hold with the fast
+# one alone: with both loaded, a divided clock takes the slow corner's
+# latency up to its divider at the fast corner too, which shows hold misses
+# that sign-off does not see and hides others. The fast session cannot see
+# what its delay cells cost at the slow corner, so a sizing round at the
+# slow corner follows it.
+global_route -start_incremental
+switch $step {
+    setup {
+        repair_design -slew_margin $eco_slew_margin_percent -cap_margin $eco_slew_margin_percent
+        repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence "sizeup,swap,buffer" \
+            -repair_tns 100 -skip_last_gasp
+    }
+    hold {
+        unset_dont_use $hold_delay_cells
+        repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $eco_hold_buffer_percent
+        set_dont_use $hold_delay_cells
+    }
+    recover {
+        repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence "sizeup,swap" -repair_tns 100 \
+            -skip_last_gasp
+    }
+    default {
+        error "eco_corner: unknown step $step"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Placement of the changed cells
+# ----------------------------------------------------------------------------
+# Only new and resized cells may move.
+set movable {}
+foreach instance [$block getInsts] {
+    set name [$instance getName]
+    if {![dict exists $before_cells $name]
+        || [lindex [dict get $before_cells $name] 0] ne [[$instance getMaster] getName]} {
+        lappend movable $instance
+    }
+}
+set locked {}
+foreach instance [$block getInsts] {
+    if {[$instance getPlacementStatus] eq "PLACED" && $instance ni $movable} {
+        $instance setPlacementStatus LOCKED
+        lappend locked $instance
+    }
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+foreach instance $locked {
+    $instance setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------------
+set changed {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]} {
+        lappend changed $net
+    }
+}
+foreach instance $movable {
+    foreach iterm [$instance getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && $net ni $changed} {
+            lappend changed $net
+        }
+    }
+}
+foreach net $changed {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: $step at $corners, [llength $movable] cells new or resized, [llength $changed] nets routed again"
+
+# A round that changed nothing keeps the routing as it is.
+if {![llength $changed]} {
+    global_route -end_incremental
+    write_db $build_dir/$output.odb
+    exit
+}
+global_route -end_incremental
+set route_options [list -droute_end_iter $route_end_iteration -output_drc $build_dir/reports/${output}_drc.rpt -verbose 1]
+detailed_route {*}$route_options
+
+# Rerouted long nets can break the antenna rule again.
+set round 0
+while {[check_antennas -report_file $build_dir/reports/${output}_antennas.rpt] && $round < 2} {
+    repair_antennas
+    detailed_route {*}$route_options
+    incr round
+}
+
+write_db $build_dir/$output.odb
