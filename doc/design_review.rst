@@ -282,21 +282,29 @@ The findings of this review are the following.
 +-------+-------------------------------+----------+--------------------------------+--------------------------------+
 | Id    | Failing case                  | Severity | Fix                            | Cover                          |
 +=======+===============================+==========+================================+================================+
-| CK-1  | The top's host, far and phase | high     | Open: the port registers must  | Open: tests/layout             |
-|       | registers come out at the     |          | come to 595 ps, with the top's | (top.insertion.ports) on a     |
-|       | means of its trees in R043,   |          | trees about 50 ps shorter or   | routed top. The port registers |
-|       | 646 ps (clk_mem), 648 ps      |          | those registers on earlier     | of R043 have not been measured |
-|       | (clk_ctl, 629 to 673 ps) and  |          | branches. The miss was already | one by one.                    |
-|       | 643 ps (clk_far), not within  |          | stated in section 9.4 and      |                                |
-|       | 580 to 610 ps. Against        |          | stands under insertion in the  |                                |
-|       | devices at 595 ps the output  |          | pending list. Section 9.4 now  |                                |
-|       | budgets of section 9.1 become |          | gives the shorter budgets and  |                                |
-|       | 238, 890 and 1,688 ps instead |          | says that the constraints time |                                |
-|       | of 274, 928 and 1,721 ps, the |          | these ports against the top's  |                                |
-|       | host and far inputs lose      |          | own mean, so its timing does   |                                |
-|       | about 50 ps of hold margin,   |          | not show the loss. Section 9.5 |                                |
-|       | and section 9.1 gives no      |          | now lists the minimum budgets, |                                |
-|       | minimum budget.               |          | 0 ps at the top's ports.       |                                |
+| CK-1  | The top's host, far and phase | high     | Partly fixed. The port         | Open: tests/layout             |
+|       | registers come out at the     |          | registers must come to 595 ps, | (top.insertion.ports) on a     |
+|       | means of its trees in R043,   |          | with the top's trees shorter.  | routed top. R047's means are   |
+|       | 646 ps (clk_mem), 648 ps      |          | 280126d and 02ac9b0 give the   | from its tree stage, placement |
+|       | (clk_ctl, 629 to 673 ps) and  |          | top SLVT dividers and clock    | parasitics, slow corner; its   |
+|       | 643 ps (clk_far), not within  |          | gates, a trunk for the tracker | port registers have not been   |
+|       | 580 to 610 ps. Against        |          | SRAMs and root stages given    | measured one by one.           |
+|       | devices at 595 ps the output  |          | back after the SRAM taps:      |                                |
+|       | budgets of section 9.1 become |          | R047's tree puts the means at  |                                |
+|       | 238, 890 and 1,688 ps instead |          | 615 ps (clk_mem), 609 ps       |                                |
+|       | of 274, 928 and 1,721 ps, the |          | (clk_ctl) and 606 ps           |                                |
+|       | host and far inputs lose      |          | (clk_far), against 678, 666    |                                |
+|       | about 50 ps of hold margin,   |          | and 661 ps in R044. The        |                                |
+|       | and section 9.1 gives no      |          | clk_mem mean stays 5 ps beyond |                                |
+|       | minimum budget.               |          | the window and stands under    |                                |
+|       |                               |          | insertion in the pending list. |                                |
+|       |                               |          | Section 9.4 says that the      |                                |
+|       |                               |          | constraints time these ports   |                                |
+|       |                               |          | against the top's own mean, so |                                |
+|       |                               |          | its timing does not show the   |                                |
+|       |                               |          | loss. Section 9.5 lists the    |                                |
+|       |                               |          | minimum budgets, 0 ps at the   |                                |
+|       |                               |          | top's ports.                   |                                |
 +-------+-------------------------------+----------+--------------------------------+--------------------------------+
 | CK-2  | The partitions' line outputs, | high     | Answered for the check, open   | Hold at both corners by        |
 |       | about 2,400 bits, launch at   |          | for the cost. The top's hold   | sign-off and tests/flat on a   |

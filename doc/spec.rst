@@ -1010,41 +1010,29 @@ views, which are written with an ideal drive at its clock pins (section 9.5).
 =========================================  =========  =========  ==============================================
 Share, slow corner                         clk_mem    clk_ctl    Set by
 =========================================  =========  =========  ==============================================
-partition tree, pin to registers           261 ps     252 ps     the partition's tree (run R042)
-top, clk_mem pin to partition clock pin    334 ps     343 ps     branch repeaters, then delay buffers at the pin
+partition tree, pin to registers           265 ps     252 ps     the partition's tree (run R045)
+top, clk_mem pin to partition clock pin    330 ps     343 ps     branch repeaters, then delay buffers
 partition registers                        595 ps     595 ps     the sum of the two rows above
-top's own registers, mean                  646 ps     648 ps     the top's tree (run R043, clk_far 643 ps)
+top's own registers, mean                  615 ps     609 ps     the top's tree (run R047, clk_far 606 ps)
 =========================================  =========  =========  ==============================================
 
-A divided clock leaves its test mux about 186 ps after the clk_mem pin (run R040, with LVT cells from the divider to
-the mux). In R043 the divided-clock branches reach the partitions' clk_ctl pins 270 to 352 ps after the clk_mem pin,
-those of the outer partitions, 220 um away, last, and the clk_mem branches reach their pins 112 to 190 ps after it,
-before their delay stages. An outer partition's clk_ctl pin thus arrives up to 9 ps after the 343 ps that it needs,
-and its clk_mem pin is delayed with it, since the partition's crossing paths need both clocks level, so its registers
-are clocked up to 9 ps later than 595 ps. The controllers launch at 595 ps, so those 9 ps come off the partition's
-minimum controller input budget of 10 ps (section 9.5).
+A divided clock leaves its test mux about 160 ps after the clk_mem pin (run R046, with an SLVT divider, inverter and
+mux; 186 ps with LVT cells in run R040). In R047 the divided-clock branches reach the partitions' clk_ctl pins 235 to
+316 ps after the clk_mem pin, those of the outer partitions, 220 um away, last, and the clk_mem branches reach their
+pins 112 to 190 ps after it, before their delay stages. The partitions' registers then arrive at 589 to 595 ps on
+clk_mem and 585 to 601 ps on clk_ctl (R047, slow corner, placement parasitics).
 
-The top's own registers arrive at a mean of about 645 ps: the deepest clk_ctl branches, behind the clock gates, set
-that figure, and the other leaves are levelled up to it. No skew target is set within the top, and its clk_ctl
-registers spread from 629 to 673 ps in R043. The top's registers are thus about 50 ps later than the partition
-registers that they cross with, within the 100 ps limit. Its host, far and phase port registers lie about 35 ps
-beyond the window of 580 to 610 ps, which remains open. Until it is met, the port budgets of section 9.1 are the
-following, counted from the means of R043 after uncertainty and before any spread about the mean. The inputs have
-less hold margin than timing shows, by as much as their registers are late.
-
-====================  =============  ========================  ============  =================
-Ports                 Register mean  Output budget at mean     Section 9.1   Input hold margin
-====================  =============  ========================  ============  =================
-phase_ctl, phase_far  646 ps         289 - 51 = 238 ps         274 ps        no inputs
-host port             648 ps         943 - 53 = 890 ps         928 ps        53 ps less
-far port              643 ps         1,736 - 48 = 1,688 ps     1,721 ps      48 ps less
-====================  =============  ========================  ============  =================
-
-The constraints time these ports, and the controller ports as well, against the mean of the top's own registers, so
-the top's timing does not show this loss. The controller ports' budgets are held instead by the partition's own
-constraints, against its registers, and the layout script measures the top's port registers against the window. No
-fast- or typical-corner arrivals have been taken from the SLVT trees of R043. The tracker SRAMs lead their unit's
-clk_ctl registers by 75 ps.
+The top's own registers arrive at means of 615 ps (clk_mem), 609 ps (clk_ctl) and 606 ps (clk_far) in R047: the
+deepest clk_ctl branches, behind the clock gates, set that figure, and the other leaves are levelled up to it. No skew
+target is set within the top, and its clk_ctl registers spread from 595 to 625 ps. The top's registers are thus 10 to
+20 ps later than the partition registers that they cross with. The port registers' window of 580 to 610 ps holds the
+clk_ctl and clk_far means and misses the clk_mem mean by 5 ps. The constraints time the top's ports, the controller
+ports as well, against the mean of the top's own registers, so a controller input reaching a partition register at
+595 ps has its budget counted from 615 ps, 20 ps later than the controllers launch (review finding CK-1; 83 ps in run
+R044). The layout script measures the top's port registers against the window. The tracker SRAMs lead their unit's
+clk_ctl registers by 75 ps at the target. R047's tree put ten of them 54 to 72 ps ahead, and the two mask SRAMs
+farthest from their trunk (306 and 326 um) only 26 and 27 ps ahead, which remains open. No fast- or typical-corner
+arrivals have been taken from R047's trees.
 
 9.5 Clock tree construction
 ---------------------------
@@ -1058,8 +1046,10 @@ clk_mem, clk_ctl and clk_far. The tree builder's own latency balancing is off at
 paths to the divided clocks' sinks behind the test muxes.
 
 The delay stages of both levels, at the roots and in front of the partition clock pins, are LVT BUFx4f. Between the
-clk_mem entry buffer and each divided clock's tree stand the divider register, in the cell that synthesis chose, and
-an SLVT inverter, mux and BUFx16f. The levelling aims at the slow corner, and the pairs that it matches are built
+clk_mem entry buffer and each divided clock's tree stand the divider register, an SLVT DFFASRHQNx1, and an SLVT
+INVx3, mux and BUFx16f. The LVT divider took 103 ps from clock to output at the slow corner behind an INVx8 load
+(R044), and about 68 ps in SLVT behind the INVx3 (R046). The top's clock gates are resized from the RTL's ICGx1
+(RVT) to ICGx2 (SLVT) before the tree, since the RVT gate took 40 to 100 ps between the tree and its gated subtree. The levelling aims at the slow corner, and the pairs that it matches are built
 from cells of different threshold voltage, whose delays do not scale alike to the fast corner. No fast- or
 typical-corner arrivals have been taken from the SLVT trees yet, and hold at the fast corner, in each level's timing
 and flat, shows how far they part.
@@ -1071,10 +1061,10 @@ leaves its mux through another BUFx16f. Only the muxes read the divider outputs.
 register of the clock and reset unit on the clk_mem tree, so its recovery at the dividers has one clk_mem period
 less the tree's insertion beyond the entry buffer. It missed by 118.5 ps on the routed top of R030.
 
-In shift each test mux takes clk_mem from the root delay chain, six stages after the entry buffer (90 to 108 ps at
-the slow corner). They stand for the divider's clock to output and the inverter after it, 116 ps in R040, so the
-divided trees see the shift clock 8 to 26 ps earlier than their divided clocks in func, and the tracker SRAMs keep
-most of their lead. Every clock gate's test enable is scan_en, so the gated branches run in shift too. A capture
+In shift each test mux takes clk_mem from the root delay chain, five stages after the entry buffer (about 85 ps at
+the slow corner). They stand for the divider's clock to output and the inverter after it, about 83 ps with the SLVT
+cells (R046), so the divided trees see the shift clock within a few ps of their divided clocks in func, and the
+tracker SRAMs keep their lead. Every clock gate's test enable is scan_en, so the gated branches run in shift too. A capture
 cycle (scan_mode high, scan_en low) clocks every register through the same taps, but no mode of the constraints
 times it.
 
@@ -1088,10 +1078,26 @@ From d3ed6d4 on they stand ahead of the last BUFx16f repeater, which drives ever
 its timing views, with the share that the top reads from them, are written with an ideal drive. The top's timing reads
 the views at the slew that the top delivers, and so does the layout script when it measures the partition's registers.
 
-The SRAM clock pins are taken off the clock nets before the tree is built. Each then takes its clock from the
-nearest tree buffer that arrives early enough, through a BUFx16f beside that buffer, with delay buffers in front of
-its pin until it arrives 75 ps ahead of the mean of the clk_ctl registers of the SRAM's unit. This gives the tracker
-SRAMs their lead and every SRAM input that margin for hold.
+The SRAM clock pins are taken off the clock nets before the tree is built. The tracker SRAMs, on clk_mem, then take
+their clock from a BUFx16f trunk on the root delay chain, at the latest stage that arrives at least 250 ps before
+their target, and the fill-buffer SRAMs, on clk_ctl, from the nearest tree buffer that arrives early enough. Each
+SRAM's branch has a BUFx16f beside its tap and one every 80 um, down the SRAM's pin channel and then along the band,
+and delay buffers in front of its pin until it arrives 75 ps ahead of the mean of the clk_ctl registers of the SRAM's
+unit. This gives the tracker SRAMs their lead and every SRAM input that margin for hold. Tapped into the upper levels
+of the clk_mem tree instead, the branch drivers loaded the tree, and the mask SRAMs farthest from their taps came up
+to 90 ps after their target (R046). A BUFx16f step of 80 um takes 40 to 45 ps, so the farthest mask SRAM, 326 um
+from the trunk, needs about 220 ps from it.
+
+The SRAM branches, the partition branches and the legalizing after them leave clk_mem up to a stage later than the
+divided clocks (R046: 629 ps against 608 and 605 ps). Root stages of the latest clock are then taken out again, those
+nearest its tree, while it lies more than 15 ps behind the earliest, and the SRAMs behind it get delay buffers back
+to their targets.
+
+Global routing detours some clock nets in the band, so the leaves are measured again on the guides' parasitics after
+the repair on the global routes. A leaf more than half a stage after the median of its clock gives back delay stages
+from its chain, and one more than half a stage before it gets more. In R046 a net from a clk_ctl tree buffer to ten
+leaf buffers, 133 um across, took about 375 um of route and put those leaves 190 ps late. Levelled again on R046's
+global routes, hold at the slow corner went from -135.7 to -14.1 ps and clk_mem setup from -223.3 to -123.0 ps.
 
 The constraints give the following minimum budgets, against the mean clock arrival of each level's own registers.
 

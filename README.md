@@ -14,13 +14,17 @@ The design is **not signed off**. The partition was rebuilt in this round
 with the kit's delay cells for hold, minimum input budgets stated from the
 drivers at the top, and its clock pins driven as the top drives them (R042),
 then closed by an upsizing step in its patch stage (R045); its sign-off is
-given in the table below. The top's clock trees are now SLVT and put the
-partitions' registers at the controllers' 595 ps: in R044 (the top on R042's
-routed views, from synthesis to global routing) the partitions' registers
-arrive at 587 to 608 ps and the top's own at means of 661 to 678 ps, against
-about 760 ps before (R040). The top's registers still lag the partitions'
-by 60 to 70 ps, which costs the paths from the top into the partitions; the
-top has not been routed on the new partitions yet. A review of the clock
+given in the table below. The top's clock trees put the
+partitions' registers at the controllers' 595 ps and, with SLVT dividers and
+clock gates, a trunk for the tracker SRAMs and root stages given back after
+the SRAM taps, the top's own registers at means of 606 to 615 ps (R047's tree
+on R046's placement), against 661 to 678 ps in R044 and about 760 ps in R040.
+R046, the top on the signed-off partition's views, reached global routing
+with no overflow, where detoured clock nets put whole subtrees up to 190 ps
+late; levelling the leaves again on the guides' parasitics took hold from
+-135.7 to -14.1 ps and clk_mem setup from -223.3 to -123.0 ps, and R046 was
+then sent to detailed routing. The top is not yet routed on the new
+partitions. A review of the clock
 insertion split by concrete cases is in `doc/design_review.rst` (CK-1 to
 CK-17). Since the RTL freeze one RTL change has come from a failing test:
 the fetch engine compares the generation of an accepted far write (the stale
@@ -52,21 +56,22 @@ the bench run on the commit given.
 | fatimar_dce setup, routed | no negative slack | sign-off func SS -220.6 ps, 1,711 of 28,765 endpoints (pending-table fill grant into the tracker SRAMs' next read address); output setup -52.7 ps on phase_ctl; shift SS -71.1 ps (reset path) | R035 |
 | fatimar_dce hold, routed | no negative slack | func SS -89.7 ps, TT -84.2 ps, FF -82.6 ps (2,992 endpoints; host and far inputs, partition responses, scan links, SRAM write data); shift SS -367 ps; no hold repair at the top | R035 |
 | fatimar_dce slew and capacitance | Liberty's limits | 1,627 pins over the slew limit at SS (worst 1.595 ns), 123 over capacitance; 470 and 422 slew pins at TT and FF | R035 |
-| fatimar_dce setup, placed | within about 5% of each period | clk_mem -26.3 ps (2.9%, TNS -0.18 ns), clk_ctl +10.0 ps, clk_far +433.2 ps (54,798 cells); R038: clk_mem -37.8 ps | R044 (ffb1647's RTL), R038 |
-| fatimar_dce global route | no negative slack | R044 on its guides' parasitics, slow corner, after the repair on the global routes (412 slew and capacitance violations to 6): setup clk_mem -139.2 ps (TNS -101.49 ns, mostly the controller inputs, whose budget counts from the top's mean arrival 80 ps after the partitions' registers), clk_ctl -110.3 ps, path delay group -78.6 ps; hold -29.5 ps (clk_ctl), -242.9 ps (clk_ring); 0 overflow. R040: clk_mem -197.8 ps, clk_ctl -59.3 ps, path delay -305.0 ps | R044 (500514a), R040 |
-| fatimar_dce after the repair sessions | no negative slack | one corner per session, placement parasitics: setup clk_mem -88.6 ps (TNS -48.88 ns), clk_ctl -11.7 ps; hold mended at both corners with the delay cells (64,799 cells, about 4,600 of them for hold); R040: -76.3 and -32.7 ps, 68,986 cells | R044, R040 |
-| fatimar_dce after the tree | no negative slack | before the sessions, both corners loaded: setup clk_mem -151.8 ps (TNS -68.7 ns), clk_ctl -200.4 ps (the fetch engine's fill entry into partition 3, with the top's registers 60 to 70 ps after the partition's); R038 one corner a session: clk_mem -142.0 ps, clk_ctl -154.9 ps | R044, R038 |
+| fatimar_dce setup, placed | within about 5% of each period | clk_mem -16.4 ps (1.8%), clk_ctl -18.1 ps (1.0%), 55,067 cells; R044: clk_mem -26.3 ps | R046 (280126d), R044 |
+| fatimar_dce global route | no negative slack | R046 on its guides' parasitics, slow corner, after the repair there (673 slew and capacitance violations to 12) and the clock leaves levelled again: setup clk_mem -123.0 ps (TNS -42.79 ns, the tracker's clk_ctl registers into its mid-cycle registers), clk_ctl -53.9 ps, path delay group -141.7 ps; hold -14.1 ps; 0 overflow. Before the relevelling: clk_mem -223.3 ps, hold -135.7 ps. R044: clk_mem -139.2 ps, clk_ctl -110.3 ps | R046 (280126d, relevelling of 015842c), R044 |
+| fatimar_dce after the repair sessions | no negative slack | one corner per session, placement parasitics, after the slow-corner sizing step: setup clk_mem -29.3 ps (TNS -8.61 ns), clk_ctl -20.6 ps, path delay +3.1 ps; hold met at both corners (64,790 cells, 3,735 delay cells for hold); R044: -88.6 and -92.9 ps | R046, R044 |
+| fatimar_dce after the tree | no negative slack | before the sessions, slow corner: setup clk_mem -129.0 ps (TNS -26.47 ns), clk_ctl -118.0 ps; R044: clk_mem -151.8 ps, clk_ctl -200.4 ps | R046, R044 |
 | fatimar_dce power, IR drop | IR drop at most 3% | the power check passes (each partition at its own run's 5.07 mW); the figure and IR drop come with the whole run's record; R030: 112.4 mW, 1.44% | R035, R030 |
 | fatimar_dce routing | no overflow, no violation | global route 0 overflow, detailed route 0 violations, GDS | R035 |
 | Host throughput | >= 990 lines per 1,000 clk_ctl cycles | 998 | bench workload (eec810a, again on 7471467) |
 | One-channel throughput | >= 990 lines per 1,000 clk_ctl cycles | 999 | bench workload (eec810a, again on 7471467) |
 | Partition size | about 26,000 cells | 27,396 synthesized with scan, 30,288 routed (R037: 32,239) | R045 |
-| Top size | 50,000 cells planned (limit 100,000) | 49,707 synthesized, 54,798 placed, 66,582 after the repair on the global routes | R044 |
+| Top size | 50,000 cells planned (limit 100,000) | 49,707 synthesized, 55,067 placed, 66,530 after the repair on the global routes | R046 |
 | Partition utilization and outline | 52%, 2:1 | 52% sized, 58.4% routed (R037: 59.4%; a pending row); die 133.65 x 68.04 um | R045 |
 | Top channels | at most 12 um | 11.66 to 11.93 um (layout script) | R035 |
 | SLVT share | at most 28% of cells | top 8.0% and partitions 4.9% of routed cells (layout script) | R035 with R033 |
-| Insertion at partition flops | 595 ps from the top's clk_mem pin | after the tree, placement parasitics: clk_mem 587 to 608 ps, clk_ctl 596 to 601 ps by partition; routed R035: 677 to 716 ps | R044 (tree stage); R035 |
-| Top registers, mean insertion | divided clocks at most 714 ps and within 100 ps of clk_mem; port registers 580 to 610 ps | after the tree: clk_mem 677.7, clk_ctl 666.3, clk_far 661.2 ps (R043, the tree alone on R040's placement: 645.6, 648.0, 642.9 ps; R040: 767.2, 761.4, 746.3 ps); routed R035: 709.6, 708.5, 689.7 ps | R044, R043, R035 |
+| Insertion at partition flops | 595 ps from the top's clk_mem pin | after the tree, placement parasitics: clk_mem 589 to 595 ps, clk_ctl 585 to 601 ps by partition; routed R035: 677 to 716 ps | R047 (tree stage); R035 |
+| Top registers, mean insertion | divided clocks at most 714 ps and within 100 ps of clk_mem; port registers 580 to 610 ps | after the tree: clk_mem 615.4, clk_ctl 608.6, clk_far 606.4 ps (R046: 629.4, 607.8, 605.2 ps; R044: 677.7, 666.3, 661.2 ps); routed R035: 709.6, 708.5, 689.7 ps | R047, R046, R044, R035 |
+| Tracker SRAM clock lead | 50 to 100 ps ahead of the tracker's clk_ctl registers | after the tree: ten SRAMs 54 to 72 ps, the two mask SRAMs farthest from the trunk 26 and 27 ps | R047 |
 | Clock-pin slew | at most 60 ps at TT | sign-off: 474 of 11,645 clock pins over (worst 134.7 ps); own session: 485 of 11,671 register and SRAM clock pins (worst 358 ps at a mask SRAM fed from a tap 251 um away) | R035 (sign-off with `--only`; own timing session) |
 | Mutants | signoff mutant check | top 30 of 30 and 20 of 20 control; partition 30 of 30 and 20 of 20 | R035 sign-off (f375106); the top again on eec810a; both levels again on 7471467 |
 | Coverage | 90% lines and branches | passes at both levels | R035, R037 sign-off |
@@ -95,7 +100,10 @@ Closed:
   their inputs changes.
 - The hand-off views of both levels (`make handoff`): netlists, SPEF and
   Liberty for each corner, LEF, pin order, and plain SDC for each mode and
-  corner, read back in OpenSTA on the netlist and SPEF.
+  corner, read back in OpenSTA on the netlist and SPEF. `make handoff-dce_channel`
+  ran on a copy of R045's final database (17981cf's flow, four threads, about
+  15 minutes) and its read-back passed for all six SDC files; the top's views
+  wait for a routed top.
 - The partition signs off (R045, de6b220): the kit's delay cells for hold,
   10 ps minimum input budgets and a BUFx8 driving cell at its clock pins
   (R042), then upsizing for setup in the patch stage on the extracted
@@ -209,21 +217,23 @@ Open:
   that the constraints take as the mean arrival, behind the gated branches and
   the root delay, and every one of them needs hold delay. Clocking those
   registers from earlier taps is the next step; it is not built.
-- The top's registers lag the partitions' by 60 to 70 ps after R044's tree
-  (top means 661 to 678 ps, partitions 587 to 608 ps), which costs the paths
-  from the top into the partitions (R044 after the tree: clk_ctl -200.4 ps,
-  from the fetch engine into partition 3) and every controller input, whose
-  590 ps budget counts from the top's own mean arrival (R044 on its global
-  routes: clk_mem -139.2 ps, TNS -101.5 ns; review finding CK-1). Four mask
-  SRAMs of R044 tapped the clk_mem entry buffer through over 20 delay stages
-  (fixed in 91f2df7: a tree-stage trial then put the top's means 6 to 11 ps
-  earlier); larger sink clusters (30 sinks, 60 um) made the trees slower
-  (trial, not committed). The last levelling of the top's leaves to their
-  75th percentile sets the rest.
-- The top's fast hold session placed 3,612 delay cells without the slow
-  corner in view and took clk_ctl from -11.7 to -92.9 ps at the pending table
-  (R044); the slow-corner sizing step added after it (b71d912) brought that
-  to -31.0 ps on a copy of R044's database. Not yet in a full run.
+- The top's registers after R047's tree: clk_mem 615 ps, 5 ps beyond the
+  port registers' window and 20 ps after the partitions' registers, so each
+  controller input's budget counts from 20 ps after the controllers launch
+  (review finding CK-1, 83 ps in R044). The two mask SRAMs farthest from
+  their trunk lead by 26 and 27 ps against 50 to 100 ps.
+- Clock nets detoured by global routing in the band (R046): levelling the
+  leaves again on the guides' parasitics (015842c) recovers most of it, and
+  42 clk_ctl leaves stay late beyond their delay stages. The detours
+  themselves are not prevented.
+- The tracker's clk_ctl registers into its mid-cycle clk_mem registers
+  (mid_victim_mask, mid_victim_ready) miss by up to 123 ps on R046's global
+  routes, with a hold delay cell and a 42-load buffer on the path; and the
+  path delay group by 141.7 ps (ctl_rst_n's fan-out through partition 0).
+- The routed-top repair rounds (015842c: setup at the slow corner, hold at
+  the fast one, sizing at the slow one) have run only as a hold round on an
+  earlier routed top (R048: 1,798 delay cells, 1 h 31 min of detailed
+  routing at three threads, no violation).
 - `tests/assert/run.sh --selftest` fails, on c0022f1 as on 1e85b6f: in the
   copy whose host port leaves the retained entry out of
   lookup_next_address, a_current_address fires first in all 12 runs, and
