@@ -69,7 +69,7 @@ switch $step {
     setup {
         repair_design -slew_margin $eco_slew_margin_percent -cap_margin $eco_slew_margin_percent
         repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence "sizeup,swap,buffer" \
-            -repair_tns 100 -skip_last_gasp
+            -repair_tns $eco_setup_tns_percent -skip_last_gasp
     }
     hold {
         unset_dont_use $hold_delay_cells
@@ -77,8 +77,8 @@ switch $step {
         set_dont_use $hold_delay_cells
     }
     recover {
-        repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence "sizeup,swap" -repair_tns 100 \
-            -skip_last_gasp
+        repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence "sizeup,swap" \
+            -repair_tns $eco_setup_tns_percent -skip_last_gasp
     }
     default {
         error "eco_corner: unknown step $step"

@@ -5,6 +5,10 @@
 # Setup and slew at the slow corner
 set eco_slew_margin_percent   10
 set eco_setup_margin_ps       5
+# Every endpoint that a repair touches may move cells and reroute nets, and
+# the top's setup repair on a tenth of its violating endpoints ran for over
+# 40 minutes in R015, so each round works on the worst fifth.
+set eco_setup_tns_percent     20
 
 # Hold at the fast corner. The constraints' 10 ps hold uncertainty stands in
 # the check already.
