@@ -135,6 +135,17 @@ ctl_rst_n's fan-out through partition 0's line_rsp_valid. The step is the last
 part of the top's repair on the global routes from 015842c. R046's detailed
 routing started from this database.
 
+The route map of R046's global routes (``flow/route_map.tcl`` and
+``flow/route_map.py``) shows the band as in R040 and R044: dense from
+x = 120 to 260 um around the pending table, nearly empty east of 300 um, and
+1,072 nets on detours, 553 of them with their pins' centre within 10 um above
+the partitions' top edge (the line request bus, up to 557 um of guide for
+``line_req_be``). The placement density of 0.60 packs the top's logic, 43% of
+its free area, into that cluster; a lower density for the top is not yet
+tried.
+
+.. image:: img/fatimar_dce_r046_route_map.png
+
 4 Repair rounds on a routed top (R048)
 ======================================
 
