@@ -407,47 +407,53 @@ by unit are generated from the synthesis report as given in the Fatimar-DCE spec
 10 Open at this commit
 ======================
 
-The top is not signed off, and no routed top has been built on the frozen RTL (eec810a) yet. The following items are
-open, with the latest figure of each.
+The top is not signed off, and no routed top has been built on the frozen RTL (eec810a) and the signed-off partition
+yet. The following items are open, with the latest figure of each.
 
 +--------------------------------+----------------------------------------------------------------+------------------+
 | Item                           | Figure                                                         | Run              |
 +================================+================================================================+==================+
-| top setup                      | slow corner on the global routes: clk_mem -197.8 ps (TNS       | R040; R035       |
-|                                | -76.30 ns), clk_ctl -59.3 ps, path delay group -305.0 ps. Last |                  |
+| top setup                      | slow corner on the global routes, after the repair there and   | R046; R035       |
+|                                | the clock leaves levelled again: clk_mem -123.0 ps (TNS -42.79 |                  |
+|                                | ns, the tracker's clk_ctl registers into its mid-cycle         |                  |
+|                                | registers), clk_ctl -53.9 ps, path delay group -141.7 ps. Last |                  |
 |                                | routed: -220.6 ps on 1,711 endpoints                           |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
-| top hold                       | mended at both corners on placement parasitics; on the global  | R040; R035       |
-|                                | routes -59.1 ps (clk_ctl) and -118.2 ps (clk_ring) at the slow |                  |
-|                                | corner. Last routed: -89.7 ps (SS), -82.6 ps (FF) with no hold |                  |
-|                                | repair                                                         |                  |
+| top hold                       | mended at both corners on placement parasitics (3,735 delay    | R046; R035       |
+|                                | cells); on the global routes -14.1 ps at the slow corner after |                  |
+|                                | the relevelling (-135.7 ps before it). Last routed: -89.7 ps   |                  |
+|                                | (SS), -82.6 ps (FF) with no hold repair                        |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
-| top slew and capacitance       | 781 violations to 9 on the global routes, not yet through      | R040; R035       |
+| top slew and capacitance       | 673 violations to 12 on the global routes, not yet through     | R046; R035       |
 |                                | detailed routing. Last routed: 1,627 pins over at SS, 123 over |                  |
 |                                | capacitance                                                    |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
 | clock pin slew                 | 474 of 11,645 pins over 60 ps at TT, worst 134.7 ps            | R035             |
 +--------------------------------+----------------------------------------------------------------+------------------+
-| clock insertion                | partition flops 587 to 608 ps after the tree (R035 routed: 677 | R044, R035       |
-|                                | to 716 ps); the top's registers at means of 661 to 678 ps,     |                  |
+| clock insertion                | partition flops 589 to 595 ps (clk_mem) and 585 to 601 ps      | R047, R035       |
+|                                | (clk_ctl) after the tree (R035 routed: 677 to 716 ps); the     |                  |
+|                                | top's registers at means of 615, 609 and 606 ps, clk_mem 5 ps  |                  |
 |                                | beyond the port window (section 2.2)                           |                  |
++--------------------------------+----------------------------------------------------------------+------------------+
+| tracker SRAM clock lead        | ten SRAMs 54 to 72 ps ahead of the tracker's clk_ctl           | R047             |
+|                                | registers, the two mask SRAMs farthest from their trunk 26 and |                  |
+|                                | 27 ps, against 50 to 100 ps                                    |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
 | phase_ctl output               | output setup -52.7 ps                                          | R035             |
 +--------------------------------+----------------------------------------------------------------+------------------+
 | shift mode                     | routed: hold -367 ps, far synchronizer removal -297 ps,        | R035; trial on   |
-|                                | controller output hold -221 ps. With the test clock taps that  | R038's tree      |
-|                                | R040 carries (placement parasitics): hold -24.3 ps, removal    |                  |
-|                                | +37.0 ps                                                       |                  |
+|                                | controller output hold -221 ps. With the test clock taps       | R038's tree      |
+|                                | (placement parasitics): hold -24.3 ps, removal +37.0 ps        |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
-| detailed routing               | the top on the frozen RTL is not routed: R044 stops at global  | R044             |
-|                                | routing with setup -139.2 ps (clk_mem) and -110.3 ps (clk_ctl) |                  |
+| detailed routing               | the top on the frozen RTL and the signed-off partition's views | R046             |
+|                                | is in detailed routing (R046); no routed figure yet            |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
-| partition layout in the top    | the routed top holds R033's partition, and the top runs on     | R035, R038 to    |
-|                                | R037's views are not routed                                    | R041             |
+| partition layout in the top    | the routed top holds R033's partition; R046 and R047 run on    | R035, R046       |
+|                                | R045's views                                                   |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
-| top cell count                 | 49,700 synthesized, within the plan of 50,000 and the limit of | R038, R040       |
-|                                | 100,000, but 70,125 after the repair on the global routes, of  |                  |
-|                                | them about 7,700 hold buffers                                  |                  |
+| top cell count                 | 49,707 synthesized, within the plan of 50,000 and the limit of | R046             |
+|                                | 100,000; 66,530 after the repair on the global routes, of them |                  |
+|                                | 3,735 hold delay cells                                         |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
 | partition utilization          | 58.4% routed against 52% within 2 points, with 2,752 hold      | R045             |
 |                                | delay cells                                                    |                  |
