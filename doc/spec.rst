@@ -1031,8 +1031,10 @@ ports as well, against the mean of the top's own registers, so a controller inpu
 595 ps has its budget counted from 615 ps, 20 ps later than the controllers launch (review finding CK-1; 83 ps in run
 R044). The layout script measures the top's port registers against the window. The tracker SRAMs lead their unit's
 clk_ctl registers by 75 ps at the target. R047's tree put ten of them 54 to 72 ps ahead, and the two mask SRAMs
-farthest from their trunk (306 and 326 um) only 26 and 27 ps ahead, which remains open. No fast- or typical-corner
-arrivals have been taken from R047's trees.
+farthest from their trunk (306 and 326 um) only 26 and 27 ps ahead, which remains open. At the fast corner, in a
+session of its own on R047's tree database, the top's means are 390.1 ps (clk_mem), 397.5 ps (clk_ctl) and 392.6 ps
+(clk_far), so clk_mem moves from 6.8 ps after clk_ctl at the slow corner to 7.4 ps before it at the fast one, as in
+R044 (review finding CK-3).
 
 9.5 Clock tree construction
 ---------------------------

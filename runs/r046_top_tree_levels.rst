@@ -84,6 +84,7 @@ tree, slow corner, placement parasitics:
 Figure          R047
 ==============  ============================================
 top means       clk_mem 615.4, clk_ctl 608.6, clk_far 606.4 ps
+fast corner     clk_mem 390.1, clk_ctl 397.5, clk_far 392.6 ps
 partitions      clk_mem 588.8 to 594.9, clk_ctl 585.2 to 601.3 ps
 SRAM lead       54 to 72 ps (ten), 26 and 27 ps (mask SRAMs of way 0 and 1, word 0, 306 and 326 um from the trunk)
 ==============  ============================================
@@ -172,6 +173,8 @@ The setup round has not run.
   written.
 - The two farthest mask SRAMs of R047 lead by 26 and 27 ps, against the
   specification's 50 to 100 ps.
-- No fast- or typical-corner arrivals of R046's or R047's trees were taken.
+- The fast-corner means of R047's tree come from a session of their own on its
+  tree database, placement parasitics; clk_mem moves by about 14 ps against
+  clk_ctl between the corners, as in R044. No typical-corner figure was taken.
 - The relevelling and the repair rounds have each run once, on R046's global
   routes and on an earlier routed top.
