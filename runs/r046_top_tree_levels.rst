@@ -89,6 +89,19 @@ partitions      clk_mem 588.8 to 594.9, clk_ctl 585.2 to 601.3 ps
 SRAM lead       54 to 72 ps (ten), 26 and 27 ps (mask SRAMs of way 0 and 1, word 0, 306 and 326 um from the trunk)
 ==============  ============================================
 
+R047's repair sessions (six threads), one corner each, placement parasitics,
+after the slow-corner sizing step, against R046's:
+
+==================  ========================  ========================
+Figure              R046                      R047
+==================  ========================  ========================
+setup clk_mem       -29.3 ps (-8.61 ns)       -14.5 ps (-1.99 ns)
+setup clk_ctl       -20.6 ps (-0.05 ns)       -9.8 ps (-0.01 ns)
+setup path delay    +3.1 ps                   +0.7 ps
+hold, both corners  met                       met
+cells               64,790                    64,859
+==================  ========================  ========================
+
 3 Clock detours at global routing (R046)
 ========================================
 

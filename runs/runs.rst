@@ -61,7 +61,7 @@ R043  fatimar_dce   scratch      clock tree      see r042_clock_split         n/
 R044  fatimar_dce   500514a      global route    clk_mem -139, clk_ctl -110   -109.58   -242.9    0           n/a    9,890
 R045  dce_channel   de6b220      patch, views    clk_mem +16, clk_ctl +16     0         +5.3      0           0      5,028
 R046  fatimar_dce   280126d      global route    clk_mem -123, clk_ctl -54    -42.79    -14.1     0           n/a    9,948
-R047  fatimar_dce   02ac9b0      clock tree      see r046_top_tree_levels     n/a       n/a       not run     n/a    n/a
+R047  fatimar_dce   02ac9b0      tree, sessions  clk_mem -15, clk_ctl -10     -2.00     +4.3      not run     n/a    9,680
 R048  fatimar_dce   015842c      hold round      see r046_top_tree_levels     n/a       n/a       n/a         0      n/a
 ====  ============  ===========  ==============  ===========================  ========  ========  ==========  =====  =========
 

@@ -58,7 +58,7 @@ the bench run on the commit given.
 | fatimar_dce slew and capacitance | Liberty's limits | 1,627 pins over the slew limit at SS (worst 1.595 ns), 123 over capacitance; 470 and 422 slew pins at TT and FF | R035 |
 | fatimar_dce setup, placed | within about 5% of each period | clk_mem -16.4 ps (1.8%), clk_ctl -18.1 ps (1.0%), 55,067 cells; R044: clk_mem -26.3 ps | R046 (280126d), R044 |
 | fatimar_dce global route | no negative slack | R046 on its guides' parasitics, slow corner, after the repair there (673 slew and capacitance violations to 12) and the clock leaves levelled again: setup clk_mem -123.0 ps (TNS -42.79 ns, the tracker's clk_ctl registers into its mid-cycle registers), clk_ctl -53.9 ps, path delay group -141.7 ps; hold -14.1 ps; 0 overflow. Before the relevelling: clk_mem -223.3 ps, hold -135.7 ps. R044: clk_mem -139.2 ps, clk_ctl -110.3 ps | R046 (280126d, relevelling of 015842c), R044 |
-| fatimar_dce after the repair sessions | no negative slack | one corner per session, placement parasitics, after the slow-corner sizing step: setup clk_mem -29.3 ps (TNS -8.61 ns), clk_ctl -20.6 ps, path delay +3.1 ps; hold met at both corners (64,790 cells, 3,735 delay cells for hold); R044: -88.6 and -92.9 ps | R046, R044 |
+| fatimar_dce after the repair sessions | no negative slack | one corner per session, placement parasitics, after the slow-corner sizing step: setup clk_mem -14.5 ps (TNS -1.99 ns), clk_ctl -9.8 ps, path delay +0.7 ps; hold met at both corners (64,859 cells). R046: clk_mem -29.3 ps (TNS -8.61 ns), clk_ctl -20.6 ps; R044: -88.6 and -92.9 ps | R047, R046, R044 |
 | fatimar_dce after the tree | no negative slack | before the sessions, slow corner: setup clk_mem -129.0 ps (TNS -26.47 ns), clk_ctl -118.0 ps; R044: clk_mem -151.8 ps, clk_ctl -200.4 ps | R046, R044 |
 | fatimar_dce power, IR drop | IR drop at most 3% | the power check passes (each partition at its own run's 5.07 mW); the figure and IR drop come with the whole run's record; R030: 112.4 mW, 1.44% | R035, R030 |
 | fatimar_dce routing | no overflow, no violation | global route 0 overflow, detailed route 0 violations, GDS | R035 |
