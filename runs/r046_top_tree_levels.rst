@@ -191,3 +191,24 @@ The setup round has not run.
   clk_ctl between the corners, as in R044. No typical-corner figure was taken.
 - The relevelling and the repair rounds have each run once, on R046's global
   routes and on an earlier routed top.
+
+6 R046 routed
+=============
+
+R046's detailed routing from the relevelled database (eight threads) took
+1 hour 41 minutes: 38,346 violations after the first pass, none after the
+last, and no antenna violation. On the extracted parasitics, slow corner, the
+flow's constraints (the report before the first repair round):
+
+==================  ========================
+Figure              R046, routed
+==================  ========================
+setup clk_mem       -127.6 ps (-48.83 ns)
+setup clk_ctl       -159.3 ps (-7.83 ns)
+setup path delay    -300.2 ps (-26.32 ns)
+hold (slow)         -17.8 ps (clk_mem)
+slew violations     161
+==================  ========================
+
+The repair rounds started on it as this record was written; their figures and
+the paths behind the clk_ctl and path delay misses have not been read.

@@ -60,7 +60,7 @@ R042  dce_channel   219c2ab      patch, views    clk_mem -10, clk_ctl +15     -0
 R043  fatimar_dce   scratch      clock tree      see r042_clock_split         n/a       n/a       not run     n/a    n/a
 R044  fatimar_dce   500514a      global route    clk_mem -139, clk_ctl -110   -109.58   -242.9    0           n/a    9,890
 R045  dce_channel   de6b220      patch, views    clk_mem +16, clk_ctl +16     0         +5.3      0           0      5,028
-R046  fatimar_dce   280126d      global route    clk_mem -123, clk_ctl -54    -42.79    -14.1     0           n/a    9,948
+R046  fatimar_dce   280126d      detailed route  clk_ctl -159, clk_mem -128   -82.98    -17.8     0           0      9,948
 R047  fatimar_dce   02ac9b0      tree, sessions  clk_mem -15, clk_ctl -10     -2.00     +4.3      not run     n/a    9,680
 R048  fatimar_dce   015842c      hold round      see r046_top_tree_levels     n/a       n/a       n/a         0      n/a
 ====  ============  ===========  ==============  ===========================  ========  ========  ==========  =====  =========
@@ -74,8 +74,9 @@ R002), ``r005_top_place.rst`` (R003, R005, R006), ``r007_channel_route.rst``
 ``r032_top_tracker_split.rst`` (R032, R034), ``r035_top_tree.rst`` (R035, R036) and ``r037_channel_patch.rst``
 (R037); R038 is recorded in ``r035_top_tree.rst`` too, and R039 to R041 in
 ``r039_top_sessions.rst``, R042 to R045 in ``r042_clock_split.rst``, and R046 to R048 in
-``r046_top_tree_levels.rst``. R046 ran from its floorplan on R045's views; its figures are on its global routes after
-the repair there and the clock leaves levelled again (a scratch session with 015842c's step), slow corner alone. R047
+``r046_top_tree_levels.rst``. R046 ran from its floorplan on R045's views; it was detail-routed from its global routes after the repair there and the clock leaves levelled again (a scratch
+session with 015842c's step), and its figures are on the extracted parasitics before the first repair round, slow
+corner alone, with the total over clk_mem, clk_ctl and the path delay group; its area is that of its global routes. R047
 is a tree trial on R046's placement at six threads, continued into the later stages; R048 is the hold round of the
 routed-top repair, run alone on an earlier routed top in a scratch folder with the round script of 015842c before its
 skip of empty rounds was added. R042's figures are the flow's own final

@@ -22,9 +22,9 @@ on R046's placement), against 661 to 678 ps in R044 and about 760 ps in R040.
 R046, the top on the signed-off partition's views, reached global routing
 with no overflow, where detoured clock nets put whole subtrees up to 190 ps
 late; levelling the leaves again on the guides' parasitics took hold from
--135.7 to -14.1 ps and clk_mem setup from -223.3 to -123.0 ps, and R046 was
-then sent to detailed routing. The top is not yet routed on the new
-partitions. A review of the clock
+-135.7 to -14.1 ps and clk_mem setup from -223.3 to -123.0 ps. R046 then
+routed with no violation, and misses setup by up to 300 ps on its extracted
+parasitics before the repair rounds on the routed top, which are running. A review of the clock
 insertion split by concrete cases is in `doc/design_review.rst` (CK-1 to
 CK-17). Since the RTL freeze one RTL change has come from a failing test:
 the fetch engine compares the generation of an accepted far write (the stale
@@ -53,7 +53,7 @@ the bench run on the commit given.
 | dce_channel power, IR drop | IR drop at most 1.0% | 4.65 mW; IR drop 0.19% (1.36 mV) | R045 |
 | dce_channel routing | no violation, no overflow | routing and DRC pass in sign-off | R045 |
 | fatimar_dce sign-off | SIGNOFF PASS | not signed off. Whole run on f375106, stopped with its session in the last timing audit: 18 checks pass (lock, size, design, structure, equiv, bench, coverage, gatesim, mutants, placement, lvs, crossings, grid, power, drc, parasitics, corners, ir); slack, electrical and rtl open; no report and no record. The checks that had not reported, with `--only` on the same build: exceptions, constrained, sdc, macros and routing pass; clocks fails on the clock-pin slew at TT (474 of 11,645 pins, worst 134.7 ps); levels open; goals pass with the bench (998 and 999 lines per kcycle). 24 checks pass in all |  R035 (8ae149c) |
-| fatimar_dce setup, routed | no negative slack | sign-off func SS -220.6 ps, 1,711 of 28,765 endpoints (pending-table fill grant into the tracker SRAMs' next read address); output setup -52.7 ps on phase_ctl; shift SS -71.1 ps (reset path) | R035 |
+| fatimar_dce setup, routed | no negative slack | R046 (the flow's report on extracted parasitics, before the repair rounds): clk_ctl -159.3 ps, clk_mem -127.6 ps (TNS -48.83 ns), path delay group -300.2 ps, hold -17.8 ps at the slow corner, 161 slew violations, detailed routing clean. R035 sign-off func SS -220.6 ps, 1,711 of 28,765 endpoints (pending-table fill grant into the tracker SRAMs' next read address); output setup -52.7 ps on phase_ctl; shift SS -71.1 ps (reset path) | R046 (015842c's relevelling), R035 |
 | fatimar_dce hold, routed | no negative slack | func SS -89.7 ps, TT -84.2 ps, FF -82.6 ps (2,992 endpoints; host and far inputs, partition responses, scan links, SRAM write data); shift SS -367 ps; no hold repair at the top | R035 |
 | fatimar_dce slew and capacitance | Liberty's limits | 1,627 pins over the slew limit at SS (worst 1.595 ns), 123 over capacitance; 470 and 422 slew pins at TT and FF | R035 |
 | fatimar_dce setup, placed | within about 5% of each period | clk_mem -16.4 ps (1.8%), clk_ctl -18.1 ps (1.0%), 55,067 cells; R044: clk_mem -26.3 ps | R046 (280126d), R044 |
