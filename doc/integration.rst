@@ -446,7 +446,9 @@ yet. The following items are open, with the latest figure of each.
 |                                | (placement parasitics): hold -24.3 ps, removal +37.0 ps        |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
 | detailed routing               | the top on the frozen RTL and the signed-off partition's views | R046             |
-|                                | is in detailed routing (R046); no routed figure yet            |                  |
+|                                | routed with no violation; on its extracted parasitics before   |                  |
+|                                | the repair rounds: setup -300.2 ps (path delay group), -159.3  |                  |
+|                                | ps (clk_ctl), -127.6 ps (clk_mem), 161 slew violations         |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
 | partition layout in the top    | the routed top holds R033's partition; R046 and R047 run on    | R035, R046       |
 |                                | R045's views                                                   |                  |
