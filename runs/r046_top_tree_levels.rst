@@ -210,5 +210,15 @@ hold (slow)         -17.8 ps (clk_mem)
 slew violations     161
 ==================  ========================
 
-The repair rounds started on it as this record was written; their figures and
-the paths behind the clk_ctl and path delay misses have not been read.
+The clk_ctl and path delay misses end at the same registers, the fetch
+engine's fill_response_id and the tracker's fill_id. A timing session on the
+routed database (slow corner, func constraints, extracted parasitics) read
+the worst clk_ctl path, from the fetch engine's far_fill_entry (clk_far) into
+fill_response_id[3] (-159.3 ps with 100 ps of inter-clock uncertainty): after
+the response pick, one OAI22 output drives about 190 loads through placement
+repeaters of 9, 72, 71 and 42 loads, and the four of them take 635 ps
+(126 ps in a BUFx16f wire repeater, 185 ps in a BUFx10 with 72 loads and
+63 fF, 201 ps in a BUFx5 with 42 loads). The path delay group's worst is the
+same cone from ctl_rst_n_reg through partition 0's line_rsp_valid. The repair
+rounds started on the routed database as this record was written; their
+figures have not been read.
