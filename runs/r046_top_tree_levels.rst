@@ -160,6 +160,31 @@ tried.
 
 .. image:: img/fatimar_dce_r046_route_map.png
 
+R047's global route (six threads, 47 minutes, no overflow) ran the
+relevelling inside the flow (015842c's flow for the stage), slow corner,
+guides' parasitics:
+
+==================  ========================  ==========================
+Figure              before the repair         after the repair and the
+                                              relevelling
+==================  ========================  ==========================
+setup clk_mem       -814.5 ps (-19.76 ns)     -277.3 ps (-16.37 ns)
+setup clk_ctl       -302.3 ps (-1.60 ns)      -86.3 ps (-0.28 ns)
+setup path delay    -788.0 ps (-30.45 ns)     -180.8 ps (-10.70 ns)
+hold                not timed                 -12.2 ps (clk_ctl), -9.7 ps (clk_far)
+clk_ctl latency     572 to 642 ps             573 to 624 ps
+slew, capacitance   756 violations            6
+==================  ========================  ==========================
+
+The relevelling took out 132 delay stages and added 185. R047's clock nets
+came out less detoured than R046's (clk_ctl at most 642 ps before the
+relevelling, against 795 ps). The worst clk_mem paths are now mem_phase
+from the clock and reset unit to partitions 3 and 2 (-277.3 and -196.4 ps:
+four BUFx16f wire repeaters of up to 141 ps each and a BUFx2 driving 38 fF
+at the partition pin), then the tracker's mid-cycle registers (-104.3 ps at
+mid_victim_ready, about -52 ps at mid_victim_mask). R047 went on to detailed
+routing.
+
 4 Repair rounds on a routed top (R048)
 ======================================
 

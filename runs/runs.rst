@@ -61,7 +61,7 @@ R043  fatimar_dce   scratch      clock tree      see r042_clock_split         n/
 R044  fatimar_dce   500514a      global route    clk_mem -139, clk_ctl -110   -109.58   -242.9    0           n/a    9,890
 R045  dce_channel   de6b220      patch, views    clk_mem +16, clk_ctl +16     0         +5.3      0           0      5,028
 R046  fatimar_dce   280126d      detailed route  clk_ctl -159, clk_mem -128   -82.98    -17.8     0           0      9,948
-R047  fatimar_dce   02ac9b0      tree, sessions  clk_mem -15, clk_ctl -10     -2.00     +4.3      not run     n/a    9,680
+R047  fatimar_dce   02ac9b0      global route    clk_mem -277, clk_ctl -86    -27.35    -12.2     0           n/a    9,680
 R048  fatimar_dce   015842c      hold round      see r046_top_tree_levels     n/a       n/a       n/a         0      n/a
 ====  ============  ===========  ==============  ===========================  ========  ========  ==========  =====  =========
 
@@ -77,7 +77,8 @@ R002), ``r005_top_place.rst`` (R003, R005, R006), ``r007_channel_route.rst``
 ``r046_top_tree_levels.rst``. R046 ran from its floorplan on R045's views; it was detail-routed from its global routes after the repair there and the clock leaves levelled again (a scratch
 session with 015842c's step), and its figures are on the extracted parasitics before the first repair round, slow
 corner alone, with the total over clk_mem, clk_ctl and the path delay group; its area is that of its global routes. R047
-is a tree trial on R046's placement at six threads, continued into the later stages; R048 is the hold round of the
+is a tree trial on R046's placement at six threads, continued into the later stages (its figures on its global
+routes after the repair and the relevelling there, its area from its repair sessions); R048 is the hold round of the
 routed-top repair, run alone on an earlier routed top in a scratch folder with the round script of 015842c before its
 skip of empty rounds was added. R042's figures are the flow's own final
 report, R045's its sign-off's; R043 is the tree stage alone on R040's placement in a scratch clone. R044
