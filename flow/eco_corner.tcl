@@ -62,10 +62,16 @@ foreach instance [$block getInsts] {
 # one alone: with both loaded, a divided clock takes the slow corner's
 # latency up to its divider at the fast corner too, which shows hold misses
 # that sign-off does not see and hides others. The fast session cannot see
-# what its delay cells cost at the slow corner, so a sizing round at the
+# what its delay cells cost at the slow corner, so a threshold round at the
 # slow corner follows it.
 global_route -start_incremental
 switch $step {
+    vt {
+        # Threshold swaps only: the kit's L, R and SL cells share their
+        # outline and pin shapes, so no cell moves and no net is routed again.
+        repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence "vt_swap" \
+            -repair_tns 100 -skip_last_gasp
+    }
     setup {
         repair_design -slew_margin $eco_slew_margin_percent -cap_margin $eco_slew_margin_percent
         repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence "sizeup,swap,buffer" \
@@ -88,15 +94,58 @@ switch $step {
 # ----------------------------------------------------------------------------
 # Placement of the changed cells
 # ----------------------------------------------------------------------------
-# Only new and resized cells may move.
+# Only new and resized cells may move. A threshold swap keeps the cell's
+# outline and pins, so it neither moves nor changes a route.
+proc cell_footprint {master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    set pins {}
+    foreach mterm [$master getMTerms] {
+        set box [$mterm getBBox]
+        lappend pins [list [$mterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return [list [$master getWidth] [$master getHeight] [lsort $pins]]
+}
 set movable {}
+set swapped 0
 foreach instance [$block getInsts] {
     set name [$instance getName]
-    if {![dict exists $before_cells $name]
-        || [lindex [dict get $before_cells $name] 0] ne [[$instance getMaster] getName]} {
+    set master [[$instance getMaster] getName]
+    if {![dict exists $before_cells $name]} {
         lappend movable $instance
+    } elseif {[lindex [dict get $before_cells $name] 0] ne $master} {
+        if {[cell_footprint [lindex [dict get $before_cells $name] 0]] eq [cell_footprint $master]} {
+            incr swapped
+        } else {
+            lappend movable $instance
+        }
     }
 }
+# The threshold round keeps only swaps within a footprint: a resize to
+# another outline is undone, so that the round routes nothing.
+if {$step eq "vt"} {
+    foreach instance $movable {
+        set name [$instance getName]
+        if {![dict exists $before_cells $name]} {
+            error "eco_corner: the threshold round added $name"
+        }
+        set before [lindex [dict get $before_cells $name] 0]
+        puts "eco: $name resized from $before to [[$instance getMaster] getName], undone"
+        $instance swapMaster [[ord::get_db] findMaster $before]
+    }
+    set movable {}
+}
+
+# Nets that the repair made or split carry no parasitics until the next
+# round's extraction, so only a threshold round's figures here are exact.
+set file [open $build_dir/reports/${output}_after.txt w]
+puts $file "after the $step repair at $corners, before any routing"
+report_group_slack $file
+report_group_slack $file min
+puts $file "slew violations [sta::max_slew_violation_count]"
+puts $file "capacitance violations [sta::max_capacitance_violation_count]"
+report_size $file
+close $file
+
 set locked {}
 foreach instance [$block getInsts] {
     if {[$instance getPlacementStatus] eq "PLACED" && $instance ni $movable} {
@@ -138,7 +187,8 @@ foreach net $changed {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "eco: $step at $corners, [llength $movable] cells new or resized, [llength $changed] nets routed again"
+puts "eco: $step at $corners, $swapped threshold swaps, [llength $movable] cells new or resized,\
+    [llength $changed] nets routed again"
 
 # A round that changed nothing keeps the routing as it is.
 if {![llength $changed]} {

@@ -127,15 +127,16 @@ GRT_REPAIR_SCRIPT := flow/grt_repair.tcl
 GRT_REPAIR_INPUTS := flow/grt_repair.tcl flow/clock_relevel.tcl
 endif
 
-# The routed top is repaired in rounds of one corner each, setup and slew at
-# the slow corner, hold at the fast one, then sizing at the slow corner again
-# for what the hold cells cost there. Each round reads the extracted
+# The routed top is repaired in rounds of one corner each: threshold swaps at
+# the slow corner, which move nothing and route nothing, setup and slew at the
+# slow corner, hold at the fast one, then threshold swaps at the slow corner
+# again for what the hold cells cost there. Each round reads the extracted
 # parasitics of the one before and routes only the nets that it changed.
 ifeq ($(LEVEL),$(PARTITION))
 ECO_ROUNDS :=
 ECO_INPUTS :=
 else
-ECO_ROUNDS := setup:slow hold:fast recover:slow
+ECO_ROUNDS := vt:slow setup:slow hold:fast vt:slow
 ECO_INPUTS := flow/eco_corner.tcl flow/extract.tcl flow/config/$(LEVEL)_eco.tcl $(HOLD_CONFIG)
 endif
 
