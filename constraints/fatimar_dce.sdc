@@ -160,6 +160,18 @@ if {$::sdc_mode eq "flow"} {
     set_false_path -from [get_ports scan_en]
 }
 
+# ----------------------------------------------------------------------------
+# Fanout in the flow
+# ----------------------------------------------------------------------------
+# The flow's electrical repair keeps data nets at 20 loads or fewer. Without
+# a limit, placement left the fetch engine's response pick driving about 190
+# loads through repeaters of 72, 71 and 42 loads, 635 ps on R046's routed
+# parasitics. The limit is the flow's, not the specification's, so the
+# func and shift modes do not carry it.
+if {$::sdc_mode eq "flow"} {
+    set_max_fanout 20 [current_design]
+}
+
 # The clk_ring chains (each partition's last, scan_in[5N+4], and the top's
 # own last, scan_in[24]) count from clk_ring, the others from clk_mem, which
 # drives every other flop in shift. Outside shift the chains carry nothing,

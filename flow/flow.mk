@@ -108,7 +108,9 @@ endif
 # own, and repairs hold after the tree in one session a corner, the slow one
 # first, where slew, capacitance and setup are repaired too, then sizes for
 # setup once more at the slow corner. After global
-# routing it repairs slew and capacitance on the guides' parasitics.
+# routing it repairs slew and capacitance on the guides' parasitics, levels
+# the clock leaves again, then repairs setup (slow), hold (fast) and sizes for
+# setup (slow) there, one corner a session.
 ifeq ($(LEVEL),$(PARTITION))
 TREE_SCRIPT  :=
 HOLD_SCRIPT  :=
@@ -117,6 +119,7 @@ HOLD_CORNERS :=
 RECOVER_SCRIPT :=
 GRT_REPAIR_SCRIPT :=
 GRT_REPAIR_INPUTS :=
+GRT_SESSIONS :=
 else
 TREE_SCRIPT  := flow/cts_top.tcl
 HOLD_SCRIPT  := flow/hold_repair.tcl
@@ -124,7 +127,8 @@ HOLD_CONFIG  := flow/config/$(LEVEL)_hold.tcl
 HOLD_CORNERS := slow fast
 RECOVER_SCRIPT := flow/setup_recover.tcl
 GRT_REPAIR_SCRIPT := flow/grt_repair.tcl
-GRT_REPAIR_INPUTS := flow/grt_repair.tcl flow/clock_relevel.tcl
+GRT_REPAIR_INPUTS := flow/grt_repair.tcl flow/clock_relevel.tcl flow/grt_session.tcl $(HOLD_CONFIG)
+GRT_SESSIONS := setup:slow hold:fast recover:slow
 endif
 
 # The routed top is repaired in rounds of one corner each: threshold swaps at
@@ -190,6 +194,11 @@ $(BUILD_DIR)/5_1_grt.odb: $(STAMP_DIR)/grt.sha
 	CORNERS="slow fast" $(OPENROAD_RUN) -log $(LOG_DIR)/5_1_grt.log flow/global_route.tcl > $(LOG_DIR)/5_1_grt.out
 	$(if $(GRT_REPAIR_SCRIPT),CORNERS=slow $(OPENROAD_RUN) -log $(LOG_DIR)/5_1_grt_repair.log $(GRT_REPAIR_SCRIPT) \
 	  > $(LOG_DIR)/5_1_grt_repair.out || { rm -f $@; exit 1; })
+	$(if $(GRT_SESSIONS),for session in $(GRT_SESSIONS); do \
+	  step=$${session%%:*}; corner=$${session##*:}; \
+	  GRT_STEP=$$step CORNERS=$$corner $(OPENROAD_RUN) -log $(LOG_DIR)/5_1_grt_$$step.log flow/grt_session.tcl \
+	    > $(LOG_DIR)/5_1_grt_$$step.out || { rm -f $@; exit 1; }; \
+	done)
 
 $(BUILD_DIR)/5_2_route.odb: $(STAMP_DIR)/route.sha
 	$(OPENROAD_RUN) -log $(LOG_DIR)/5_2_route.log flow/detail_route.tcl > $(LOG_DIR)/5_2_route.out

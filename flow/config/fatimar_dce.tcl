@@ -51,4 +51,7 @@ set scan_last_group     clk_ring
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density       0.60
+# R046's route map shows the logic packed at x = 120 to 260 um above the
+# partitions, with 1,072 detoured nets there, and the band east of 300 um
+# empty. A lower target density spreads the cluster toward the east.
+set place_density       0.50

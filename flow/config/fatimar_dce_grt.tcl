@@ -35,3 +35,16 @@ set grt_extra_args {-resistance_aware}
 # clk_mem). Levelled to their median there, taking out delay stages that the
 # tree had put in, hold came to -14.1 ps and clk_mem setup to -123.0 ps.
 set grt_relevel_percentile 50
+
+# ----------------------------------------------------------------------------
+# Timing sessions on the global routes (grt_session.tcl)
+# ----------------------------------------------------------------------------
+# R046 lost 4 to 170 ps per clock group between the relevelled global routes
+# and the extracted detailed routes, most of it on the wide selects whose
+# repeaters the placement sized for shorter wires; the routed repair round's
+# sizing alone took 116 ps off its worst path. The margin keeps part of that
+# loss in hand before detailed routing.
+set grt_setup_margin_ps       10
+set grt_setup_tns_percent     50
+set grt_hold_margin_ps        2
+set grt_hold_buffer_percent   5

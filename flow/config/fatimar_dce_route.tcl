@@ -94,8 +94,10 @@ set sram_trunk_cell     BUFx16f_ASAP7_75t_SL
 # The trunk taps the latest root stage at least this much before the SRAMs'
 # target, for the branch repeaters and a few delay stages. A BUFx16f step of
 # 80 um takes 40 to 45 ps, so the farthest mask SRAM, 325 um from the
-# trunk, needs about 220 ps (R046's placement).
-set sram_trunk_reserve_ps 250
+# trunk, needs about 220 ps (R046's placement). At 250 ps the two farthest
+# mask SRAMs led by 26 and 27 ps against the others' 54 to 72 ps (R047), so
+# the reserve takes 50 ps more.
+set sram_trunk_reserve_ps 300
 
 # ----------------------------------------------------------------------------
 # Routing
