@@ -57,6 +57,8 @@ proc relevel_clock_leaves {clocks skip_cells buffer drive_buffer drive_loads sta
             }
         }
     }
+    set plan {}
+    set counts [dict create]
     foreach clock $clocks {
         set leaves [dict create]
         foreach pin [all_registers -clock $clock -clock_pins] {
@@ -98,50 +100,65 @@ proc relevel_clock_leaves {clocks skip_cells buffer drive_buffer drive_loads sta
             [lindex $sorted 0] [lindex $sorted [expr {$last / 4}]] [lindex $sorted [expr {$last / 2}]] \
             [lindex $sorted [expr {3 * $last / 4}]] [lindex $sorted $last] $target]
 
-        set removed 0
-        set added 0
-        set short 0
         dict for {name mean} $means {
             set stages [expr {int(round(($mean - $target) / $stage_ps))}]
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                continue
-            }
-            if {$stages > 0} {
-                # The stage next to the registers drives the leaf and stays.
-                set chain [lrange [leaf_chain $net] 1 end]
-                set take [expr {min($stages, [llength $chain])}]
-                if {$take < $stages} {
-                    incr short
-                }
-                foreach inst [lrange $chain 0 [expr {$take - 1}]] {
-                    remove_chain_stage $inst
-                    incr removed
-                }
-            } elseif {$stages < 0} {
-                set driver [$net getFirstOutput]
-                if {$driver eq "NULL"} {
-                    continue
-                }
-                set drive_inst [$driver getInst]
-                set location [$drive_inst getLocation]
-                set loads {}
-                foreach iterm [$net getITerms] {
-                    if {[$iterm isInputSignal]} {
-                        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-                    }
-                }
-                for {set stage 0} {$stage < -$stages} {incr stage} {
-                    set cell [expr {$stage == 0 && [llength $loads] > $drive_loads ? $drive_buffer : $buffer}]
-                    insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name ${clock}_leaf_delay \
-                        -location [list [ord::dbu_to_microns [lindex $location 0]] \
-                                        [ord::dbu_to_microns [lindex $location 1]]]
-                    set inserted [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
-                    set loads [get_pins -of_objects [get_cells -of_objects $inserted] -filter "direction == input"]
-                    incr added
-                }
+            if {$stages != 0} {
+                lappend plan [list $clock $name $stages]
             }
         }
+        dict set counts $clock [list 0 0 0]
+    }
+
+    # Stages are added through the resizer first and taken out in the
+    # database after, since the estimator refuses a resizer edit while edits
+    # made outside it are pending (EST-0104 in R049).
+    foreach entry $plan {
+        lassign $entry clock name stages
+        set net [$block findNet $name]
+        if {$stages >= 0 || $net eq "NULL"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set drive_inst [$driver getInst]
+        set location [$drive_inst getLocation]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        for {set stage 0} {$stage < -$stages} {incr stage} {
+            set cell [expr {$stage == 0 && [llength $loads] > $drive_loads ? $drive_buffer : $buffer}]
+            insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name ${clock}_leaf_delay \
+                -location [list [ord::dbu_to_microns [lindex $location 0]] \
+                                [ord::dbu_to_microns [lindex $location 1]]]
+            set inserted [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
+            set loads [get_pins -of_objects [get_cells -of_objects $inserted] -filter "direction == input"]
+            dict set counts $clock [lreplace [dict get $counts $clock] 1 1 [expr {[lindex [dict get $counts $clock] 1] + 1}]]
+        }
+    }
+    foreach entry $plan {
+        lassign $entry clock name stages
+        set net [$block findNet $name]
+        if {$stages <= 0 || $net eq "NULL"} {
+            continue
+        }
+        # The stage next to the registers drives the leaf and stays.
+        set chain [lrange [leaf_chain $net] 1 end]
+        set take [expr {min($stages, [llength $chain])}]
+        if {$take < $stages} {
+            dict set counts $clock [lreplace [dict get $counts $clock] 2 2 [expr {[lindex [dict get $counts $clock] 2] + 1}]]
+        }
+        foreach inst [lrange $chain 0 [expr {$take - 1}]] {
+            remove_chain_stage $inst
+            dict set counts $clock [lreplace [dict get $counts $clock] 0 0 [expr {[lindex [dict get $counts $clock] 0] + 1}]]
+        }
+    }
+    dict for {clock count} $counts {
+        lassign $count removed added short
         puts "relevel: $clock $removed stages removed, $added added, $short leaves late beyond their stages"
     }
 }

@@ -192,6 +192,7 @@ $(BUILD_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sha
 
 $(BUILD_DIR)/5_1_grt.odb: $(STAMP_DIR)/grt.sha
 	CORNERS="slow fast" $(OPENROAD_RUN) -log $(LOG_DIR)/5_1_grt.log flow/global_route.tcl > $(LOG_DIR)/5_1_grt.out
+	cp $@ $(BUILD_DIR)/5_1_grt_routed.odb
 	$(if $(GRT_REPAIR_SCRIPT),CORNERS=slow $(OPENROAD_RUN) -log $(LOG_DIR)/5_1_grt_repair.log $(GRT_REPAIR_SCRIPT) \
 	  > $(LOG_DIR)/5_1_grt_repair.out || { rm -f $@; exit 1; })
 	$(if $(GRT_SESSIONS),for session in $(GRT_SESSIONS); do \
