@@ -132,15 +132,17 @@ GRT_SESSIONS := setup:slow hold:fast recover:slow
 endif
 
 # The routed top is repaired in rounds of one corner each: threshold swaps at
-# the slow corner, which move nothing and route nothing, setup and slew at the
-# slow corner, hold at the fast one, then threshold swaps at the slow corner
-# again for what the hold cells cost there. Each round reads the extracted
-# parasitics of the one before and routes only the nets that it changed.
+# the slow corner, which move nothing and route nothing, hold at the fast
+# corner, then threshold swaps at the slow corner again for what the hold
+# cells cost there. Each round reads the extracted parasitics of the one
+# before and routes only the nets that it changed. The setup round (slew,
+# sizing and buffers at the slow corner) is left out: on R046's routed top its
+# detailed route stopped with DRT-1231 on a pin whose net it routed again.
 ifeq ($(LEVEL),$(PARTITION))
 ECO_ROUNDS :=
 ECO_INPUTS :=
 else
-ECO_ROUNDS := vt:slow setup:slow hold:fast vt:slow
+ECO_ROUNDS := vt:slow hold:fast vt:slow
 ECO_INPUTS := flow/eco_corner.tcl flow/extract.tcl flow/config/$(LEVEL)_eco.tcl $(HOLD_CONFIG)
 endif
 
