@@ -407,26 +407,28 @@ by unit are generated from the synthesis report as given in the Fatimar-DCE spec
 10 Open at this commit
 ======================
 
-The top is not signed off, and no routed top has been built on the frozen RTL (eec810a) and the signed-off partition
-yet. The following items are open, with the latest figure of each.
+The top is not signed off. R046, routed on the frozen RTL (eec810a) and the signed-off partition's views, went through
+a whole sign-off run. The following items are open, with the latest figure of each.
 
 +--------------------------------+----------------------------------------------------------------+------------------+
 | Item                           | Figure                                                         | Run              |
 +================================+================================================================+==================+
-| top setup                      | slow corner on the global routes, after the repair there and   | R046; R035       |
-|                                | the clock leaves levelled again: clk_mem -123.0 ps (TNS -42.79 |                  |
-|                                | ns, the tracker's clk_ctl registers into its mid-cycle         |                  |
-|                                | registers), clk_ctl -53.9 ps, path delay group -141.7 ps. Last |                  |
-|                                | routed: -220.6 ps on 1,711 endpoints                           |                  |
+| top setup                      | routed, sign-off timing sessions of the whole run (no routed   | R046, R050       |
+|                                | repair round): func -300.2 ps at SS, through the path delay    |                  |
+|                                | group's reset-bounded paths and one select of about 190 loads  |                  |
+|                                | after the fetch engine's response pick; after the threshold    |                  |
+|                                | round: clk_ctl -52.9 ps, clk_mem -73.1 ps, path delay group    |                  |
+|                                | -100.1 ps (flow report on the extracted parasitics)            |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
-| top hold                       | mended at both corners on placement parasitics (3,735 delay    | R046; R035       |
-|                                | cells); on the global routes -14.1 ps at the slow corner after |                  |
-|                                | the relevelling (-135.7 ps before it). Last routed: -89.7 ps   |                  |
-|                                | (SS), -82.6 ps (FF) with no hold repair                        |                  |
+| top hold                       | routed, sign-off timing sessions: -17.8 ps (SS), -41.8 ps      | R046; R035       |
+|                                | (TT), -63.5 ps (FF), with the hold sessions after the tree and |                  |
+|                                | the relevelling on the global routes, and no routed hold       |                  |
+|                                | round. R035 (no hold repair): -82.6 ps (FF)                    |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
-| top slew and capacitance       | 673 violations to 12 on the global routes, not yet through     | R046; R035       |
-|                                | detailed routing. Last routed: 1,627 pins over at SS, 123 over |                  |
-|                                | capacitance                                                    |                  |
+| top slew and capacitance       | routed, sign-off timing sessions: 162 pins over the slew limit | R046; R035       |
+|                                | at SS, 61 at TT, 78 at FF, none over capacitance; the worst    |                  |
+|                                | (0.592 ns) at six clk_ctl leaf buffers behind detoured tree    |                  |
+|                                | nets. R035: 1,627 pins at SS, 123 over capacitance             |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
 | clock pin slew                 | 474 of 11,645 pins over 60 ps at TT, worst 134.7 ps            | R035             |
 +--------------------------------+----------------------------------------------------------------+------------------+
@@ -435,27 +437,29 @@ yet. The following items are open, with the latest figure of each.
 |                                | top's registers at means of 615, 609 and 606 ps, clk_mem 5 ps  |                  |
 |                                | beyond the port window (section 2.2)                           |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
-| tracker SRAM clock lead        | ten SRAMs 54 to 72 ps ahead of the tracker's clk_ctl           | R047             |
-|                                | registers, the two mask SRAMs farthest from their trunk 26 and |                  |
-|                                | 27 ps, against 50 to 100 ps                                    |                  |
+| tracker SRAM clock lead        | all twelve tracker SRAMs within 8 ps of their clock target     | R049, R047       |
+|                                | after R049's tree (68 to 83 ps of lead against 50 to 100 ps);  |                  |
+|                                | R047: the two farthest mask SRAMs 26 and 27 ps                 |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
 | phase_ctl output               | output setup -52.7 ps                                          | R035             |
 +--------------------------------+----------------------------------------------------------------+------------------+
-| shift mode                     | routed: hold -367 ps, far synchronizer removal -297 ps,        | R035; trial on   |
-|                                | controller output hold -221 ps. With the test clock taps       | R038's tree      |
-|                                | (placement parasitics): hold -24.3 ps, removal +37.0 ps        |                  |
+| shift mode                     | routed, sign-off timing sessions in shift: setup -300.2 ps at  | R046; R035       |
+|                                | SS (the reset-bounded path of func), hold -17.8 ps (SS) and    |                  |
+|                                | -63.5 ps (FF), against R035's hold -367 ps and far             |                  |
+|                                | synchronizer removal -297 ps                                   |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
-| detailed routing               | the top on the frozen RTL and the signed-off partition's views | R046             |
-|                                | routed with no violation; on its extracted parasitics before   |                  |
-|                                | the repair rounds: setup -300.2 ps (path delay group), -159.3  |                  |
-|                                | ps (clk_ctl), -127.6 ps (clk_mem), 161 slew violations         |                  |
+| detailed routing               | the top on the frozen RTL and the signed-off partition's views | R046, R050       |
+|                                | routed with no violation, and sign-off DRC passes; sign-off    |                  |
+|                                | timing sessions without any routed repair round: func setup    |                  |
+|                                | -300.2 ps (SS, path delay group), hold -63.5 ps (FF); after a  |                  |
+|                                | threshold round on the routed database: setup -100.1 ps        |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
-| partition layout in the top    | the routed top holds R033's partition; R046 and R047 run on    | R035, R046       |
-|                                | R045's views                                                   |                  |
+| partition layout in the top    | R046 is routed on R045's views, the partition that signs off;  | R046             |
+|                                | the levels check of its whole sign-off run had not reported    |                  |
+|                                | when this was written                                          |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
 | top cell count                 | 49,707 synthesized, within the plan of 50,000 and the limit of | R046             |
-|                                | 100,000; 66,530 after the repair on the global routes, of them |                  |
-|                                | 3,735 hold delay cells                                         |                  |
+|                                | 100,000; 66,241 routed, of them about 3,700 hold delay cells   |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
 | partition utilization          | 58.4% routed against 52% within 2 points, with 2,752 hold      | R045             |
 |                                | delay cells                                                    |                  |
@@ -463,10 +467,10 @@ yet. The following items are open, with the latest figure of each.
 | top power and IR drop          | not measured on the frozen RTL; the partition's IR drop is     | R035, R045       |
 |                                | 0.19% (4.65 mW)                                                |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
-| RTL comparison                 | failed on four phase registers when routed; passes on R036's   | R035, R036       |
-|                                | placed netlist after the phase register change                 |                  |
+| RTL comparison                 | passes on the routed top (whole sign-off run)                  | R046             |
 +--------------------------------+----------------------------------------------------------------+------------------+
-| sign-off record                | no whole sign-off run of the top has written its record        | R035             |
+| sign-off record                | R046's whole sign-off run, with its record, was in its timing  | R046             |
+|                                | audits when this was written                                   |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
 
 One functional item is open as well: flat timing reads each partition's SPEF without the wire behind each input

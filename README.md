@@ -19,12 +19,19 @@ partitions' registers at the controllers' 595 ps and, with SLVT dividers and
 clock gates, a trunk for the tracker SRAMs and root stages given back after
 the SRAM taps, the top's own registers at means of 606 to 615 ps (R047's tree
 on R046's placement), against 661 to 678 ps in R044 and about 760 ps in R040.
-R046, the top on the signed-off partition's views, reached global routing
-with no overflow, where detoured clock nets put whole subtrees up to 190 ps
-late; levelling the leaves again on the guides' parasitics took hold from
--135.7 to -14.1 ps and clk_mem setup from -223.3 to -123.0 ps. R046 then
-routed with no violation, and misses setup by up to 300 ps on its extracted
-parasitics before the repair rounds on the routed top, which are running. A review of the clock
+R046, the top on the signed-off partition's views, routed with no violation
+and went through the flow's final stage and a whole sign-off run without any
+repair round on the routed database. The timing sessions of that run give
+func setup -300.2 ps at SS (the path delay group, through one select of about
+190 loads after the fetch engine's response pick), hold -63.5 ps at FF, and
+162 pins over the slew limit at SS; DRC, grid, power, parasitics, corners,
+placement and crossings pass (the run's verdict and record were not in when
+this was written). A threshold round on the routed database, which moves
+no cell and routes no net, takes setup to -100.1 ps, clk_ctl -52.9 ps and
+clk_mem -73.1 ps (R050). R049 adds a fanout limit of 20 in the flow, a lower
+placement density and timing sessions on the global routes; it placed within
+3 ps and put every tracker SRAM within 8 ps of its clock target, and was in
+global routing when this was written. A review of the clock
 insertion split by concrete cases is in `doc/design_review.rst` (CK-1 to
 CK-17). Since the RTL freeze one RTL change has come from a failing test:
 the fetch engine compares the generation of an accepted far write (the stale
@@ -36,7 +43,7 @@ most of them on the line bus, take detours there (route map in
 `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the
 review record is in `doc/design_review.rst`. The run log is `runs/runs.rst`.
 
-![fatimar_dce after detailed routing (run R035)](runs/img/fatimar_dce_route.png)
+![fatimar_dce final database, routed on the signed-off partition (run R046)](runs/img/fatimar_dce_r046_final.png)
 
 ## Targets and results
 
@@ -52,26 +59,26 @@ the bench run on the commit given.
 | dce_channel slew | Liberty's limits | electrical check passes at every corner; clock-pin slew 56.0 ps (sign-off) | R045 |
 | dce_channel power, IR drop | IR drop at most 1.0% | 4.65 mW; IR drop 0.19% (1.36 mV) | R045 |
 | dce_channel routing | no violation, no overflow | routing and DRC pass in sign-off | R045 |
-| fatimar_dce sign-off | SIGNOFF PASS | not signed off. Whole run on f375106, stopped with its session in the last timing audit: 18 checks pass (lock, size, design, structure, equiv, bench, coverage, gatesim, mutants, placement, lvs, crossings, grid, power, drc, parasitics, corners, ir); slack, electrical and rtl open; no report and no record. The checks that had not reported, with `--only` on the same build: exceptions, constrained, sdc, macros and routing pass; clocks fails on the clock-pin slew at TT (474 of 11,645 pins, worst 134.7 ps); levels open; goals pass with the bench (998 and 999 lines per kcycle). 24 checks pass in all |  R035 (8ae149c) |
-| fatimar_dce setup, routed | no negative slack | R046 (the flow's report on extracted parasitics, before the repair rounds): clk_ctl -159.3 ps, clk_mem -127.6 ps (TNS -48.83 ns), path delay group -300.2 ps, hold -17.8 ps at the slow corner, 161 slew violations, detailed routing clean. R035 sign-off func SS -220.6 ps, 1,711 of 28,765 endpoints (pending-table fill grant into the tracker SRAMs' next read address); output setup -52.7 ps on phase_ctl; shift SS -71.1 ps (reset path) | R046 (015842c's relevelling), R035 |
-| fatimar_dce hold, routed | no negative slack | func SS -89.7 ps, TT -84.2 ps, FF -82.6 ps (2,992 endpoints; host and far inputs, partition responses, scan links, SRAM write data); shift SS -367 ps; no hold repair at the top | R035 |
-| fatimar_dce slew and capacitance | Liberty's limits | 1,627 pins over the slew limit at SS (worst 1.595 ns), 123 over capacitance; 470 and 422 slew pins at TT and FF | R035 |
-| fatimar_dce setup, placed | within about 5% of each period | clk_mem -16.4 ps (1.8%), clk_ctl -18.1 ps (1.0%), 55,067 cells; R044: clk_mem -26.3 ps | R046 (280126d), R044 |
+| fatimar_dce sign-off | SIGNOFF PASS | not signed off. R046's whole run (`-j 6 --record`, started 14:50 on b251d3a's tree) had, when this was written, 19 checks passed: lock, size, design, structure, equiv, bench, coverage, gatesim, mutants, placement, crossings, parasitics, corners, power, grid, drc, exceptions, constrained and sdc; rtl failed only on its pending row, which nothing fails under any more (removed); slack, electrical, clocks, lvs, ir, macros, routing, levels, goals, faults and record had not reported. R035 (f375106): 24 checks passed over a whole run and `--only` runs | R046 (b251d3a), R035 |
+| fatimar_dce setup, routed | no negative slack | sign-off timing sessions of R046's whole run (no routed repair round): func SS -300.2 ps (path delay group: ctl_rst_n through partition 0's line_rsp_valid and a 190-load select after the response pick), TT +90.2 ps, FF +137.1 ps. After a threshold round on its routed database (flow report, extracted, SS): clk_ctl -52.9 ps, clk_mem -73.1 ps (TNS -35.38 ns), path delay -100.1 ps. R035 sign-off: func SS -220.6 ps | R046 (b251d3a), R050 (fcac347), R035 |
+| fatimar_dce hold, routed | no negative slack | sign-off timing sessions of R046's whole run: func -17.8 ps (SS), -41.8 ps (TT), -63.5 ps (FF), shift the same at SS and FF; the top's hold sessions after the tree and the grt relevelling, no routed hold round. R035 (no hold repair at the top): FF -82.6 ps, shift SS -367 ps | R046, R035 |
+| fatimar_dce slew and capacitance | Liberty's limits | R046 sign-off sessions: 162 pins over the slew limit at SS, 61 at TT, 78 at FF, none over capacitance; the worst, up to 0.592 ns, at six clk_ctl leaf buffer inputs behind detoured tree nets. R035: 1,627 at SS, 123 over capacitance | R046, R035 |
+| fatimar_dce setup, placed | within about 5% of each period | clk_ctl -3.0 ps, clk_mem -1.9 ps, path delay +26.4 ps, 56,591 cells (fanout limit 20, density 0.50). R046: clk_mem -16.4 ps, clk_ctl -18.1 ps | R049, R046 |
 | fatimar_dce global route | no negative slack | R046 on its guides' parasitics, slow corner, after the repair there (673 slew and capacitance violations to 12) and the clock leaves levelled again: setup clk_mem -123.0 ps (TNS -42.79 ns, the tracker's clk_ctl registers into its mid-cycle registers), clk_ctl -53.9 ps, path delay group -141.7 ps; hold -14.1 ps; 0 overflow. Before the relevelling: clk_mem -223.3 ps, hold -135.7 ps. R044: clk_mem -139.2 ps, clk_ctl -110.3 ps | R046 (280126d, relevelling of 015842c), R044 |
-| fatimar_dce after the repair sessions | no negative slack | one corner per session, placement parasitics, after the slow-corner sizing step: setup clk_mem -14.5 ps (TNS -1.99 ns), clk_ctl -9.8 ps, path delay +0.7 ps; hold met at both corners (64,859 cells). R046: clk_mem -29.3 ps (TNS -8.61 ns), clk_ctl -20.6 ps; R044: -88.6 and -92.9 ps | R047, R046, R044 |
-| fatimar_dce after the tree | no negative slack | before the sessions, slow corner: setup clk_mem -129.0 ps (TNS -26.47 ns), clk_ctl -118.0 ps; R044: clk_mem -151.8 ps, clk_ctl -200.4 ps | R046, R044 |
+| fatimar_dce after the repair sessions | no negative slack | one corner per session, placement parasitics, after the slow-corner sizing step: setup clk_mem -47.2 ps (TNS -5.71 ns), clk_ctl +2.6 ps, path delay +29.4 ps (65,698 cells). R047: clk_mem -14.5 ps (TNS -1.99 ns), clk_ctl -9.8 ps; R046: -29.3 ps (TNS -8.61 ns) and -20.6 ps | R049, R047, R046 |
+| fatimar_dce after the tree | no negative slack | before the sessions, slow corner: setup clk_mem -104.9 ps (TNS -45.27 ns), clk_ctl -87.8 ps. R046: clk_mem -129.0 ps (TNS -26.47 ns), clk_ctl -118.0 ps | R049, R046 |
 | fatimar_dce power, IR drop | IR drop at most 3% | the power check passes (each partition at its own run's 5.07 mW); the figure and IR drop come with the whole run's record; R030: 112.4 mW, 1.44% | R035, R030 |
-| fatimar_dce routing | no overflow, no violation | global route 0 overflow, detailed route 0 violations, GDS | R035 |
+| fatimar_dce routing | no overflow, no violation | global route 0 overflow, detailed route 0 violations and 0 antenna violations; sign-off DRC passes (whole run); R049's global route 0 overflow | R046, R049 |
 | Host throughput | >= 990 lines per 1,000 clk_ctl cycles | 998 | bench workload (eec810a, again on 7471467) |
 | One-channel throughput | >= 990 lines per 1,000 clk_ctl cycles | 999 | bench workload (eec810a, again on 7471467) |
 | Partition size | about 26,000 cells | 27,396 synthesized with scan, 30,288 routed (R037: 32,239) | R045 |
-| Top size | 50,000 cells planned (limit 100,000) | 49,707 synthesized, 55,067 placed, 66,530 after the repair on the global routes | R046 |
+| Top size | 50,000 cells planned (limit 100,000) | 49,707 synthesized; 66,241 routed (R046); R049 56,591 placed, 65,698 after the tree's sessions | R046, R049 |
 | Partition utilization and outline | 52%, 2:1 | 52% sized, 58.4% routed (R037: 59.4%; a pending row); die 133.65 x 68.04 um | R045 |
 | Top channels | at most 12 um | 11.66 to 11.93 um (layout script) | R035 |
 | SLVT share | at most 28% of cells | top 8.0% and partitions 4.9% of routed cells (layout script) | R035 with R033 |
-| Insertion at partition flops | 595 ps from the top's clk_mem pin | after the tree, placement parasitics: clk_mem 589 to 595 ps, clk_ctl 585 to 601 ps by partition; routed R035: 677 to 716 ps | R047 (tree stage); R035 |
-| Top registers, mean insertion | divided clocks at most 714 ps and within 100 ps of clk_mem; port registers 580 to 610 ps | after the tree: clk_mem 615.4, clk_ctl 608.6, clk_far 606.4 ps (R046: 629.4, 607.8, 605.2 ps; R044: 677.7, 666.3, 661.2 ps); routed R035: 709.6, 708.5, 689.7 ps | R047, R046, R044, R035 |
-| Tracker SRAM clock lead | 50 to 100 ps ahead of the tracker's clk_ctl registers | after the tree: ten SRAMs 54 to 72 ps, the two mask SRAMs farthest from the trunk 26 and 27 ps | R047 |
+| Insertion at partition flops | 595 ps from the top's clk_mem pin | after the tree, placement parasitics: clk_mem 588.8 to 594.9 ps, clk_ctl 585.1 to 601.2 ps by partition; routed R035: 677 to 716 ps | R049 (tree stage); R035 |
+| Top registers, mean insertion | divided clocks at most 714 ps and within 100 ps of clk_mem; port registers 580 to 610 ps | after the tree: clk_mem 576.3 (leaves levelled to 593.8), clk_ctl 591.2, clk_far 578.1 ps (R047: 615.4, 608.6, 606.4 ps; R044: 677.7, 666.3, 661.2 ps); routed R035: 709.6, 708.5, 689.7 ps | R049, R047, R044, R035 |
+| Tracker SRAM clock lead | 50 to 100 ps ahead of the tracker's clk_ctl registers | after the tree: all twelve tracker SRAMs at 497.8 to 512.5 ps against their target of 505.9 ps (75 ps of lead), so 68 to 83 ps; R047: the two farthest mask SRAMs 26 and 27 ps | R049, R047 |
 | Clock-pin slew | at most 60 ps at TT | sign-off: 474 of 11,645 clock pins over (worst 134.7 ps); own session: 485 of 11,671 register and SRAM clock pins (worst 358 ps at a mask SRAM fed from a tap 251 um away) | R035 (sign-off with `--only`; own timing session) |
 | Mutants | signoff mutant check | top 30 of 30 and 20 of 20 control; partition 30 of 30 and 20 of 20 | R035 sign-off (f375106); the top again on eec810a; both levels again on 7471467 |
 | Coverage | 90% lines and branches | passes at both levels | R035, R037 sign-off |
@@ -124,6 +131,8 @@ Closed:
   passes, because a request looked up right after an evicting lookup always
   stalls on the router's queue entry as well.
 - Both levels routed to GDS with no routing violation (R037, R035).
+- The RTL comparison of the routed top passes (R046's whole sign-off run):
+  287b160's phase register took away R035's four differing registers.
 - Flat timing of both levels runs in every mode and corner (`tests/flat`).
 - The interface specification (section 4.3) says what a failed DRAM read
   leaves behind, as read from the RTL. A merge writes the returned bytes back
@@ -147,59 +156,31 @@ Closed:
 
 Open:
 
-- Top setup (R035, -220.6 ps): the tracker SRAMs' next read address depended
-  on the same cycle's merge completion and fill-port grant. cf4ab43 selects it
-  among registers only (merge completions wait one cycle in a stage register;
-  the fill term uses the fill register, since a fill read is granted only to
-  a loaded one). After R036's tree the worst clk_mem path (-125.5 ps) ran from
-  the retained_valid select through the pending-table location match and the
-  host stall into the next address; eec810a makes the address under lookup a
-  register of its own, which takes that select and its fanout off the path.
-  After R038's tree (the frozen RTL) clk_mem misses by 142.0 ps on the
-  tracker's half-cycle path into mid_victim_ready, and the SRAM address paths
-  by 125.0 ps from the host_req_valid input, whose 0.82 ns input budget and
-  the logic into the head's next address meet at the SRAMs. The worst clk_ctl
-  path (-154.9 ps) runs from the fetch engine's response valid through the
-  response pick into partition 3, mostly in wire. The slow-corner session of
-  R039 and R040 repairs setup on half the violating endpoints (R040: clk_mem
-  -134.1 to -76.3 ps, clk_ctl -147.4 to -32.7 ps on placement parasitics).
-  On the global routes about 120 ps more is lost (R040: clk_mem -197.8 ps
-  after the repair on the guides), through repeaters whose nets the router
-  took on detours of up to 520 um in the rows just above the partitions.
-  A keep-out of 10.8 um above the partitions (R041) placed within 3% of each
-  period, but a global route probe of it found 619 nets on long detours
-  against 419 for R038's placement, and it was backed out.
-- Top hold (R035, no hold repair at the top): about 3,000 endpoints at FF.
-  The flow now repairs hold after the tree in one session a corner (36bd8ad,
-  5db643c: the slow one first), and R040 met hold at both corners on
-  placement parasitics. On its global routes the slow corner shows -59.1 ps
-  on clk_ctl and -118.2 ps on clk_ring (not read further); no routed figure
-  yet.
-- Top slew (R035, 1,627 pins at SS): repeaters on M2 and M3 in the band above
-  the partitions; the repair after global routing is skipped at the top. A
-  routed-level repair tried on a copy of R035 (not in the flow) brought the
-  slew misses to 13 and fast-corner hold to -12.9 ps on estimated parasitics,
-  with 1,457 repeaters and 5,612 delay cells, but its detailed route did not
-  converge: the router's first passes keep every routed net fixed, and the
-  first pass took 69 minutes at four threads with 107,695 violations. The
-  slow session now repairs slew against wire of 65 ohm/um with margins
-  (5db643c), and the global route stage repairs it on the guides' parasitics
-  with the router in incremental mode (82624f5): on R040's global routes 781
-  slew and capacitance violations fell to 9 in about five minutes. Not yet
-  through detailed routing.
-- Top clock tree: 485 clock pins over 60 ps of slew at TT (leaf delay stages
-  driving whole leaves, and SRAM clock branches of up to 251 um without a
-  repeater, which also put four mask SRAMs up to 200 ps behind their target).
-  c67e37d buffers those branches every 80 um and drives leaves of over six
-  registers with a BUFx8; not yet through a routed run. Insertion remains
-  over the targets (partition flops about 700 ps against 595 ps).
-- The RTL comparison (R035): synthesis merged mem_phase_ctl with
-  phase_count[0], and the comparison failed on the four phase registers;
-  287b160 makes mem_phase_ctl the count bit itself, and the check passes on
-  R036's placed netlist.
-- fatimar_dce:levels: the top's routed run (R035) holds R033's partition
-  layout; R038 to R041 are built on R037's views, and none of them is routed
-  yet.
+- Top setup, routed (R046's sign-off sessions, func SS -300.2 ps): the path
+  delay group's reset-bounded paths and the worst clk_ctl paths share one
+  select of about 190 loads after the fetch engine's response pick, behind
+  placement repeaters of 72, 71 and 42 loads (635 ps on the routed
+  parasitics); the worst clk_mem paths run from the tracker's clk_ctl
+  registers into its mid-cycle registers. The threshold round takes the
+  routed top to -100.1 ps (R050). R049 limits data nets to 20 loads in the
+  flow and repairs setup on the global routes; not yet routed. R035's
+  history (the next read address, cf4ab43 and eec810a) is in the run records.
+- Top hold, routed (R046's sign-off sessions): -63.5 ps at FF, -41.8 ps at
+  TT, -17.8 ps at SS, with hold repaired after the tree and the leaves
+  relevelled on the global routes, and no routed hold round.
+- Top slew, routed (R046's sign-off sessions): 162 pins at SS, 61 at TT and
+  78 at FF, none over capacitance; the worst (up to 0.592 ns) at the inputs
+  of six clk_ctl leaf buffers behind tree nets that global routing detoured.
+  The routed-top round that repairs slew is the setup round (below).
+- Top clock-pin slew at TT: 474 of 11,645 pins over 60 ps in R035's
+  sign-off (leaf delay stages driving whole leaves, SRAM branches without
+  repeaters). R046 carries c67e37d's branch repeaters and leaf drivers; its
+  whole run's clocks check had not reported when this was written, and its
+  timing sessions show six clk_ctl leaf buffers with input slews up to
+  0.592 ns behind detoured tree nets.
+- fatimar_dce:levels: R046 is the top routed on the views of the partition
+  that signs off (R045); its whole sign-off run had not reported the levels
+  check when this was written.
 - Shift mode at the top (R035): hold misses between the clk_mem and clk_ctl
   trees (-367 ps), the reset removal at the far synchronizer (-297 ps) and the
   partitions' controller outputs (output hold -221 ps). The test muxes took
@@ -230,10 +211,21 @@ Open:
   (mid_victim_mask, mid_victim_ready) miss by up to 123 ps on R046's global
   routes, with a hold delay cell and a 42-load buffer on the path; and the
   path delay group by 141.7 ps (ctl_rst_n's fan-out through partition 0).
-- The routed-top repair rounds (015842c: setup at the slow corner, hold at
-  the fast one, sizing at the slow one) have run only as a hold round on an
-  earlier routed top (R048: 1,798 delay cells, 1 h 31 min of detailed
-  routing at three threads, no violation).
+- The routed-top repair rounds: the threshold round (fcac347) ran on R046's
+  routed database (R050, 1,066 swaps, nothing moved or routed again). The
+  setup round, which also repairs slew, stopped in its detailed route on
+  R046's copy with DRT-1231 (no access point for the scan enable pin of a
+  flop that neither moved nor changed neighbours, once its net was routed
+  again). A fallback that moves such a cell and routes again was tried and
+  failed (the legalizer put the flop back on its site). The hold round ran
+  once, on an earlier routed top (R048: 1,798 delay cells, no violation).
+- R049 (fanout limit 20, placement density 0.50, trunk reserve 300 ps,
+  timing sessions on the global routes): placement, tree and the tree's
+  sessions are measured (table above); its first global route ended with no
+  overflow, and the relevelling after it stopped with EST-0104 (the
+  estimator refuses a resizer edit while database edits are pending). The
+  relevelling now makes its new stages in the database, and the global route
+  ran again; the sessions on the global routes have no figure yet.
 - `tests/assert/run.sh --selftest` fails, on c0022f1 as on 1e85b6f: in the
   copy whose host port leaves the retained entry out of
   lookup_next_address, a_current_address fires first in all 12 runs, and
