@@ -41,6 +41,32 @@ proc remove_chain_stage {inst} {
     odb::dbNet_destroy $output
 }
 
+# A stage goes in at the leaf's driver, between the driver and every load of
+# its net, in the database: with the router in incremental mode the resizer's
+# insert_buffer stopped with EST-0104 in R049. Returns the new net's load count
+# less the stage itself.
+proc add_leaf_stage {block net cell prefix location} {
+    set master [[ord::get_db] findMaster $cell]
+    set index 0
+    while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_net_$index] ne "NULL"} {
+        incr index
+    }
+    set inst [odb::dbInst_create $block $master ${prefix}_$index]
+    $inst setLocation [lindex $location 0] [lindex $location 1]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${prefix}_net_$index]
+    $output setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $output
+        }
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    return [expr {[llength [$output getITerms]] - 1}]
+}
+
 proc relevel_clock_leaves {clocks skip_cells buffer drive_buffer drive_loads stage_ps percentile} {
     set block [ord::get_db_block]
     set skip [dict create]
@@ -109,9 +135,7 @@ proc relevel_clock_leaves {clocks skip_cells buffer drive_buffer drive_loads sta
         dict set counts $clock [list 0 0 0]
     }
 
-    # Stages are added through the resizer first and taken out in the
-    # database after, since the estimator refuses a resizer edit while edits
-    # made outside it are pending (EST-0104 in R049).
+    # Every clock is planned before any stage is added or taken out.
     foreach entry $plan {
         lassign $entry clock name stages
         set net [$block findNet $name]
@@ -124,19 +148,11 @@ proc relevel_clock_leaves {clocks skip_cells buffer drive_buffer drive_loads sta
         }
         set drive_inst [$driver getInst]
         set location [$drive_inst getLocation]
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            }
-        }
+        set loads [expr {[llength [$net getITerms]] - 1}]
         for {set stage 0} {$stage < -$stages} {incr stage} {
-            set cell [expr {$stage == 0 && [llength $loads] > $drive_loads ? $drive_buffer : $buffer}]
-            insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name ${clock}_leaf_delay \
-                -location [list [ord::dbu_to_microns [lindex $location 0]] \
-                                [ord::dbu_to_microns [lindex $location 1]]]
-            set inserted [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
-            set loads [get_pins -of_objects [get_cells -of_objects $inserted] -filter "direction == input"]
+            # Each further stage goes in between the driver and the last one.
+            set cell [expr {$stage == 0 && $loads > $drive_loads ? $drive_buffer : $buffer}]
+            add_leaf_stage $block $net $cell ${clock}_leaf_delay $location
             dict set counts $clock [lreplace [dict get $counts $clock] 1 1 [expr {[lindex [dict get $counts $clock] 1] + 1}]]
         }
     }
