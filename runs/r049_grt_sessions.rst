@@ -75,10 +75,11 @@ drc          pass (11,047)
 exceptions   pass (17,349)
 constrained  pass (17,350)
 sdc          pass (17,365)
+ir           pass (18,801)
 ===========  ======================================================
 
-Slack, electrical, clocks, lvs, ir, macros, routing, levels, goals, faults
-and record had not reported. The run's timing sessions had written their
+Slack, electrical, clocks, lvs, macros, routing, levels, goals, faults and
+record had not reported. The run's timing sessions had written their
 reports (worst slack read from each session's setup and hold report and the
 violations listed in its slew and capacitance reports):
 
@@ -219,11 +220,12 @@ R049's placement, drawn the same way:
 5 Open at the time of writing
 =============================
 
-- R046's whole sign-off run: slack, electrical, clocks, lvs, ir, macros,
+- R046's whole sign-off run: slack, electrical, clocks, lvs, macros,
   routing, levels, goals, faults and record had not reported.
-- R049: the relevelling with stages made in the database and the three
-  sessions on the global routes were running on the second global route; no
-  figure of the sessions, no detailed route.
+- R049: on the second global route the relevelling with stages made in the
+  database ran through (clk_mem 3 stages out and 1 in, clk_ctl 87 and 51,
+  clk_far 5 and 13); its report and the three sessions on the global routes
+  were still running; no figure of the sessions, no detailed route.
 - The setup round of the routed-top repair: DRT-1231 on R046's copy, and
   the fallback tried did not move the cell (section 3). The remaining slew
   violations of a routed top have no round that repairs them in the default

@@ -59,7 +59,7 @@ the bench run on the commit given.
 | dce_channel slew | Liberty's limits | electrical check passes at every corner; clock-pin slew 56.0 ps (sign-off) | R045 |
 | dce_channel power, IR drop | IR drop at most 1.0% | 4.65 mW; IR drop 0.19% (1.36 mV) | R045 |
 | dce_channel routing | no violation, no overflow | routing and DRC pass in sign-off | R045 |
-| fatimar_dce sign-off | SIGNOFF PASS | not signed off. R046's whole run (`-j 6 --record`, started 14:50 on b251d3a's tree) had, when this was written, 19 checks passed: lock, size, design, structure, equiv, bench, coverage, gatesim, mutants, placement, crossings, parasitics, corners, power, grid, drc, exceptions, constrained and sdc; rtl failed only on its pending row, which nothing fails under any more (removed); slack, electrical, clocks, lvs, ir, macros, routing, levels, goals, faults and record had not reported. R035 (f375106): 24 checks passed over a whole run and `--only` runs | R046 (b251d3a), R035 |
+| fatimar_dce sign-off | SIGNOFF PASS | not signed off. R046's whole run (`-j 6 --record`, started 14:50 on b251d3a's tree) had, when this was written, 20 checks passed: lock, size, design, structure, equiv, bench, coverage, gatesim, mutants, placement, crossings, parasitics, corners, power, grid, drc, exceptions, constrained, sdc and ir; rtl failed only on its pending row, which nothing fails under any more (removed); slack, electrical, clocks, lvs, macros, routing, levels, goals, faults and record had not reported. R035 (f375106): 24 checks passed over a whole run and `--only` runs | R046 (b251d3a), R035 |
 | fatimar_dce setup, routed | no negative slack | sign-off timing sessions of R046's whole run (no routed repair round): func SS -300.2 ps (path delay group: ctl_rst_n through partition 0's line_rsp_valid and a 190-load select after the response pick), TT +90.2 ps, FF +137.1 ps. After a threshold round on its routed database (flow report, extracted, SS): clk_ctl -52.9 ps, clk_mem -73.1 ps (TNS -35.38 ns), path delay -100.1 ps. R035 sign-off: func SS -220.6 ps | R046 (b251d3a), R050 (fcac347), R035 |
 | fatimar_dce hold, routed | no negative slack | sign-off timing sessions of R046's whole run: func -17.8 ps (SS), -41.8 ps (TT), -63.5 ps (FF), shift the same at SS and FF; the top's hold sessions after the tree and the grt relevelling, no routed hold round. R035 (no hold repair at the top): FF -82.6 ps, shift SS -367 ps | R046, R035 |
 | fatimar_dce slew and capacitance | Liberty's limits | R046 sign-off sessions: 162 pins over the slew limit at SS, 61 at TT, 78 at FF, none over capacitance; the worst, up to 0.592 ns, at six clk_ctl leaf buffer inputs behind detoured tree nets. R035: 1,627 at SS, 123 over capacitance | R046, R035 |
