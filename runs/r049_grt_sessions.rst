@@ -224,8 +224,13 @@ R049's placement, drawn the same way:
   routing, levels, goals, faults and record had not reported.
 - R049: on the second global route the relevelling with stages made in the
   database ran through (clk_mem 3 stages out and 1 in, clk_ctl 87 and 51,
-  clk_far 5 and 13); its report and the three sessions on the global routes
-  were still running; no figure of the sessions, no detailed route.
+  clk_far 5 and 13). After the repair there and the relevelling, slow corner,
+  guides' parasitics: setup clk_ctl -15.9 ps (R046 -53.9, R047 -86.3),
+  clk_mem -101.1 ps, TNS -29.75 ns (R046 -123.0 ps and -42.79 ns, R047
+  -277.3 ps), path delay group -155.4 ps (R046 -141.7, R047 -180.8); hold
+  -14.0 ps on clk_far, met on the other clocks; 5 slew and capacitance
+  violations; 67,583 cells. The three timing sessions on the global routes
+  were running; no figure of them, no detailed route.
 - The setup round of the routed-top repair: DRT-1231 on R046's copy, and
   the fallback tried did not move the cell (section 3). The remaining slew
   violations of a routed top have no round that repairs them in the default

@@ -64,7 +64,7 @@ the bench run on the commit given.
 | fatimar_dce hold, routed | no negative slack | sign-off timing sessions of R046's whole run: func -17.8 ps (SS), -41.8 ps (TT), -63.5 ps (FF), shift the same at SS and FF; the top's hold sessions after the tree and the grt relevelling, no routed hold round. R035 (no hold repair at the top): FF -82.6 ps, shift SS -367 ps | R046, R035 |
 | fatimar_dce slew and capacitance | Liberty's limits | R046 sign-off sessions: 162 pins over the slew limit at SS, 61 at TT, 78 at FF, none over capacitance; the worst, up to 0.592 ns, at six clk_ctl leaf buffer inputs behind detoured tree nets. R035: 1,627 at SS, 123 over capacitance | R046, R035 |
 | fatimar_dce setup, placed | within about 5% of each period | clk_ctl -3.0 ps, clk_mem -1.9 ps, path delay +26.4 ps, 56,591 cells (fanout limit 20, density 0.50). R046: clk_mem -16.4 ps, clk_ctl -18.1 ps | R049, R046 |
-| fatimar_dce global route | no negative slack | R046 on its guides' parasitics, slow corner, after the repair there (673 slew and capacitance violations to 12) and the clock leaves levelled again: setup clk_mem -123.0 ps (TNS -42.79 ns, the tracker's clk_ctl registers into its mid-cycle registers), clk_ctl -53.9 ps, path delay group -141.7 ps; hold -14.1 ps; 0 overflow. Before the relevelling: clk_mem -223.3 ps, hold -135.7 ps. R044: clk_mem -139.2 ps, clk_ctl -110.3 ps | R046 (280126d, relevelling of 015842c), R044 |
+| fatimar_dce global route | no negative slack | R049 on its guides' parasitics, slow corner, after the repair there and the clock leaves levelled again (before its timing sessions there): setup clk_ctl -15.9 ps, clk_mem -101.1 ps (TNS -29.75 ns), path delay group -155.4 ps; hold -14.0 ps (clk_far); 0 overflow. R046: clk_mem -123.0 ps (TNS -42.79 ns), clk_ctl -53.9 ps, path delay -141.7 ps; R047: clk_mem -277.3 ps | R049 (386718a, relevelling of 1fadd9b), R046, R047 |
 | fatimar_dce after the repair sessions | no negative slack | one corner per session, placement parasitics, after the slow-corner sizing step: setup clk_mem -47.2 ps (TNS -5.71 ns), clk_ctl +2.6 ps, path delay +29.4 ps (65,698 cells). R047: clk_mem -14.5 ps (TNS -1.99 ns), clk_ctl -9.8 ps; R046: -29.3 ps (TNS -8.61 ns) and -20.6 ps | R049, R047, R046 |
 | fatimar_dce after the tree | no negative slack | before the sessions, slow corner: setup clk_mem -104.9 ps (TNS -45.27 ns), clk_ctl -87.8 ps. R046: clk_mem -129.0 ps (TNS -26.47 ns), clk_ctl -118.0 ps | R049, R046 |
 | fatimar_dce power, IR drop | IR drop at most 3% | the power check passes (each partition at its own run's 5.07 mW); the figure and IR drop come with the whole run's record; R030: 112.4 mW, 1.44% | R035, R030 |
