@@ -73,6 +73,12 @@ switch $step {
             -repair_tns 100 -skip_last_gasp
     }
     setup {
+        # Ports still wired straight to a gate or a partition pin get their
+        # buffer here (a top routed before port_buffers.tcl counted
+        # partition pins); the round places and routes them as new cells.
+        if {[info exists port_buffer_cell]} {
+            source flow/port_buffers.tcl
+        }
         repair_design -slew_margin $eco_slew_margin_percent -cap_margin $eco_slew_margin_percent
         repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence "sizeup,swap,buffer" \
             -repair_tns $eco_setup_tns_percent -skip_last_gasp
@@ -198,13 +204,93 @@ if {![llength $changed]} {
 }
 global_route -end_incremental
 set route_options [list -droute_end_iter $route_end_iteration -output_drc $build_dir/reports/${output}_drc.rpt -verbose 1]
-detailed_route {*}$route_options
+
+# The router can stop with DRT-1231 (a pin without an access point) on a cell
+# that the round did not touch, once a net beside it has been routed again
+# among the routes kept: on R046's routed top, the setup round stopped on the
+# scan enable pin of an unchanged flop. The router names the pins only in its
+# messages, which the round captures. The wires of every net on those cells
+# are taken out, and on a second and third failure those of the cells within
+# 2 and then 5 um as well; those nets are routed again from new guides. A
+# fourth failure, or any other error, stops the round.
+proc cell_nets {instance} {
+    set nets {}
+    foreach iterm [$instance getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+proc route_with_access_retry {route_options} {
+    global block
+    set reach {0 2 5}
+    for {set attempt 1} {1} {incr attempt} {
+        set ::route_text {}
+        if {![catch {tee -variable ::route_text [list detailed_route {*}$route_options]} message]} {
+            return
+        }
+        if {$message ne "DRT-1231" || $attempt > [llength $reach]} {
+            error "eco_corner: detailed route failed ($message, attempt $attempt)"
+        }
+        set pins {}
+        foreach {text pin} [regexp -all -inline {Pin (\S+) does not have access point} $::route_text] {
+            lappend pins $pin
+        }
+        set pins [lsort -unique $pins]
+        if {![llength $pins]} {
+            error "eco_corner: DRT-1231 without a pin in the router's messages"
+        }
+        set margin [ord::microns_to_dbu [lindex $reach [expr {$attempt - 1}]]]
+        set nets {}
+        foreach pin $pins {
+            # The database keeps the escapes of the netlist's names.
+            set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+            set instance [$block findInst $name]
+            if {$instance eq "NULL"} {
+                set instance [$block findInst [string map {\\ {}} $name]]
+            }
+            if {$instance eq "NULL"} {
+                error "eco_corner: no instance for pin $pin"
+            }
+            set box [$instance getBBox]
+            set x0 [expr {[$box xMin] - $margin}]
+            set y0 [expr {[$box yMin] - $margin}]
+            set x1 [expr {[$box xMax] + $margin}]
+            set y1 [expr {[$box yMax] + $margin}]
+            set near 0
+            foreach other [$block getInsts] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1
+                    && [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1} {
+                    incr near
+                    lappend nets {*}[cell_nets $other]
+                }
+            }
+            puts "eco: $pin had no access point (attempt $attempt): $near cells within\
+                [lindex $reach [expr {$attempt - 1}]] um"
+        }
+        set nets [lsort -unique $nets]
+        global_route -start_incremental
+        set destroyed 0
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr destroyed
+            }
+        }
+        global_route -end_incremental
+        puts "eco: wires of $destroyed nets taken out, route attempt [expr {$attempt + 1}]"
+    }
+}
+route_with_access_retry $route_options
 
 # Rerouted long nets can break the antenna rule again.
 set round 0
 while {[check_antennas -report_file $build_dir/reports/${output}_antennas.rpt] && $round < 2} {
     repair_antennas
-    detailed_route {*}$route_options
+    route_with_access_retry $route_options
     incr round
 }
 

@@ -108,9 +108,13 @@ endif
 # own, and repairs hold after the tree in one session a corner, the slow one
 # first, where slew, capacitance and setup are repaired too, then sizes for
 # setup once more at the slow corner. After global
-# routing it repairs slew and capacitance on the guides' parasitics, levels
-# the clock leaves again, then repairs setup (slow), hold (fast) and sizes for
-# setup (slow) there, one corner a session.
+# routing it repairs slew and capacitance on the guides' parasitics and levels
+# the clock leaves again. The timing sessions there (grt_session.tcl: setup at
+# the slow corner, hold at the fast one, sizing at the slow one) are left out
+# of the default: on R049's global routes the setup session's repair_timing
+# stopped after 11 minutes with GRT-0228 (an edge usage of 65535 in the
+# incremental router). Setup and hold are repaired on the routed top instead
+# (ECO_ROUNDS). GRT_SESSIONS=setup:slow on make's command line runs them.
 ifeq ($(LEVEL),$(PARTITION))
 TREE_SCRIPT  :=
 HOLD_SCRIPT  :=
@@ -128,7 +132,7 @@ HOLD_CORNERS := slow fast
 RECOVER_SCRIPT := flow/setup_recover.tcl
 GRT_REPAIR_SCRIPT := flow/grt_repair.tcl
 GRT_REPAIR_INPUTS := flow/grt_repair.tcl flow/clock_relevel.tcl flow/grt_session.tcl $(HOLD_CONFIG)
-GRT_SESSIONS := setup:slow hold:fast recover:slow
+GRT_SESSIONS ?=
 endif
 
 # The routed top is repaired in rounds of one corner each: threshold swaps at
@@ -155,10 +159,10 @@ $(eval $(call stage_inputs,tree,$(BUILD_DIR)/3_place.odb $(FAST_LIBS) flow/cts.t
                                 flow/report.tcl flow/config/$(LEVEL).tcl $(ROUTE_CONFIG) $(SDC)))
 $(eval $(call stage_inputs,cts,$(BUILD_DIR)/4_1_tree.odb flow/cts_repair.tcl flow/load.tcl flow/report.tcl \
                                flow/config/$(LEVEL).tcl $(ROUTE_CONFIG) $(SDC) $(HOLD_SCRIPT) $(HOLD_CONFIG) $(RECOVER_SCRIPT)))
-$(eval $(call stage_inputs,grt,$(BUILD_DIR)/4_cts.odb flow/global_route.tcl flow/load.tcl flow/report.tcl $(ROUTE_CONFIG) \
+$(eval $(call stage_inputs,grt,$(BUILD_DIR)/4_cts.odb flow/global_route.tcl flow/port_buffers.tcl flow/load.tcl flow/report.tcl $(ROUTE_CONFIG) \
                                $(wildcard flow/config/$(LEVEL)_grt.tcl) $(SDC) $(GRT_REPAIR_INPUTS)))
 $(eval $(call stage_inputs,route,$(BUILD_DIR)/5_1_grt.odb flow/detail_route.tcl flow/load.tcl $(ROUTE_CONFIG)))
-$(eval $(call stage_inputs,eco,$(BUILD_DIR)/5_2_route.odb flow/eco.tcl flow/load.tcl flow/report.tcl $(ROUTE_CONFIG) $(SDC) \
+$(eval $(call stage_inputs,eco,$(BUILD_DIR)/5_2_route.odb flow/eco.tcl flow/port_buffers.tcl flow/load.tcl flow/report.tcl $(ROUTE_CONFIG) $(SDC) \
                                $(ECO_INPUTS)))
 $(eval $(call stage_inputs,patch,$(BUILD_DIR)/5_3_eco.odb flow/extract.tcl flow/patch.tcl flow/load.tcl flow/report.tcl $(ROUTE_CONFIG) $(SDC)))
 $(eval $(call stage_inputs,final,$(BUILD_DIR)/5_4_patch.odb flow/final.tcl flow/load.tcl flow/report.tcl $(SDC)))

@@ -37,7 +37,7 @@ foreach bterm [$block getBTerms] {
     if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_ports} {
         continue
     }
-    # A register, buffer or inverter pin is fine; a gate is not, and a tie makes the
+    # A register, buffer or inverter pin is fine; a gate or a macro pin is not, and a tie makes the
     # port a constant. An output is judged by its driver, an input by its loads.
     set bare 0
     set pins [$net getITerms]
@@ -50,7 +50,10 @@ foreach bterm [$block getBTerms] {
             set bare 0
             break
         }
-        if {![regexp {^(BUF|INV)} [$master getName]] && ![$master isSequential]} {
+        # A hardened partition's pin is no buffer: its timing model marks
+        # the partition sequential, and R046's sign-off found 2,596 top
+        # ports wired straight to partition pins.
+        if {[$master isBlock] || (![regexp {^(BUF|INV)} [$master getName]] && ![$master isSequential])} {
             set bare 1
         }
     }
