@@ -139,15 +139,18 @@ endif
 # the slow corner, which move nothing and route nothing, hold at the fast
 # corner, then threshold swaps at the slow corner again for what the hold
 # cells cost there. Each round reads the extracted parasitics of the one
-# before and routes only the nets that it changed. The setup round (slew,
-# sizing and buffers at the slow corner) is left out: on R046's routed top its
-# detailed route stopped with DRT-1231 on a pin whose net it routed again.
+# before and routes only the nets that it changed. A round whose detailed
+# route stops on a pin without an access point (DRT-1231) exits with status 3
+# after taking out the wires around that pin, and eco_route.tcl routes again
+# in a new session. The setup round (slew, port buffers, sizing and buffers
+# at the slow corner) is left out of the default until a routed top has been
+# through it: on R046's copy it stopped with DRT-1231 before that handling.
 ifeq ($(LEVEL),$(PARTITION))
 ECO_ROUNDS :=
 ECO_INPUTS :=
 else
 ECO_ROUNDS := vt:slow hold:fast vt:slow
-ECO_INPUTS := flow/eco_corner.tcl flow/extract.tcl flow/config/$(LEVEL)_eco.tcl $(HOLD_CONFIG)
+ECO_INPUTS := flow/eco_corner.tcl flow/eco_route.tcl flow/extract.tcl flow/config/$(LEVEL)_eco.tcl $(HOLD_CONFIG)
 endif
 
 $(eval $(call stage_inputs,synth,$(RTL_FILES) flow/synth.tcl flow/config/$(LEVEL).tcl $(SLOW_LIBS)))
@@ -218,7 +221,14 @@ $(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.sha
 	  STAGE=$$input $(OPENROAD_RUN) -log $(LOG_DIR)/extract_$$input.log flow/extract.tcl \
 	    > $(LOG_DIR)/extract_$$input.out || { rm -f $@; exit 1; }; \
 	  ECO_STEP=$$step ECO_INPUT=$$input ECO_OUTPUT=$$output CORNERS=$$corner $(OPENROAD_RUN) \
-	    -log $(LOG_DIR)/$$output.log flow/eco_corner.tcl > $(LOG_DIR)/$$output.out || { rm -f $@; exit 1; }; \
+	    -log $(LOG_DIR)/$$output.log flow/eco_corner.tcl > $(LOG_DIR)/$$output.out; status=$$?; attempt=1; \
+	  while [ $$status -eq 3 ]; do \
+	    attempt=$$((attempt + 1)); \
+	    ECO_RESUME=1 ECO_ATTEMPT=$$attempt ECO_STEP=$$step ECO_OUTPUT=$$output CORNERS=$$corner $(OPENROAD_RUN) \
+	      -log $(LOG_DIR)/$${output}_route$$attempt.log flow/eco_route.tcl > $(LOG_DIR)/$${output}_route$$attempt.out; \
+	    status=$$?; \
+	  done; \
+	  [ $$status -eq 0 ] || { rm -f $@; exit 1; }; \
 	  input=$$output; \
 	done; \
 	cp $(BUILD_DIR)/$$input.odb $@)
