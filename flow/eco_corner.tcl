@@ -56,6 +56,54 @@ foreach instance [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+# Each SRAM's clock pin aims at the mean late arrival of its unit's clk_ctl
+# registers less sram_clock_lead_ps (as the tree stage sets it). Stages of
+# root_delay_buffer go in front of the pin, made in the database (see
+# clock_relevel.tcl), eco_sram_stage_ps each: a stage before the pin leaves
+# the pin's drive to the new stage and adds one lightly loaded stage.
+source flow/clock_relevel.tcl
+proc align_sram_clocks {} {
+    global sram_clock_lead_ps root_delay_buffer eco_sram_stage_ps
+    set block [ord::get_db_block]
+    set clk_ctl_pins [all_registers -clock clk_ctl -clock_pins]
+    set added 0
+    foreach inst [$block getInsts] {
+        if {![string match fakeram* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set name [$inst getName]
+        set unit [lindex [split $name .] 0]
+        set times {}
+        foreach reg_pin $clk_ctl_pins {
+            if {[string match $unit.* [get_full_name $reg_pin]]} {
+                lappend times [get_property $reg_pin arrival_max_rise]
+            }
+        }
+        if {![llength $times]} {
+            error "eco_corner: no clk_ctl registers in $unit for $name"
+        }
+        set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $sram_clock_lead_ps}]
+        set iterm [$inst findITerm clk]
+        set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+            error "eco_corner: no clock arrival at $name/clk"
+        }
+        set stages [expr {int(floor(($target - $arrival) / $eco_sram_stage_ps + 0.5))}]
+        lassign [$iterm getAvgXY] ok x y
+        set base [string map {\\ {} . _ [ _ ] _} $name]_clk_eco
+        for {set k 0} {$k < $stages} {incr k} {
+            add_leaf_stage $block [$iterm getNet] $root_delay_buffer $base [list $x $y]
+        }
+        set added [expr {$added + max(0, $stages)}]
+        puts [format "eco: %s clock at %.1f ps, target %.1f ps, %d stages added" $name $arrival $target \
+            [expr {max(0, $stages)}]]
+    }
+    return $added
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # Setup and slew are repaired with the slow corner alone, hold with the fast
@@ -73,6 +121,13 @@ switch $step {
             -repair_tns 100 -skip_last_gasp
     }
     setup {
+        # SRAM clock pins back to their targets on the extracted parasitics:
+        # the tree stage counts their branches' delay stages on placement
+        # parasitics, which put R049's routed tracker SRAMs up to 46 ps
+        # ahead of their targets (the unit's mean clk_ctl arrival less the
+        # specification's lead), and the worst clk_mem paths end at those
+        # SRAMs' address pins.
+        align_sram_clocks
         # Ports still wired straight to a gate or a partition pin get their
         # buffer here (a top routed before port_buffers.tcl counted
         # partition pins); the round places and routes them as new cells.

@@ -14,3 +14,9 @@ set eco_setup_tns_percent     20
 # the check already.
 set eco_hold_margin_ps        2
 set eco_hold_buffer_percent   5
+
+# SRAM clock pins in the setup round: one BUFx4f_ASAP7_75t_L stage between
+# the last delay stage of an SRAM's branch and its pin adds about 15.5 ps at
+# the slow corner (R049 routed: the branches' lightly loaded stages 15.4 to
+# 15.5 ps each).
+set eco_sram_stage_ps         15.5
