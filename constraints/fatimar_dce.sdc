@@ -231,17 +231,18 @@ set_false_path -hold -through [get_pins u_channel*/mem_rst_n] -to $gated_outputs
 
 # Each partition's ctl_rst_n gates its line_rsp_valid and line_req_ready in
 # the same way, and the assertion a_gated_outputs_low checks in every bench
-# run that both stay low in the cycle of the release. Paths from the reset
-# through them are only bounded. The register that drives ctl_rst_n changes
-# on a clock edge only at the release, which cannot change either output, so
-# the clocked path through them carries no transition; its assertion is
-# asynchronous and bounded from the reset ports. The bound is two clk_ctl
-# periods: a single period held the reset register's wire, the partition's
+# run that both stay low in the cycle of the release. The register that
+# drives ctl_rst_n changes on a clock edge only at that release, which
+# cannot change either output, so the clocked path through them takes two
+# clk_ctl cycles for setup (the assertion is its proof) and has no hold
+# check. In one cycle it held the reset register's wire, the partition's
 # reset arc (401 ps) and the fetch engine's response pick, which the
-# functional path from line_rsp_valid's register also carries, to 1.8 ns
-# (R046 sign-off: 2,077 ps of arrival, -300 ps).
+# functional path from line_rsp_valid's register also carries (R046
+# sign-off: 2,077 ps of arrival against the 1.8 ns bound that stood here,
+# -300 ps). The assertion of the reset is asynchronous and stays bounded at
+# 1.8 ns from the reset ports (set_max_delay above, which takes precedence).
 set reset_gated [get_pins {u_channel*/line_rsp_valid u_channel*/line_req_ready}]
-set_max_delay 3600 -ignore_clock_latency -through [get_pins u_channel*/ctl_rst_n] -through $reset_gated
+set_multicycle_path -setup 2 -end -through [get_pins u_channel*/ctl_rst_n] -through $reset_gated
 set_false_path -hold -through [get_pins u_channel*/ctl_rst_n] -through $reset_gated
 
 # ----------------------------------------------------------------------------

@@ -901,10 +901,11 @@ Crossings from clk_ring pass a synchronizer or the qualified status handshake an
 1.8 ns. Each partition gates its controller outputs mc_dn_valid and mc_up_credit with mem_rst_n, and its
 line_rsp_valid and line_req_ready with ctl_rst_n. The assertion of these resets is asynchronous, and their release
 cannot change the gated outputs, whose registers the synchronous reset holds low (assertion a_gated_outputs_low for
-the ctl reset), so paths from the resets through them are bounded rather than timed: at 1.8 ns through the
-mem-gated outputs, and at 3.6 ns (two clk_ctl periods) through the ctl-gated ones, since the ctl reset's register
-changes on a clock edge only at the release, and its path through a partition's reset arc and the fetch engine's
-response pick took 2.08 ns on R046. No multicycle or false path lies inside one clock without a proof or a testbench assertion, and every timing
+the ctl reset). Paths from the resets through the mem-gated outputs are therefore bounded at 1.8 ns rather than
+timed. Through the ctl-gated outputs, the ctl reset's register changes on a clock edge only at the release, so the
+clocked path takes two clk_ctl cycles for setup, with that assertion as its proof, and has no hold check; in one
+cycle it held the reset's wire, a partition's reset arc and the fetch engine's response pick (2.08 ns on R046). The
+reset's asynchronous assertion stays bounded at 1.8 ns from the reset ports. No multicycle or false path lies inside one clock without a proof or a testbench assertion, and every timing
 exception has a written reason in the constraints.
 
 9.3 Tracker loop
