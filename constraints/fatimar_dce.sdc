@@ -233,16 +233,22 @@ set_false_path -hold -through [get_pins u_channel*/mem_rst_n] -to $gated_outputs
 # the same way, and the assertion a_gated_outputs_low checks in every bench
 # run that both stay low in the cycle of the release. The register that
 # drives ctl_rst_n changes on a clock edge only at that release, which
-# cannot change either output, so the clocked path through them takes two
-# clk_ctl cycles for setup (the assertion is its proof) and has no hold
-# check. In one cycle it held the reset register's wire, the partition's
-# reset arc (401 ps) and the fetch engine's response pick, which the
-# functional path from line_rsp_valid's register also carries (R046
-# sign-off: 2,077 ps of arrival against the 1.8 ns bound that stood here,
-# -300 ps). The assertion of the reset is asynchronous and stays bounded at
-# 1.8 ns from the reset ports (set_max_delay above, which takes precedence).
+# cannot change either output, so the clocked path through them gets two
+# cycles of its launching clock, clk_ctl, for setup, with the assertion as
+# its proof, and has no hold check. In one cycle it held the reset
+# register's wire, the partition's reset arc (401 ps) and the fetch engine's
+# response pick, which the functional path from line_rsp_valid's register
+# also carries (R046 sign-off: 2,077 ps of arrival against the 1.8 ns bound
+# that stood here, -300 ps). The multiplier counts launch cycles (-start),
+# and the exception names the reset register, so that it outranks the
+# tracker's two-cycle exception from clk_ctl (-end, above): line_req_ready
+# also reaches the tracker SRAMs' address pins, where that one left
+# 1,818 ps (R049's routed top: -122.1 ps). The assertion of the reset is
+# asynchronous and stays bounded at 1.8 ns from the reset ports
+# (set_max_delay above, which takes precedence).
 set reset_gated [get_pins {u_channel*/line_rsp_valid u_channel*/line_req_ready}]
-set_multicycle_path -setup 2 -end -through [get_pins u_channel*/ctl_rst_n] -through $reset_gated
+set_multicycle_path -setup 2 -start -from [get_pins u_clock_reset.ctl_rst_n_reg/CLK] -through [get_pins u_channel*/ctl_rst_n] \
+    -through $reset_gated
 set_false_path -hold -through [get_pins u_channel*/ctl_rst_n] -through $reset_gated
 
 # ----------------------------------------------------------------------------

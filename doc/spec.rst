@@ -903,7 +903,8 @@ line_rsp_valid and line_req_ready with ctl_rst_n. The assertion of these resets 
 cannot change the gated outputs, whose registers the synchronous reset holds low (assertion a_gated_outputs_low for
 the ctl reset). Paths from the resets through the mem-gated outputs are therefore bounded at 1.8 ns rather than
 timed. Through the ctl-gated outputs, the ctl reset's register changes on a clock edge only at the release, so the
-clocked path takes two clk_ctl cycles for setup, with that assertion as its proof, and has no hold check; in one
+clocked path takes two cycles of its launching clock, clk_ctl, for setup (also where it ends on clk_mem registers and
+SRAMs), with that assertion as its proof, and has no hold check; in one
 cycle it held the reset's wire, a partition's reset arc and the fetch engine's response pick (2.08 ns on R046). The
 reset's asynchronous assertion stays bounded at 1.8 ns from the reset ports. No multicycle or false path lies inside one clock without a proof or a testbench assertion, and every timing
 exception has a written reason in the constraints.

@@ -13,10 +13,12 @@
 # It then takes out the wires of every net on those cells (on the second and
 # third attempt, on the cells within 2 and 5 um as well), makes their guides
 # again, writes ${output}_retry.odb and exits with status 3, and make runs
-# this script again on that database. A second detailed_route in the session
-# that failed started from the router's leftover state: on R046's copy it
-# reported 16,630 violations at 30% of its first pass, where the first attempt
-# had none at 10%. A fourth failure, or any other error, stops the round.
+# this script again on that database, so that the router starts from the
+# database alone. (A retry in the failed session and one in a new session
+# both reached about 12,000 violations at 20% of their first pass on R046's
+# copy, from the round's new cells among the kept routes; R049's setup round
+# went from 14,398 violations after that pass to none.) A fourth failure, or
+# any other error, stops the round.
 
 if {[info exists ::env(ECO_RESUME)]} {
     suppress_message STA 1212

@@ -136,20 +136,20 @@ GRT_SESSIONS ?=
 endif
 
 # The routed top is repaired in rounds of one corner each: threshold swaps at
-# the slow corner, which move nothing and route nothing, hold at the fast
-# corner, then threshold swaps at the slow corner again for what the hold
-# cells cost there. Each round reads the extracted parasitics of the one
-# before and routes only the nets that it changed. A round whose detailed
-# route stops on a pin without an access point (DRT-1231) exits with status 3
-# after taking out the wires around that pin, and eco_route.tcl routes again
-# in a new session. The setup round (slew, port buffers, sizing and buffers
-# at the slow corner) is left out of the default until a routed top has been
-# through it: on R046's copy it stopped with DRT-1231 before that handling.
+# the slow corner, which move nothing and route nothing; setup at the slow
+# corner (SRAM clock pins back to their targets, port buffers, slew, sizing
+# and buffers); hold at the fast corner; then threshold swaps at the slow
+# corner again for what the hold cells cost there. Each round reads the
+# extracted parasitics of the one before and routes only the nets that it
+# changed. A round whose detailed route stops on a pin without an access
+# point (DRT-1231) exits with status 3 after taking out the wires around that
+# pin, and eco_route.tcl routes again in a new session. R049 ran these four
+# rounds in this order.
 ifeq ($(LEVEL),$(PARTITION))
 ECO_ROUNDS :=
 ECO_INPUTS :=
 else
-ECO_ROUNDS := vt:slow hold:fast vt:slow
+ECO_ROUNDS := vt:slow setup:slow hold:fast vt:slow
 ECO_INPUTS := flow/eco_corner.tcl flow/eco_route.tcl flow/extract.tcl flow/config/$(LEVEL)_eco.tcl $(HOLD_CONFIG)
 endif
 
