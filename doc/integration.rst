@@ -408,38 +408,39 @@ by unit are generated from the synthesis report as given in the Fatimar-DCE spec
 ======================
 
 The top is not signed off. R046, routed on the frozen RTL (eec810a) and the signed-off partition's views, went through
-a whole sign-off run. The following items are open, with the latest figure of each.
+most of a whole sign-off run; R049, the latest top, went through the routed repair rounds and the final stage and has
+not been through sign-off. The following items are open, with the latest figure of each.
 
 +--------------------------------+----------------------------------------------------------------+------------------+
 | Item                           | Figure                                                         | Run              |
 +================================+================================================================+==================+
-| top setup                      | routed, sign-off timing sessions of the whole run (no routed   | R046, R050       |
-|                                | repair round): func -300.2 ps at SS, through the path delay    |                  |
-|                                | group's reset-bounded paths and one select of about 190 loads  |                  |
-|                                | after the fetch engine's response pick; after the threshold    |                  |
-|                                | round: clk_ctl -52.9 ps, clk_mem -73.1 ps, path delay group    |                  |
-|                                | -100.1 ps (flow report on the extracted parasitics)            |                  |
+| top setup                      | routed, final database, own sessions one corner each: clk_mem  | R049; R046       |
+|                                | -80.6 ps (tracker mid-cycle paths into the mask SRAMs' address |                  |
+|                                | pins), clk_ctl -24.7 ps at SS. R046 sign-off: func -300.2 ps   |                  |
+|                                | at SS on a reset path through the gated partition outputs, now |                  |
+|                                | under a two-cycle exception                                    |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
-| top hold                       | routed, sign-off timing sessions: -17.8 ps (SS), -41.8 ps      | R046; R035       |
-|                                | (TT), -63.5 ps (FF), with the hold sessions after the tree and |                  |
-|                                | the relevelling on the global routes, and no routed hold       |                  |
-|                                | round. R035 (no hold repair): -82.6 ps (FF)                    |                  |
+| top hold                       | routed, final database: -7.8 ps (SS), -14.2 ps (FF) after the  | R049; R046       |
+|                                | routed hold round and a last threshold round. R046 sign-off    |                  |
+|                                | without a routed hold round: -17.8 ps (SS), -63.5 ps (FF)      |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
-| top slew and capacitance       | routed, sign-off timing sessions: 162 pins over the slew limit | R046; R035       |
-|                                | at SS, 61 at TT, 78 at FF, none over capacitance; the worst    |                  |
-|                                | (0.592 ns) at six clk_ctl leaf buffers behind detoured tree    |                  |
-|                                | nets. R035: 1,627 pins at SS, 123 over capacitance             |                  |
+| top slew and capacitance       | routed, final database: 150 pins over the slew limit at SS, 57 | R049; R046       |
+|                                | at FF, 2 over capacitance. R046 sign-off: 161 at SS, 60 at TT, |                  |
+|                                | 77 at FF, and 2,596 ports without a buffer (R049 has 2,594     |                  |
+|                                | port buffers)                                                  |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
-| clock pin slew                 | 474 of 11,645 pins over 60 ps at TT, worst 134.7 ps            | R035             |
+| clock pin slew                 | 84 register and partition clock pins over 60 ps at TT (R049,   | R049; R046       |
+|                                | own session after the setup round); R046 sign-off: 91 of       |                  |
+|                                | 11,722, worst 151.4 ps                                         |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
 | clock insertion                | partition flops 589 to 595 ps (clk_mem) and 585 to 601 ps      | R047, R035       |
 |                                | (clk_ctl) after the tree (R035 routed: 677 to 716 ps); the     |                  |
 |                                | top's registers at means of 615, 609 and 606 ps, clk_mem 5 ps  |                  |
 |                                | beyond the port window (section 2.2)                           |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
-| tracker SRAM clock lead        | all twelve tracker SRAMs within 8 ps of their clock target     | R049, R047       |
-|                                | after R049's tree (68 to 83 ps of lead against 50 to 100 ps);  |                  |
-|                                | R047: the two farthest mask SRAMs 26 and 27 ps                 |                  |
+| tracker SRAM clock lead        | routed (R049, extracted): 73 to 121 ps ahead of the tracker's  | R049             |
+|                                | mean clk_ctl arrival before the routed setup round, which adds |                  |
+|                                | delay stages in front of the early ones (nine of twelve)       |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
 | phase_ctl output               | output setup -52.7 ps                                          | R035             |
 +--------------------------------+----------------------------------------------------------------+------------------+
@@ -448,18 +449,15 @@ a whole sign-off run. The following items are open, with the latest figure of ea
 |                                | -63.5 ps (FF), against R035's hold -367 ps and far             |                  |
 |                                | synchronizer removal -297 ps                                   |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
-| detailed routing               | the top on the frozen RTL and the signed-off partition's views | R046, R050       |
-|                                | routed with no violation, and sign-off DRC passes; sign-off    |                  |
-|                                | timing sessions without any routed repair round: func setup    |                  |
-|                                | -300.2 ps (SS, path delay group), hold -63.5 ps (FF); after a  |                  |
-|                                | threshold round on the routed database: setup -100.1 ps        |                  |
+| detailed routing               | R049 routed with no violation, and each routed round too; the  | R049, R046       |
+|                                | routed top's sign-off DRC and LVS pass (R046)                  |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
-| partition layout in the top    | R046 is routed on R045's views, the partition that signs off;  | R046             |
-|                                | the levels check of its whole sign-off run had not reported    |                  |
-|                                | when this was written                                          |                  |
+| partition layout in the top    | the levels check needs the partition's whole sign-off run in   | R046             |
+|                                | the same build, which make signoff makes first; R046's build   |                  |
+|                                | had none                                                       |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
-| top cell count                 | 49,707 synthesized, within the plan of 50,000 and the limit of | R046             |
-|                                | 100,000; 66,241 routed, of them about 3,700 hold delay cells   |                  |
+| top cell count                 | 49,707 synthesized, within the plan of 50,000 and the limit of | R049, R046       |
+|                                | 100,000; 70,723 in R049's final database (66,241 in R046's)    |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
 | partition utilization          | 58.4% routed against 52% within 2 points, with 2,752 hold      | R045             |
 |                                | delay cells                                                    |                  |

@@ -19,8 +19,12 @@ The kit's L, R and SL cells of one size share their outline and pin shapes
 adds a threshold round to flow/eco_corner.tcl: ``repair_timing -setup
 -sequence vt_swap`` on every violating endpoint, with every cell's placement
 locked. A cell whose new master has another outline or other pin shapes is
-given its old master back, so the round moves nothing and routes nothing, and
-its figures are exact on the extracted parasitics.
+given its old master back, so the round moves nothing and routes nothing.
+(Its report after the swaps was taken for exact on the extracted parasitics;
+R049's first threshold round later showed that the resizer estimates the
+nets of the cells it swaps again, so that report read clk_mem -98.7 ps
+where the next extraction gave -78.3 ps: ``r051_routed_rounds.rst``,
+section 4.)
 
 R050 ran the round on a copy of R046's routed database (the SPEF of the patch
 stage's extraction), two threads, 45 minutes:

@@ -21,17 +21,16 @@ the SRAM taps, the top's own registers at means of 606 to 615 ps (R047's tree
 on R046's placement), against 661 to 678 ps in R044 and about 760 ps in R040.
 R046, the top on the signed-off partition's views, routed with no violation
 and went through the flow's final stage and a whole sign-off run without any
-repair round on the routed database. The timing sessions of that run give
-func setup -300.2 ps at SS (the path delay group, through one select of about
-190 loads after the fetch engine's response pick), hold -63.5 ps at FF, and
-162 pins over the slew limit at SS; DRC, grid, power, parasitics, corners,
-placement and crossings pass (the run's verdict and record were not in when
-this was written). A threshold round on the routed database, which moves
-no cell and routes no net, takes setup to -100.1 ps, clk_ctl -52.9 ps and
-clk_mem -73.1 ps (R050). R049 adds a fanout limit of 20 in the flow, a lower
-placement density and timing sessions on the global routes; it placed within
-3 ps and put every tracker SRAM within 8 ps of its clock target, and was in
-global routing when this was written. A review of the clock
+repair round on the routed database; the run ended with its session after
+the macros check, with slack, electrical and clocks open and lvs passing in
+a later `--only` run. R049 (a fanout limit of 20 in the flow, a lower
+placement density, a longer SRAM trunk reserve) was detail-routed with no
+violation and repaired on the routed database in four rounds, threshold
+swaps, setup (with the SRAM clock pins put back on their targets and the
+port buffers that R046's sign-off found missing), hold and threshold swaps
+again. Its final database (own timing sessions on the final SPEF) misses setup by 80.6 ps on clk_mem and 24.7 ps on clk_ctl at SS and hold by 14.2 ps at FF, with 150 slew pins at SS, against R046's -300.2 ps, -63.5 ps and 161; it has not been through sign-off. The worst setup path of R046's sign-off, a reset path
+through the partitions' gated outputs, now has the two-cycle exception that
+its assertion proves. A review of the clock
 insertion split by concrete cases is in `doc/design_review.rst` (CK-1 to
 CK-17). Since the RTL freeze one RTL change has come from a failing test:
 the fetch engine compares the generation of an accepted far write (the stale
@@ -43,13 +42,17 @@ most of them on the line bus, take detours there (route map in
 `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the
 review record is in `doc/design_review.rst`. The run log is `runs/runs.rst`.
 
-![fatimar_dce final database, routed on the signed-off partition (run R046)](runs/img/fatimar_dce_r046_final.png)
+![fatimar_dce final database after the routed rounds, with the port buffers along the bottom edge (run R049)](runs/img/fatimar_dce_r049_final.png)
 
 ## Targets and results
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
 specification's uncertainty. Each figure names its run in `runs/runs.rst` or
-the bench run on the commit given.
+the bench run on the commit given. The top's latest figures are R049's:
+386718a's flow up to its global routes, the routed rounds of 66a6fbc, and
+the project's own timing sessions on its final database with the constraints of
+a15e701 (the commit that this README describes adds only records to it).
+The partition's are R045's sign-off (de6b220).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -59,27 +62,27 @@ the bench run on the commit given.
 | dce_channel slew | Liberty's limits | electrical check passes at every corner; clock-pin slew 56.0 ps (sign-off) | R045 |
 | dce_channel power, IR drop | IR drop at most 1.0% | 4.65 mW; IR drop 0.19% (1.36 mV) | R045 |
 | dce_channel routing | no violation, no overflow | routing and DRC pass in sign-off | R045 |
-| fatimar_dce sign-off | SIGNOFF PASS | not signed off. R046's whole run (`-j 6 --record`, started 14:50 on b251d3a's tree) had, when this was written, 20 checks passed: lock, size, design, structure, equiv, bench, coverage, gatesim, mutants, placement, crossings, parasitics, corners, power, grid, drc, exceptions, constrained, sdc and ir; rtl failed only on its pending row, which nothing fails under any more (removed); slack, electrical, clocks, lvs, macros, routing, levels, goals, faults and record had not reported. R035 (f375106): 24 checks passed over a whole run and `--only` runs | R046 (b251d3a), R035 |
-| fatimar_dce setup, routed | no negative slack | sign-off timing sessions of R046's whole run (no routed repair round): func SS -300.2 ps (path delay group: ctl_rst_n through partition 0's line_rsp_valid and a 190-load select after the response pick), TT +90.2 ps, FF +137.1 ps. After a threshold round on its routed database (flow report, extracted, SS): clk_ctl -52.9 ps, clk_mem -73.1 ps (TNS -35.38 ns), path delay -100.1 ps. R035 sign-off: func SS -220.6 ps | R046 (b251d3a), R050 (fcac347), R035 |
-| fatimar_dce hold, routed | no negative slack | sign-off timing sessions of R046's whole run: func -17.8 ps (SS), -41.8 ps (TT), -63.5 ps (FF), shift the same at SS and FF; the top's hold sessions after the tree and the grt relevelling, no routed hold round. R035 (no hold repair at the top): FF -82.6 ps, shift SS -367 ps | R046, R035 |
-| fatimar_dce slew and capacitance | Liberty's limits | R046 sign-off sessions: 162 pins over the slew limit at SS, 61 at TT, 78 at FF, none over capacitance; the worst, up to 0.592 ns, at six clk_ctl leaf buffer inputs behind detoured tree nets. R035: 1,627 at SS, 123 over capacitance | R046, R035 |
+| fatimar_dce sign-off | SIGNOFF PASS | not signed off. R046's whole run (`-j 6 --record`, b251d3a's clone) ended with its session after the macros check (18,931 s): 21 checks passed (lock, size, design, structure, equiv, bench, coverage, gatesim, mutants, placement, crossings, parasitics, corners, power, grid, drc, exceptions, constrained, sdc, ir, macros); rtl failed only on its old pending row (removed); slack, electrical and clocks open; lvs passed in a later `--only` run; routing, levels, goals, faults and record not reported (levels needs the partition's whole run in the same build, which `make signoff` makes first) | R046 (b251d3a) |
+| fatimar_dce setup, routed | no negative slack | R049 final (routed rounds threshold, setup, hold, threshold; own sessions on the final SPEF, flow constraints of a15e701): clk_mem -80.6 ps (TNS -4.01 ns, the tracker's mid-cycle paths into the mask SRAMs' address pins), clk_ctl -24.7 ps (TNS -0.30 ns); FF +136.6 ps. R046 sign-off sessions (no routed round): func SS -300.2 ps on a reset path through the partitions' gated outputs, which now has a two-cycle exception proved by its assertion | R049 (66a6fbc's rounds), R046 (b251d3a) |
+| fatimar_dce hold, routed | no negative slack | R049 final (own sessions): -7.8 ps at SS, -14.2 ps at FF (clk_ctl), after the hold round had met FF (+1.6 ps) and the last threshold round took part back. R046 sign-off: -17.8 ps (SS), -41.8 ps (TT), -63.5 ps (FF) without a routed hold round | R049, R046 |
+| fatimar_dce slew and capacitance | Liberty's limits; a buffer at each port | R046 sign-off: 161 pins over the slew limit at SS, 60 at TT, 77 at FF, none over capacitance (worst 0.592 ns at six clk_ctl leaf buffer inputs behind detoured tree nets); 2,596 ports wired straight to partition pins (port_buffers). R049 final (own sessions): 150 pins at SS, 57 at FF, 2 over capacitance; the port buffers are in (2,594). R035: 1,627 at SS | R046, R049 |
 | fatimar_dce setup, placed | within about 5% of each period | clk_ctl -3.0 ps, clk_mem -1.9 ps, path delay +26.4 ps, 56,591 cells (fanout limit 20, density 0.50). R046: clk_mem -16.4 ps, clk_ctl -18.1 ps | R049, R046 |
-| fatimar_dce global route | no negative slack | R049 on its guides' parasitics, slow corner, after the repair there and the clock leaves levelled again (before its timing sessions there): setup clk_ctl -15.9 ps, clk_mem -101.1 ps (TNS -29.75 ns), path delay group -155.4 ps; hold -14.0 ps (clk_far); 0 overflow. R046: clk_mem -123.0 ps (TNS -42.79 ns), clk_ctl -53.9 ps, path delay -141.7 ps; R047: clk_mem -277.3 ps | R049 (386718a, relevelling of 1fadd9b), R046, R047 |
+| fatimar_dce global route | no negative slack | R049 on its guides' parasitics, slow corner, after the repair there and the clock leaves levelled again: setup clk_ctl -15.9 ps, clk_mem -101.1 ps (TNS -29.75 ns), path delay group -155.4 ps; hold -14.0 ps (clk_far); 0 overflow. Timing sessions there stopped with GRT-0228 and are out of the flow. R046: clk_mem -123.0 ps, clk_ctl -53.9 ps | R049 (386718a, relevelling of 1fadd9b), R046 |
 | fatimar_dce after the repair sessions | no negative slack | one corner per session, placement parasitics, after the slow-corner sizing step: setup clk_mem -47.2 ps (TNS -5.71 ns), clk_ctl +2.6 ps, path delay +29.4 ps (65,698 cells). R047: clk_mem -14.5 ps (TNS -1.99 ns), clk_ctl -9.8 ps; R046: -29.3 ps (TNS -8.61 ns) and -20.6 ps | R049, R047, R046 |
 | fatimar_dce after the tree | no negative slack | before the sessions, slow corner: setup clk_mem -104.9 ps (TNS -45.27 ns), clk_ctl -87.8 ps. R046: clk_mem -129.0 ps (TNS -26.47 ns), clk_ctl -118.0 ps | R049, R046 |
-| fatimar_dce power, IR drop | IR drop at most 3% | the power check passes (each partition at its own run's 5.07 mW); the figure and IR drop come with the whole run's record; R030: 112.4 mW, 1.44% | R035, R030 |
-| fatimar_dce routing | no overflow, no violation | global route 0 overflow, detailed route 0 violations and 0 antenna violations; sign-off DRC passes (whole run); R049's global route 0 overflow | R046, R049 |
+| fatimar_dce power, IR drop | IR drop at most 3% | the power and ir checks pass in R046's whole run (its report was not written, so no figure); R030: 112.4 mW, 1.44% | R046, R030 |
+| fatimar_dce routing | no overflow, no violation | R049: global route 0 overflow, detailed route 0 violations and 0 antenna violations (95 minutes, eight threads), each routed round 0 violations; R046: the same, and sign-off DRC and LVS pass | R049, R046 |
 | Host throughput | >= 990 lines per 1,000 clk_ctl cycles | 998 | bench workload (eec810a, again on 7471467) |
 | One-channel throughput | >= 990 lines per 1,000 clk_ctl cycles | 999 | bench workload (eec810a, again on 7471467) |
 | Partition size | about 26,000 cells | 27,396 synthesized with scan, 30,288 routed (R037: 32,239) | R045 |
-| Top size | 50,000 cells planned (limit 100,000) | 49,707 synthesized; 66,241 routed (R046); R049 56,591 placed, 65,698 after the tree's sessions | R046, R049 |
+| Top size | 50,000 cells planned (limit 100,000) | 49,707 synthesized; 70,723 final (R049, with 2,594 port buffers and 938 routed-round hold cells); 66,241 (R046) | R049, R046 |
 | Partition utilization and outline | 52%, 2:1 | 52% sized, 58.4% routed (R037: 59.4%; a pending row); die 133.65 x 68.04 um | R045 |
 | Top channels | at most 12 um | 11.66 to 11.93 um (layout script) | R035 |
 | SLVT share | at most 28% of cells | top 8.0% and partitions 4.9% of routed cells (layout script) | R035 with R033 |
 | Insertion at partition flops | 595 ps from the top's clk_mem pin | after the tree, placement parasitics: clk_mem 588.8 to 594.9 ps, clk_ctl 585.1 to 601.2 ps by partition; routed R035: 677 to 716 ps | R049 (tree stage); R035 |
 | Top registers, mean insertion | divided clocks at most 714 ps and within 100 ps of clk_mem; port registers 580 to 610 ps | after the tree: clk_mem 576.3 (leaves levelled to 593.8), clk_ctl 591.2, clk_far 578.1 ps (R047: 615.4, 608.6, 606.4 ps; R044: 677.7, 666.3, 661.2 ps); routed R035: 709.6, 708.5, 689.7 ps | R049, R047, R044, R035 |
-| Tracker SRAM clock lead | 50 to 100 ps ahead of the tracker's clk_ctl registers | after the tree: all twelve tracker SRAMs at 497.8 to 512.5 ps against their target of 505.9 ps (75 ps of lead), so 68 to 83 ps; R047: the two farthest mask SRAMs 26 and 27 ps | R049, R047 |
-| Clock-pin slew | at most 60 ps at TT | sign-off: 474 of 11,645 clock pins over (worst 134.7 ps); own session: 485 of 11,671 register and SRAM clock pins (worst 358 ps at a mask SRAM fed from a tap 251 um away) | R035 (sign-off with `--only`; own timing session) |
+| Tracker SRAM clock lead | 50 to 100 ps ahead of the tracker's clk_ctl registers | R049 routed, extracted: the twelve tracker SRAMs 73 to 121 ps ahead of the tracker's mean clk_ctl arrival (592.3 ps) before the setup round, which added 1 to 3 delay stages (15.5 ps each) in front of nine of them toward the 75 ps lead (their arrivals after it not measured); after the tree (placement parasitics) they had read 497.8 to 512.5 ps against 505.9 ps | R049 |
+| Clock-pin slew | at most 60 ps at TT | R046 sign-off: 91 of 11,722 clock pins over in func and shift (worst 151.38 ps at a pending-table register). R049 after its setup round, own session at TT on the extracted parasitics: 84 register and partition clock pins over (worst 221.2 ps at partition 3's clk_ring pin, then 150.7 ps at the clk_mem reset synchronizer), behind repair repeaters on clock nets and leaf delay stages driving 15 to 24 pins; the 14 SRAM clock pins at 41.0 to 42.8 ps | R046, R049 |
 | Mutants | signoff mutant check | top 30 of 30 and 20 of 20 control; partition 30 of 30 and 20 of 20 | R035 sign-off (f375106); the top again on eec810a; both levels again on 7471467 |
 | Coverage | 90% lines and branches | passes at both levels | R035, R037 sign-off |
 | Reset simulation | no control output unknown after reset | top 20 of 20, partition 8 of 8 | eec810a; de84b60 with the corrected SRAM models |
@@ -130,7 +133,8 @@ Closed:
   busy term. A copy without the forwarded lines in the eviction-line match
   passes, because a request looked up right after an evicting lookup always
   stalls on the router's queue entry as well.
-- Both levels routed to GDS with no routing violation (R037, R035).
+- Both levels routed to GDS with no routing violation (R037, R035, R046,
+  R049), and the routed top's LVS and DRC pass in sign-off (R046).
 - The RTL comparison of the routed top passes (R046's whole sign-off run):
   287b160's phase register took away R035's four differing registers.
 - Flat timing of both levels runs in every mode and corner (`tests/flat`).
@@ -156,31 +160,29 @@ Closed:
 
 Open:
 
-- Top setup, routed (R046's sign-off sessions, func SS -300.2 ps): the path
-  delay group's reset-bounded paths and the worst clk_ctl paths share one
-  select of about 190 loads after the fetch engine's response pick, behind
-  placement repeaters of 72, 71 and 42 loads (635 ps on the routed
-  parasitics); the worst clk_mem paths run from the tracker's clk_ctl
-  registers into its mid-cycle registers. The threshold round takes the
-  routed top to -100.1 ps (R050). R049 limits data nets to 20 loads in the
-  flow and repairs setup on the global routes; not yet routed. R035's
-  history (the next read address, cf4ab43 and eec810a) is in the run records.
-- Top hold, routed (R046's sign-off sessions): -63.5 ps at FF, -41.8 ps at
-  TT, -17.8 ps at SS, with hold repaired after the tree and the leaves
-  relevelled on the global routes, and no routed hold round.
-- Top slew, routed (R046's sign-off sessions): 162 pins at SS, 61 at TT and
-  78 at FF, none over capacitance; the worst (up to 0.592 ns) at the inputs
-  of six clk_ctl leaf buffers behind tree nets that global routing detoured.
-  The routed-top round that repairs slew is the setup round (below).
-- Top clock-pin slew at TT: 474 of 11,645 pins over 60 ps in R035's
-  sign-off (leaf delay stages driving whole leaves, SRAM branches without
-  repeaters). R046 carries c67e37d's branch repeaters and leaf drivers; its
-  whole run's clocks check had not reported when this was written, and its
-  timing sessions show six clk_ctl leaf buffers with input slews up to
-  0.592 ns behind detoured tree nets.
-- fatimar_dce:levels: R046 is the top routed on the views of the partition
-  that signs off (R045); its whole sign-off run had not reported the levels
-  check when this was written.
+- Top setup, routed (R049 final, own sessions): clk_mem -80.6 ps on the
+  tracker's mid-cycle paths from u_tracker.mid_line_full_reg into the mask
+  SRAMs' address pins, clk_ctl -24.7 ps. The routed setup round works on a
+  fifth of the violating endpoints, and its upsizing lengthened the worst
+  mid-cycle path (814 ps of data path against 765 before).
+- Top hold, routed (R049 final): -14.2 ps at FF and -7.8 ps at SS. The hold
+  round at the fast corner met FF but cost slow-corner setup on crossings
+  (clk_ctl -82.0 ps after it, 133 ps of hold cells on a far generation path),
+  and the last threshold round, which checks no hold, took FF hold back to
+  -14.2 ps. The two corners' rounds undo part of each other.
+- Top slew, routed (R049 final): 150 pins at SS, 57 at FF, 2 over
+  capacitance. The setup round repairs slew at the slow corner before its
+  routing only; nothing repairs the fast corner's limits.
+- Top clock-pin slew at TT (R049 after its setup round, own session): 84
+  register and partition clock pins over 60 ps, behind repair repeaters on
+  clock nets and leaf delay stages driving 15 to 20 pins (R046 sign-off: 91
+  of 11,722). No round repairs them.
+- Top sign-off: R049 has not been through sign-off. R046's whole run ended
+  with its session after the macros check; routing, levels, goals, faults
+  and record never reported, and levels needs the partition's whole run in
+  the same build (which `make signoff` makes first).
+- The port buffers: the flow buffered 2,594 ports where R046's sign-off
+  counted 2,596 bare ones; the two that differ are not known yet.
 - Shift mode at the top (R035): hold misses between the clk_mem and clk_ctl
   trees (-367 ps), the reset removal at the far synchronizer (-297 ps) and the
   partitions' controller outputs (output hold -221 ps). The test muxes took
@@ -204,28 +206,15 @@ Open:
   (review finding CK-1, 83 ps in R044). The two mask SRAMs farthest from
   their trunk lead by 26 and 27 ps against 50 to 100 ps.
 - Clock nets detoured by global routing in the band (R046): levelling the
-  leaves again on the guides' parasitics (015842c) recovers most of it, and
-  42 clk_ctl leaves stay late beyond their delay stages. The detours
-  themselves are not prevented.
-- The tracker's clk_ctl registers into its mid-cycle clk_mem registers
-  (mid_victim_mask, mid_victim_ready) miss by up to 123 ps on R046's global
-  routes, with a hold delay cell and a 42-load buffer on the path; and the
-  path delay group by 141.7 ps (ctl_rst_n's fan-out through partition 0).
-- The routed-top repair rounds: the threshold round (fcac347) ran on R046's
-  routed database (R050, 1,066 swaps, nothing moved or routed again). The
-  setup round, which also repairs slew, stopped in its detailed route on
-  R046's copy with DRT-1231 (no access point for the scan enable pin of a
-  flop that neither moved nor changed neighbours, once its net was routed
-  again). A fallback that moves such a cell and routes again was tried and
-  failed (the legalizer put the flop back on its site). The hold round ran
-  once, on an earlier routed top (R048: 1,798 delay cells, no violation).
-- R049 (fanout limit 20, placement density 0.50, trunk reserve 300 ps,
-  timing sessions on the global routes): placement, tree and the tree's
-  sessions are measured (table above); its first global route ended with no
-  overflow, and the relevelling after it stopped with EST-0104 (the
-  estimator refuses a resizer edit while database edits are pending). The
-  relevelling now makes its new stages in the database, and the global route
-  ran again; the sessions on the global routes have no figure yet.
+  leaves again on the guides' parasitics (015842c) recovers most of it. The
+  detours themselves are not prevented.
+- The routed-top repair rounds: a round whose detailed route stops with
+  DRT-1231 takes out the wires around the pin and routes again in a new
+  session (b8f48f5); on R051 (R046's copy) that second attempt passed pin
+  access and was stopped in the middle of its first pass, so the handling
+  has not been seen to its end. R049's rounds met no DRT-1231.
+- The timing sessions on the global routes are out of the flow: R049's setup
+  session stopped with GRT-0228 (an edge usage of 65535) in repair_timing.
 - `tests/assert/run.sh --selftest` fails, on c0022f1 as on 1e85b6f: in the
   copy whose host port leaves the retained entry out of
   lookup_next_address, a_current_address fires first in all 12 runs, and
