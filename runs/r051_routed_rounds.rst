@@ -219,8 +219,12 @@ finished, so the round's figures on R046 are not known; R049's setup round
 - Clock-pin slew: 84 pins over 60 ps at TT, behind repair repeaters on
   clock nets and heavily loaded leaf delay stages; no round repairs them.
 - The port buffers: the flow found 2,594 ports to buffer where R046's
-  sign-off counted 2,596; which two differ is not known until R049's
-  sign-off.
+  sign-off counted 2,596. A query of R049's final database lists every
+  switching port whose loads (or driver) are not all buffers, inverters,
+  delay cells or ties: only rst_mem_n and rst_ring_n, which reach only the
+  asynchronous pins of reset synchronizer registers, which the flow counts
+  as buffered. They are likely the two; port_buffers.tcl was not changed
+  for them, since the partition's eco stage sources it too.
 - The global-route timing sessions are out of the flow (GRT-0228); the
   DRT-1231 handling in new sessions was exercised on R051 up to the middle
   of the second attempt's first pass, not to its end.

@@ -182,7 +182,11 @@ Open:
   and record never reported, and levels needs the partition's whole run in
   the same build (which `make signoff` makes first).
 - The port buffers: the flow buffered 2,594 ports where R046's sign-off
-  counted 2,596 bare ones; the two that differ are not known yet.
+  counted 2,596 bare ones. On R049's final database two switching ports
+  still meet no buffer, inverter or delay cell: rst_mem_n and rst_ring_n,
+  which reach only the asynchronous pins of reset synchronizer registers
+  (the flow counts a register pin as buffered); they are likely the two.
+  Not changed.
 - Shift mode at the top (R035): hold misses between the clk_mem and clk_ctl
   trees (-367 ps), the reset removal at the far synchronizer (-297 ps) and the
   partitions' controller outputs (output hold -221 ps). The test muxes took
