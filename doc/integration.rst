@@ -452,9 +452,9 @@ not been through sign-off. The following items are open, with the latest figure 
 | detailed routing               | R049 routed with no violation, and each routed round too; the  | R049, R046       |
 |                                | routed top's sign-off DRC and LVS pass (R046)                  |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
-| partition layout in the top    | the levels check needs the partition's whole sign-off run in   | R046             |
-|                                | the same build, which make signoff makes first; R046's build   |                  |
-|                                | had none                                                       |                  |
+| partition layout in the top    | closed for R049: in its build the partition's whole run passes | R049             |
+|                                | (28 checks) and the top's levels check passes its partition    |                  |
+|                                | item; R046's build had no partition run                        |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
 | top cell count                 | 49,707 synthesized, within the plan of 50,000 and the limit of | R049, R046       |
 |                                | 100,000; 70,723 in R049's final database (66,241 in R046's)    |                  |

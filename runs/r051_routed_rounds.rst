@@ -202,9 +202,15 @@ finished, so the round's figures on R046 are not known; R049's setup round
 6 Open at the time of writing
 =============================
 
-- R049 has not been through sign-off; its figures are the flow's and our
-  own sessions'. Its whole sign-off run (about five hours at -j 6) is the
-  next step on the cached build.
+- R049 has not been through sign-off; its figures are the flow's and the
+  project's own sessions'. Its whole sign-off run (about five hours at
+  -j 6) is the next step on the cached build. For its levels check, the
+  partition's whole run was made in R049's build at the end of this work
+  (``signoff run signoff/dce_channel.toml -j 6`` on 553083a, R045's layout):
+  SIGNOFF PASS, 28 checks, record within 2%, 1,499 s. A top run with
+  ``--only levels`` then passed the partition item and failed only on the
+  pending row fatimar_dce:levels, under which nothing fails any more; the
+  row is removed.
 - Setup: clk_mem -80.6 ps on the tracker's mid-cycle paths into the mask
   SRAMs' address pins; clk_ctl -24.7 ps. The setup round's repair works on
   a fifth of the violating endpoints (eco_setup_tns_percent 20).

@@ -62,7 +62,7 @@ The partition's are R045's sign-off (de6b220).
 | dce_channel slew | Liberty's limits | electrical check passes at every corner; clock-pin slew 56.0 ps (sign-off) | R045 |
 | dce_channel power, IR drop | IR drop at most 1.0% | 4.65 mW; IR drop 0.19% (1.36 mV) | R045 |
 | dce_channel routing | no violation, no overflow | routing and DRC pass in sign-off | R045 |
-| fatimar_dce sign-off | SIGNOFF PASS | not signed off. R046's whole run (`-j 6 --record`, b251d3a's clone) ended with its session after the macros check (18,931 s): 21 checks passed (lock, size, design, structure, equiv, bench, coverage, gatesim, mutants, placement, crossings, parasitics, corners, power, grid, drc, exceptions, constrained, sdc, ir, macros); rtl failed only on its old pending row (removed); slack, electrical and clocks open; lvs passed in a later `--only` run; routing, levels, goals, faults and record not reported (levels needs the partition's whole run in the same build, which `make signoff` makes first) | R046 (b251d3a) |
+| fatimar_dce sign-off | SIGNOFF PASS | not signed off. R046's whole run (`-j 6 --record`, b251d3a's clone) ended with its session after the macros check (18,931 s): 21 checks passed (lock, size, design, structure, equiv, bench, coverage, gatesim, mutants, placement, crossings, parasitics, corners, power, grid, drc, exceptions, constrained, sdc, ir, macros); rtl failed only on its old pending row (removed); slack, electrical and clocks open; lvs passed in a later `--only` run; routing, levels, goals, faults and record not reported. In R049's build the partition's whole run passes again (SIGNOFF PASS, 28 checks, on 553083a) and the top's levels check then passes its partition item (`--only`) | R046 (b251d3a), R049 |
 | fatimar_dce setup, routed | no negative slack | R049 final (routed rounds threshold, setup, hold, threshold; own sessions on the final SPEF, flow constraints of a15e701): clk_mem -80.6 ps (TNS -4.01 ns, the tracker's mid-cycle paths into the mask SRAMs' address pins), clk_ctl -24.7 ps (TNS -0.30 ns); FF +136.6 ps. R046 sign-off sessions (no routed round): func SS -300.2 ps on a reset path through the partitions' gated outputs, which now has a two-cycle exception proved by its assertion | R049 (66a6fbc's rounds), R046 (b251d3a) |
 | fatimar_dce hold, routed | no negative slack | R049 final (own sessions): -7.8 ps at SS, -14.2 ps at FF (clk_ctl), after the hold round had met FF (+1.6 ps) and the last threshold round took part back. R046 sign-off: -17.8 ps (SS), -41.8 ps (TT), -63.5 ps (FF) without a routed hold round | R049, R046 |
 | fatimar_dce slew and capacitance | Liberty's limits; a buffer at each port | R046 sign-off: 161 pins over the slew limit at SS, 60 at TT, 77 at FF, none over capacitance (worst 0.592 ns at six clk_ctl leaf buffer inputs behind detoured tree nets); 2,596 ports wired straight to partition pins (port_buffers). R049 final (own sessions): 150 pins at SS, 57 at FF, 2 over capacitance; the port buffers are in (2,594). R035: 1,627 at SS | R046, R049 |
@@ -178,9 +178,12 @@ Open:
   clock nets and leaf delay stages driving 15 to 20 pins (R046 sign-off: 91
   of 11,722). No round repairs them.
 - Top sign-off: R049 has not been through sign-off. R046's whole run ended
-  with its session after the macros check; routing, levels, goals, faults
-  and record never reported, and levels needs the partition's whole run in
-  the same build (which `make signoff` makes first).
+  with its session after the macros check; routing, goals, faults and record
+  never reported. The levels check needs the partition's whole run in the
+  same build, which `make signoff` makes first: in R049's build the
+  partition's whole run gives SIGNOFF PASS (28 checks, 1,499 s at -j 6, on
+  553083a with R045's layout), and an `--only levels` run of the top then
+  passes its partition item (the pending row is removed).
 - The port buffers: the flow buffered 2,594 ports where R046's sign-off
   counted 2,596 bare ones. On R049's final database two switching ports
   still meet no buffer, inverter or delay cell: rst_mem_n and rst_ring_n,
