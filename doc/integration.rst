@@ -82,6 +82,8 @@ clk_ring    100 MHz (10 ns)     100 MHz                 300 / 10 ps             
 The subchannel controllers, the host and far memory must be clocked from the same source as clk_mem, because every
 port budget of section 3 counts from an edge of clk_mem or of a clock divided from it.
 
+clk_ring may stop and restart at any time, and only the ring stops with it.
+
 2.2 Arrival at the partition flops and port registers
 -----------------------------------------------------
 
@@ -243,18 +245,19 @@ Edge   Event
 17     far reset released (fourth clk_far edge)
 =====  ===================================================================
 
-After every release of rst_mem_n or rst_ctl_n the block clears its tracker in 256 clk_ctl cycles and keeps
-host_req_ready low until it is done. Any reset can then be asserted alone, in any cycle. Every ready and valid output
-is low while its domain's reset is asserted, even with the clock stopped (Fatimar-DCE interface specification, section
-9). A reset of the clk_mem or clk_ctl domain loses the host data written since the lines were last evicted, and what
-each reset does to the transfers in flight is given in the Fatimar-DCE specification, section 7.2.
+After every release of rst_mem_n or rst_ctl_n the block clears its tracker in a sweep of 256 clk_ctl cycles and
+keeps host_req_ready low until it is done. Any reset can be asserted alone in any cycle, during the sweep too. A mem
+or ctl reset during the sweep starts it again after its release. Every ready and valid output is low while its
+domain's reset is asserted, even with the clock stopped (Fatimar-DCE interface specification, section 9). A reset of
+the clk_mem or clk_ctl domain loses the host data written since the lines were last evicted, and what each reset
+does to the transfers in flight is given in the Fatimar-DCE specification, section 7.2.
 
 The system must keep three timing rules.
 
 * rst_mem_n is asserted only while far memory has no read outstanding from the block, or far memory is reset with it.
 * Far memory answers every read before the block's third assertion of rst_ctl_n or rst_far_n after the request.
-* Every controller answers every read before the partition's second assertion of rst_ctl_n after the read. An answer
-  within 256 clk_ctl cycles always meets this.
+* Every controller answers every read before the end of the tracker sweep that follows the partition's second
+  assertion of rst_ctl_n after the read. An answer within 256 clk_ctl cycles always meets this.
 
 The four-state reset simulation (``tests/reset``) leaves no control output unknown after reset, at the top (20 of 20)
 and in the partition (8 of 8), and the testbench's reset runs pass, both on eec810a.

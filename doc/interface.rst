@@ -351,8 +351,8 @@ Each line response carries one of the following kinds. Code 7 is never sent.
 
 A DRAM read whose up beat 0 returns a nonzero status gives HOST_READ or MERGE_DONE with error set. A MERGE still
 writes the merged line back. For an EVICT it gives EVICT_DATA with error set, and the far write is still performed
-with the given byte enables. A READ_MISS whose DRAM read fails gives READ_FREE with error set when the metadata tag
-hits, and FETCH without error when it misses. FETCH, HOST_WRITE and FILL_DONE carry a zero line.
+with the given byte enables. A READ_MISS whose DRAM read fails gives READ_FREE with error set on a hit (tag matches
+and valid is set), and FETCH without error otherwise. FETCH, HOST_WRITE and FILL_DONE carry a zero line.
 
 The partition stores the data of both up beats of a failed read as they arrive, whatever the status, and uses them
 as it would a good read's. A MERGE builds its merged line from them: each byte whose DRAM-valid mask bit is set is the
@@ -428,7 +428,8 @@ The block issues far reads for fetches and far writes for evictions. The far id 
 ===============  ==========  ===========================================================================
 Bits             Field       Meaning
 ===============  ==========  ===========================================================================
-far_req_id[7:6]  generation  cleared by rst_mem_n, advanced at every assertion of rst_ctl_n or rst_far_n
+far_req_id[7:6]  generation  cleared by rst_mem_n, advanced at every assertion of rst_ctl_n or rst_far_n.
+                             An assertion counts only when its domain was out of reset.
 far_req_id[5:0]  entry       pending-table entry and fill-buffer line
 ===============  ==========  ===========================================================================
 
@@ -441,10 +442,11 @@ from the current one, or whose entry waits for no far read, and drops it. Far me
 answer every read before the block's third reset of clk_ctl or clk_far after the request, and must have no read
 outstanding when rst_mem_n is asserted unless it is reset with it.
 
-A far write that is offered when rst_ctl_n asserts stays offered, because only the far reset clears the far request
-register. If far memory takes it after the reset, the write updates far memory, but its id carries the old generation,
-so the block does not take it for the write of a new eviction that reuses the entry. Far memory must take such a
-write before the block's third reset of clk_ctl after it was offered.
+A far request that is offered when rst_ctl_n asserts, or loaded into the far request register at the first clk_ctl
+edge after the assertion when that edge is a rising clk_far edge, stays offered with the old generation, because
+only the far reset clears that register. If far memory takes such a write after the reset, the write updates far
+memory, but the block does not take it for the write of a new eviction that reuses the entry. The response to such a
+read is dropped. Far memory must take such a write before the block's third reset of clk_ctl after it was offered.
 
 The far read for a host read that hits a partly valid line is started by the pending table, which takes the
 lookup's allocation at the second clk_ctl edge after the lookup. That far read can therefore leave one clk_ctl cycle
@@ -513,11 +515,12 @@ every mem reset.
 -------
 
 The partition tracks up to 32 outstanding reads in slots. The generation bit is cleared by rst_mem_n and flips at
-every assertion of rst_ctl_n. A response whose generation differs from the current one, or whose slot has no read
-outstanding, is dropped, and its two up credits are still returned. A line already in the up buffer when the
-generation flips is dropped too. The controller must answer every read before the partition's second assertion of
-rst_ctl_n after the read, so that no slot is reused with the same generation while an older response is
-outstanding. An answer within 256 clk_ctl cycles always meets this.
+every assertion of rst_ctl_n. An assertion counts only when its domain was out of reset. A response whose generation
+differs from the current one, or whose slot has no read outstanding, is dropped, and its two up credits are still
+returned. A line already in the up buffer when the generation flips is dropped too. The controller must answer every
+read before the end of the tracker sweep that follows the partition's second assertion of rst_ctl_n after the read,
+so that no slot is reused with the same generation while an older response is outstanding. An answer within 256
+clk_ctl cycles always meets this.
 
 ===============
 7 Register ring
@@ -573,19 +576,23 @@ Index   Register           Access                  Reset
 ======  =================  ======================  ========
 
 status is a snapshot of a 16-bit word in the node's functional clock domain. A toggle handshake refreshes it
-continuously, so a read returns a value captured a few cycles earlier, with no order against the other ports. The
-status words are the following.
+continuously, so a read returns a value captured at most eight clk_ring cycles earlier, with no order against the
+other ports. The status words are the following.
 
 +-----------+------------------+-------------------------------------------------------------------------------------+
 | Node      | Functional clock | status[15:0]                                                                        |
 +===========+==================+=====================================================================================+
 | top       | clk_ctl          | [15:9] pending entries in use, counted from the second clk_ctl edge after their     |
 |           |                  | lookup, [8] tracker sweep busy, [7:6] router queue entries in use (0 or 1), [5:4]   |
-|           |                  | eviction groups busy, [3] an accepted host request not yet taken by a lookup,       |
-|           |                  | [2] host_rsp_valid, [1:0] 0                                                         |
+|           |                  | eviction group 1 and group 0 busy, one bit each, [3] an accepted host request not   |
+|           |                  | yet taken by a lookup, [2] host_rsp_valid, [1:0] 0                                  |
 +-----------+------------------+-------------------------------------------------------------------------------------+
-| partition | clk_mem          | [15:11] down credits held, [10:5] controller reads outstanding, [4:0] 0             |
+| partition | clk_mem          | [15:11] down credits held by the issue logic, which deducts a write's two credits   |
+|           |                  | as its beat 0 leaves and adds a returned credit one clk_mem cycle after its pulse,  |
+|           |                  | [10:5] controller reads outstanding, [4:0] 0                                        |
 +-----------+------------------+-------------------------------------------------------------------------------------+
+
+The partition's down credit count can therefore read up to three below the count that its controller pins imply.
 
 ring_out_valid is low while rst_ring_n is asserted, and ring bytes that arrive during the reset are lost.
 

@@ -83,10 +83,12 @@ The host port moves one line per clk_ctl cycle in each direction, and each chann
 | Figure                   | Target       | Condition                                                                |
 +==========================+==============+==========================================================================+
 | host_lines_per_kcycle    | at least 990 | host request lines accepted per 1,000 clk_ctl cycles, steady state, all  |
-|                          |              | channels                                                                 |
+|                          |              | channels, reads and writes in any mix on lines written whole during      |
+|                          |              | warm-up                                                                  |
 +--------------------------+--------------+--------------------------------------------------------------------------+
 | channel_lines_per_kcycle | at least 990 | lines through one controller link per 1,000 clk_ctl cycles, whole stream |
-|                          |              | on that channel                                                          |
+|                          |              | on that channel, reads and writes in any mix on lines written whole      |
+|                          |              | during warm-up                                                           |
 +--------------------------+--------------+--------------------------------------------------------------------------+
 
 ==========
@@ -149,7 +151,7 @@ following.
 * The block never initialises DRAM. The system must clear the metadata word of every DRAM line after power-up and
   before the first host request, because a random metadata word with valid set could be taken for a clean line.
 
-After a reset that clears the tracker (rst_mem_n or rst_ctl_n), the dirty lines read as tag misses and are fetched
+After a reset that clears the tracker (rst_mem_n or rst_ctl_n), the dirty lines read as misses and are fetched
 from far memory again. The dirty bytes that had not been evicted are therefore lost, and no read after the reset
 returns them.
 
@@ -174,8 +176,8 @@ The tracker lookup decides each host request's action as follows.
 |          |                             | partition, merged line to the host and written back with valid clear,     |
 |          |                             | line's 64 mask bits set when the merge completes                          |
 +----------+-----------------------------+---------------------------------------------------------------------------+
-| read     | miss                        | DRAM read, and on a tag hit with valid set the DRAM line is returned. On  |
-|          |                             | a tag miss the line is fetched and returned to the host, and written to   |
+| read     | miss                        | DRAM read, and on a tag hit with valid set the DRAM line is returned.     |
+|          |                             | Otherwise the line is fetched and returned to the host, and written to    |
 |          |                             | DRAM as a clean fill unless a tracked sector owns the slot.               |
 +----------+-----------------------------+---------------------------------------------------------------------------+
 | eviction | victim                      | for each of the four lines with any valid byte, DRAM read and far write   |
@@ -446,7 +448,7 @@ eviction    one down credit, a free read slot and a free merge entry
 ==========  ==============================================================================================
 
 Beat 0 of a request accepted at a clk_ctl edge is on mc_dn_valid one clk_mem cycle later, and beat 1 follows in the
-next cycle. A read takes the lowest free slot and frees it when its line is consumed. The controller id is
+next cycle. A read takes a free slot and frees it when its line is consumed. The controller id is
 {generation, slot}, and writes carry slot 0. HOST_WRITE and FILL_DONE enter the completion queue once both beats
 have taken their credits, and a merge's MERGE_DONE is sent once the merged write has done so.
 
@@ -471,8 +473,8 @@ buffer, including cycles in which the response register is held, and it starts a
 loaded.
 
 A MERGE whose DRAM read fails still writes the merged line back and responds with error set. A READ_MISS whose DRAM
-read fails gives READ_FREE with error set on a tag hit and FETCH without error on a tag miss. FETCH and the
-completions carry a zero line, and the reserved operations 6 and 7 act as READ_HIT.
+read fails gives READ_FREE with error set on a hit (tag matches and valid is set), and FETCH without error
+otherwise. FETCH and the completions carry a zero line, and the reserved operations 6 and 7 act as READ_HIT.
 
 The gearbox phase flag is high in the first clk_mem cycle of every clk_ctl cycle. The down gearbox selects 352 bits
 (beat and mask) with it. It keeps 8 copies for these bits at no more than 44 loads each and one copy for control,
@@ -488,24 +490,25 @@ it is cleared by the mem reset.
 ======================
 
 The fill buffer holds 64 lines, one for each pending entry. A read that may need a fill and each eviction line
-reserve an entry and its fill line at lookup. A read miss first reads DRAM, and its entry is freed on a tag hit. A
-read of a tracked line with clear mask bits fetches at once. The entry retires when the fill, the merge or the far
-write is done. Far writes are posted. A far write is done when far memory accepts it, because the far port returns
-no response to a write.
+reserve an entry and its fill line at lookup. A read miss first reads DRAM, and its entry is freed if the line's tag
+matches and valid is set. A read of a tracked line with clear mask bits fetches at once. The entry retires when the
+fill, the merge or the far write is done. Far writes are posted. A far write is done when far memory accepts it,
+because the far port returns no response to a write.
 
 The far id is ``{generation[1:0], entry[5:0]}``. The generation is cleared by rst_mem_n and advances at every
 assertion of rst_ctl_n or rst_far_n, the resets that abandon far transfers without clearing the far memory behind
-them. far_rsp_ready is low only during the far reset, so every response is accepted. A response whose generation
-differs from the current one, or whose entry is not waiting for a far read, is dropped. This is correct as long as
-far memory answers every read before the block's third such reset after the request. Because rst_mem_n returns the
-generation to 0, the system must also assert rst_mem_n only when far memory has no read outstanding from the block,
-or reset far memory with it.
+them. An assertion counts only when its domain was out of reset. far_rsp_ready is low only during the far reset, so
+every response is accepted. A response whose generation differs from the current one, or whose entry is not waiting
+for a far read, is dropped. This is correct as long as far memory answers every read before the block's third such
+reset after the request. Because rst_mem_n returns the generation to 0, the system must also assert rst_mem_n only
+when far memory has no read outstanding from the block, or reset far memory with it.
 
-Far writes carry the generation too. The far reset alone clears the far request register, so a write offered when
-rst_ctl_n asserts is still offered after it, and far memory may take it once a new eviction holds the same entry. An
-acceptance counts as done only when its id carries the current generation, so that write updates far memory but
-retires no entry and releases no eviction line. Far memory must take such a write before the block's third reset of
-clk_ctl after it was offered.
+Far writes carry the generation too. The far reset alone clears the far request register, so a request offered when
+rst_ctl_n asserts, or loaded into the register at the first clk_ctl edge after the assertion when that edge is a
+rising clk_far edge, is still offered after the reset with the old generation. The response to such a far read is
+dropped. Far memory may take such a write once a new eviction holds the same entry. An acceptance counts as done
+only when its id carries the current generation, so that write updates far memory but retires no entry and releases
+no eviction line. Far memory must take such a write before the block's third reset of clk_ctl after it was offered.
 
 A far read that returns an error completes the host read with error set. No merge or fill follows, and the entry
 retires. For a merge, a lookup without a request then clears the line's merge-pending bit.
@@ -615,8 +618,9 @@ The phase outputs are high while the mem reset is asserted, as given in the Fati
 section 9.
 
 After every release of rst_mem_n or rst_ctl_n, the tracker writes all 256 sets to invalid in 256 clk_ctl cycles with
-host_req_ready low. host_req_ready rises only after this sweep, so no SRAM content from before the reset or from
-power-up is used.
+host_req_ready low, so no SRAM content from before the reset or from power-up is used. host_req_ready rises at the
+256th clk_ctl edge after the ctl reset is released. Any reset can be asserted alone in any cycle, during the sweep
+too. A mem or ctl reset during the sweep starts it again after its release.
 
 7.2 Effect of each reset alone
 ------------------------------
@@ -643,11 +647,13 @@ port lowers a valid before the transfer. The effect of each reset on the transfe
 |            |                                                   | are dropped with their up credits returned. The   |
 |            |                                                   | far generation advances, so late far responses    |
 |            |                                                   | are dropped. A far request already in the far     |
-|            |                                                   | request register, which the far reset alone       |
-|            |                                                   | clears, is still offered, and an eviction write   |
-|            |                                                   | accepted after the reset updates far memory, but  |
-|            |                                                   | its acceptance has the old generation and retires |
-|            |                                                   | no entry of the new traffic.                      |
+|            |                                                   | request register, or loaded into it at the first  |
+|            |                                                   | clk_ctl edge after the assertion when that edge   |
+|            |                                                   | is a rising clk_far edge, is still offered with   |
+|            |                                                   | the old generation, because the far reset alone   |
+|            |                                                   | clears that register. An eviction write accepted  |
+|            |                                                   | after the reset updates far memory, but its       |
+|            |                                                   | acceptance retires no entry of the new traffic.   |
 +------------+---------------------------------------------------+---------------------------------------------------+
 | rst_far_n  | far request and response registers                | The fetch engine sees the reset as a change of    |
 |            |                                                   | the far generation. A fetch whose far read had    |
@@ -698,10 +704,11 @@ clk_far cycle, and rst_mem_n must also meet the controllers' own reset requireme
 
 Two generation counters keep the responses of abandoned requests, and the acceptance of an abandoned far write, from
 being taken for new ones. The far generation is described in section 5. The controller id carries one generation bit
-per partition, kept in clk_mem, cleared by rst_mem_n and flipped at every assertion of rst_ctl_n. A slot can be
-reused with the same generation only after a second ctl reset and the sweep that follows it. A controller must
-therefore answer every read before the partition's second ctl reset after the read was issued. An answer within 256
-clk_ctl cycles (512 clk_mem cycles) always meets this, because the sweep alone lasts that long.
+per partition, kept in clk_mem, cleared by rst_mem_n and flipped at every assertion of rst_ctl_n. An assertion
+counts only when its domain was out of reset. A slot can be reused with the same generation only after a second ctl
+reset and the sweep that follows it. A controller must therefore answer every read before the end of the tracker
+sweep that follows the partition's second assertion of rst_ctl_n after the read. An answer within 256 clk_ctl cycles
+(512 clk_mem cycles) always meets this, because that sweep alone lasts that long.
 
 ===========
 8 Floorplan
@@ -1172,9 +1179,10 @@ The controller model can fail a DRAM read, either a read of a chosen line or at 
 non-zero status (1 to 3) with the stored data. The far memory model can fail a far read the same ways, and it can hold
 its responses and answer them later, oldest first, also across a far or control reset.
 
-The workload run drives one request per clk_ctl cycle over a working set of at most 512 resident sectors, so that no
-eviction occurs after warm-up, and reports the figures of section 1. The runs and the design-review findings they
-cover are listed in the Fatimar-DCE design review record.
+The workload run drives one request per clk_ctl cycle over a working set of at most 512 resident sectors and reports
+the figures of section 1. The lines are written whole during warm-up, so that no fetch or eviction occurs, and the
+figures hold for reads and writes in any mix. The runs and the design-review findings they cover are listed in the
+Fatimar-DCE design review record.
 
 ========================
 12 Murphi model findings
