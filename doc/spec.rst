@@ -1317,9 +1317,9 @@ The RTL differs from the models in the following points, which the models theref
   pipeline model does not hold. The RTL's SRAM write in mid-cycle comes after the cycle's read, as the model's write
   at the end of a step does, so the order within a cycle is the modelled one. The assertion a_read_is_operation
   checks the read address in the testbench runs instead.
-* The RTL reports an accepted far write by its entry alone, without the far generation. The pending table frees only
-  an entry whose far write was sent, but the eviction groups clear a line on that report without such a check. A
-  write accepted after rst_ctl_n that names a reused entry is therefore not covered by the models.
+* The RTL's far request register can load a request at the first clk_ctl edge after rst_ctl_n asserts, when that
+  edge is a rising clk_far edge (section 5). The request keeps the old generation. In the models a reset leaves the
+  far request register as it is and loads nothing into it, so this case is not covered by the models.
 
 12.5 Planted faults
 -------------------
