@@ -1,7 +1,7 @@
 # ============================================================================
 # eco_route.tcl : detailed routing of a routed-level repair round
 # ============================================================================
-# Sourced at the end of eco_corner.tcl, with the round's changed nets
+# Sourced at the end of eco_corner.tcl and patch.tcl, with the changed nets
 # unrouted and their guides made, or run alone (ECO_RESUME set) on the
 # database that an earlier attempt of the same round wrote.
 #
@@ -23,7 +23,9 @@
 if {[info exists ::env(ECO_RESUME)]} {
     suppress_message STA 1212
     source flow/load.tcl
-    source flow/config/${level}_eco.tcl
+    if {[file exists flow/config/${level}_eco.tcl]} {
+        source flow/config/${level}_eco.tcl
+    }
     set step   $::env(ECO_STEP)
     set output $::env(ECO_OUTPUT)
     read_db $build_dir/${output}_retry.odb

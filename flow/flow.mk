@@ -167,7 +167,8 @@ $(eval $(call stage_inputs,grt,$(BUILD_DIR)/4_cts.odb flow/global_route.tcl flow
 $(eval $(call stage_inputs,route,$(BUILD_DIR)/5_1_grt.odb flow/detail_route.tcl flow/load.tcl $(ROUTE_CONFIG)))
 $(eval $(call stage_inputs,eco,$(BUILD_DIR)/5_2_route.odb flow/eco.tcl flow/port_buffers.tcl flow/load.tcl flow/report.tcl $(ROUTE_CONFIG) $(SDC) \
                                $(ECO_INPUTS)))
-$(eval $(call stage_inputs,patch,$(BUILD_DIR)/5_3_eco.odb flow/extract.tcl flow/patch.tcl flow/load.tcl flow/report.tcl $(ROUTE_CONFIG) $(SDC)))
+$(eval $(call stage_inputs,patch,$(BUILD_DIR)/5_3_eco.odb flow/extract.tcl flow/patch.tcl flow/eco_route.tcl flow/patch_report.tcl flow/load.tcl \
+                                 flow/report.tcl $(ROUTE_CONFIG) $(SDC)))
 $(eval $(call stage_inputs,final,$(BUILD_DIR)/5_4_patch.odb flow/final.tcl flow/load.tcl flow/report.tcl $(SDC)))
 $(eval $(call stage_inputs,gds,$(BUILD_DIR)/6_final.odb flow/gds.py $(PARTITION_GDS)))
 
@@ -235,7 +236,17 @@ $(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.sha
 
 $(BUILD_DIR)/5_4_patch.odb: $(STAMP_DIR)/patch.sha
 	STAGE=5_3_eco $(OPENROAD_RUN) -log $(LOG_DIR)/5_3_extract.log flow/extract.tcl > $(LOG_DIR)/5_3_extract.out
-	CORNERS="slow fast" $(OPENROAD_RUN) -log $(LOG_DIR)/5_4_patch.log flow/patch.tcl > $(LOG_DIR)/5_4_patch.out
+	CORNERS="slow fast" $(OPENROAD_RUN) -log $(LOG_DIR)/5_4_patch.log flow/patch.tcl > $(LOG_DIR)/5_4_patch.out; \
+	status=$$?; attempt=1; \
+	while [ $$status -eq 3 ]; do \
+	  attempt=$$((attempt + 1)); \
+	  ECO_RESUME=1 ECO_ATTEMPT=$$attempt ECO_STEP=patch ECO_OUTPUT=5_4_patch $(OPENROAD_RUN) \
+	    -log $(LOG_DIR)/5_4_patch_route$$attempt.log flow/eco_route.tcl > $(LOG_DIR)/5_4_patch_route$$attempt.out; \
+	  status=$$?; \
+	done; \
+	[ $$status -eq 0 ] || { rm -f $@; exit 1; }
+	CORNERS=slow $(OPENROAD_RUN) -log $(LOG_DIR)/5_4_patch_report.log flow/patch_report.tcl > $(LOG_DIR)/5_4_patch_report.out \
+	  || { rm -f $@; exit 1; }
 
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final.sha
 	CORNERS="slow fast" $(OPENROAD_RUN) -log $(LOG_DIR)/6_final.log flow/final.tcl > $(LOG_DIR)/6_final.out

@@ -283,19 +283,10 @@ foreach net $changed_nets {
     }
 }
 global_route -end_incremental
-detailed_route -droute_end_iter $route_end_iteration -output_drc $build_dir/reports/5_4_patch_drc.rpt -verbose 1
 
-write_db $build_dir/5_4_patch.odb
-
-# ----------------------------------------------------------------------------
-# Report
-# ----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_4_patch.spef
-read_spef $build_dir/5_4_patch.spef
-set file [open $build_dir/reports/5_4_patch.txt w]
-report_group_slack $file
-report_group_slack $file min
-puts $file "slew violations [sta::max_slew_violation_count]"
-close $file
+# A pin without an access point (DRT-1231) sends the routing to a new
+# session, as in the routed repair rounds: the partition's patch stage
+# stopped so on u_line_in.g_stage[0].stored_request[439]_reg/SE when the
+# partition was built again from its synthesis at eight threads.
+set output 5_4_patch
+source flow/eco_route.tcl
