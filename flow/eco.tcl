@@ -25,12 +25,17 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 # ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
-# The kit has one extraction rule set. Read back from SPEF, it annotates
-# both loaded corners.
+# The kit has one extraction rule set. A SPEF read without -corner
+# annotates the first loaded corner alone, and the fast corner then kept
+# its estimates (the partition's fast-corner slew read 0 violations where
+# sign-off found 18), so it is read once for each corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/5_3_eco_before.spef
-read_spef $build_dir/5_3_eco_before.spef
+foreach corner $corners {
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    read_spef {*}$corner_option $build_dir/5_3_eco_before.spef
+}
 set file [open $build_dir/reports/5_3_eco_before.txt w]
 report_group_slack $file
 report_group_slack $file min

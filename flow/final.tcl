@@ -40,7 +40,10 @@ set ::clock_tree_built 1
 set ::sdc_mode func
 read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
-read_spef $build_dir/6_final.spef
+foreach corner $corners {
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    read_spef {*}$corner_option $build_dir/6_final.spef
+}
 set file [open $build_dir/reports/6_final.txt w]
 report_size $file
 report_group_slack $file

@@ -26,8 +26,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 # From a session of their own (extract.tcl), since extraction here would
-# leave the routing unusable for the detailed router.
-read_spef $build_dir/5_3_eco.spef
+# leave the routing unusable for the detailed router. Each loaded corner
+# reads them, as in eco.tcl.
+foreach corner $corners {
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    read_spef {*}$corner_option $build_dir/5_3_eco.spef
+}
 set file [open $build_dir/reports/5_4_patch_before.txt w]
 report_group_slack $file
 report_group_slack $file min
