@@ -51,12 +51,13 @@ specification's uncertainty. Each figure names its run in `runs/runs.rst` or
 the bench run on the commit given. The top's latest figures are R049's:
 386718a's flow up to its global routes, the routed rounds of 66a6fbc, and
 the project's own timing sessions on its final database with the constraints of
-a15e701 (the commit that this README describes adds only records to it).
-The partition's are R045's sign-off (de6b220).
+a15e701. The partition's are R045's sign-off (de6b220) and R052's, the
+partition built again from synthesis on 3e6b4bf, before the SPEF fix of
+3f1e4f9 (this README's commit changes records only after 3f1e4f9).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| dce_channel sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (record written); R042 before the patch stage's upsizing: FAIL on slack (-9.6 ps, 3 endpoints) | R045 (de6b220) |
+| dce_channel sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (record written). R052, built again from synthesis at eight threads: FAIL on electrical alone, 18 pins over the slew limit at FF on one wide net (worst 0.338 ns against 0.32), which the flow's two-corner sessions did not see (they read the SPEF for the slow corner alone; fixed in 3f1e4f9, not yet rebuilt); the other 26 checks pass, slack +13.9 ps setup and +4.8 ps hold. R042 before the patch stage's upsizing: FAIL on slack (-9.6 ps, 3 endpoints) | R045 (de6b220), R052 (3e6b4bf) |
 | dce_channel setup, routed | no negative slack | +16.2 ps (sign-off, func SS); R037: +2.6 ps | R045 |
 | dce_channel hold, routed | no negative slack | +5.3 ps (sign-off, FF) with 2,752 hold cells (HB3xp67) against R037's 5,635 buffers | R045 |
 | dce_channel slew | Liberty's limits | electrical check passes at every corner; clock-pin slew 56.0 ps (sign-off) | R045 |
@@ -160,6 +161,12 @@ Closed:
 
 Open:
 
+- Partition electrical (R052): the partition built again from synthesis
+  fails sign-off on 18 fast-corner slew pins of one 86-load net. The flow's
+  routing repair, patch and final stages read the extracted SPEF without
+  -corner, which annotates the slow corner alone, so no stage saw the fast
+  corner's slews (`runs/r052_channel_rebuild.rst`). 3f1e4f9 reads it for
+  each corner; the partition has not been rebuilt with it.
 - Top setup, routed (R049 final, own sessions): clk_mem -80.6 ps on the
   tracker's mid-cycle paths from u_tracker.mid_line_full_reg into the mask
   SRAMs' address pins, clk_ctl -24.7 ps. The routed setup round works on a
