@@ -53,8 +53,13 @@ module dce_line_out
   // Completion queue
   // --------------------------------------------------------------------------
   // One push per clk_ctl cycle at most, so a request is issued only while the
-  // queue has a free place at the start of the cycle.
-  localparam int COMPLETION_DEPTH = 4;
+  // queue has a free place at the start of the cycle. Returned lines go ahead
+  // of the queue, so the queue holds the responses that lines still in flight
+  // owe when writes follow reads: every clk_ctl cycle of read latency can add
+  // one completion. 32 entries cover the controller's slowest answer (16
+  // clk_ctl cycles after the command), the up gearbox and the response
+  // chain at the top, so a full queue does not hold writes under any mix.
+  localparam int COMPLETION_DEPTH = 32;
   localparam int COMPLETION_BITS  = 1 + HOST_ID_BITS + ENTRY_BITS;
   localparam int QUEUE_INDEX_BITS = $clog2(COMPLETION_DEPTH);
   localparam int QUEUE_COUNT_BITS = $clog2(COMPLETION_DEPTH + 1);
@@ -131,17 +136,16 @@ module dce_line_out
   // --------------------------------------------------------------------------
   // Arbitration
   // --------------------------------------------------------------------------
-  // Merge entries go first, then write completions, then returned lines. A
-  // full completion queue would stop writes at the head of the request queue
-  // and leave response cycles unused later, while a returned line can wait in
-  // the up buffer with the controller held back by credits. A returned line
-  // that has waited three cycles goes first, so a stream of writes cannot
-  // starve reads.
+  // Merge entries go first, so they drain, then returned lines, which hold a
+  // read slot and up buffer space while they wait, then write completions,
+  // which wait in the queue. Merge entries are few and each answers once, so
+  // returned lines never wait long, and writes cannot starve reads. A
+  // completion waits only while lines return, and the request queue issues in
+  // order, so a full completion queue stops the reads behind the write as
+  // well and the completions then drain.
   logic       response_valid;
   logic       response_free;
   logic       completion_request;
-  logic [1:0] return_wait;
-  logic       return_overdue;
   logic       grant_return;
   logic       grant_merged;
   logic       grant_completion;
@@ -149,19 +153,10 @@ module dce_line_out
 
   assign response_free      = ~response_valid | line_rsp_ready;
   assign completion_request = (queue_count != '0);
-  assign return_overdue     = return_request & (return_wait == 2'd3);
 
-  assign grant_return     = response_free & return_request & (return_overdue | (~merged_valid & ~completion_request));
-  assign grant_merged     = response_free & ~return_overdue & merged_valid;
-  assign grant_completion = response_free & ~return_overdue & ~merged_valid & completion_request;
-
-  always_ff @(posedge clk_ctl) begin
-    if (!ctl_rst_n || !return_request || grant_return) begin
-      return_wait <= '0;
-    end else if (return_wait != 2'd3) begin
-      return_wait <= return_wait + 1'b1;
-    end
-  end
+  assign grant_merged     = response_free & merged_valid;
+  assign grant_return     = response_free & ~merged_valid & return_request;
+  assign grant_completion = response_free & ~merged_valid & ~return_request & completion_request;
 
   assign grant_any      = grant_return | grant_merged | grant_completion;
   assign merged_grant   = grant_merged;

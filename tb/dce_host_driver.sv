@@ -147,7 +147,12 @@ module dce_host_driver
       request.line = make_line(next_random() % tag_count, slot_first + next_random() % slot_count,
                                set_first + next_random() % set_count, channel);
     end
-    request.write = chance(write_percent);
+    if (run_reads + run_writes > 0) begin
+      request.write = (run_position >= run_reads);
+      run_position  = (run_position + 1) % (run_reads + run_writes);
+    end else begin
+      request.write = chance(write_percent);
+    end
     request.data  = random_line_data();
     request.be    = request.write ? random_enables() : {next_random(), next_random()};
     request.tag   = '0;

@@ -34,6 +34,13 @@ package dce_tb_pkg;
   int unsigned rsp_ready_percent = 100;
   int unsigned max_outstanding   = 160;
 
+  // Reads in runs: when run_reads + run_writes is not zero, random requests
+  // come as run_reads reads, then run_writes writes, repeated, instead of
+  // writes at write_percent.
+  int unsigned run_reads    = 0;
+  int unsigned run_writes   = 0;
+  int unsigned run_position = 0;
+
   // Random address space: tag, slot above the set, set, channel
   int unsigned tag_count    = 2;
   int unsigned slot_first   = 1;

@@ -371,16 +371,76 @@ module dce_test_program
   // ---------------------------------------------------------------------------
   // Workload: throughput over 512 resident sectors, then one channel
   // ---------------------------------------------------------------------------
-  task automatic test_workload();
-    logic [33:0]     all_lines[$];
-    logic [33:0]     channel_lines[$];
+  // The specification states both figures for reads and writes in any mix, so
+  // each figure is the lowest over the mixes below, and every mix is also
+  // checked against the target on its own. A mix is written as a share of
+  // writes at random ("w50") or as reads in runs ("r30w70": 30 reads, then 70
+  // writes, repeated). Half of the writes have all byte enables set.
+  localparam int unsigned WORKLOAD_TARGET = 990;
+
+  int unsigned workload_host_low    = 1000000;
+  int unsigned workload_channel_low = 1000000;
+
+  task automatic workload_mix(logic [33:0] pool[$], bit all_channels, int unsigned writes,
+                              int unsigned reads_in_run, int unsigned writes_in_run, bit power_window);
+    string           mix;
     longint unsigned accepted_start;
     longint unsigned lines_start;
     longint unsigned cycle_start;
     longint unsigned stalls_start;
+    longint unsigned cycles;
     real             start_ns;
     int unsigned     host_figure;
     int unsigned     channel_figure;
+
+    mix = (reads_in_run + writes_in_run > 0) ? $sformatf("r%0dw%0d", reads_in_run, writes_in_run)
+                                             : $sformatf("w%0d", writes);
+    line_pool       = pool;
+    write_percent   = writes;
+    partial_percent = 50;
+    run_reads       = reads_in_run;
+    run_writes      = writes_in_run;
+    run_position    = 0;
+    random_budget   = 4000;
+    wait_ctl(500);
+    accepted_start = accepted_count;
+    lines_start    = controller_lines[0];
+    stalls_start   = credit_stalls[0];
+    cycle_start    = ctl_cycle;
+    start_ns       = $realtime;
+    wait_ctl(2000);
+    cycles         = ctl_cycle - cycle_start;
+    host_figure    = (accepted_count - accepted_start) * 1000 / cycles;
+    channel_figure = (controller_lines[0] - lines_start) * 1000 / cycles;
+    if (power_window) begin
+      $display("FIGURE workload_start_ns %0d", $rtoi(start_ns));
+      $display("FIGURE workload_end_ns %0d", $rtoi($realtime));
+    end
+    if (all_channels) begin
+      $display("note: workload all channels %s: %0d host lines per 1000 clk_ctl cycles", mix, host_figure);
+      if (host_figure < workload_host_low)
+        workload_host_low = host_figure;
+      if (host_figure < WORKLOAD_TARGET)
+        fail($sformatf("workload all channels %s: %0d host lines per 1000 clk_ctl cycles, below %0d",
+                       mix, host_figure, WORKLOAD_TARGET));
+    end else begin
+      $display("note: workload one channel %s: %0d channel lines, %0d host lines and %0d clk_mem cycles of answers waiting for up credits per 1000 clk_ctl cycles",
+               mix, channel_figure, host_figure, (credit_stalls[0] - stalls_start) * 1000 / cycles);
+      if (channel_figure < workload_channel_low)
+        workload_channel_low = channel_figure;
+      if (channel_figure < WORKLOAD_TARGET)
+        fail($sformatf("workload one channel %s: %0d channel lines per 1000 clk_ctl cycles, below %0d",
+                       mix, channel_figure, WORKLOAD_TARGET));
+    end
+    random_budget = 0;
+    run_reads     = 0;
+    run_writes    = 0;
+    wait_idle();
+  endtask
+
+  task automatic test_workload();
+    logic [33:0] all_lines[$];
+    logic [33:0] channel_lines[$];
 
     // Two sectors per tracker set, each in its own DRAM slot
     for (int unsigned set = 0; set < 256; set++)
@@ -396,39 +456,24 @@ module dce_test_program
       void'(request(all_lines[i], 1'b1, '1));
     wait_idle();
 
-    // All channels
-    line_pool       = all_lines;
-    write_percent   = 50;
-    partial_percent = 50;
-    random_budget   = 4000;
-    wait_ctl(500);
-    accepted_start = accepted_count;
-    cycle_start    = ctl_cycle;
-    start_ns       = $realtime;
-    wait_ctl(2000);
-    host_figure = (accepted_count - accepted_start) * 1000 / (ctl_cycle - cycle_start);
-    $display("FIGURE host_lines_per_kcycle %0d", host_figure);
-    $display("FIGURE workload_start_ns %0d", $rtoi(start_ns));
-    $display("FIGURE workload_end_ns %0d", $rtoi($realtime));
-    random_budget = 0;
-    wait_idle();
+    // All channels; the first mix is the power window.
+    workload_mix(all_lines, 1'b1, 50, 0, 0, 1'b1);
+    workload_mix(all_lines, 1'b1, 90, 0, 0, 1'b0);
+    workload_mix(all_lines, 1'b1, 0, 10, 30, 1'b0);
+    workload_mix(all_lines, 1'b1, 0, 25, 25, 1'b0);
+    workload_mix(all_lines, 1'b1, 0, 30, 70, 1'b0);
+    $display("FIGURE host_lines_per_kcycle %0d", workload_host_low);
 
     // One channel
-    line_pool     = channel_lines;
-    random_budget = 4000;
-    wait_ctl(500);
-    lines_start    = controller_lines[0];
-    accepted_start = accepted_count;
-    stalls_start   = credit_stalls[0];
-    cycle_start    = ctl_cycle;
-    wait_ctl(2000);
-    channel_figure = (controller_lines[0] - lines_start) * 1000 / (ctl_cycle - cycle_start);
-    $display("FIGURE channel_lines_per_kcycle %0d", channel_figure);
-    $display("note: one channel: %0d host lines and %0d clk_mem cycles of answers waiting for up credits per 1000 clk_ctl cycles",
-             (accepted_count - accepted_start) * 1000 / (ctl_cycle - cycle_start),
-             (credit_stalls[0] - stalls_start) * 1000 / (ctl_cycle - cycle_start));
-    random_budget = 0;
-    wait_idle();
+    workload_mix(channel_lines, 1'b0, 50, 0, 0, 1'b0);
+    workload_mix(channel_lines, 1'b0, 100, 0, 0, 1'b0);
+    workload_mix(channel_lines, 1'b0, 0, 0, 0, 1'b0);
+    workload_mix(channel_lines, 1'b0, 70, 0, 0, 1'b0);
+    workload_mix(channel_lines, 1'b0, 80, 0, 0, 1'b0);
+    workload_mix(channel_lines, 1'b0, 90, 0, 0, 1'b0);
+    workload_mix(channel_lines, 1'b0, 0, 3, 47, 1'b0);
+    workload_mix(channel_lines, 1'b0, 0, 10, 50, 1'b0);
+    $display("FIGURE channel_lines_per_kcycle %0d", workload_channel_low);
     line_pool.delete();
   endtask
 
@@ -759,11 +804,10 @@ module dce_test_program
     far_latency_max = 6;
   endtask
 
-  // Response priority in a partition: a write completion goes ahead of a
-  // returned line that has waited less than 3 clk_ctl cycles, and the line
-  // follows in the next cycle. A read held at channel 0's controller is
-  // released at 16 offsets against a write to another line, so that both
-  // reach the arbiter together in some trials. With the other channels idle
+  // Response priority in a partition: a returned line goes ahead of a write
+  // completion, and the completion follows in the next cycle. A read held at
+  // channel 0's controller is released at 16 offsets against a write to
+  // another line, so that both reach the arbiter together in some trials. With the other channels idle
   // and host_rsp_ready high, the host sees partition 0's order unchanged.
   task automatic case_response_priority();
     logic [33:0]     read_line;
@@ -775,7 +819,8 @@ module dce_test_program
     longint          read_after_write[16];
     int unsigned     read_phase[16];
     longint          read_fastest[2];
-    int unsigned     behind_write;
+    longint          write_fastest;
+    int unsigned     behind_read;
 
     read_line  = make_line(0, 'hE0, 'hE0, 0);
     write_line = make_line(0, 'hE0, 'hE1, 0);
@@ -816,22 +861,28 @@ module dce_test_program
       if (read_latency[trial] < read_fastest[read_phase[trial]])
         read_fastest[read_phase[trial]] = read_latency[trial];
 
-    behind_write = 0;
+    // Unloaded write time
+    write_fastest = 1000;
+    for (int trial = 0; trial < 16; trial++)
+      if (write_latency[trial] < write_fastest)
+        write_fastest = write_latency[trial];
+
+    behind_read = 0;
     for (int trial = 0; trial < 16; trial++) begin
-      if (write_latency[trial] != write_latency[0])
-        fail($sformatf("response priority trial %0d: write completed %0d clk_mem cycles after its handshake, %0d in trial 0",
-                       trial, write_latency[trial], write_latency[0]));
-      if (read_latency[trial] > read_fastest[read_phase[trial]]) begin
-        behind_write++;
-        if (read_latency[trial] != read_fastest[read_phase[trial]] + 2 || read_after_write[trial] != 2)
-          fail($sformatf("response priority trial %0d: read answered %0d clk_mem cycles after its release, %0d after the write completion; expected one clk_ctl cycle behind the write",
-                         trial, read_latency[trial], read_after_write[trial]));
+      if (read_latency[trial] != read_fastest[read_phase[trial]])
+        fail($sformatf("response priority trial %0d: read answered %0d clk_mem cycles after its release, %0d unloaded; a returned line must not wait for a write completion",
+                       trial, read_latency[trial], read_fastest[read_phase[trial]]));
+      if (write_latency[trial] > write_fastest) begin
+        behind_read++;
+        if (write_latency[trial] != write_fastest + 2 || read_after_write[trial] != -2)
+          fail($sformatf("response priority trial %0d: write completed %0d clk_mem cycles after its handshake, %0d after the read; expected one clk_ctl cycle behind the read",
+                         trial, write_latency[trial], -read_after_write[trial]));
       end
     end
-    if (behind_write == 0)
+    if (behind_read == 0)
       fail("response priority: no trial met the write completion and the returned line in one cycle");
-    $display("note: response priority: write completion %0d clk_mem cycles after its handshake in trial 0, read behind it in %0d of 16 trials",
-             write_latency[0], behind_write);
+    $display("note: response priority: write completion %0d clk_mem cycles after its handshake unloaded, behind the read in %0d of 16 trials",
+             write_fastest, behind_read);
   endtask
 
   // ---------------------------------------------------------------------------
