@@ -59,7 +59,7 @@ Each partition contains the following units.
 +------------------+------------------+------------------------------------------------------------------------------+
 | dce_fill_merge   | clk_ctl          | LINE_STAGES merge entries holding fill line and mask, byte merge             |
 +------------------+------------------+------------------------------------------------------------------------------+
-| dce_line_out     | clk_ctl          | 4-entry completion queue, response arbitration, line response register       |
+| dce_line_out     | clk_ctl          | 32-entry completion queue, response arbitration, line response register      |
 +------------------+------------------+------------------------------------------------------------------------------+
 | dce_ring_node    | clk_ring         | ring registers and the status handshake into clk_mem                         |
 +------------------+------------------+------------------------------------------------------------------------------+
@@ -441,7 +441,7 @@ resources of the following table.
 Operation   Needs
 ==========  ==============================================================================================
 read        one down credit and a free read slot (32 slots)
-write       both down credits, reserved before beat 0, and room in the 4-entry completion queue
+write       both down credits, reserved before beat 0, and room in the 32-entry completion queue
 fill        as a write
 merge       one down credit, a free read slot and a free merge entry (LINE_STAGES entries)
 eviction    one down credit, a free read slot and a free merge entry
@@ -460,17 +460,22 @@ loaded in the following order of priority.
 ============================  =================================================================================
 Source                        Rule
 ============================  =================================================================================
-late returned line            a returned line that has waited 3 clk_ctl cycles goes first, so a stream of
-                              writes cannot starve reads
 merge entry                   MERGE_DONE and EVICT_DATA, so merge entries drain
-completion queue              HOST_WRITE and FILL_DONE, so writes at the head of the request queue are not held
-returned line                 HOST_READ, READ_FREE and FETCH, which can wait in the up buffer because the
-                              controller is held back by credits
+returned line                 HOST_READ, READ_FREE and FETCH, so a returned line never waits for completions and
+                              a stream of writes cannot starve reads
+completion queue              HOST_WRITE and FILL_DONE, oldest first
 ============================  =================================================================================
 
-The wait of a returned line is counted in clk_ctl cycles from the cycle in which it becomes the oldest line in the up
-buffer, including cycles in which the response register is held, and it starts again after every returned line is
-loaded.
+A merge entry answers once for each MERGE or EVICT, and the LINE_STAGES entries are held for at least the DRAM read
+time, so returned lines wait for them only briefly. The completion queue holds the completions that wait while lines
+return. After a run of reads, each line still in flight takes a response cycle from the writes that follow, so the
+queue grows by one completion for each of those lines and keeps that depth until the next run of reads drains it.
+Reads are issued at most one per clk_ctl cycle, so the lines in flight are bounded by the read time in clk_ctl cycles
+(up to 16 for the controller of section 11, with the up gearbox after it), and at the top the response chain's
+holds add to it. In the workload run of section 11, a scratch copy of the RTL that reports the queue's depth filled
+at most 16 of the 32 entries in one partition, and at most 10 in the other bench runs. A full queue stops the write
+at the head of the request queue and, because the request queue issues in order, the reads behind it, and the
+completions then drain.
 
 A MERGE whose DRAM read fails still writes the merged line back and responds with error set. A READ_MISS whose DRAM
 read fails gives READ_FREE with error set on a hit (tag matches and valid is set), and FETCH without error
@@ -812,7 +817,7 @@ table, the host port, the tracker and the router. Its plan is restated at 50,000
 twice that, 100,000 cells without the partitions. The partition plan stays at about 26,000 cells, which sizes the
 outline of section 8.1.
 
-The counts are from the flow's synthesis of the RTL of eec810a, which keeps each unit a module of its own through
+The top's counts are from the flow's synthesis of the RTL of eec810a, which keeps each unit a module of its own through
 mapping and reports the units before it flattens the netlist. ``make synth-LEVEL`` writes that report, and
 ``python3 flow/unit_cells.py build/LEVEL/reports/synth_stat_units.txt`` generates the tables below from it. Cells
 are standard cells, and the SRAMs and partition instances are counted apart. At the top the units together hold
@@ -834,25 +839,26 @@ fatimar_dce, own cells            0           0                 4
 fatimar_dce, units together  49,680      11,720                18
 ===========================  ======  ==========  ================
 
-The partition synthesizes to 27,396 cells, the 27,394 of its units below and two tie cells, with LINE_STAGES = 2. Scan
-insertion, placement and repair add to both levels (run R037 routed the partition at 32,239 cells, and R038 placed the
-top at 55,066). The partition's units are the following.
+The partition synthesizes to 29,443 cells, the 29,441 of its units below and two tie cells, with LINE_STAGES = 2, in
+the flow's synthesis of the RTL of 3281b0b, which gave dce_line_out its 32-entry completion queue. Scan insertion,
+placement and repair add to both levels (run R037 routed the partition at 32,239 cells, and R038 placed the top at
+55,066). The partition's units are the following.
 
 ===========================  ======  ==========  ================
 Unit                          Cells  Flip-flops  Macros or blocks
 ===========================  ======  ==========  ================
 dce_fill_merge                8,846       1,252
-dce_gearbox_up                8,231       3,206
+dce_gearbox_up                8,235       3,206
+dce_line_out                  4,910       1,091
 dce_line_in                   4,694       1,881
-dce_line_out                  2,867         664
 dce_gearbox_down              2,450         344
 dce_ring_node                   305          61
 dce_channel, own cells            1           0
-dce_channel, units together  27,394       7,408
+dce_channel, units together  29,441       7,835
 ===========================  ======  ==========  ================
 
 A third staging entry (LINE_STAGES = 3) adds 1,290 flip-flops and 5,463 cells to the partition, mostly in
-dce_fill_merge and dce_line_in, in the same synthesis of a scratch copy of the RTL with that value.
+dce_fill_merge and dce_line_in, in the same synthesis of a scratch copy of the RTL of eec810a with that value.
 
 ========
 9 Timing
@@ -1180,8 +1186,11 @@ non-zero status (1 to 3) with the stored data. The far memory model can fail a f
 its responses and answer them later, oldest first, also across a far or control reset.
 
 The workload run drives one request per clk_ctl cycle over a working set of at most 512 resident sectors and reports
-the figures of section 1. The lines are written whole during warm-up, so that no fetch or eviction occurs, and the
-figures hold for reads and writes in any mix. The runs and the design-review findings they cover are listed in the
+the figures of section 1. The lines are written whole during warm-up, so that no fetch or eviction occurs. Each mix
+is measured over 2,000 clk_ctl cycles after 500 of its own, with half of the writes carrying all byte enables: on all
+channels 50% and 90% writes at random, and runs of 10 reads then 30 writes, 25 then 25 and 30 then 70; on channel 0
+alone 0%, 50%, 70%, 80%, 90% and 100% writes at random, and runs of 3 reads then 47 writes and 10 then 50. A mix
+below 990 fails the run, and each figure is the lowest over its mixes, since section 1 states it for any mix. The runs and the design-review findings they cover are listed in the
 Fatimar-DCE design review record.
 
 ========================
