@@ -2,8 +2,10 @@
 # port_buffers.tcl : buffers between ports and bare gates
 # ============================================================================
 
-# Every port that switches meets a buffer or a register first. Ports that
-# are wired straight to gates each get a buffer beside their pin.
+# Every port that switches meets a buffer first: an input on its loads, an
+# output at its driver, which may also be a register. Ports that are wired
+# straight to gates, or inputs straight to registers, each get a buffer
+# beside their pin.
 proc buffer_port {block master bterm} {
     set net [$bterm getNet]
     set name [string map {[ _ ] _} [$bterm getName]]
@@ -37,8 +39,10 @@ foreach bterm [$block getBTerms] {
     if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_ports} {
         continue
     }
-    # A register, buffer or inverter pin is fine; a gate or a macro pin is not, and a tie makes the
-    # port a constant. An output is judged by its driver, an input by its loads.
+    # A buffer or inverter pin is fine; a gate or a macro pin is not, and a tie makes the port a
+    # constant. An output is judged by its driver, an input by its loads. A register may drive an
+    # output, but it is no buffer for an input: sign-off's port_buffers check counts its pin as
+    # logic (the partition's scan_in[3] and scan_in[4] in R053, which met only scan flops).
     set bare 0
     set pins [$net getITerms]
     if {[$bterm getIoType] ne "INPUT"} {
@@ -53,7 +57,8 @@ foreach bterm [$block getBTerms] {
         # A hardened partition's pin is no buffer: its timing model marks
         # the partition sequential, and R046's sign-off found 2,596 top
         # ports wired straight to partition pins.
-        if {[$master isBlock] || (![regexp {^(BUF|INV)} [$master getName]] && ![$master isSequential])} {
+        set register_ok [expr {[$master isSequential] && [$bterm getIoType] ne "INPUT"}]
+        if {[$master isBlock] || (![regexp {^(BUF|INV)} [$master getName]] && !$register_ok)} {
             set bare 1
         }
     }
