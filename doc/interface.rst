@@ -346,6 +346,8 @@ Each line response carries one of the following kinds. Code 7 is never sent.
 |      |            |                        | with be as byte enables                                               |
 +------+------------+------------------------+-----------------------------------------------------------------------+
 
+A field that a kind does not use carries no information.
+
 3.4 Errors
 ----------
 

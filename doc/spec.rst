@@ -734,7 +734,9 @@ core, 2:1         121 x 60.5 um  224 rows of 0.27 um
 die               124 x 62 um    holds 4,000 um2 of cells at 52%, 5% above the estimate
 ================  =============  ======================================================
 
-The outline is fixed from the synthesized area at RTL freeze. The datapath is bit-sliced in columns. Beat bit j on
+The outline was fixed from the synthesized area at RTL freeze, at 133.65 x 68.04 um. The flow keeps it when the
+RTL changes, so a later change moves the utilization instead. The 32-entry completion queue brought the cells to
+53.9% of the core at the floorplan. The datapath is bit-sliced in columns. Beat bit j on
 the south edge sits below line bits j and j + 256 on the north edge, and byte enables and mask bits sit beside their
 bytes. Controller-port registers are placed against the south edge and drive or take the pins with no logic between.
 The partition routes on M1 to M6 and brings its supply pins out on M6.
@@ -839,8 +841,8 @@ fatimar_dce, own cells            0           0                 4
 fatimar_dce, units together  49,680      11,720                18
 ===========================  ======  ==========  ================
 
-The partition synthesizes to 29,443 cells, the 29,441 of its units below and two tie cells, with LINE_STAGES = 2, in
-the flow's synthesis of the RTL of 3281b0b, which gave dce_line_out its 32-entry completion queue. Scan insertion,
+The partition synthesizes to 28,557 cells, the 28,555 of its units below and two tie cells, with LINE_STAGES = 2, in
+the flow's synthesis of the RTL that gave dce_line_out its 32-entry completion queue of 9-bit entries. Scan insertion,
 placement and repair add to both levels (run R037 routed the partition at 32,239 cells, and R038 placed the top at
 55,066). The partition's units are the following.
 
@@ -849,12 +851,12 @@ Unit                          Cells  Flip-flops  Macros or blocks
 ===========================  ======  ==========  ================
 dce_fill_merge                8,846       1,252
 dce_gearbox_up                8,235       3,206
-dce_line_out                  4,910       1,091
 dce_line_in                   4,694       1,881
+dce_line_out                  4,024         899
 dce_gearbox_down              2,450         344
 dce_ring_node                   305          61
 dce_channel, own cells            1           0
-dce_channel, units together  29,441       7,835
+dce_channel, units together  28,555       7,643
 ===========================  ======  ==========  ================
 
 A third staging entry (LINE_STAGES = 3) adds 1,290 flip-flops and 5,463 cells to the partition, mostly in

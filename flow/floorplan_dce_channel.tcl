@@ -3,13 +3,12 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Die from the cell area
+# Die
 # ----------------------------------------------------------------------------
-set core_width  [expr {sqrt($cell_area / $utilization / $aspect_ratio)}]
-set core_width  [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($cell_area / $utilization / $core_width / $row_height) * $row_height}]
-set die_width   [expr {$core_width + 2 * $core_margin_um}]
-set die_height  [expr {$core_height + 2 * $core_margin_um}]
+# The outline was fixed at RTL freeze, and the top's floorplan depends on it.
+# Later RTL changes therefore raise the utilization instead of the die.
+set die_width   [lindex $die_size_um 0]
+set die_height  [lindex $die_size_um 1]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \

@@ -259,6 +259,46 @@ if {$patch_setup_margin_ps > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock leaf drivers
+# ----------------------------------------------------------------------------
+# Sign-off holds clock pins to 60 ps at TT, and no earlier stage judges clock
+# pin slew. A leaf that spans the block gets the largest clock buffer where a
+# pin reads over 70 ps at the slow corner (R053: the ungated clk_mem leaf, 20
+# pins over 80 um behind a BUFx8, 83.2 ps at SS and 66.5 ps at TT, read 54.0
+# ps at TT with a BUFx16f in a trial session).
+set clock_pin_slew_ps 70
+set clock_leaf_buffer BUFx16f_ASAP7_75t_L
+set leaf_drivers {}
+foreach pin [get_pins -hierarchical */CLK] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $clock_pin_slew_ps} {
+        continue
+    }
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set instance [$driver getInst]
+    set master [[$instance getMaster] getName]
+    if {[regexp {^BUF} $master] && $master ne $clock_leaf_buffer && $instance ni $leaf_drivers} {
+        lappend leaf_drivers $instance
+        puts [format "clock leaf %s: %s to %s, %s at %.1f ps" [[$driver getNet] getName] $master \
+            $clock_leaf_buffer [get_full_name $pin] $slew]
+    }
+}
+foreach instance $leaf_drivers {
+    replace_cell [get_cells [$instance getName]] $clock_leaf_buffer
+    lappend resized $instance
+    foreach iterm [$instance getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && $net ni $changed_nets} {
+            lappend changed_nets $net
+        }
+    }
+}
+puts "patch: [llength $leaf_drivers] clock leaf drivers resized"
+
+# ----------------------------------------------------------------------------
 # Placement and routing of the changes
 # ----------------------------------------------------------------------------
 # Only the new buffers and the resized cells may move.

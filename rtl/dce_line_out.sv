@@ -53,14 +53,12 @@ module dce_line_out
   // Completion queue
   // --------------------------------------------------------------------------
   // One push per clk_ctl cycle at most, so a request is issued only while the
-  // queue has a free place at the start of the cycle. Returned lines go ahead
-  // of the queue, so the queue holds the responses that lines still in flight
-  // owe when writes follow reads: every clk_ctl cycle of read latency can add
-  // one completion. 32 entries cover the controller's slowest answer (16
-  // clk_ctl cycles after the command), the up gearbox and the response
-  // chain at the top, so a full queue does not hold writes under any mix.
+  // queue has a free place at the start of the cycle. The depth covers the
+  // completions that wait while lines in flight return (specification 4).
+  // HOST_WRITE uses only the id and FILL_DONE only the entry, so an entry
+  // holds the fill flag and one of the two.
   localparam int COMPLETION_DEPTH = 32;
-  localparam int COMPLETION_BITS  = 1 + HOST_ID_BITS + ENTRY_BITS;
+  localparam int COMPLETION_BITS  = 1 + HOST_ID_BITS;
   localparam int QUEUE_INDEX_BITS = $clog2(COMPLETION_DEPTH);
   localparam int QUEUE_COUNT_BITS = $clog2(COMPLETION_DEPTH + 1);
 
@@ -96,13 +94,13 @@ module dce_line_out
 
   always_ff @(posedge clk_ctl) begin
     if (queue_push) begin
-      queue_data[queue_write] <= {(request_op == OP_FILL), request_id, request_entry};
+      queue_data[queue_write] <= (request_op == OP_FILL) ? {1'b1, HOST_ID_BITS'(request_entry)} : {1'b0, request_id};
     end
   end
 
   assign queue_head       = queue_data[queue_read];
   assign completion_fill  = queue_head[COMPLETION_BITS-1];
-  assign completion_id    = queue_head[ENTRY_BITS +: HOST_ID_BITS];
+  assign completion_id    = queue_head[0 +: HOST_ID_BITS];
   assign completion_entry = queue_head[0 +: ENTRY_BITS];
 
   // --------------------------------------------------------------------------

@@ -18,6 +18,7 @@ set slvt_share_max      0.28
 # ----------------------------------------------------------------------------
 set utilization         0.52
 set aspect_ratio        0.5
+set die_size_um         {133.65 68.04}
 set core_margin_um      1.08
 set min_routing_layer   M2
 set max_routing_layer   M6

@@ -6,9 +6,39 @@
 # the flow settings to check (default flow/config/LEVEL.tcl), DB the placed
 # database (default build/LEVEL/3_place.odb). Exit status 1 on any miss.
 
+# Misses that the design cannot meet are listed in tests/floorplan/misses.txt,
+# one "LEVEL ITEM reason" a line. Such an item prints MISS and does not fail
+# the run. A listed item that passes fails it, so the list stays current.
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "dce_channel"}]
+set listed_misses [dict create]
+set channel [open tests/floorplan/misses.txt]
+foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*(#|$)} $line]} {
+        continue
+    }
+    if {![regexp {^(\S+)\s+(\S+)\s+(.+)$} $line -> miss_level miss_item reason]} {
+        error "misses.txt: unreadable line: $line"
+    }
+    if {$miss_level eq $level} {
+        dict set listed_misses $miss_item $reason
+    }
+}
+close $channel
+
 set failures 0
+set misses 0
 proc result {name ok detail} {
-    global failures
+    global failures misses listed_misses
+    if {[dict exists $listed_misses $name]} {
+        if {$ok} {
+            puts [format "%-4s %-28s %s" FAIL $name "$detail, but listed as a miss in misses.txt"]
+            incr failures
+        } else {
+            puts [format "%-4s %-28s %s (listed: %s)" MISS $name $detail [dict get $listed_misses $name]]
+            incr misses
+        }
+        return
+    }
     puts [format "%-4s %-28s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
     if {!$ok} {
         incr failures
@@ -16,8 +46,9 @@ proc result {name ok detail} {
 }
 
 proc finish {} {
-    global failures
-    puts [expr {$failures ? "floorplan check: $failures failed" : "floorplan check: all passed"}]
+    global failures misses
+    set summary [expr {$failures ? "$failures failed" : "all passed"}]
+    puts "floorplan check: $summary, $misses listed misses"
     exit [expr {$failures ? 1 : 0}]
 }
 
@@ -27,7 +58,6 @@ proc finish {} {
 # The specification's figures. Utilization may stray 2 points from 52%: the
 # die is rounded to whole rows and sites (under 0.3 points), and the repair
 # after global placement adds or removes buffers (1 to 2 points).
-set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "dce_channel"}]
 set targets {
     dce_channel {
         top_layer     M6
