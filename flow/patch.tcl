@@ -95,6 +95,7 @@ proc group_loads {loads size} {
 set report $build_dir/reports/5_4_patch_slew.txt
 report_check_types -max_slew -violators -max_count 100000 -digits 1 > $report
 set wide_nets {}
+set weak_drivers {}
 set channel [open $report]
 foreach line [split [read $channel] \n] {
     if {![regexp {^\s*(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> instance_name pin_name]} {
@@ -105,11 +106,43 @@ foreach line [split [read $channel] \n] {
         continue
     }
     set net [[$instance findITerm $pin_name] getNet]
-    if {$net ne "NULL" && [llength [$net getITerms]] > $split_fanout + 1 && $net ni $wide_nets} {
-        lappend wide_nets $net
+    if {$net eq "NULL"} {
+        continue
+    }
+    if {[llength [$net getITerms]] > $split_fanout + 1} {
+        if {$net ni $wide_nets} {
+            lappend wide_nets $net
+        }
+    } elseif {[$net getFirstOutput] ne "NULL" && [[$net getFirstOutput] getInst] ni $weak_drivers} {
+        lappend weak_drivers [[$net getFirstOutput] getInst]
     }
 }
 close $channel
+
+# ----------------------------------------------------------------------------
+# Weak drivers of long nets
+# ----------------------------------------------------------------------------
+# A net with few loads can still break the slew limit on a long wire behind a
+# small inverter or buffer (R054: INVx1 driving ring_out_data[4] over 77 um,
+# 0.347 ns at SS in sign-off). The reroute after the routed repair lengthens
+# such wires, so the driver is upsized here, on the extracted slews.
+set strong_drive 4
+set upsized_drivers {}
+foreach instance $weak_drivers {
+    set master [[$instance getMaster] getName]
+    if {![regexp {^(INV|BUF)x(\d+)[a-z]*_(ASAP7_75t_\S+)$} $master -> kind drive suffix] || $drive >= $strong_drive} {
+        puts "slew: [$instance getName] ($master) left as it is"
+        continue
+    }
+    set stronger ${kind}x${strong_drive}_$suffix
+    if {[[ord::get_db] findMaster $stronger] eq "NULL"} {
+        puts "slew: no $stronger for [$instance getName]"
+        continue
+    }
+    replace_cell [get_cells [$instance getName]] $stronger
+    lappend upsized_drivers $instance
+    puts "slew: [$instance getName] $master to $stronger"
+}
 
 # ----------------------------------------------------------------------------
 # Input paths over-built for hold
@@ -297,6 +330,16 @@ foreach instance $leaf_drivers {
     }
 }
 puts "patch: [llength $leaf_drivers] clock leaf drivers resized"
+foreach instance $upsized_drivers {
+    lappend resized $instance
+    foreach iterm [$instance getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && $net ni $changed_nets} {
+            lappend changed_nets $net
+        }
+    }
+}
+puts "patch: [llength $upsized_drivers] weak drivers upsized"
 
 # ----------------------------------------------------------------------------
 # Placement and routing of the changes
