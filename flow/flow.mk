@@ -153,23 +153,26 @@ ECO_ROUNDS := vt:slow setup:slow hold:fast vt:slow
 ECO_INPUTS := flow/eco_corner.tcl flow/eco_route.tcl flow/extract.tcl flow/config/$(LEVEL)_eco.tcl $(HOLD_CONFIG)
 endif
 
+# Every stage from the floorplan on reads the partition's timing views, so a
+# new view reruns the top from its placement even where the floorplan's
+# database comes out the same.
 $(eval $(call stage_inputs,synth,$(RTL_FILES) flow/synth.tcl flow/config/$(LEVEL).tcl $(SLOW_LIBS)))
 $(eval $(call stage_inputs,floorplan,$(BUILD_DIR)/1_synth.v $(PARTITION_VIEWS) flow/floorplan.tcl flow/floorplan_$(LEVEL).tcl \
                                      flow/pdn.tcl flow/scan.tcl flow/load.tcl flow/config/$(LEVEL).tcl $(SDC)))
-$(eval $(call stage_inputs,place,$(BUILD_DIR)/2_floorplan.odb flow/place.tcl flow/scan.tcl flow/load.tcl flow/report.tcl \
+$(eval $(call stage_inputs,place,$(BUILD_DIR)/2_floorplan.odb $(PARTITION_VIEWS) flow/place.tcl flow/scan.tcl flow/load.tcl flow/report.tcl \
                                  flow/config/$(LEVEL).tcl $(SDC)))
-$(eval $(call stage_inputs,tree,$(BUILD_DIR)/3_place.odb $(FAST_LIBS) flow/cts.tcl $(TREE_SCRIPT) flow/load.tcl \
+$(eval $(call stage_inputs,tree,$(BUILD_DIR)/3_place.odb $(PARTITION_VIEWS) $(FAST_LIBS) flow/cts.tcl $(TREE_SCRIPT) flow/load.tcl \
                                 flow/report.tcl flow/config/$(LEVEL).tcl $(ROUTE_CONFIG) $(SDC)))
-$(eval $(call stage_inputs,cts,$(BUILD_DIR)/4_1_tree.odb flow/cts_repair.tcl flow/load.tcl flow/report.tcl \
+$(eval $(call stage_inputs,cts,$(BUILD_DIR)/4_1_tree.odb $(PARTITION_VIEWS) flow/cts_repair.tcl flow/load.tcl flow/report.tcl \
                                flow/config/$(LEVEL).tcl $(ROUTE_CONFIG) $(SDC) $(HOLD_SCRIPT) $(HOLD_CONFIG) $(RECOVER_SCRIPT)))
-$(eval $(call stage_inputs,grt,$(BUILD_DIR)/4_cts.odb flow/global_route.tcl flow/port_buffers.tcl flow/load.tcl flow/report.tcl $(ROUTE_CONFIG) \
+$(eval $(call stage_inputs,grt,$(BUILD_DIR)/4_cts.odb $(PARTITION_VIEWS) flow/global_route.tcl flow/port_buffers.tcl flow/load.tcl flow/report.tcl $(ROUTE_CONFIG) \
                                $(wildcard flow/config/$(LEVEL)_grt.tcl) $(SDC) $(GRT_REPAIR_INPUTS)))
-$(eval $(call stage_inputs,route,$(BUILD_DIR)/5_1_grt.odb flow/detail_route.tcl flow/load.tcl $(ROUTE_CONFIG)))
-$(eval $(call stage_inputs,eco,$(BUILD_DIR)/5_2_route.odb flow/eco.tcl flow/port_buffers.tcl flow/load.tcl flow/report.tcl $(ROUTE_CONFIG) $(SDC) \
+$(eval $(call stage_inputs,route,$(BUILD_DIR)/5_1_grt.odb $(PARTITION_VIEWS) flow/detail_route.tcl flow/load.tcl $(ROUTE_CONFIG)))
+$(eval $(call stage_inputs,eco,$(BUILD_DIR)/5_2_route.odb $(PARTITION_VIEWS) flow/eco.tcl flow/port_buffers.tcl flow/load.tcl flow/report.tcl $(ROUTE_CONFIG) $(SDC) \
                                $(ECO_INPUTS)))
-$(eval $(call stage_inputs,patch,$(BUILD_DIR)/5_3_eco.odb flow/extract.tcl flow/patch.tcl flow/eco_route.tcl flow/patch_report.tcl flow/load.tcl \
+$(eval $(call stage_inputs,patch,$(BUILD_DIR)/5_3_eco.odb $(PARTITION_VIEWS) flow/extract.tcl flow/patch.tcl flow/eco_route.tcl flow/patch_report.tcl flow/load.tcl \
                                  flow/report.tcl $(ROUTE_CONFIG) $(SDC)))
-$(eval $(call stage_inputs,final,$(BUILD_DIR)/5_4_patch.odb flow/final.tcl flow/load.tcl flow/report.tcl $(SDC)))
+$(eval $(call stage_inputs,final,$(BUILD_DIR)/5_4_patch.odb $(PARTITION_VIEWS) flow/final.tcl flow/load.tcl flow/report.tcl $(SDC)))
 $(eval $(call stage_inputs,gds,$(BUILD_DIR)/6_final.odb flow/gds.py $(PARTITION_GDS)))
 
 # ----------------------------------------------------------------------------
