@@ -8,13 +8,17 @@ from far memory and merge it, and evictions write masked or merged lines back.
 The block is built on ASAP7 at 1.1 GHz in two levels: four hardened `dce_channel`
 partitions, one per DDR5-8800 subchannel, and the top `fatimar_dce` with 14 SRAMs.
 
-![dce_channel after routing and the patch stage (run R037)](runs/img/dce_channel_route.png)
+![dce_channel final database, with the 32-entry completion queue at the frozen outline (run R055)](runs/img/dce_channel_r055_final.png)
 
-The design is **not signed off**. The partition was rebuilt in this round
-with the kit's delay cells for hold, minimum input budgets stated from the
-drivers at the top, and its clock pins driven as the top drives them (R042),
-then closed by an upsizing step in its patch stage (R045); its sign-off is
-given in the table below. The top's clock trees put the
+The design is **not signed off**. The partition signs off (SIGNOFF PASS,
+R055) with the RTL change that gives it a line per clk_ctl cycle in any mix
+of reads and writes: returned lines are answered ahead of write completions,
+which wait in a 32-entry completion queue. The top has not been laid out on
+that partition's views yet, so every top figure below comes from layouts of
+the earlier partition. Before the change, the partition was built with the
+kit's delay cells for hold, minimum input budgets stated from the drivers at
+the top, and its clock pins driven as the top drives them (R042), then closed
+by an upsizing step in its patch stage (R045). The top's clock trees put the
 partitions' registers at the controllers' 595 ps and, with SLVT dividers and
 clock gates, a trunk for the tracker SRAMs and root stages given back after
 the SRAM taps, the top's own registers at means of 606 to 615 ps (R047's tree
@@ -51,18 +55,18 @@ specification's uncertainty. Each figure names its run in `runs/runs.rst` or
 the bench run on the commit given. The top's latest figures are R049's:
 386718a's flow up to its global routes, the routed rounds of 66a6fbc, and
 the project's own timing sessions on its final database with the constraints of
-a15e701. The partition's are R045's sign-off (de6b220) and R052's, the
-partition built again from synthesis on 3e6b4bf, before the SPEF fix of
-3f1e4f9 (this README's commit changes records only after 3f1e4f9).
+a15e701. The partition's are R055's sign-off (cb55202, the flow of 2b661e2
+gives the same partition), with R045's (de6b220) on the RTL before 3281b0b
+for comparison. The throughput figures are the bench's on 1d615c9.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| dce_channel sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (record written). R052, built again from synthesis at eight threads: FAIL on electrical alone, 18 pins over the slew limit at FF on one wide net (worst 0.338 ns against 0.32), which the flow's two-corner sessions did not see (they read the SPEF for the slow corner alone; fixed in 3f1e4f9, not yet rebuilt); the other 26 checks pass, slack +13.9 ps setup and +4.8 ps hold. R042 before the patch stage's upsizing: FAIL on slack (-9.6 ps, 3 endpoints) | R045 (de6b220), R052 (3e6b4bf) |
-| dce_channel setup, routed | no negative slack | +16.2 ps (sign-off, func SS); R037: +2.6 ps | R045 |
-| dce_channel hold, routed | no negative slack | +5.3 ps (sign-off, FF) with 2,752 hold cells (HB3xp67) against R037's 5,635 buffers | R045 |
-| dce_channel slew | Liberty's limits | electrical check passes at every corner; clock-pin slew 56.0 ps (sign-off) | R045 |
-| dce_channel power, IR drop | IR drop at most 1.0% | 4.65 mW; IR drop 0.19% (1.36 mV) | R045 |
-| dce_channel routing | no violation, no overflow | routing and DRC pass in sign-off | R045 |
+| dce_channel sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (record written), with the 32-entry completion queue at the frozen outline. R054 before the patch stage's driver upsizing: OPEN on one slew pin (an INVx1 on ring_out_data[4], 0.347 ns at SS); R053 before the frozen outline, the clock leaf rule and the port buffer rule: FAIL on goals (die 9,685.5 um2), clocks (66.5 ps at TT) and port_buffers; R045 on the RTL before 3281b0b: SIGNOFF PASS | R055 (cb55202), R054, R053 |
+| dce_channel setup, routed | no negative slack | +8.6 ps (sign-off, func SS); R045: +16.2 ps | R055 |
+| dce_channel hold, routed | no negative slack | +6.4 ps (sign-off, FF) | R055 |
+| dce_channel slew | Liberty's limits | electrical check passes at every corner (worst 0.314 ns at SS); clock-pin slew 47.6 ps at TT (sign-off) | R055 |
+| dce_channel power, IR drop | IR drop at most 1.0% | 5.89 mW over the whole workload run (13 mixes since 3281b0b; R045: 4.65 mW over its two); IR drop 0.29% (2.05 mV) | R055 |
+| dce_channel routing | no violation, no overflow | routing and DRC pass in sign-off | R055 |
 | fatimar_dce sign-off | SIGNOFF PASS | not signed off. R046's whole run (`-j 6 --record`, b251d3a's clone) ended with its session after the macros check (18,931 s): 21 checks passed (lock, size, design, structure, equiv, bench, coverage, gatesim, mutants, placement, crossings, parasitics, corners, power, grid, drc, exceptions, constrained, sdc, ir, macros); rtl failed only on its old pending row (removed); slack, electrical and clocks open; lvs passed in a later `--only` run; routing, levels, goals, faults and record not reported. In R049's build the partition's whole run passes again (SIGNOFF PASS, 28 checks, on 553083a) and the top's levels check then passes its partition item (`--only`) | R046 (b251d3a), R049 |
 | fatimar_dce setup, routed | no negative slack | R049 final (routed rounds threshold, setup, hold, threshold; own sessions on the final SPEF, flow constraints of a15e701): clk_mem -80.6 ps (TNS -4.01 ns, the tracker's mid-cycle paths into the mask SRAMs' address pins), clk_ctl -24.7 ps (TNS -0.30 ns); FF +136.6 ps. R046 sign-off sessions (no routed round): func SS -300.2 ps on a reset path through the partitions' gated outputs, which now has a two-cycle exception proved by its assertion | R049 (66a6fbc's rounds), R046 (b251d3a) |
 | fatimar_dce hold, routed | no negative slack | R049 final (own sessions): -7.8 ps at SS, -14.2 ps at FF (clk_ctl), after the hold round had met FF (+1.6 ps) and the last threshold round took part back. R046 sign-off: -17.8 ps (SS), -41.8 ps (TT), -63.5 ps (FF) without a routed hold round | R049, R046 |
@@ -73,20 +77,20 @@ partition built again from synthesis on 3e6b4bf, before the SPEF fix of
 | fatimar_dce after the tree | no negative slack | before the sessions, slow corner: setup clk_mem -104.9 ps (TNS -45.27 ns), clk_ctl -87.8 ps. R046: clk_mem -129.0 ps (TNS -26.47 ns), clk_ctl -118.0 ps | R049, R046 |
 | fatimar_dce power, IR drop | IR drop at most 3% | the power and ir checks pass in R046's whole run (its report was not written, so no figure); R030: 112.4 mW, 1.44% | R046, R030 |
 | fatimar_dce routing | no overflow, no violation | R049: global route 0 overflow, detailed route 0 violations and 0 antenna violations (95 minutes, eight threads), each routed round 0 violations; R046: the same, and sign-off DRC and LVS pass | R049, R046 |
-| Host throughput | >= 990 lines per 1,000 clk_ctl cycles | 998 | bench workload (eec810a, again on 7471467) |
-| One-channel throughput | >= 990 lines per 1,000 clk_ctl cycles | 999 | bench workload (eec810a, again on 7471467) |
-| Partition size | about 26,000 cells | 27,396 synthesized with scan, 30,288 routed (R037: 32,239) | R045 |
+| Host throughput | >= 990 lines per 1,000 clk_ctl cycles, any mix | 1000, the lowest of 5 mixes on all channels (random 50% and 90% writes, runs of 10 reads then 30 writes, 25 then 25, 30 then 70); 912 on the RTL before 3281b0b | bench workload (1d615c9; 9d81182's RTL with 3281b0b's bench) |
+| One-channel throughput | >= 990 lines per 1,000 clk_ctl cycles, any mix | 999, the lowest of 8 mixes on channel 0 (random 0% to 100% writes, runs of 3 reads then 47 writes and 10 then 50); 884 on the RTL before 3281b0b | bench workload (1d615c9; 9d81182's RTL with 3281b0b's bench) |
+| Partition size | about 26,000 cells | 28,557 synthesized with scan, 31,818 routed; R045 on the RTL before 3281b0b: 27,396 and 30,288 | R055, R045 |
 | Top size | 50,000 cells planned (limit 100,000) | 49,707 synthesized; 70,723 final (R049, with 2,594 port buffers and 938 routed-round hold cells); 66,241 (R046) | R049, R046 |
-| Partition utilization and outline | 52%, 2:1 | 52% sized, 58.4% routed (R037: 59.4%; a pending row); die 133.65 x 68.04 um | R045 |
+| Partition utilization and outline | 52%, 2:1 | 53.9% at the floorplan, 54.8% placed (a listed miss of the floorplan check), 60.8% routed, at the outline frozen at RTL freeze, die 133.65 x 68.04 um (a pending row); R045: 52% sized, 58.4% routed | R055, R045 |
 | Top channels | at most 12 um | 11.66 to 11.93 um (layout script) | R035 |
 | SLVT share | at most 28% of cells | top 8.0% and partitions 4.9% of routed cells (layout script) | R035 with R033 |
 | Insertion at partition flops | 595 ps from the top's clk_mem pin | after the tree, placement parasitics: clk_mem 588.8 to 594.9 ps, clk_ctl 585.1 to 601.2 ps by partition; routed R035: 677 to 716 ps | R049 (tree stage); R035 |
 | Top registers, mean insertion | divided clocks at most 714 ps and within 100 ps of clk_mem; port registers 580 to 610 ps | after the tree: clk_mem 576.3 (leaves levelled to 593.8), clk_ctl 591.2, clk_far 578.1 ps (R047: 615.4, 608.6, 606.4 ps; R044: 677.7, 666.3, 661.2 ps); routed R035: 709.6, 708.5, 689.7 ps | R049, R047, R044, R035 |
 | Tracker SRAM clock lead | 50 to 100 ps ahead of the tracker's clk_ctl registers | R049 routed, extracted: the twelve tracker SRAMs 73 to 121 ps ahead of the tracker's mean clk_ctl arrival (592.3 ps) before the setup round, which added 1 to 3 delay stages (15.5 ps each) in front of nine of them toward the 75 ps lead (their arrivals after it not measured); after the tree (placement parasitics) they had read 497.8 to 512.5 ps against 505.9 ps | R049 |
 | Clock-pin slew | at most 60 ps at TT | R046 sign-off: 91 of 11,722 clock pins over in func and shift (worst 151.38 ps at a pending-table register). R049 after its setup round, own session at TT on the extracted parasitics: 84 register and partition clock pins over (worst 221.2 ps at partition 3's clk_ring pin, then 150.7 ps at the clk_mem reset synchronizer), behind repair repeaters on clock nets and leaf delay stages driving 15 to 24 pins; the 14 SRAM clock pins at 41.0 to 42.8 ps | R046, R049 |
-| Mutants | signoff mutant check | top 30 of 30 and 20 of 20 control; partition 30 of 30 and 20 of 20 | R035 sign-off (f375106); the top again on eec810a; both levels again on 7471467 |
-| Coverage | 90% lines and branches | passes at both levels | R035, R037 sign-off |
-| Reset simulation | no control output unknown after reset | top 20 of 20, partition 8 of 8 | eec810a; de84b60 with the corrected SRAM models |
+| Mutants | signoff mutant check | top 30 of 30 and 20 of 20 control; partition 30 of 30 and 20 of 20 | `make mutants` on 1d615c9; R054 sign-off |
+| Coverage | 90% lines and branches | passes at both levels | `make coverage` on 1d615c9; R054 sign-off |
+| Reset simulation | no control output unknown after reset | top 20 of 20, partition 8 of 8; the selftest still fails its bad case (6 and 4 items) | 2b661e2's RTL; de84b60 with the corrected SRAM models |
 | Flat timing of both levels | every mode and corner | runs in all four sessions on R035 with R033: func SS setup clk_ctl -342.2 ps, clk_mem -220.6 ps; hold SS -89.5 ps, FF -82.7 ps; shift hold -388.0 ps (SS) inside the partitions | R035 |
 | Top scan shift | every chain, pin to pin | all 25 chains shift pin to pin, through the partitions, on the routed final database (93 minutes) | R035 with R033 |
 
@@ -94,8 +98,8 @@ partition built again from synthesis on 3e6b4bf, before the SPEF fix of
 
 Closed:
 
-- RTL of both levels, lint-clean, frozen at eec810a with one later fix from a
-  failing test (section below).
+- RTL of both levels, lint-clean, frozen at eec810a with two later fixes from
+  failing tests (section below).
 - The self-checking testbench: twelve runs pass at both levels, mutants are
   caught 30 of 30 and 20 of 20 at both levels, and coverage passes. The
   concurrent assertions are evaluated in every bench run; `make assertions`
@@ -115,10 +119,21 @@ Closed:
   ran on a copy of R045's final database (17981cf's flow, four threads, about
   15 minutes) and its read-back passed for all six SDC files; the top's views
   wait for a routed top.
-- The partition signs off (R045, de6b220): the kit's delay cells for hold,
-  10 ps minimum input budgets and a BUFx8 driving cell at its clock pins
-  (R042), then upsizing for setup in the patch stage on the extracted
-  parasitics.
+- The partition signs off (R055, cb55202, SIGNOFF PASS with 27 checks):
+  the kit's delay cells for hold, 10 ps minimum input budgets and a BUFx8
+  driving cell at its clock pins (R042), upsizing for setup in the patch
+  stage on the extracted parasitics (R045), the SPEF read for each corner
+  (3f1e4f9), a buffer at every input that meets only registers (5327d2b), the
+  frozen outline, the largest clock buffer on a leaf whose pins read over
+  70 ps at the slow corner (1d615c9), and x4 drivers on narrow nets over the
+  slew limit (cb55202), all in the flow (`runs/r053_completion_queue.rst`).
+- Throughput in any mix: on 9d81182's RTL the workload mixes fell to 912
+  (host, runs of 30 reads then 70 writes) and 884 lines per 1,000 clk_ctl
+  cycles (channel 0, runs of 10 reads then 50 writes), because after a run of
+  reads the 4-entry completion queue filled and held the next write. The
+  partition now answers returned lines ahead of completions and holds up to
+  32 completions of 9 bits (3281b0b, 1d615c9). The workload run measures 13
+  mixes, fails any below 990, and reports the lowest: 1000 and 999.
 - A far write offered before rst_ctl_n and taken by far memory after a new
   eviction reused its entry no longer releases that eviction's line: the
   fetch engine counts an acceptance only at the current far generation. The
@@ -161,12 +176,11 @@ Closed:
 
 Open:
 
-- Partition electrical (R052): the partition built again from synthesis
-  fails sign-off on 18 fast-corner slew pins of one 86-load net. The flow's
-  routing repair, patch and final stages read the extracted SPEF without
-  -corner, which annotates the slow corner alone, so no stage saw the fast
-  corner's slews (`runs/r052_channel_rebuild.rst`). 3f1e4f9 reads it for
-  each corner; the partition has not been rebuilt with it.
+- The top on R055's partition views: it was started from its placement on
+  2b661e2's flow (eight threads) and had not reached detailed routing when
+  this README was written (`runs/r053_completion_queue.rst`). Every top
+  figure in the table is from layouts of the partition before 3281b0b, and
+  the top's sign-off needs the new layout.
 - Top setup, routed (R049 final, own sessions): clk_mem -80.6 ps on the
   tracker's mid-cycle paths from u_tracker.mid_line_full_reg into the mask
   SRAMs' address pins, clk_ctl -24.7 ps. The routed setup round works on a
@@ -208,12 +222,15 @@ Open:
 - The top is 49,700 cells in synthesis against its 16,000 estimate, and
   70,125 after the repair on the global routes (R040), of them about 7,700
   buffers from the two hold sessions.
-- Partition utilization: 58.4% routed (R045) against 52% within 2 points
-  (a pending row). The delay cells halved the hold cells (5,635 to 2,752), but
-  the input ports' first registers still sit about 55 ps after the register
-  that the constraints take as the mean arrival, behind the gated branches and
-  the root delay, and every one of them needs hold delay. Clocking those
-  registers from earlier taps is the next step; it is not built.
+- Partition utilization (a pending row, and a listed miss of the floorplan
+  check): 54.8% placed and 60.8% routed (R055) against 52% within 2 points.
+  The outline was frozen at RTL freeze, and the completion queue added
+  about two points after it. Before it, the clock tree, the hold delay of the
+  input ports and repair buffers took the routed partition to 58.4% (R045):
+  the input ports' first registers sit about 55 ps after the register that
+  the constraints take as the mean arrival, behind the gated branches and the
+  root delay, and every one of them needs hold delay. Clocking those
+  registers from earlier taps is not built.
 - The top's registers after R047's tree: clk_mem 615 ps, 5 ps beyond the
   port registers' window and 20 ps after the partitions' registers, so each
   controller input's budget counts from 20 ps after the controllers launch
@@ -242,10 +259,13 @@ The RTL is frozen at eec810a. The last changes came from the R035 reports (the
 next read address, cf4ab43), the sign-off's RTL comparison (the phase
 register, 287b160) and R036's timing after the tree (the address under lookup
 as a register, eec810a). Later RTL changes need a reason from a report, a
-review or a failing test. Since the freeze, one change has come from a failing
-test: the fetch engine compares the generation of an accepted far write (the
-stale run's far write case). No layout in `runs/` holds it yet. The outlines
-for the limits' die area goal:
+review or a failing test. Since the freeze, two changes have come from failing
+tests: the fetch engine compares the generation of an accepted far write (the
+stale run's far write case), and the partition answers returned lines ahead
+of write completions from a 32-entry completion queue (the workload run's
+mixes, 3281b0b and 1d615c9). The partition's layouts from R053 on hold both;
+no top layout does yet. The outlines for the limits' die area goal, which the
+flow keeps since 1d615c9:
 
 | Level | Die (um) | Die area (um2) | Core (um) | Core area (um2) |
 |---|---|---|---|---|
@@ -271,7 +291,9 @@ It lints the RTL, runs the phase simulation, then runs side by side
 levels, and the flow: `dce_channel` through detailed placement,
 `signoff run --early` on the placed partition and on the top's synthesized
 netlist, and the floorplan and scan check, which must also fail on the bad
-settings in `tests/cases/`.
+settings in `tests/cases/`. The floorplan check reports the items listed in
+`tests/floorplan/misses.txt` as MISS without failing, and fails if a listed
+item passes.
 
 Other targets: `make model` (Murphi models), `make synth-LEVEL`,
 `make place-LEVEL`, `make final-LEVEL` (LEVEL is `dce_channel` or
