@@ -411,8 +411,9 @@ by unit are generated from the synthesis report as given in the Fatimar-DCE spec
 ======================
 
 The top is not signed off. R046, routed on the frozen RTL (eec810a) and the signed-off partition's views, went through
-most of a whole sign-off run; R049, the latest top, went through the routed repair rounds and the final stage and has
-not been through sign-off. The following items are open, with the latest figure of each.
+most of a whole sign-off run; R049 went through the routed repair rounds and the final stage and has not been through
+sign-off. Both used partition layouts from before the 32-entry completion queue, and the top on R055's views (R056) had
+only been placed when this was written. The following items are open, with the latest figure of each.
 
 +--------------------------------+----------------------------------------------------------------+------------------+
 | Item                           | Figure                                                         | Run              |
@@ -455,18 +456,20 @@ not been through sign-off. The following items are open, with the latest figure 
 | detailed routing               | R049 routed with no violation, and each routed round too; the  | R049, R046       |
 |                                | routed top's sign-off DRC and LVS pass (R046)                  |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
-| partition layout in the top    | closed for R049: in its build the partition's whole run passes | R049             |
-|                                | (28 checks) and the top's levels check passes its partition    |                  |
-|                                | item; R046's build had no partition run                        |                  |
+| partition layout in the top    | R055 signs off alone (27 checks); no top has been laid out on  | R055, R049       |
+|                                | its views yet. In R049's build the partition's whole run       |                  |
+|                                | passed (28 checks) and the top's levels check passed its       |                  |
+|                                | partition item                                                 |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
 | top cell count                 | 49,707 synthesized, within the plan of 50,000 and the limit of | R049, R046       |
 |                                | 100,000; 70,723 in R049's final database (66,241 in R046's)    |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
-| partition utilization          | 58.4% routed against 52% within 2 points, with 2,752 hold      | R045             |
-|                                | delay cells                                                    |                  |
+| partition utilization          | 54.8% placed and 60.8% routed against 52% within 2 points, at  | R055, R045       |
+|                                | the outline frozen before the 32-entry completion queue        |                  |
+|                                | (R045: 58.4% routed)                                           |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
-| top power and IR drop          | not measured on the frozen RTL; the partition's IR drop is     | R035, R045       |
-|                                | 0.19% (4.65 mW)                                                |                  |
+| top power and IR drop          | not measured on the frozen RTL; the partition's IR drop is     | R035, R055       |
+|                                | 0.29% (5.89 mW over the whole workload run)                    |                  |
 +--------------------------------+----------------------------------------------------------------+------------------+
 | RTL comparison                 | passes on the routed top (whole sign-off run)                  | R046             |
 +--------------------------------+----------------------------------------------------------------+------------------+
