@@ -36,7 +36,11 @@ channel_lines_per_kcycle  884          999
 ========================  ===========  =======
 
 (wN: N% writes at random; rAwB: A reads, then B writes, repeated.) The old
-RTL fails 7 mixes. All 12 bench runs, coverage and mutants (30 of 30 and 20
+RTL fails 7 mixes. The order run's response priority case, rewritten for the
+new order, fails on the old RTL as well (a scratch build of 9d81182's
+dce_line_out with 3281b0b's bench: two trials in which the read waited one
+clk_ctl cycle for the write completion, and none with the write behind the
+read). All 12 bench runs, coverage and mutants (30 of 30 and 20
 of 20 at both levels) pass on 1d615c9. A scratch copy of 3281b0b's RTL with
 a display of the queue depth read at most 16 entries in the workload run and
 at most 10 in the other runs.
@@ -148,6 +152,9 @@ power (workload)      4.65 mW          5.89 mW
 IR drop               0.19%            0.29%
 ====================  ===============  ===============
 
+On R055's final database ``tests/scan`` shifts all five chains with no
+bit differing, ``tests/reset`` (RTL) passes at both levels, and
+``tests/layout`` fails only its utilization item (0.605 against 0.52 +- 0.02).
 The partition's power is read over the whole workload run, which now holds
 13 mixes, so R055's figure does not compare with R045's.
 

@@ -168,7 +168,7 @@ Closed:
   reset and scan simulations now take the tag SRAM's behavioural model instead
   of the kit's black box. `tests/reset` gave the same verdicts after the change
   (top 20 of 20, partition 8 of 8; its selftest still fails 6 and 4 items and
-  passes), and the partition's scan test passed on R037's database. The
+  passes), and the partition's scan test passed on R037's database and again on R055's (all five chains). The
   top's scan test, the only one with SRAMs in its netlist, has not been run
   with the new models.
 - The project's own checks: `tests/reset`, `tests/scan`, `tests/layout`,
