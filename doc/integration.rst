@@ -412,8 +412,8 @@ by unit are generated from the synthesis report as given in the Fatimar-DCE spec
 
 The top is not signed off. R046, routed on the frozen RTL (eec810a) and the signed-off partition's views, went through
 most of a whole sign-off run; R049 went through the routed repair rounds and the final stage and has not been through
-sign-off. Both used partition layouts from before the 32-entry completion queue, and the top on R055's views (R056) had
-only been placed when this was written. The following items are open, with the latest figure of each.
+sign-off. Both used partition layouts from before the 32-entry completion queue, and the top on R055's views (R056) was
+in detailed routing when this was written. The following items are open, with the latest figure of each.
 
 +--------------------------------+----------------------------------------------------------------+------------------+
 | Item                           | Figure                                                         | Run              |

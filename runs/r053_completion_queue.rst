@@ -170,25 +170,33 @@ the top was started again from its placement (eight threads)::
     setup clk_ctl          endpoints  22472  wns      17.8 ps  tns         0.0 ps
     setup clk_mem          endpoints   5858  wns     -24.4 ps  tns      -229.5 ps
 
-The tree and the repair sessions after it (slow corner, placement parasitics;
-hold after the fast-corner session at the fast corner):
+The flow's reports at each stage, slow corner, with TNS in parentheses:
 
-=====================  ====================  ====================
-Figure                 R049                  R056
-=====================  ====================  ====================
-placement, clk_mem     -1.9 ps               -24.4 ps
-placement, clk_ctl     -3.0 ps               +17.8 ps
-after tree, clk_mem    -104.9 ps             -137.1 ps
-after tree, clk_ctl    -87.8 ps              -129.8 ps
-sessions, clk_mem      -47.2 ps (-5.71 ns)   -38.9 ps (-0.28 ns)
-sessions, clk_ctl      +2.6 ps               -2.6 ps
-sessions, cells        65,698                65,394
-=====================  ====================  ====================
+=====================  =====================  ===================
+Figure                 R049                   R056
+=====================  =====================  ===================
+placement, clk_mem     -1.9 ps                -24.4 ps
+placement, clk_ctl     -3.0 ps                +17.8 ps
+after tree, clk_mem    -104.9 ps              -137.1 ps
+after tree, clk_ctl    -87.8 ps               -129.8 ps
+sessions, clk_mem      -47.2 ps (-5.71 ns)    -38.9 ps (-0.28 ns)
+sessions, clk_ctl      +2.6 ps                -2.6 ps
+sessions, cells        65,698                 65,394
+global route, clk_mem  -101.1 ps (-29.75 ns)  -74.7 ps (-4.30 ns)
+global route, clk_ctl  -15.9 ps               -57.1 ps (-0.25 ns)
+global route, path     -155.4 ps              +412.3 ps
+global route, hold     -14.0 ps               -25.1 ps
+=====================  =====================  ===================
+
+The global-route figures are after the repair there and the clock leaves
+levelled again, on the guides' parasitics at the slow corner (hold too), with
+0 overflow and 69,641 cells. The global route stage put buffers at 3,479
+ports, rst_mem_n and rst_ring_n among them (5327d2b). Detailed routing
+started at 21:15 and had not ended when this record was written.
 
 The worst paths after the tree are the tracker's mid-cycle paths from
 u_tracker.mid_line_full_reg into the mask SRAMs' address pins (clk_mem, the
 paths that R049's final database misses) and the fetch engine's fill paths
 from clk_far registers into clk_ctl registers (1.68 ns of data path to
 u_fetch_engine.fill_response_id).
-The later stages had not finished when this record was written.
 

@@ -14,11 +14,12 @@ The design is **not signed off**. The partition signs off (SIGNOFF PASS,
 R055) with the RTL change that gives it a line per clk_ctl cycle in any mix
 of reads and writes: returned lines are answered ahead of write completions,
 which wait in a 32-entry completion queue. The top has not been laid out on
-that partition's views yet, so every top figure below comes from layouts of
-the earlier partition. Before the change, the partition was built with the
-kit's delay cells for hold, minimum input budgets stated from the drivers at
-the top, and its clock pins driven as the top drives them (R042), then closed
-by an upsizing step in its patch stage (R045). The top's clock trees put the
+that partition's views to the end yet (R056 reached detailed routing), so
+every other top figure below comes from layouts of the earlier partition.
+Before the change, the partition was built with the kit's delay cells for
+hold, minimum input budgets stated from the drivers at the top, and its
+clock pins driven as the top drives them (R042), then closed by an upsizing
+step in its patch stage (R045). The top's clock trees put the
 partitions' registers at the controllers' 595 ps and, with SLVT dividers and
 clock gates, a trunk for the tracker SRAMs and root stages given back after
 the SRAM taps, the top's own registers at means of 606 to 615 ps (R047's tree
@@ -176,11 +177,13 @@ Closed:
 
 Open:
 
-- The top on R055's partition views: it was started from its placement on
-  2b661e2's flow (eight threads) and had not reached detailed routing when
-  this README was written (`runs/r053_completion_queue.rst`). Every top
-  figure in the table is from layouts of the partition before 3281b0b, and
-  the top's sign-off needs the new layout.
+- The top on R055's partition views (R056, 2b661e2's flow, eight threads)
+  was in detailed routing when this README was written. On its global
+  routes, after the repair there: setup clk_mem -74.7 ps (TNS -4.30 ns),
+  clk_ctl -57.1 ps, hold -25.1 ps, 0 overflow, with port buffers on
+  rst_mem_n and rst_ring_n (`runs/r053_completion_queue.rst`). Every other
+  top figure in the table is from layouts of the partition before 3281b0b,
+  and the top's sign-off needs the new layout.
 - Top setup, routed (R049 final, own sessions): clk_mem -80.6 ps on the
   tracker's mid-cycle paths from u_tracker.mid_line_full_reg into the mask
   SRAMs' address pins, clk_ctl -24.7 ps. The routed setup round works on a
