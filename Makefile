@@ -8,7 +8,7 @@ SIGNOFF    ?= signoff
 LEVELS     := dce_channel fatimar_dce
 export TMPDIR ?= /tmp
 
-.PHONY: all lint phase model bench coverage mutants synth place early check-floorplan ci ci-function ci-flow signoff own-checks handoff clean
+.PHONY: all lint phase model bench coverage mutants synth place early check-floorplan check-names ci ci-function ci-flow signoff own-checks handoff clean
 
 all: ci
 
@@ -92,6 +92,11 @@ check-floorplan: place-dce_channel
 	grep -q "FAIL settings_top_layer" build/check_floorplan_bad.log
 	@echo "floorplan check fails on tests/cases/floorplan_bad_top_layer.tcl, as it must"
 
+# The flow's name-space check (flow/names.tcl) on a clean block and on the
+# clash of tests/cases/names_clash.tcl, which it must fail.
+check-names:
+	tests/names/run.sh
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -138,7 +143,7 @@ ci: lint phase
 
 ci-function: bench coverage mutants
 
-ci-flow: early check-floorplan
+ci-flow: early check-floorplan check-names
 
 clean:
 	rm -rf build/*

@@ -209,7 +209,7 @@ proc sram_trunk {target} {
     $trunk setLocation $x $y
     $trunk setPlacementStatus PLACED
     [$trunk findITerm A] connect $input
-    [$trunk findITerm Y] connect [odb::dbNet_create $block sram_clock_trunk]
+    [$trunk findITerm Y] connect [odb::dbNet_create $block sram_clock_trunk_net]
     estimate_parasitics -placement
     puts [format "cts: SRAM trunk after %s, %.1f ps" [$last getName] [pin_arrival [get_pins sram_clock_trunk/Y]]]
     set ::sram_trunk $trunk

@@ -24,6 +24,8 @@ check_placement -verbose
 # Views
 # ----------------------------------------------------------------------------
 # Database and DEF come before extraction, which drops the router's patches.
+source flow/names.tcl
+puts [check_unique_names]
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v

@@ -164,7 +164,7 @@ $(eval $(call stage_inputs,place,$(BUILD_DIR)/2_floorplan.odb $(PARTITION_VIEWS)
 $(eval $(call stage_inputs,tree,$(BUILD_DIR)/3_place.odb $(PARTITION_VIEWS) $(FAST_LIBS) flow/cts.tcl $(TREE_SCRIPT) flow/load.tcl \
                                 flow/report.tcl flow/config/$(LEVEL).tcl $(ROUTE_CONFIG) $(SDC)))
 $(eval $(call stage_inputs,cts,$(BUILD_DIR)/4_1_tree.odb $(PARTITION_VIEWS) flow/cts_repair.tcl flow/load.tcl flow/report.tcl \
-                               flow/config/$(LEVEL).tcl $(ROUTE_CONFIG) $(SDC) $(HOLD_SCRIPT) $(HOLD_CONFIG) $(RECOVER_SCRIPT)))
+                               flow/config/$(LEVEL).tcl $(ROUTE_CONFIG) $(SDC) $(HOLD_SCRIPT) $(if $(HOLD_SCRIPT),flow/names.tcl) $(HOLD_CONFIG) $(RECOVER_SCRIPT)))
 $(eval $(call stage_inputs,grt,$(BUILD_DIR)/4_cts.odb $(PARTITION_VIEWS) flow/global_route.tcl flow/port_buffers.tcl flow/load.tcl flow/report.tcl $(ROUTE_CONFIG) \
                                $(wildcard flow/config/$(LEVEL)_grt.tcl) $(SDC) $(GRT_REPAIR_INPUTS)))
 $(eval $(call stage_inputs,route,$(BUILD_DIR)/5_1_grt.odb $(PARTITION_VIEWS) flow/detail_route.tcl flow/load.tcl $(ROUTE_CONFIG)))
@@ -172,7 +172,7 @@ $(eval $(call stage_inputs,eco,$(BUILD_DIR)/5_2_route.odb $(PARTITION_VIEWS) flo
                                $(ECO_INPUTS)))
 $(eval $(call stage_inputs,patch,$(BUILD_DIR)/5_3_eco.odb $(PARTITION_VIEWS) flow/extract.tcl flow/patch.tcl flow/eco_route.tcl flow/patch_report.tcl flow/load.tcl \
                                  flow/report.tcl $(ROUTE_CONFIG) $(SDC)))
-$(eval $(call stage_inputs,final,$(BUILD_DIR)/5_4_patch.odb $(PARTITION_VIEWS) flow/final.tcl flow/load.tcl flow/report.tcl $(SDC)))
+$(eval $(call stage_inputs,final,$(BUILD_DIR)/5_4_patch.odb $(PARTITION_VIEWS) flow/final.tcl flow/names.tcl flow/load.tcl flow/report.tcl $(SDC)))
 $(eval $(call stage_inputs,gds,$(BUILD_DIR)/6_final.odb flow/gds.py $(PARTITION_GDS)))
 
 # ----------------------------------------------------------------------------

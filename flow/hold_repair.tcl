@@ -8,6 +8,10 @@ source flow/report.tcl
 source flow/config/${level}_hold.tcl
 
 read_db $build_dir/4_cts.odb
+# The tree stage makes cells and nets of its own; a name clash fails here
+# rather than in the netlist that the final stage writes.
+source flow/names.tcl
+puts [check_unique_names]
 source $platform_dir/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer

@@ -294,7 +294,9 @@ It lints the RTL, runs the phase simulation, then runs side by side
 levels, and the flow: `dce_channel` through detailed placement,
 `signoff run --early` on the placed partition and on the top's synthesized
 netlist, and the floorplan and scan check, which must also fail on the bad
-settings in `tests/cases/`. The floorplan check reports the items listed in
+settings in `tests/cases/`, and the name-space check of the flow's tree and
+final stages (`tests/names`), which must pass a clean block and fail the
+clash in `tests/cases/names_clash.tcl`. The floorplan check reports the items listed in
 `tests/floorplan/misses.txt` as MISS without failing, and fails if a listed
 item passes.
 
