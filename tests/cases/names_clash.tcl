@@ -1,3 +1,3 @@
-# A net named as a cell, as the tree stage once named its SRAM trunk buffer
-# and the buffer's output net alike: check_unique_names must fail.
+# A second buffer's output net named as the buffer itself: check_unique_names
+# must fail on it.
 [$second findITerm Y] connect [odb::dbNet_create $block u_second]
