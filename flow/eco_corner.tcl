@@ -50,6 +50,14 @@ foreach net [$block getNets] {
         dict set before_pins [$net getName] [net_pins $net]
     }
 }
+# Nets that carry a detailed route now, so that a net whose route the
+# incremental global router takes out is routed again (below).
+set before_wired [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set before_wired [$net getName] 1
+    }
+}
 set before_cells [dict create]
 foreach instance [$block getInsts] {
     dict set before_cells [$instance getName] [list [[$instance getMaster] getName] [$instance getLocation]]
@@ -112,11 +120,17 @@ proc align_sram_clocks {} {
 # that sign-off does not see and hides others. The fast session cannot see
 # what its delay cells cost at the slow corner, so a threshold round at the
 # slow corner follows it.
+#
+# In incremental mode the global router takes out the detailed route of each
+# net that it routes again, the nets of threshold swaps among them, and
+# repair_timing stops with a segmentation fault outside that mode. Every net
+# that loses its route so is routed again below, in each round.
 global_route -start_incremental
 switch $step {
     vt {
         # Threshold swaps only: the kit's L, R and SL cells share their
-        # outline and pin shapes, so no cell moves and no net is routed again.
+        # outline and pin shapes, so no cell moves; the swapped cells' nets
+        # lose their routes to the incremental router and are routed again.
         repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence "vt_swap" \
             -repair_tns 100 -skip_last_gasp
     }
@@ -156,7 +170,7 @@ switch $step {
 # Placement of the changed cells
 # ----------------------------------------------------------------------------
 # Only new and resized cells may move. A threshold swap keeps the cell's
-# outline and pins, so it neither moves nor changes a route.
+# outline and pins, so it does not move.
 proc cell_footprint {master_name} {
     set master [[ord::get_db] findMaster $master_name]
     set pins {}
@@ -182,7 +196,7 @@ foreach instance [$block getInsts] {
     }
 }
 # The threshold round keeps only swaps within a footprint: a resize to
-# another outline is undone, so that the round routes nothing.
+# another outline is undone, so that the round moves no cell.
 if {$step eq "vt"} {
     foreach instance $movable {
         set name [$instance getName]
@@ -251,13 +265,27 @@ foreach net $changed {
 puts "eco: $step at $corners, $swapped threshold swaps, [llength $movable] cells new or resized,\
     [llength $changed] nets routed again"
 
-# A round that changed nothing keeps the routing as it is.
-if {![llength $changed]} {
-    global_route -end_incremental
+global_route -end_incremental
+# A net that had a detailed route and has none now is routed again too.
+set changed_names [dict create]
+foreach net $changed {
+    dict set changed_names [$net getName] 1
+}
+set unrouted {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [dict exists $before_wired $name]
+        && ![dict exists $changed_names $name]} {
+        lappend unrouted $net
+    }
+}
+puts "eco: [llength $unrouted] more nets lost their route to the global router and are routed again"
+
+# A round that changed nothing, and took out no route, keeps the routing.
+if {![llength $changed] && ![llength $unrouted]} {
     write_db $build_dir/$output.odb
     exit
 }
-global_route -end_incremental
 # Detailed routing of the changed nets, in this session and, if the router
 # stops on a pin without an access point, in sessions of their own.
 source flow/eco_route.tcl

@@ -136,12 +136,13 @@ GRT_SESSIONS ?=
 endif
 
 # The routed top is repaired in rounds of one corner each: threshold swaps at
-# the slow corner, which move nothing and route nothing; setup at the slow
+# the slow corner, which move no cell; setup at the slow
 # corner (SRAM clock pins back to their targets, port buffers, slew, sizing
 # and buffers); hold at the fast corner; then threshold swaps at the slow
 # corner again for what the hold cells cost there. Each round reads the
 # extracted parasitics of the one before and routes only the nets that it
-# changed. A round whose detailed route stops on a pin without an access
+# changed and the nets whose routes the incremental global router took out
+# (those of the swapped cells among them). A round whose detailed route stops on a pin without an access
 # point (DRT-1231) exits with status 3 after taking out the wires around that
 # pin, and eco_route.tcl routes again in a new session. R049 ran these four
 # rounds in this order.
