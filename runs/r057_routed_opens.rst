@@ -1,0 +1,96 @@
+=====================================================================
+R057 to R059: the partition again, open nets after the routed rounds
+=====================================================================
+
+A whole ``make signoff`` from a clean checkout of 1ca0821 failed the top on
+two causes that the pending list does not cover:
+
+- rtl, structure, crossings, equiv, gatesim, power and ir stopped in Yosys
+  on the final netlist: a cell and a net were both named
+  ``sram_clock_trunk``.
+- routing and lvs found 367 of 77,409 signal nets open (for example
+  ``host_req_addr[3]`` between the port and ``hold39518/A``,
+  ``mc0_dn_beat[127]`` between ``port_buffer_mc0_dn_beat_127_/Y`` and the
+  port, and ``net21412`` from ``place21412/Y``), and parasitics found 368
+  nets with no or partial parasitics at each corner.
+
+Both levels were built again from synthesis on a new machine, eight threads,
+with the build folder empty.
+
+1 R057: the partition
+=====================
+
+The flow of 3e0d5d5 (the partition's stages are those of 1ca0821; its final
+stage also runs the name check). ``signoff run signoff/dce_channel.toml -j 3
+--record``: SIGNOFF PASS, 27 checks, recorded in ``runs/signoff.csv``.
+
+====================  ===============  ===============
+Figure                R055             R057
+====================  ===============  ===============
+setup, func SS        +8.6 ps          +18.5 ps
+hold, func FF         +6.4 ps          +5.5 ps
+placed cells          31,818           31,806
+cell area             5,237.5 um2      5,233.8 um2
+utilization, routed   60.8%            60.8%
+clock-pin slew, TT    47.6 ps          46.8 ps
+power (workload)      5.89 mW          5.89 mW
+IR drop               0.29%            0.29% (2.06 mV)
+====================  ===============  ===============
+
+The same commit's flow at the same thread count gives a slightly different
+layout on this machine; R057 is the partition under the top of R059.
+
+2 R058: routed rounds on the partition's routed database
+========================================================
+
+The top runs four repair rounds on its routed database (threshold swaps at
+the slow corner, setup at the slow corner, hold at the fast corner,
+threshold swaps again) and has no later full route; the partition reroutes
+everything in its routed repair stage and has no rounds. To find the step
+that opens nets, the rounds were run in a scratch clone on R057's detailed
+routes (``5_2_route.odb``, before the partition's own repair stage), four
+threads, each followed by the final stage, the GDS and ``signoff run
+signoff/dce_channel.toml --only routing``:
+
+===============================================  =====================================  ========================
+Database                                         Round's changes                        routing check
+===============================================  =====================================  ========================
+detailed routes alone                            none                                   PASS
+after setup (slow, 40 ps margin)                 914 port buffers (this database has    PASS
+                                                 none yet), 402 resized, 1,118 cells
+                                                 new or resized, 2,082 nets routed
+                                                 again, one DRT-1231 retry
+after setup, hold (fast, 5 ps margin),           hold: 45 cells, 90 nets; threshold:    FAIL: 36 of 32,742
+threshold (slow)                                 6 swaps, 7 resizes undone, no net      signal nets open
+                                                 routed again
+same, threshold round as in 36f17c4              threshold: 6 swaps, 7 resizes undone,  PASS
+                                                 36 nets routed again (0 violations)
+===============================================  =====================================  ========================
+
+The 36 open nets (``net1713`` from ``place1713``, ``_16086_`` at
+``_37326_/A2`` and others) are the nets of the six swapped cells and of the
+seven cells whose resize was undone. Each had a detailed route after the
+hold round and none after the threshold round; no cell moved and no cell's
+orientation changed. In a session of its own on the hold round's database,
+``swapMaster`` of ``place1713`` to its SL twin kept ``net1713``'s route, and
+the same swap between ``global_route -start_incremental`` and
+``-end_incremental`` took it out. The setup and hold rounds route every net
+without a route in their detailed route, so their swaps lost nothing; the
+threshold round ended the incremental mode and wrote the database without a
+detailed route. A threshold round run without ``-start_incremental`` stopped
+in ``repair_timing`` with a segmentation fault (exit 139), and one that left
+the incremental mode open still lost the 36 routes.
+
+36f17c4 makes every round route the nets that lost their route in it, the
+threshold rounds too: the round lists each net that had a route before the
+round and has none after ``-end_incremental``, and routes it with the nets
+that the round changed. The last row ran that code (a draft with the same
+steps) on the hold round's database: it listed the 36 nets, the router
+ended with 0 violations, and the routing check passes.
+
+3 R059: the top on R057's views
+===============================
+
+The flow of 3e0d5d5, eight threads, from synthesis (36f17c4 changes only the routed rounds, which it had not reached).
+After the tree, slow corner, placement parasitics: registers' mean latency
+clk_mem 572.7 ps, clk_ctl 581.1 ps, clk_far 566.4 ps.

@@ -11,11 +11,22 @@ partitions, one per DDR5-8800 subchannel, and the top `fatimar_dce` with 14 SRAM
 ![dce_channel final database, with the 32-entry completion queue at the frozen outline (run R055)](runs/img/dce_channel_r055_final.png)
 
 The design is **not signed off**. The partition signs off (SIGNOFF PASS,
-R055) with the RTL change that gives it a line per clk_ctl cycle in any mix
-of reads and writes: returned lines are answered ahead of write completions,
-which wait in a 32-entry completion queue. The top has not been laid out on
-that partition's views to the end yet (R056 reached detailed routing), so
-every other top figure below comes from layouts of the earlier partition.
+R055, and R057 built again from synthesis on another machine) with the RTL
+change that gives it a line per clk_ctl cycle in any mix of reads and
+writes: returned lines are answered ahead of write completions, which wait
+in a 32-entry completion queue. A whole `make signoff` from a clean checkout
+of 1ca0821 laid the top out on that partition to the end and failed it on
+two flow faults, which 3e0d5d5 and 36f17c4 remove: the tree stage gave its
+SRAM trunk buffer and the buffer's net one name, which stopped every check
+that reads the final netlist, and the last routed repair round (threshold
+swaps) left the nets of its swapped cells without a route (367 open nets in
+routing and lvs, 368 nets without full parasitics). The flow now checks the
+names at the top's first hold session and at each level's final stage, and
+every round routes the nets that the incremental global router took out
+(shown on the partition's routed database, R058 in
+`runs/r057_routed_opens.rst`). The top on R057's views (R059) has not yet
+been routed with these changes, so every other top figure below comes from
+earlier layouts.
 Before the change, the partition was built with the kit's delay cells for
 hold, minimum input budgets stated from the drivers at the top, and its
 clock pins driven as the top drives them (R042), then closed by an upsizing
@@ -62,13 +73,13 @@ for comparison. The throughput figures are the bench's on 1d615c9.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| dce_channel sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (record written), with the 32-entry completion queue at the frozen outline. R054 before the patch stage's driver upsizing: OPEN on one slew pin (an INVx1 on ring_out_data[4], 0.347 ns at SS); R053 before the frozen outline, the clock leaf rule and the port buffer rule: FAIL on goals (die 9,685.5 um2), clocks (66.5 ps at TT) and port_buffers; R045 on the RTL before 3281b0b: SIGNOFF PASS | R055 (cb55202), R054, R053 |
+| dce_channel sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (record written), with the 32-entry completion queue at the frozen outline; R057 (the same flow from synthesis on another machine, 3e0d5d5's final stage): SIGNOFF PASS, 27 checks, record written, setup +18.5 ps, hold +5.5 ps, 31,806 cells. R054 before the patch stage's driver upsizing: OPEN on one slew pin (an INVx1 on ring_out_data[4], 0.347 ns at SS); R053 before the frozen outline, the clock leaf rule and the port buffer rule: FAIL on goals (die 9,685.5 um2), clocks (66.5 ps at TT) and port_buffers; R045 on the RTL before 3281b0b: SIGNOFF PASS | R055 (cb55202), R057 (3e0d5d5), R054, R053 |
 | dce_channel setup, routed | no negative slack | +8.6 ps (sign-off, func SS); R045: +16.2 ps | R055 |
 | dce_channel hold, routed | no negative slack | +6.4 ps (sign-off, FF) | R055 |
 | dce_channel slew | Liberty's limits | electrical check passes at every corner (worst 0.314 ns at SS); clock-pin slew 47.6 ps at TT (sign-off) | R055 |
 | dce_channel power, IR drop | IR drop at most 1.0% | 5.89 mW over the whole workload run (13 mixes since 3281b0b; R045: 4.65 mW over its two); IR drop 0.29% (2.05 mV) | R055 |
 | dce_channel routing | no violation, no overflow | routing and DRC pass in sign-off | R055 |
-| fatimar_dce sign-off | SIGNOFF PASS | not signed off. R046's whole run (`-j 6 --record`, b251d3a's clone) ended with its session after the macros check (18,931 s): 21 checks passed (lock, size, design, structure, equiv, bench, coverage, gatesim, mutants, placement, crossings, parasitics, corners, power, grid, drc, exceptions, constrained, sdc, ir, macros); rtl failed only on its old pending row (removed); slack, electrical and clocks open; lvs passed in a later `--only` run; routing, levels, goals, faults and record not reported. In R049's build the partition's whole run passes again (SIGNOFF PASS, 28 checks, on 553083a) and the top's levels check then passes its partition item (`--only`) | R046 (b251d3a), R049 |
+| fatimar_dce sign-off | SIGNOFF PASS | not signed off. A whole `make signoff` from a clean checkout of 1ca0821 failed rtl, structure, crossings, equiv, gatesim, power and ir (Yosys stopped on a cell and a net both named sram_clock_trunk; 3e0d5d5 names the net sram_clock_trunk_net), and routing, lvs and parasitics (367 of 77,409 signal nets open, 368 nets with partial parasitics at each corner, left by the last threshold round; 36f17c4); the top has not been through sign-off since. R046's whole run (`-j 6 --record`, b251d3a's clone) ended with its session after the macros check (18,931 s): 21 checks passed (lock, size, design, structure, equiv, bench, coverage, gatesim, mutants, placement, crossings, parasitics, corners, power, grid, drc, exceptions, constrained, sdc, ir, macros); rtl failed only on its old pending row (removed); slack, electrical and clocks open; lvs passed in a later `--only` run; routing, levels, goals, faults and record not reported. In R049's build the partition's whole run passes again (SIGNOFF PASS, 28 checks, on 553083a) and the top's levels check then passes its partition item (`--only`) | 1ca0821 (whole run), R046 (b251d3a), R049 |
 | fatimar_dce setup, routed | no negative slack | R049 final (routed rounds threshold, setup, hold, threshold; own sessions on the final SPEF, flow constraints of a15e701): clk_mem -80.6 ps (TNS -4.01 ns, the tracker's mid-cycle paths into the mask SRAMs' address pins), clk_ctl -24.7 ps (TNS -0.30 ns); FF +136.6 ps. R046 sign-off sessions (no routed round): func SS -300.2 ps on a reset path through the partitions' gated outputs, which now has a two-cycle exception proved by its assertion | R049 (66a6fbc's rounds), R046 (b251d3a) |
 | fatimar_dce hold, routed | no negative slack | R049 final (own sessions): -7.8 ps at SS, -14.2 ps at FF (clk_ctl), after the hold round had met FF (+1.6 ps) and the last threshold round took part back. R046 sign-off: -17.8 ps (SS), -41.8 ps (TT), -63.5 ps (FF) without a routed hold round | R049, R046 |
 | fatimar_dce slew and capacitance | Liberty's limits; a buffer at each port | R046 sign-off: 161 pins over the slew limit at SS, 60 at TT, 77 at FF, none over capacitance (worst 0.592 ns at six clk_ctl leaf buffer inputs behind detoured tree nets); 2,596 ports wired straight to partition pins (port_buffers). R049 final (own sessions): 150 pins at SS, 57 at FF, 2 over capacitance; the port buffers are in (2,594). R035: 1,627 at SS | R046, R049 |
@@ -77,7 +88,7 @@ for comparison. The throughput figures are the bench's on 1d615c9.
 | fatimar_dce after the repair sessions | no negative slack | one corner per session, placement parasitics, after the slow-corner sizing step: setup clk_mem -47.2 ps (TNS -5.71 ns), clk_ctl +2.6 ps, path delay +29.4 ps (65,698 cells). R047: clk_mem -14.5 ps (TNS -1.99 ns), clk_ctl -9.8 ps; R046: -29.3 ps (TNS -8.61 ns) and -20.6 ps | R049, R047, R046 |
 | fatimar_dce after the tree | no negative slack | before the sessions, slow corner: setup clk_mem -104.9 ps (TNS -45.27 ns), clk_ctl -87.8 ps. R046: clk_mem -129.0 ps (TNS -26.47 ns), clk_ctl -118.0 ps | R049, R046 |
 | fatimar_dce power, IR drop | IR drop at most 3% | the power and ir checks pass in R046's whole run (its report was not written, so no figure); R030: 112.4 mW, 1.44% | R046, R030 |
-| fatimar_dce routing | no overflow, no violation | R049: global route 0 overflow, detailed route 0 violations and 0 antenna violations (95 minutes, eight threads), each routed round 0 violations; R046: the same, and sign-off DRC and LVS pass | R049, R046 |
+| fatimar_dce routing | no overflow, no violation | 1ca0821's whole run: 367 of 77,409 signal nets open after the last threshold round (36f17c4 routes them; R058, the same rounds on the partition: 36 open nets before it, routing passes with it). R049: global route 0 overflow, detailed route 0 violations and 0 antenna violations (95 minutes, eight threads), each routed round 0 violations; R046: the same, and sign-off DRC and LVS pass | 1ca0821, R058, R049, R046 |
 | Host throughput | >= 990 lines per 1,000 clk_ctl cycles, any mix | 1000, the lowest of 5 mixes on all channels (random 50% and 90% writes, runs of 10 reads then 30 writes, 25 then 25, 30 then 70); 912 on the RTL before 3281b0b | bench workload (1d615c9; 9d81182's RTL with 3281b0b's bench) |
 | One-channel throughput | >= 990 lines per 1,000 clk_ctl cycles, any mix | 999, the lowest of 8 mixes on channel 0 (random 0% to 100% writes, runs of 3 reads then 47 writes and 10 then 50); 884 on the RTL before 3281b0b | bench workload (1d615c9; 9d81182's RTL with 3281b0b's bench) |
 | Partition size | about 26,000 cells | 28,557 synthesized with scan, 31,818 routed; R045 on the RTL before 3281b0b: 27,396 and 30,288 | R055, R045 |
@@ -173,17 +184,20 @@ Closed:
   top's scan test, the only one with SRAMs in its netlist, has not been run
   with the new models.
 - The project's own checks: `tests/reset`, `tests/scan`, `tests/layout`,
-  `tests/flat` and `tests/assert`; each fails on its bad case.
+  `tests/flat`, `tests/assert` and `tests/names` (the flow's name check, in
+  CI); each fails on its bad case.
 
 Open:
 
-- The top on R055's partition views (R056, 2b661e2's flow, eight threads)
-  was in detailed routing when this README was written. On its global
-  routes, after the repair there: setup clk_mem -74.7 ps (TNS -4.30 ns),
-  clk_ctl -57.1 ps, hold -25.1 ps, 0 overflow, with port buffers on
-  rst_mem_n and rst_ring_n (`runs/r053_completion_queue.rst`). Every other
-  top figure in the table is from layouts of the partition before 3281b0b,
-  and the top's sign-off needs the new layout.
+- The top on R057's partition views (R059, 3e0d5d5's flow, eight threads)
+  had passed its tree stage when this README was written: registers' mean
+  latency clk_mem 572.7 ps, clk_ctl 581.1 ps, clk_far 566.4 ps (placement
+  parasitics, `runs/r057_routed_opens.rst`). Its routing, routed rounds and
+  sign-off are still to come, so the name check and the routing of the nets
+  that a round's global router takes out have not yet been seen on a routed
+  top. R056 (the top on R055's views) reached detailed routing and ended
+  with its session. Every other top figure in the table is from layouts of
+  the partition before 3281b0b.
 - Top setup, routed (R049 final, own sessions): clk_mem -80.6 ps on the
   tracker's mid-cycle paths from u_tracker.mid_line_full_reg into the mask
   SRAMs' address pins, clk_ctl -24.7 ps. The routed setup round works on a
