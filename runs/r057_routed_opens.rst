@@ -86,11 +86,18 @@ threshold rounds too: the round lists each net that had a route before the
 round and has none after ``-end_incremental``, and routes it with the nets
 that the round changed. The last row ran that code (a draft with the same
 steps) on the hold round's database: it listed the 36 nets, the router
-ended with 0 violations, and the routing check passes.
+ended with 0 violations, and the routing check passes; ``--only
+lvs,parasitics`` on the same database passes both.
 
 3 R059: the top on R057's views
 ===============================
 
 The flow of 3e0d5d5, eight threads, from synthesis (36f17c4 changes only the routed rounds, which it had not reached).
 After the tree, slow corner, placement parasitics: registers' mean latency
-clk_mem 572.7 ps, clk_ctl 581.1 ps, clk_far 566.4 ps.
+clk_mem 572.7 ps, clk_ctl 581.1 ps, clk_far 566.4 ps. The first hold session
+read the tree stage's database and its name check passed: "names: 76117
+cells, none shares a net's or a port's name" (the SRAM trunk buffer
+``sram_clock_trunk`` drives ``sram_clock_trunk_net``). Its slow-corner
+repair before the hold repair found 1,134 slew and 129 capacitance
+violations (1,544 buffers) and 738 setup endpoints, worst -118.2 ps at
+``u_tracker.mid_victim_mask[96]_reg/D``.

@@ -73,7 +73,7 @@ R055  dce_channel   cb55202      patch, views    clk_mem +9, clk_ctl +35      0 
 R056  fatimar_dce   2b661e2      global route    clk_mem -75, clk_ctl -57     -4.55     -25.1     0           n/a    10,267
 R057  dce_channel   3e0d5d5      final, views    clk_mem +18, clk_ctl +35     0         +5.5      0           0      5,234
 R058  dce_channel   scratch      routed rounds   see r057_routed_opens        n/a       n/a       n/a         0      n/a
-R059  fatimar_dce   3e0d5d5      clock tree      see r057_routed_opens        n/a       n/a       not run     n/a    n/a
+R059  fatimar_dce   3e0d5d5      hold session      see r057_routed_opens        n/a       n/a       not run     n/a    n/a
 ====  ============  ===========  ==============  ===========================  ========  ========  ==========  =====  =========
 
 Area is standard-cell area at the stage reached, without fill, macros or the

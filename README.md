@@ -190,12 +190,12 @@ Closed:
 Open:
 
 - The top on R057's partition views (R059, 3e0d5d5's flow, eight threads)
-  had passed its tree stage when this README was written: registers' mean
+  was in its first hold session when this README was written: registers' mean
   latency clk_mem 572.7 ps, clk_ctl 581.1 ps, clk_far 566.4 ps (placement
-  parasitics, `runs/r057_routed_opens.rst`). Its routing, routed rounds and
-  sign-off are still to come, so the name check and the routing of the nets
-  that a round's global router takes out have not yet been seen on a routed
-  top. R056 (the top on R055's views) reached detailed routing and ended
+  parasitics, `runs/r057_routed_opens.rst`), and the name check passed on
+  its tree database (76,117 cells). Its routing, routed rounds and sign-off
+  are still to come, so the routing of the nets that a round's global router
+  takes out has not yet been seen on a routed top. R056 (the top on R055's views) reached detailed routing and ended
   with its session. Every other top figure in the table is from layouts of
   the partition before 3281b0b.
 - Top setup, routed (R049 final, own sessions): clk_mem -80.6 ps on the
