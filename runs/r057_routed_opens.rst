@@ -101,3 +101,10 @@ cells, none shares a net's or a port's name" (the SRAM trunk buffer
 repair before the hold repair found 1,134 slew and 129 capacitance
 violations (1,544 buffers) and 738 setup endpoints, worst -118.2 ps at
 ``u_tracker.mid_victim_mask[96]_reg/D``.
+
+4 Pictures
+==========
+
+``img/dce_channel_r057_final.png`` is R057's final database and
+``img/fatimar_dce_r059_place.png`` R059's placement, both drawn by
+``flow/image.py`` from the stages' DEFs.
