@@ -92,7 +92,8 @@ lvs,parasitics`` on the same database passes both.
 3 R059: the top on R057's views
 ===============================
 
-The flow of 3e0d5d5, eight threads, from synthesis (36f17c4 changes only the routed rounds, which it had not reached).
+The flow of 3e0d5d5 up to detailed routing and of 36f17c4 in the routed
+rounds (which 3e0d5d5 had not reached), eight threads, from synthesis.
 After the tree, slow corner, placement parasitics: registers' mean latency
 clk_mem 572.7 ps, clk_ctl 581.1 ps, clk_far 566.4 ps. The first hold session
 read the tree stage's database and its name check passed: "names: 76117
@@ -100,7 +101,54 @@ cells, none shares a net's or a port's name" (the SRAM trunk buffer
 ``sram_clock_trunk`` drives ``sram_clock_trunk_net``). Its slow-corner
 repair before the hold repair found 1,134 slew and 129 capacitance
 violations (1,544 buffers) and 738 setup endpoints, worst -118.2 ps at
-``u_tracker.mid_victim_mask[96]_reg/D``.
+``u_tracker.mid_victim_mask[96]_reg/D``; its hold repair inserted 902
+buffers (1,126 endpoints, worst -88.5 ps before, +5.0 ps after). The fast
+session's name check passed on 78,683 cells, and its repair inserted 2,399
+hold buffers (2,908 endpoints, worst -33.5 ps before, +5.0 ps after).
+
+The session that ran the stages up to the slow hold session ended after
+that session had written ``4_cts.odb``. The next session ran the fast hold
+session and the setup recovery by hand, with make's own variables (the
+stage's stamp was already older than the half-made database, so make would
+have taken the stage as done), then ``make final-fatimar_dce THREADS=8``
+from global routing on.
+
+Global routing took 56 minutes and ended with no overflow (75,720 nets,
+2,092,041 um). The repair on the guides' parasitics took setup from clk_mem
+-256.7 and clk_ctl -256.7 ps to -69.4 and -55.9 ps (slow corner). Detailed
+routing took 101 minutes and ended with 0 violations and 0 antenna
+violations. The extraction before the first round (slow corner) reads
+setup clk_ctl -167.9 ps (TNS -5.33 ns), clk_mem -90.1 ps (-6.14 ns), hold
+-8.3 ps; 123 slew violations.
+
+Sign-off checks run with ``--only`` on the way (they are no sign-off run;
+the figures are each run's own):
+
+==================================  =================================================  ======================================
+Database                            Checks                                             Result
+==================================  =================================================  ======================================
+after the slow hold session         rtl, structure, crossings, equiv, gatesim          all PASS (gatesim 24 of 24 items)
+after the slow hold session         power, ir                                          ERROR: no routed net to extract
+detailed route (``5_2_route``)      routing, parasitics, power, ir                     all PASS: 0 router violations, IR drop
+                                                                                       1.73% (12.1 mV), 137.0 mW
+first round (``5_3_eco_1_vt``)      routing, parasitics                                both PASS: 0 router violations
+==================================  =================================================  ======================================
+
+The first routed round (threshold swaps at the slow corner) swapped 329
+cells and undid the resizes that did not pay; after
+``global_route -end_incremental`` it listed "1339 more nets lost their
+route to the global router and are routed again". Those are the nets that
+R049's last threshold round had left without a detailed route; here they
+were routed in the same round: its detailed route ended with 0 violations
+and 0 antenna violations (35 minutes), and routing and parasitics pass on
+its database. The setup round that followed (98 threshold swaps, 306 cells
+new or resized, 627 nets changed and 98 more that lost their route) was in
+its detailed route when this record was written. The hold round, the
+second threshold round, the patch, final and GDS stages, lvs on the GDS
+and the whole sign-off run are still to come.
+
+``img/fatimar_dce_r059_round1.png`` is the database after the first round,
+drawn by ``flow/image.py`` from a DEF written for it.
 
 4 Pictures
 ==========
