@@ -8,7 +8,7 @@ SIGNOFF    ?= signoff
 LEVELS     := dce_channel fatimar_dce
 export TMPDIR ?= /tmp
 
-.PHONY: all lint phase model bench coverage mutants synth place early check-floorplan check-names ci ci-function ci-flow signoff own-checks handoff clean
+.PHONY: all lint phase model bench coverage mutants synth place early check-floorplan check-names check-stages ci ci-function ci-flow signoff own-checks handoff clean
 
 all: ci
 
@@ -97,6 +97,15 @@ check-floorplan: place-dce_channel
 check-names:
 	tests/names/run.sh
 
+# A stage cut off by a session's end runs again, the eco stage from its first
+# unfinished round (tests/stages/run.sh, with a stand-in for openroad); the
+# test must fail where the stage leaves no marker.
+check-stages:
+	tests/stages/run.sh
+	! tests/stages/run.sh --selftest > build/check_stages_bad.log 2>&1
+	grep -q "FAIL stages: step 3: 0 openroad calls" build/check_stages_bad.log
+	@echo "stage test fails where the cut-off stage leaves no marker, as it must"
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -143,7 +152,7 @@ ci: lint phase
 
 ci-function: bench coverage mutants
 
-ci-flow: early check-floorplan check-names
+ci-flow: early check-floorplan check-names check-stages
 
 clean:
 	rm -rf build/*

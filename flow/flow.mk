@@ -145,7 +145,11 @@ endif
 # (those of the swapped cells among them). A round whose detailed route stops on a pin without an access
 # point (DRT-1231) exits with status 3 after taking out the wires around that
 # pin, and eco_route.tcl routes again in a new session. R049 ran these four
-# rounds in this order.
+# rounds in this order. The stage notes each round that ends (its stamp
+# copied to stamps/eco_round_N.done; 0 is eco.tcl, whose database is kept as
+# 5_3_eco_0.odb), and a run of the stage with the same inputs starts at the
+# first round not noted, so that a stage cut off by a session's end goes on
+# from its last finished round (tests/stages/run.sh).
 ifeq ($(LEVEL),$(PARTITION))
 ECO_ROUNDS :=
 ECO_INPUTS :=
@@ -196,6 +200,7 @@ $(BUILD_DIR)/4_1_tree.odb: $(STAMP_DIR)/tree.sha
 	CORNERS="slow fast" $(OPENROAD_RUN) -log $(LOG_DIR)/4_1_tree.log flow/cts.tcl > $(LOG_DIR)/4_1_tree.out
 
 $(BUILD_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sha
+	touch $(STAMP_DIR)/cts.partial
 	CORNERS="slow fast" $(OPENROAD_RUN) -log $(LOG_DIR)/4_cts.log flow/cts_repair.tcl > $(LOG_DIR)/4_cts.out
 	for corner in $(HOLD_CORNERS); do \
 	  CORNERS=$$corner $(OPENROAD_RUN) -log $(LOG_DIR)/4_cts_hold_$$corner.log $(HOLD_SCRIPT) \
@@ -203,8 +208,10 @@ $(BUILD_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sha
 	done
 	$(if $(RECOVER_SCRIPT),CORNERS=slow $(OPENROAD_RUN) -log $(LOG_DIR)/4_cts_recover.log $(RECOVER_SCRIPT) \
 	  > $(LOG_DIR)/4_cts_recover.out || { rm -f $@; exit 1; })
+	rm -f $(STAMP_DIR)/cts.partial
 
 $(BUILD_DIR)/5_1_grt.odb: $(STAMP_DIR)/grt.sha
+	touch $(STAMP_DIR)/grt.partial
 	CORNERS="slow fast" $(OPENROAD_RUN) -log $(LOG_DIR)/5_1_grt.log flow/global_route.tcl > $(LOG_DIR)/5_1_grt.out
 	cp $@ $(BUILD_DIR)/5_1_grt_routed.odb
 	$(if $(GRT_REPAIR_SCRIPT),CORNERS=slow $(OPENROAD_RUN) -log $(LOG_DIR)/5_1_grt_repair.log $(GRT_REPAIR_SCRIPT) \
@@ -214,15 +221,31 @@ $(BUILD_DIR)/5_1_grt.odb: $(STAMP_DIR)/grt.sha
 	  GRT_STEP=$$step CORNERS=$$corner $(OPENROAD_RUN) -log $(LOG_DIR)/5_1_grt_$$step.log flow/grt_session.tcl \
 	    > $(LOG_DIR)/5_1_grt_$$step.out || { rm -f $@; exit 1; }; \
 	done)
+	rm -f $(STAMP_DIR)/grt.partial
 
 $(BUILD_DIR)/5_2_route.odb: $(STAMP_DIR)/route.sha
 	$(OPENROAD_RUN) -log $(LOG_DIR)/5_2_route.log flow/detail_route.tcl > $(LOG_DIR)/5_2_route.out
 
 $(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.sha
-	CORNERS="slow fast" $(OPENROAD_RUN) -log $(LOG_DIR)/5_3_eco.log flow/eco.tcl > $(LOG_DIR)/5_3_eco.out
+	touch $(STAMP_DIR)/eco.partial
+	if cmp -s $(STAMP_DIR)/eco.sha $(STAMP_DIR)/eco_round_0.done && [ -f $(BUILD_DIR)/5_3_eco_0.odb ]; then \
+	  echo "eco: eco.tcl ended in an earlier run of this stage with the same inputs; 5_3_eco_0.odb is kept"; \
+	  cp $(BUILD_DIR)/5_3_eco_0.odb $@; \
+	else \
+	  rm -f $(STAMP_DIR)/eco_round_*.done; \
+	  CORNERS="slow fast" $(OPENROAD_RUN) -log $(LOG_DIR)/5_3_eco.log flow/eco.tcl > $(LOG_DIR)/5_3_eco.out \
+	    || { rm -f $@; exit 1; }; \
+	  cp $@ $(BUILD_DIR)/5_3_eco_0.odb; \
+	  cp $(STAMP_DIR)/eco.sha $(STAMP_DIR)/eco_round_0.done; \
+	fi
 	$(if $(ECO_ROUNDS),input=5_3_eco; index=0; \
 	for round in $(ECO_ROUNDS); do \
 	  step=$${round%%:*}; corner=$${round##*:}; index=$$((index + 1)); output=5_3_eco_$${index}_$$step; \
+	  if cmp -s $(STAMP_DIR)/eco.sha $(STAMP_DIR)/eco_round_$$index.done && [ -f $(BUILD_DIR)/$$output.odb ]; then \
+	    echo "eco: round $$index ($$step) ended in an earlier run of this stage with the same inputs; $$output.odb is kept"; \
+	    input=$$output; continue; \
+	  fi; \
+	  rm -f $(STAMP_DIR)/eco_round_$$index.done; \
 	  STAGE=$$input $(OPENROAD_RUN) -log $(LOG_DIR)/extract_$$input.log flow/extract.tcl \
 	    > $(LOG_DIR)/extract_$$input.out || { rm -f $@; exit 1; }; \
 	  ECO_STEP=$$step ECO_INPUT=$$input ECO_OUTPUT=$$output CORNERS=$$corner $(OPENROAD_RUN) \
@@ -234,11 +257,14 @@ $(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.sha
 	    status=$$?; \
 	  done; \
 	  [ $$status -eq 0 ] || { rm -f $@; exit 1; }; \
+	  cp $(STAMP_DIR)/eco.sha $(STAMP_DIR)/eco_round_$$index.done; \
 	  input=$$output; \
 	done; \
 	cp $(BUILD_DIR)/$$input.odb $@)
+	rm -f $(STAMP_DIR)/eco.partial
 
 $(BUILD_DIR)/5_4_patch.odb: $(STAMP_DIR)/patch.sha
+	touch $(STAMP_DIR)/patch.partial
 	STAGE=5_3_eco $(OPENROAD_RUN) -log $(LOG_DIR)/5_3_extract.log flow/extract.tcl > $(LOG_DIR)/5_3_extract.out
 	CORNERS="slow fast" $(OPENROAD_RUN) -log $(LOG_DIR)/5_4_patch.log flow/patch.tcl > $(LOG_DIR)/5_4_patch.out; \
 	status=$$?; attempt=1; \
@@ -251,6 +277,7 @@ $(BUILD_DIR)/5_4_patch.odb: $(STAMP_DIR)/patch.sha
 	[ $$status -eq 0 ] || { rm -f $@; exit 1; }
 	CORNERS=slow $(OPENROAD_RUN) -log $(LOG_DIR)/5_4_patch_report.log flow/patch_report.tcl > $(LOG_DIR)/5_4_patch_report.out \
 	  || { rm -f $@; exit 1; }
+	rm -f $(STAMP_DIR)/patch.partial
 
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final.sha
 	CORNERS="slow fast" $(OPENROAD_RUN) -log $(LOG_DIR)/6_final.log flow/final.tcl > $(LOG_DIR)/6_final.out
