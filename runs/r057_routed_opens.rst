@@ -1,5 +1,5 @@
 =====================================================================
-R057 to R059: the partition again, open nets after the routed rounds
+R057 to R061: the partition again, open nets after the routed rounds
 =====================================================================
 
 A whole ``make signoff`` from a clean checkout of 1ca0821 failed the top on
@@ -142,15 +142,56 @@ R049's last threshold round had left without a detailed route; here they
 were routed in the same round: its detailed route ended with 0 violations
 and 0 antenna violations (35 minutes), and routing and parasitics pass on
 its database. The setup round that followed (98 threshold swaps, 306 cells
-new or resized, 627 nets changed and 98 more that lost their route) was in
-its detailed route when this record was written. The hold round, the
-second threshold round, the patch, final and GDS stages, lvs on the GDS
-and the whole sign-off run are still to come.
+new or resized, 627 nets changed and 98 more that lost their route) read
+setup clk_mem -14.1 ps and clk_ctl +9.2 ps in its own report before
+routing (slow corner, the resizer's estimates), routed with 0 violations
+(35 minutes), and routing and parasitics pass on its database (``--only``).
+R059 had routed its hold round (the third) when its session ended; the
+machine after it started with an empty build folder, so R059 stops there,
+and its second threshold round, patch, final and GDS stages were not run.
 
 ``img/fatimar_dce_r059_round1.png`` is the database after the first round,
 drawn by ``flow/image.py`` from a DEF written for it.
 
-4 Pictures
+4 R060 and R061: both levels again on a new machine
+===================================================
+
+The build folder of the next machine was empty, so both levels were built
+again from synthesis, eight threads.
+
+R060 is the partition from 14d8722's flow (its stages are 3e0d5d5's).
+``signoff run signoff/dce_channel.toml -j 3 --record``: SIGNOFF PASS, 27
+checks (2,575 s); the 18 figures that it wrote to ``runs/signoff.csv`` are
+R057's, unchanged, and its final report reads R057's figures (31,806 cells,
+5,233.8 um2, setup clk_mem +18.5 ps and clk_ctl +35.4 ps, hold +5.5 ps).
+
+R061 is the top on R060's views: 14d8722's flow up to the tree and
+279b85a's from the hold sessions on (279b85a changes how a cut-off stage is
+run again, not what a stage does). The tree reads R059's latencies
+(registers' means clk_mem 572.7 ps, clk_ctl 581.1 ps, clk_far 566.4 ps).
+
+The slow hold session inserted 902 buffers (1,126 endpoints), its name
+check passing on 76,117 cells, as in R059. The fast one inserted 2,398
+(2,907 endpoints; R059: 2,399 and 2,908), its name check passing on 78,683
+cells. R059's fast session had been run by hand with make's variables,
+R061's ran inside the stage; the cause of the one-endpoint difference was
+not looked for, and the layouts differ from there.
+``signoff run signoff/fatimar_dce.toml --only
+rtl,structure,crossings,equiv,gatesim -j 4`` on a copy of the database
+after the hold sessions and the setup recovery: all PASS (gatesim 24 of 24
+items).
+
+Global routing ended with no overflow (75,719 nets, 2,089,006 um). The
+repair on the guides' parasitics took setup from clk_ctl -350.7 ps and
+clk_mem -161.9 ps to -116.0 ps and -127.4 ps (TNS -1.78 and -22.73 ns;
+R059: -55.9 and -69.4 ps), and slew and capacitance violations from 733 to
+5 (slow corner; 69,275 cells, 10,211.5 um2). Detailed routing started at
+20:16 and was running when this record was written; the stage is one
+openroad session, so a session's end before it ends makes it start again.
+The routed rounds, patch, final and GDS stages, lvs and the whole sign-off
+run of the top are still to come.
+
+5 Pictures
 ==========
 
 ``img/dce_channel_r057_final.png`` is R057's final database and

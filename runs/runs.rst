@@ -74,6 +74,8 @@ R056  fatimar_dce   2b661e2      global route    clk_mem -75, clk_ctl -57     -4
 R057  dce_channel   3e0d5d5      final, views    clk_mem +18, clk_ctl +35     0         +5.5      0           0      5,234
 R058  dce_channel   scratch      routed rounds   see r057_routed_opens        n/a       n/a       n/a         0      n/a
 R059  fatimar_dce   3e0d5d5      detailed route  clk_ctl -168, clk_mem -90    -11.47    -8.3      0           0      10,186
+R060  dce_channel   14d8722      final, views    clk_mem +18, clk_ctl +35     0         +5.5      0           0      5,234
+R061  fatimar_dce   279b85a      global route    clk_mem -127, clk_ctl -116   -24.51    -14.6     0           n/a    10,212
 ====  ============  ===========  ==============  ===========================  ========  ========  ==========  =====  =========
 
 Area is standard-cell area at the stage reached, without fill, macros or the
@@ -85,7 +87,7 @@ R002), ``r005_top_place.rst`` (R003, R005, R006), ``r007_channel_route.rst``
 ``r032_top_tracker_split.rst`` (R032, R034), ``r035_top_tree.rst`` (R035, R036) and ``r037_channel_patch.rst``
 (R037); R038 is recorded in ``r035_top_tree.rst`` too, and R039 to R041 in
 ``r039_top_sessions.rst``, R042 to R045 in ``r042_clock_split.rst``, and R046 to R048 in
-``r046_top_tree_levels.rst``, R049 and R050 in ``r049_grt_sessions.rst``, and R049's routed rounds and R051 in ``r051_routed_rounds.rst``, and R052 in ``r052_channel_rebuild.rst``, and R053 to R056 in ``r053_completion_queue.rst``, and R057 to R059 in ``r057_routed_opens.rst`` (R057 is the partition built again from synthesis on another machine, its timing its sign-off run's; R058 is the routed repair rounds run on R057's detailed routes in a scratch clone, four threads; R059 is the top on R057's views, in its second routed round when it was recorded, its figures from the extraction before its first round) (eight threads; R053's hold and R054's and R055's timing are their sign-off runs', R053's setup its final report's; R056 is the top on R055's views, in detailed routing when it was recorded; its figures are after the repair on its global routes, slow corner, TNS over clk_mem and clk_ctl). R049 ran from R046's floorplan (eight threads) on 386718a's flow up to its global routes (relevelling of 1fadd9b), was detail-routed from there, and went through the routed rounds of 66a6fbc (threshold, setup, hold, threshold), patch, final and GDS; its figures are from the project's own timing sessions on the final SPEF, one corner each, with a15e701's constraints (TNS over clk_mem and clk_ctl; hold at the slow corner, -14.2 ps at the fast one). R051 is the setup round run alone on a copy of R046's routed database (four threads), stopped in its second routing attempt. R050 is the routed top's threshold round run alone on a copy of R046's routed database (two threads); its figures are from the round's own report after the swaps, in which the resizer had estimated the nets of the swapped cells again, so they are not exact (R049's first threshold round read clk_mem -98.7 ps there and -78.3 ps on the next extraction; ``r051_routed_rounds.rst``, section 4); TNS over clk_mem, clk_ctl and the path delay group. R046's whole sign-off run is in ``r049_grt_sessions.rst`` too. R046 ran from its floorplan on R045's views; it was detail-routed from its global routes after the repair there and the clock leaves levelled again (a scratch
+``r046_top_tree_levels.rst``, R049 and R050 in ``r049_grt_sessions.rst``, and R049's routed rounds and R051 in ``r051_routed_rounds.rst``, and R052 in ``r052_channel_rebuild.rst``, and R053 to R056 in ``r053_completion_queue.rst``, and R057 to R061 in ``r057_routed_opens.rst`` (R057 is the partition built again from synthesis on another machine, its timing its sign-off run's; R058 is the routed repair rounds run on R057's detailed routes in a scratch clone, four threads; R059 is the top on R057's views, which ended in its third routed round, its figures from the extraction before its first round; R060 is the partition built again on a new machine, SIGNOFF PASS with R057's recorded figures; R061 is the top on R060's views, in detailed routing when it was recorded, its figures after the repair on its global routes, slow corner, TNS over clk_mem and clk_ctl) (eight threads; R053's hold and R054's and R055's timing are their sign-off runs', R053's setup its final report's; R056 is the top on R055's views, in detailed routing when it was recorded; its figures are after the repair on its global routes, slow corner, TNS over clk_mem and clk_ctl). R049 ran from R046's floorplan (eight threads) on 386718a's flow up to its global routes (relevelling of 1fadd9b), was detail-routed from there, and went through the routed rounds of 66a6fbc (threshold, setup, hold, threshold), patch, final and GDS; its figures are from the project's own timing sessions on the final SPEF, one corner each, with a15e701's constraints (TNS over clk_mem and clk_ctl; hold at the slow corner, -14.2 ps at the fast one). R051 is the setup round run alone on a copy of R046's routed database (four threads), stopped in its second routing attempt. R050 is the routed top's threshold round run alone on a copy of R046's routed database (two threads); its figures are from the round's own report after the swaps, in which the resizer had estimated the nets of the swapped cells again, so they are not exact (R049's first threshold round read clk_mem -98.7 ps there and -78.3 ps on the next extraction; ``r051_routed_rounds.rst``, section 4); TNS over clk_mem, clk_ctl and the path delay group. R046's whole sign-off run is in ``r049_grt_sessions.rst`` too. R046 ran from its floorplan on R045's views; it was detail-routed from its global routes after the repair there and the clock leaves levelled again (a scratch
 session with 015842c's step), and its figures are on the extracted parasitics before the first repair round, slow
 corner alone, with the total over clk_mem, clk_ctl and the path delay group; its area is that of its global routes. R047
 is a tree trial on R046's placement at six threads, continued into the later stages (its figures on its global

@@ -11,7 +11,8 @@ partitions, one per DDR5-8800 subchannel, and the top `fatimar_dce` with 14 SRAM
 ![dce_channel final database, with the 32-entry completion queue at the frozen outline (run R055)](runs/img/dce_channel_r055_final.png)
 
 The design is **not signed off**. The partition signs off (SIGNOFF PASS,
-R055, and R057 built again from synthesis on another machine) with the RTL
+R055, R057 built again from synthesis on another machine, and R060 built
+once more on a new machine, with R057's recorded figures) with the RTL
 change that gives it a line per clk_ctl cycle in any mix of reads and
 writes: returned lines are answered ahead of write completions, which wait
 in a 32-entry completion queue. A whole `make signoff` from a clean checkout
@@ -24,13 +25,18 @@ routing and lvs, 368 nets without full parasitics). The flow now checks the
 names at the top's first hold session and at each level's final stage, and
 every round routes the nets that the incremental global router took out
 (shown on the partition's routed database, R058 in
-`runs/r057_routed_opens.rst`). The top on R057's views (R059) was routed
-with these changes: the checks that had stopped in Yosys pass on its
-netlist, routing, parasitics, power and ir pass on its detailed routes, and
-its first routed round routed again the 1,339 nets that the global router
-took out, after which routing and parasitics pass. Its other rounds, final
-stage and sign-off are still to come. Every other top figure below comes from
-earlier layouts.
+`runs/r057_routed_opens.rst`). The top with these changes has been laid
+out twice and has not finished. R059, on R057's views, was routed: the
+checks that had stopped in Yosys pass on its netlist, routing, parasitics,
+power and ir pass on its detailed routes, and routing and parasitics pass
+after each of its first two routed rounds, the first of which routed again
+the 1,339 nets that the global router took out. It ended with its session
+in its third round, and the next machine started with an empty build
+folder. R061, the same flow on R060's views, was in detailed routing when
+this was written. The last top layouts that did finish are
+R049 (386718a's flow, to GDS) and the whole `make signoff` from 1ca0821,
+both without the two changes, which have not yet been seen on a finished
+top. Every other top figure below comes from earlier layouts.
 Before the change, the partition was built with the kit's delay cells for
 hold, minimum input budgets stated from the drivers at the top, and its
 clock pins driven as the top drives them (R042), then closed by an upsizing
@@ -77,13 +83,13 @@ for comparison. The throughput figures are the bench's on 1d615c9.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| dce_channel sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (record written), with the 32-entry completion queue at the frozen outline; R057 (the same flow from synthesis on another machine, 3e0d5d5's final stage): SIGNOFF PASS, 27 checks, record written, setup +18.5 ps, hold +5.5 ps, 31,806 cells. R054 before the patch stage's driver upsizing: OPEN on one slew pin (an INVx1 on ring_out_data[4], 0.347 ns at SS); R053 before the frozen outline, the clock leaf rule and the port buffer rule: FAIL on goals (die 9,685.5 um2), clocks (66.5 ps at TT) and port_buffers; R045 on the RTL before 3281b0b: SIGNOFF PASS | R055 (cb55202), R057 (3e0d5d5), R054, R053 |
+| dce_channel sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (record written), with the 32-entry completion queue at the frozen outline; R057 (the same flow from synthesis on another machine, 3e0d5d5's final stage): SIGNOFF PASS, 27 checks, record written, setup +18.5 ps, hold +5.5 ps, 31,806 cells; R060 (14d8722, built again on a new machine): SIGNOFF PASS, 27 checks, its 18 recorded figures R057's. R054 before the patch stage's driver upsizing: OPEN on one slew pin (an INVx1 on ring_out_data[4], 0.347 ns at SS); R053 before the frozen outline, the clock leaf rule and the port buffer rule: FAIL on goals (die 9,685.5 um2), clocks (66.5 ps at TT) and port_buffers; R045 on the RTL before 3281b0b: SIGNOFF PASS | R055 (cb55202), R057 (3e0d5d5), R060 (14d8722), R054, R053 |
 | dce_channel setup, routed | no negative slack | +8.6 ps (sign-off, func SS); R045: +16.2 ps | R055 |
 | dce_channel hold, routed | no negative slack | +6.4 ps (sign-off, FF) | R055 |
 | dce_channel slew | Liberty's limits | electrical check passes at every corner (worst 0.314 ns at SS); clock-pin slew 47.6 ps at TT (sign-off) | R055 |
 | dce_channel power, IR drop | IR drop at most 1.0% | 5.89 mW over the whole workload run (13 mixes since 3281b0b; R045: 4.65 mW over its two); IR drop 0.29% (2.05 mV) | R055 |
 | dce_channel routing | no violation, no overflow | routing and DRC pass in sign-off | R055 |
-| fatimar_dce sign-off | SIGNOFF PASS | not signed off. A whole `make signoff` from a clean checkout of 1ca0821 failed rtl, structure, crossings, equiv, gatesim, power and ir (Yosys stopped on a cell and a net both named sram_clock_trunk; 3e0d5d5 names the net sram_clock_trunk_net), and routing, lvs and parasitics (367 of 77,409 signal nets open, 368 nets with partial parasitics at each corner, left by the last threshold round; 36f17c4); the top has not been through a whole sign-off run since. R059 (the top with both changes, not yet at its final stage), `--only` runs: rtl, structure, crossings, equiv and gatesim pass on its netlist after the slow hold session; routing, parasitics, power and ir on its detailed routes; routing and parasitics after its first routed round. R046's whole run (`-j 6 --record`, b251d3a's clone) ended with its session after the macros check (18,931 s): 21 checks passed (lock, size, design, structure, equiv, bench, coverage, gatesim, mutants, placement, crossings, parasitics, corners, power, grid, drc, exceptions, constrained, sdc, ir, macros); rtl failed only on its old pending row (removed); slack, electrical and clocks open; lvs passed in a later `--only` run; routing, levels, goals, faults and record not reported. In R049's build the partition's whole run passes again (SIGNOFF PASS, 28 checks, on 553083a) and the top's levels check then passes its partition item (`--only`) | 1ca0821 (whole run), R059 (`--only`), R046 (b251d3a), R049 |
+| fatimar_dce sign-off | SIGNOFF PASS | not signed off. A whole `make signoff` from a clean checkout of 1ca0821 failed rtl, structure, crossings, equiv, gatesim, power and ir (Yosys stopped on a cell and a net both named sram_clock_trunk; 3e0d5d5 names the net sram_clock_trunk_net), and routing, lvs and parasitics (367 of 77,409 signal nets open, 368 nets with partial parasitics at each corner, left by the last threshold round; 36f17c4); the top has not been through a whole sign-off run since. R059 (the top with both changes, ended in its third routed round), `--only` runs: rtl, structure, crossings, equiv and gatesim pass on its netlist after the slow hold session; routing, parasitics, power and ir on its detailed routes; routing and parasitics after its first and second routed rounds. R061 (the same on R060's views): rtl, structure, crossings, equiv and gatesim pass on its netlist after the hold sessions. R046's whole run (`-j 6 --record`, b251d3a's clone) ended with its session after the macros check (18,931 s): 21 checks passed (lock, size, design, structure, equiv, bench, coverage, gatesim, mutants, placement, crossings, parasitics, corners, power, grid, drc, exceptions, constrained, sdc, ir, macros); rtl failed only on its old pending row (removed); slack, electrical and clocks open; lvs passed in a later `--only` run; routing, levels, goals, faults and record not reported. In R049's build the partition's whole run passes again (SIGNOFF PASS, 28 checks, on 553083a) and the top's levels check then passes its partition item (`--only`) | 1ca0821 (whole run), R059 and R061 (`--only`), R046 (b251d3a), R049 |
 | fatimar_dce setup, routed | no negative slack | R049 final (routed rounds threshold, setup, hold, threshold; own sessions on the final SPEF, flow constraints of a15e701): clk_mem -80.6 ps (TNS -4.01 ns, the tracker's mid-cycle paths into the mask SRAMs' address pins), clk_ctl -24.7 ps (TNS -0.30 ns); FF +136.6 ps. R046 sign-off sessions (no routed round): func SS -300.2 ps on a reset path through the partitions' gated outputs, which now has a two-cycle exception proved by its assertion | R049 (66a6fbc's rounds), R046 (b251d3a) |
 | fatimar_dce hold, routed | no negative slack | R049 final (own sessions): -7.8 ps at SS, -14.2 ps at FF (clk_ctl), after the hold round had met FF (+1.6 ps) and the last threshold round took part back. R046 sign-off: -17.8 ps (SS), -41.8 ps (TT), -63.5 ps (FF) without a routed hold round | R049, R046 |
 | fatimar_dce slew and capacitance | Liberty's limits; a buffer at each port | R046 sign-off: 161 pins over the slew limit at SS, 60 at TT, 77 at FF, none over capacitance (worst 0.592 ns at six clk_ctl leaf buffer inputs behind detoured tree nets); 2,596 ports wired straight to partition pins (port_buffers). R049 final (own sessions): 150 pins at SS, 57 at FF, 2 over capacitance; the port buffers are in (2,594). R035: 1,627 at SS | R046, R049 |
@@ -92,7 +98,7 @@ for comparison. The throughput figures are the bench's on 1d615c9.
 | fatimar_dce after the repair sessions | no negative slack | one corner per session, placement parasitics, after the slow-corner sizing step: setup clk_mem -47.2 ps (TNS -5.71 ns), clk_ctl +2.6 ps, path delay +29.4 ps (65,698 cells). R047: clk_mem -14.5 ps (TNS -1.99 ns), clk_ctl -9.8 ps; R046: -29.3 ps (TNS -8.61 ns) and -20.6 ps | R049, R047, R046 |
 | fatimar_dce after the tree | no negative slack | before the sessions, slow corner: setup clk_mem -104.9 ps (TNS -45.27 ns), clk_ctl -87.8 ps. R046: clk_mem -129.0 ps (TNS -26.47 ns), clk_ctl -118.0 ps | R049, R046 |
 | fatimar_dce power, IR drop | IR drop at most 3% | R059 detailed routes (`--only power,ir`): 137.0 mW, IR drop 1.73% (12.1 mV), both pass. The power and ir checks pass in R046's whole run (its report was not written, so no figure); R030: 112.4 mW, 1.44% | R059, R046, R030 |
-| fatimar_dce routing | no overflow, no violation | 1ca0821's whole run: 367 of 77,409 signal nets open after the last threshold round (36f17c4 routes them; R058, the same rounds on the partition: 36 open nets before it, routing passes with it). R059: global route 0 overflow (56 minutes), detailed route 0 violations (101 minutes), the first round (threshold) routed again the 1,339 nets that the global router took out (0 violations); routing and parasitics pass on the detailed routes and after that round; its last rounds, final database and lvs not yet reached. R049: global route 0 overflow, detailed route 0 violations and 0 antenna violations (95 minutes, eight threads), each routed round 0 violations; R046: the same, and sign-off DRC and LVS pass | 1ca0821, R058, R059, R049, R046 |
+| fatimar_dce routing | no overflow, no violation | 1ca0821's whole run: 367 of 77,409 signal nets open after the last threshold round (36f17c4 routes them; R058, the same rounds on the partition: 36 open nets before it, routing passes with it). R059: global route 0 overflow (56 minutes), detailed route 0 violations (101 minutes), the first round (threshold) routed again the 1,339 nets that the global router took out and the second (setup) 98 more (0 violations each); routing and parasitics pass on the detailed routes and after each of those rounds; it ended in its third round, before its final database and lvs. R061: global route 0 overflow; in detailed routing when this was written. R049: global route 0 overflow, detailed route 0 violations and 0 antenna violations (95 minutes, eight threads), each routed round 0 violations; R046: the same, and sign-off DRC and LVS pass | 1ca0821, R058, R059, R061, R049, R046 |
 | Host throughput | >= 990 lines per 1,000 clk_ctl cycles, any mix | 1000, the lowest of 5 mixes on all channels (random 50% and 90% writes, runs of 10 reads then 30 writes, 25 then 25, 30 then 70); 912 on the RTL before 3281b0b | bench workload (1d615c9; 9d81182's RTL with 3281b0b's bench) |
 | One-channel throughput | >= 990 lines per 1,000 clk_ctl cycles, any mix | 999, the lowest of 8 mixes on channel 0 (random 0% to 100% writes, runs of 3 reads then 47 writes and 10 then 50); 884 on the RTL before 3281b0b | bench workload (1d615c9; 9d81182's RTL with 3281b0b's bench) |
 | Partition size | about 26,000 cells | 28,557 synthesized with scan, 31,818 routed; R045 on the RTL before 3281b0b: 27,396 and 30,288 | R055, R045 |
@@ -188,25 +194,29 @@ Closed:
   top's scan test, the only one with SRAMs in its netlist, has not been run
   with the new models.
 - The project's own checks: `tests/reset`, `tests/scan`, `tests/layout`,
-  `tests/flat`, `tests/assert` and `tests/names` (the flow's name check, in
-  CI); each fails on its bad case.
+  `tests/flat`, `tests/assert`, `tests/names` (the flow's name check, in
+  CI) and `tests/stages` (a stage cut off by a session's end runs again,
+  in CI); each fails on its bad case.
 
 Open:
 
-- The top on R057's partition views (R059, 3e0d5d5's flow with 36f17c4's
-  rounds, eight threads) has not reached its final stage: it was in its
-  second routed round (setup) when this README was written, and has had no whole
-  sign-off run. Measured with `signoff run --only` on the way
-  (`runs/r057_routed_opens.rst`, section 3): rtl, structure, crossings,
-  equiv and gatesim pass on its netlist after the slow hold session;
-  routing, parasitics, power (137.0 mW) and ir (1.73%, 12.1 mV) pass on its
-  detailed routes (0 violations after 101 minutes); its first routed round (threshold
-  swaps) routed again the 1,339 nets that the global router took out, with
-  0 violations, and routing and parasitics pass on its database.
-  Whether the final database is free of open nets, and lvs on its GDS, are
-  still to be seen. Extraction before the first round, slow corner: setup
-  clk_ctl -167.9 ps, clk_mem -90.1 ps, hold -8.3 ps. R056 (the top on R055's
-  views) reached detailed routing and ended with its session.
+- The top with the two changes has not reached its final stage and has had
+  no whole sign-off run; whether its final database is free of open nets,
+  and lvs on its GDS, are still to be seen. R059 (on R057's views,
+  3e0d5d5's flow with 36f17c4's rounds, eight threads) ended with its
+  session in its third routed round (hold); measured with `signoff run
+  --only` on the way (`runs/r057_routed_opens.rst`, section 3): rtl,
+  structure, crossings, equiv and gatesim pass on its netlist after the slow
+  hold session; routing, parasitics, power (137.0 mW) and ir (1.73%,
+  12.1 mV) pass on its detailed routes (0 violations after 101 minutes);
+  routing and parasitics pass after its first round (threshold swaps,
+  1,339 nets routed again) and its second (setup, 98 more). Extraction
+  before the first round, slow corner: setup clk_ctl -167.9 ps, clk_mem
+  -90.1 ps, hold -8.3 ps. R061 (the same on R060's views, section 4) was
+  in detailed routing when this was written; after the repair on its
+  global routes it reads setup clk_ctl -116.0 ps and clk_mem -127.4 ps
+  (R059: -55.9 and -69.4 ps). R056 (the top on R055's views) reached detailed
+  routing and ended with its session.
 - Top setup, routed (R049 final, own sessions): clk_mem -80.6 ps on the
   tracker's mid-cycle paths from u_tracker.mid_line_full_reg into the mask
   SRAMs' address pins, clk_ctl -24.7 ps. The routed setup round works on a
@@ -319,7 +329,9 @@ levels, and the flow: `dce_channel` through detailed placement,
 netlist, and the floorplan and scan check, which must also fail on the bad
 settings in `tests/cases/`, and the name-space check of the flow's tree and
 final stages (`tests/names`), which must pass a clean block and fail the
-clash in `tests/cases/names_clash.tcl`. The floorplan check reports the items listed in
+clash in `tests/cases/names_clash.tcl`, and the stage test (`tests/stages`),
+which must see a cut-off eco stage run again from its first unfinished round
+and fail where the stage leaves no marker. The floorplan check reports the items listed in
 `tests/floorplan/misses.txt` as MISS without failing, and fails if a listed
 item passes.
 
@@ -331,4 +343,8 @@ without a final database goes through the flow first, and
 `make final-LEVEL` brings one up to date),
 `make own-checks` and `make signoff` (everything from a clean checkout, then
 the sign-off of both levels and the project's own checks). Results go to
-`build/`, which may be a link to a cache folder.
+`build/`, which may be a link to a cache folder. A stage runs again when the
+content of its inputs changes, and when a session's end cut it off (it
+leaves `build/LEVEL/stamps/STAGE.partial`); the top's eco stage then starts
+at its first unfinished round, so `make final-LEVEL` can be run again after
+an interrupted one.
